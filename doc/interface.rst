@@ -1,0 +1,260 @@
+Interface of the lockstep checker
+=================================
+
+The checker sits between two cores with different instruction sets and the shared 8 KB data TCM. Each core sends a stream of records (stores, block IDs, state-frame words and markers) and issues loads. The block keeps each core's stores until the two streams have been compared, then writes one copy into the TCM or drops both and rolls both cores back. This note gives everything that is visible at the ports and registers. Internal structure is in the Santolina-LSC specification.
+
+Cycles are counted from the cycle in which a handshake happens (cycle 0). A value registered at the end of cycle c is on the port in cycle c+1. All core, load and safety-manager ports are synchronous to the rising edge of ``clk``, the register port to ``reg_clk``.
+
+Ports
+-----
+
+Core B has the same ports as core A with the prefix ``b_``.
+
+=================  =====  =====  =====================================================
+Port               Dir    Width  Use
+=================  =====  =====  =====================================================
+a_rec_valid        in     1      record valid
+a_rec_ready        out    1      record ready, from a flop
+a_rec_data         in     56     record, type in [55:54]
+a_ld_valid         in     1      load request valid
+a_ld_ready         out    1      load request ready, from a flop
+a_ld_addr          in     12     [11] selects the verified frame, [10:0] word address
+a_ld_rvalid        out    1      load response valid, one cycle per load
+a_ld_rdata         out    32     load data
+a_ld_rerr          out    1      uncorrectable error in the TCM word read
+a_rollback         out    1      rollback request to core A
+rp_req             in     1      register request (four-phase)
+rp_we              in     1      1 for a write
+rp_addr            in     8      register index
+rp_wdata           in     32     write data
+rp_ack             out    1      acknowledge
+rp_rdata           out    32     read data, valid while rp_ack is high
+sm_commit          out    1      one pulse for each interval written into the TCM
+sm_mismatch        out    1      one pulse for each mismatch decision
+sm_corrected       out    1      pulse in each cycle in which a single error is corrected
+sm_uncorrectable   out    1      pulse for an uncorrectable error, level in the hold
+sm_protocol        out    1      pulse for a protocol-error rollback, level in the hold
+scan_en            in     1      scan shift enable
+test_mode          in     1      test mode, bypasses the reset synchronizers
+scan_in            in     8      scan chain inputs
+scan_out           out    8      scan chain outputs
+clk                in     1      core clock, 133 MHz
+rst_n              in     1      reset of the clk domain, active low
+reg_clk            in     1      register port clock, 50 MHz, asynchronous to clk
+reg_rst_n          in     1      reset of the register front end, active low
+=================  =====  =====  =====================================================
+
+A transfer on a valid/ready pair happens in a cycle in which both are high at the rising edge that ends it. Ready does not wait for valid. Valid and the data may change freely while ready is low.
+
+Records
+-------
+
+========  =========  =============================================================
+Type      [55:54]    Payload
+========  =========  =============================================================
+store     2'b00      [53:50] byte strobes, [49:32] word address, [31:0] data
+block ID  2'b01      [31:0] block ID
+frame     2'b10      [38:32] frame index, [31:0] data
+marker    2'b11      [15:0] sequence number, [16] restart flag
+========  =========  =============================================================
+
+Payload bits that the table does not list are ignored. Strobe bit i selects byte i, which is data[8i+7:8i].
+
+A store is legal when its word address bits [17:11] equal the REGION register and at least one strobe is set. The TCM is addressed by word address bits [10:0]. Bits [2:0] select one of eight banks and bits [10:3] the row.
+
+A core's stream is a sequence of intervals, each closed by a marker with the restart flag clear. The n-th such marker of core A and the n-th of core B close the same interval. A marker with the restart flag set is a restart marker and is used only to leave a rollback.
+
+Intervals and decisions
+-----------------------
+
+The block keeps for each core and interval the stores in program order, a CRC-32 of the block IDs, the canonical frame words and the marker's sequence number. Two intervals agree when all of the following hold:
+
+- both have the same number of stores, and store i of core A equals store i of core B in all 56 bits;
+- the two CRCs are equal;
+- the canonical frame words are equal and both cores sent the same number of them;
+- the two markers carry the same sequence number;
+- no compare read of a log found an uncorrectable error;
+- neither core made a protocol error in the interval.
+
+The CRC is CRC-32 with the reflected polynomial 0xEDB88320, started at 0xFFFFFFFF at the first record of each interval and fed with the four bytes of each block ID, least significant byte first. The value that is compared and shown in CRC_A and CRC_B is the register content without the final inversion. An interval with no block IDs has the CRC 0xFFFFFFFF.
+
+Canonical frame words are those with an index below CANON_LEN. In each interval a core must send them in increasing order 0, 1, 2 and so on, each once. A canonical frame word whose index differs from the number of canonical words that the core has already sent in the interval is a protocol error. Frame words with an index of CANON_LEN or more may come in any order and are not compared. A core need not send every canonical word, but the counts of the two cores must agree.
+
+The decision is taken once both markers of an interval have been accepted. With the later marker's handshake in cycle 0, the decision is on the pins in cycle 5:
+
+- on agreement the interval is committed (see below) and ``a_rollback`` stays low;
+- on a mismatch ``a_rollback`` and ``b_rollback`` rise in cycle 5 and ``sm_mismatch`` is high for that one cycle.
+
+The latency of 5 cycles holds when the later marker was accepted into an idle record pipeline. A marker that waits behind a held record (see the stall rules) is decided 5 cycles after it leaves that wait. The decision latency is at most 6 cycles in every case in which the record port did not stall.
+
+Commit
+------
+
+An agreed interval is written into the TCM in log order. A store with all four strobes is written in one cycle. A store with fewer strobes is merged into the TCM word by a read and a write of its bank, and a later store to the same word waits for it. Intervals are written in the order of their decisions. An interval decided while an earlier one is still being written waits for it, and this counts as bank contention.
+
+When the commit engine is idle and no bank is contended, the first word of an interval of n full-word stores is written at the end of cycle 5 after the later marker's handshake, the last at the end of cycle n+4, and ``sm_commit`` is high in cycle n+5. For an interval with no stores ``sm_commit`` is high in cycle 5.
+
+``sm_commit`` is high for exactly one cycle for each committed interval, in interval order. Two pulses are separated by at least one low cycle, so a pulse that would follow the previous one directly is delayed by one cycle. A pulse means that every word of the interval is in the TCM.
+
+The commit has priority over loads at a bank. The commit engine does not begin writing an interval while a load of either core is waiting for a bank, so a waiting load never reads a store that is younger than the load.
+
+Loads
+-----
+
+A load is accepted on ``a_ld_valid`` and ``a_ld_ready``. The response comes on ``a_ld_rvalid`` with ``a_ld_rdata`` and ``a_ld_rerr``, in request order, without back-pressure. A load that finds its bank free is answered in cycle 5. A load that waits for its bank, for a held store (below) or for the frame memory is answered later, and ``a_ld_ready`` may fall while it waits.
+
+A TCM load (``a_ld_addr[11]`` = 0) returns the word at ``a_ld_addr[10:0]`` as core A sees it: every byte written by a store of core A accepted in an earlier cycle, and by no store accepted in the same or a later cycle, over the content of the TCM. A store and a load of the same core in the same cycle are therefore ordered load first. Stores of dropped intervals are not seen by loads accepted after the rollback. A load never sees the stores of the other core that are not yet committed.
+
+A single-bit error in the TCM word is corrected in the response and the memory is not rewritten. ``a_ld_rerr`` is 1 when the TCM word read for the load had an uncorrectable error, whether or not every byte was forwarded from the core's own uncommitted stores. The data is then the stored data bits with the forwarded bytes merged over them.
+
+A frame load (``a_ld_addr[11]`` = 1) returns word ``a_ld_addr[6:0]`` of core A's last verified frame. Bits [10:7] are ignored. Frames have no check bits and ``a_ld_rerr`` is 0. The frame compare has priority over a frame load, and a frame load that waits for it counts as contention.
+
+When both cores' loads want the same bank in one cycle, the bank alternates between them, starting with core A after reset. The commit comes first.
+
+Frames
+------
+
+Each core has two frame halves of 128 words: the working frame and the last verified frame. A frame record writes the working frame at its index. When an interval agrees, the working frame of each core becomes its verified frame and the old verified frame becomes the working frame for the next interval, with its old content. On a mismatch the halves stay as they are. Both frames are undefined after reset until written.
+
+Because a core may run one interval ahead of the other, its first frame record of interval k+1 is held at the record port until interval k has been decided. Both the verified frame of k-1 and the working frame of k are thus kept until the decision.
+
+Stall rules
+-----------
+
+``a_rec_ready`` comes from a flop and is optimistic. When a record cannot proceed it is held in the first pipeline stage, one further record may still be accepted behind it, and ready falls in the next cycle. A record port stalls when:
+
+- a store finds no free coalescing-buffer entry while another store is already waiting for one (the first such store waits aside and lets later records pass, see below);
+- the core's store log is full (256 stores written and not yet committed or dropped);
+- the core's first record of interval k+2 arrives before interval k has been decided;
+- the core's first record of interval k+4 arrives before interval k has been written into the TCM or dropped;
+- the core's first frame record of interval k+1 arrives before interval k has been decided.
+
+A store that finds no free buffer entry is logged and compared as usual and waits aside for an entry, so a marker behind it is still decided on time. Only a second store behind it is held at the port. The waiting store enters the buffer as soon as an entry is freed. Loads of the same core that were accepted after the waiting store wait for it.
+
+Each buffer entry holds one word of one interval. An entry is freed when the TCM write of the last store to its word in that interval is done. The buffer has ``COAL_DEPTH`` entries (48 in this build), so an interval can write at most 48 distinct words, together with the words of older intervals still in the buffer.
+
+With these rules each record port accepts one record per cycle while both cores load every cycle, as long as the cores stay within one interval of each other, each interval spans at least six records, and the buffer and log have room.
+
+Protocol errors
+---------------
+
+These are protocol errors of a core:
+
+- a store outside the checked region or with no strobes;
+- a canonical frame word out of order;
+- a restart marker while the core is not in rollback;
+- an interval that can never complete: a store waits aside for a buffer entry, a second store is held behind it, and every valid entry belongs to the core's own open interval; or the log is full and holds only the core's open interval.
+
+A protocol error makes the core's open interval fail. Every interval whose two markers were accepted no later than the erroneous record is still decided normally, and committed if it agrees. Then both cores are rolled back as for a mismatch and ``sm_protocol`` is high for one cycle in the first cycle of the rollback.
+
+Rollback
+--------
+
+On a mismatch or a protocol error both cores roll back. All intervals that are not yet decided are dropped, with their stores, buffer entries, CRCs and working frames. Intervals already decided are still written into the TCM. ``a_rollback`` and ``b_rollback`` stay high until each core's restart marker. Records of a core in rollback are accepted and dropped, including markers. The rollback output of a core falls in cycle 2 after the handshake of its restart marker, and records accepted from cycle 1 on belong to the first interval after the restart. The sequence number of a restart marker is ignored. Loads are served during a rollback. A load in flight when the rollback starts may return data of a dropped store.
+
+The register file counts rollbacks since the last commit (STATUS.RETRY_COUNT). A commit clears the count. When a rollback brings the count to RETRY_LIMIT (not 0), the block enters the retry hold: both rollback outputs and ``sm_protocol`` stay high and STATUS.HOLD_RETRY is set until ``rst_n``. A repeated interval that can never pass, such as one over the buffer depth or one over a stuck log bit, is reported this way.
+
+Error detection
+---------------
+
+Each log entry is protected by a (64,57) SECDED code and each TCM word by a (39,32) code. ``sm_corrected`` is high in each cycle in which a decoder in use corrects a single error, and ``sm_uncorrectable`` in each cycle in which one finds an uncorrectable error. The decoders in use are the compare read of a log, the commit read of a log, the load read of the TCM and the read of a partial-store merge.
+
+- Compare read: a corrected entry is compared as corrected. An uncorrectable entry makes the interval mismatch.
+- Commit read: the commit reads log A, or log B in a cycle in which the compare reads log A. An uncorrectable entry is read again from the other log. If that copy is also uncorrectable, the commit stops, both rollback outputs stay high, ``sm_uncorrectable`` stays high and STATUS.HOLD_UNC is set until ``rst_n``. ``sm_commit`` does not pulse for that interval.
+- Partial-store merge: if the TCM word is uncorrectable, ``sm_uncorrectable`` pulses and the merged word is written with check bits 0 and 1 inverted, so every later load of the word still reports it.
+
+Error injection
+---------------
+
+INJ_CTRL selects a target and arms the injection. The next write to that target has the bits set in INJ_MASK_HI and INJ_MASK_LO inverted in its codeword, and the ARM bit clears in that cycle. A log target applies to the next store written into that core's log, a frame target to the next frame record of that core, and the TCM target to the next TCM write of the commit engine.
+
+===========  ==============================================================
+Codeword     Bits
+===========  ==============================================================
+log          [55:0] record, [56] spare (written 0), [63:57] check bits
+TCM          [31:0] data, [38:32] check bits
+frame        [31:0] data, no check bits
+===========  ==============================================================
+
+INJ_MASK_LO flips codeword bits [31:0]. INJ_MASK_HI flips bits [63:32] of a log codeword and bits [38:32] of a TCM codeword through its bits [6:0]. INJ_MASK_HI is not used for frames.
+
+Registers
+---------
+
+``rp_addr`` is a register index. Unlisted indexes read 0 and ignore writes.
+
+=====  ===================  ======  ==================================================================
+Index  Name                 Access  Content
+=====  ===================  ======  ==================================================================
+0x00   ID                   RO      0x4C534301
+0x01   REGION               RW      [6:0] checked region, word address bits [17:11]; reset 0
+0x02   CANON_LEN            RW      [7:0] canonical frame length, values above 128 act as 128; reset 0
+0x03   RETRY_LIMIT          RW      [7:0] rollbacks since the last commit that enter the hold, 0 disables; reset 4
+0x04   STATUS               RO      [0] HOLD_RETRY, [1] HOLD_UNC, [2] a_rollback, [3] b_rollback, [4] COMMIT_BUSY, [15:8] RETRY_COUNT
+0x05   LAST_SEQ             RO      [15:0] sequence number of the last committed interval; reset 0
+0x06   CRC_A                RO      CRC of core A's last closed interval; reset 0
+0x07   CRC_B                RO      CRC of core B's last closed interval; reset 0
+0x08   MISMATCH_COUNT       RO/WC   [15:0] mismatch decisions
+0x09   CORRECTED_COUNT      RO/WC   [15:0] cycles with ``sm_corrected`` high
+0x0A   UNCORRECTABLE_COUNT  RO/WC   [15:0] uncorrectable events (a hold counts once)
+0x0B   PROTOCOL_COUNT       RO/WC   [15:0] protocol-error rollbacks
+0x0C   COMMIT_COUNT         RO/WC   [15:0] committed intervals, counted at ``sm_commit``
+0x0D   ROLLBACK_COUNT       RO/WC   [15:0] rollbacks of any cause
+0x10   INJ_CTRL             RW      [2:0] target (0 none, 1 log A, 2 log B, 3 frame A, 4 frame B, 5 TCM), [3] ARM
+0x11   INJ_MASK_LO          RW      [31:0] codeword bits [31:0] to invert
+0x12   INJ_MASK_HI          RW      [31:0] codeword bits [63:32] to invert
+=====  ===================  ======  ==================================================================
+
+COMMIT_BUSY is set while a decided interval is not yet fully written. Counters saturate at 0xFFFF. A write of any value to a counter clears it. When a clear and an event meet in one cycle, the clear wins and the event is not counted. The RW registers other than INJ_CTRL reset to the values given, and INJ_CTRL, INJ_MASK_LO and INJ_MASK_HI reset to 0.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``:
+
+1. the master drives ``rp_addr``, ``rp_we`` and ``rp_wdata`` and raises ``rp_req``, and holds all four until it sees ``rp_ack``;
+2. the block performs the access in the ``clk`` domain and raises ``rp_ack``, with ``rp_rdata`` valid for a read;
+3. the master lowers ``rp_req``;
+4. the block lowers ``rp_ack``, and a new request may start in the next cycle.
+
+``rp_rdata`` keeps its value until the next read is acknowledged. An access takes about four ``reg_clk`` cycles plus four ``clk`` cycles from ``rp_req`` to ``rp_ack``, because the request and the acknowledge each cross a two-flop synchronizer.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the register front end. Both are asserted asynchronously and released through a two-flop synchronizer in their own domain. With ``test_mode`` high the synchronizers are bypassed.
+
+=============  ==================  ==========================================================================
+Reset          Minimum low time    Effect while low and after
+=============  ==================  ==========================================================================
+``rst_n``      4 ``clk`` cycles    every record, buffer, log pointer, decision, counter and register is reset;
+                                   ready outputs, rollback and ``sm_`` outputs are low; no register access
+                                   completes; TCM and frame contents are kept but an interrupted commit is
+                                   not completed
+``reg_rst_n``  4 ``reg_clk``       the front end is idle and ``rp_ack`` is low; register contents are kept
+               cycles
+=============  ==================  ==========================================================================
+
+After ``rst_n`` rises, ``a_rec_ready``, ``a_ld_ready``, ``b_rec_ready`` and ``b_ld_ready`` rise in the third ``clk`` cycle at the latest. A request on the record or load port before then simply waits for ready.
+
+A register request made during either reset is not acknowledged during it. If ``rp_req`` is still high when both resets have ended, the access is performed then. If ``rst_n`` interrupts an access after the ``clk`` domain has performed it and before the front end has seen the acknowledge, the access is performed again after the reset. A write is therefore applied once or twice, which leaves the same value, and a counter clear clears again. If ``reg_rst_n`` interrupts an access, the front end waits after the reset until the ``clk`` domain has lowered its acknowledge, and only then accepts the next request. An access that was already performed in the ``clk`` domain is not repeated.
+
+Order where requests meet
+-------------------------
+
+==============================================  ===============================================================
+Requests                                        Outcome
+==============================================  ===============================================================
+store and load of one core in one cycle         the load is ordered first and does not see the store
+two stores of one core to one word              the later bytes win, also within one interval
+loads of both cores to one bank in one cycle    they alternate, core A first after reset; the loser waits
+commit and a load at one bank                   the commit goes first; the load waits
+frame compare and frame load                    the compare goes first; the frame load waits
+marker of one core and a protocol error of      intervals with both markers accepted no later than the error
+the other in one cycle                          are decided first, then the rollback
+decision of an interval with no stores          its ``sm_commit`` follows the pulses of earlier intervals
+while another drains
+register write and counter event in one cycle   the write wins
+register access during either reset             not acknowledged until both resets have ended
+records during a rollback                       accepted and dropped until the restart marker
+==============================================  ===============================================================

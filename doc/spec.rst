@@ -1,0 +1,184 @@
+Santolina-LSC specification
+===========================
+
+Santolina-LSC is the lockstep checker partition of a safety microcontroller. The microcontroller runs each control task on two cores with different instruction sets, and this block decides whether the two cores agree before their results reach the shared 8 KB data TCM. It is one hardened level, ``lsc``, implemented flat in IHP SG13G2 at 133 MHz at the slow corner (1.08 V, 125 C).
+
+What the block does at its ports and registers is specified in Interface of the lockstep checker. This document gives the structure that implements it, the floorplan, the clocking and the budgets from which the sizes and margins follow.
+
+Units
+-----
+
+=================  ======  ==========================================================================
+Unit               Count   Function
+=================  ======  ==========================================================================
+lsc                1       top: ports, reset synchronizers, decision flops beside the pins
+lsc_lane           2       record intake, log writer, CRC-32 of block IDs, frame writer, load pipeline
+lsc_coal_buf       2       ``COAL_DEPTH`` entries of word address, interval tag, strobes, data, log index
+lsc_compare        1       entry compare, signature and canonical frame compare, decision
+lsc_commit         1       drains decided intervals from the logs into the TCM, merges partial stores
+lsc_tcm            1       eight banks, per-bank arbitration, TCM error injection
+lsc_regs           1       register file, counters, retry hold, error injection controls
+lsc_reg_port       1       four-phase front end in the ``reg_clk`` domain
+lsc_secded64       \       (64,57) Hsiao code of the log entries
+lsc_secded39       \       (39,32) Hsiao code of the TCM words
+lsc_sram_2p        6       two-port macro wrapper
+lsc_sram_1p        8       one-port macro wrapper
+lsc_clock_gate     \       ``sg13g2_slgcp_1`` wrapper, one per buffer entry
+lsc_sync           \       two-flop synchronizer
+lsc_reset_sync     3       reset synchronizer with ``test_mode`` bypass
+=================  ======  ==========================================================================
+
+Memories
+--------
+
+=====================================  =======================================  ======  =============  =============================================
+Instance                               Kit macro                                Count   Size (um)      Use
+=====================================  =======================================  ======  =============  =============================================
+u_lane_a/u_log_lo, u_log_hi (and B)    RM_IHPSG13_2P_256x32_c2_bm_bist          4       702.83 x 136.97 store log, 256 entries of a 64-bit codeword
+u_lane_a/u_frame (and B)               RM_IHPSG13_2P_256x32_c2_bm_bist          2       702.83 x 136.97 working and verified frame, 128 words each
+u_tcm/u_bank0 to u_bank7               RM_IHPSG13_1P_256x48_c2_bm_bist          8       596.48 x 118.78 data TCM, 39 of 48 bits used
+=====================================  =======================================  ======  =============  =============================================
+
+The macro area is 6 x 96,267 + 8 x 70,850 = 1,144,400 um2. Every wrapper ties the BIST inputs to 0, ties A_DLY and B_DLY to 1 as the macro datasheet requires, and holds MEN low while ``scan_en`` is high so that shifting never writes a macro. Port A of a two-port macro writes and port B reads.
+
+All pins of a macro lie on one long edge. Clock-to-DOUT is 5.3 ns at the slow corner, which leaves about 1.3 ns of the 7.518 ns period after setup, derate and uncertainty. Each DOUT bit is therefore captured by a flop placed beside its pin with no logic in between, and every path that follows starts from that flop.
+
+Record path
+-----------
+
+Each lane takes one record per cycle.
+
+=====  ==============================================================================================
+Stage  Work
+=====  ==============================================================================================
+R0     the record is registered beside the pins; store fields are registered again in one copy for
+       each group of eight buffer entries
+R1     store: buffer match and update across all entries (address compare, hit reduction, allocate
+       select, entry write enable); log entry encoded and presented to port A of both log halves;
+       the record is handed to the compare engine; block ID: CRC step; frame word: frame write
+R2     log entry written
+=====  ==============================================================================================
+
+The store fields are copied at R0 because the Liberty fanout limit is 8 and the match-and-update cycle has no room for a buffer tree. At ``COAL_DEPTH`` = 48 there are six copies.
+
+``a_rec_ready`` is a flop. An input-to-ready path would have 7.518 - 3.4 - 3.0 - 0.225 = 0.89 ns, which is not enough for any stall decision. Ready is therefore optimistic. A record that cannot proceed at R1 is held there, a second register behind it takes the record accepted in the same cycle, and ready falls in the next cycle.
+
+A store that finds no free buffer entry moves into a pending-update register and the record stream carries on. It is written into the log and compared like any other store, so a marker behind it reaches the decision on time. Only a second store behind the pending one is held at R1. The pending store enters the buffer when an entry is freed, and is discarded if its own TCM write has already happened by then.
+
+Coalescing buffer
+-----------------
+
+Each entry holds one word of one interval: a valid bit, the word address [10:0], a 2-bit interval tag, four byte strobes, 32 data bits and the 8-bit log index of the latest store to that word. A store merges into the entry with its address and tag, or allocates a free entry. Each entry has its own clock gate, enabled by its write enable.
+
+An entry is freed at the edge of the TCM write whose log index equals the entry's latest log index, never earlier, so a load that misses the entry reads the TCM after that write. This frees the buffer word by word during a drain. On a rollback every entry of a dropped interval is freed.
+
+The tag is two bits because at most four intervals of a core can be in the buffer and log at once. At most two of them are undecided, which bounds the compare tables, and the others are decided and waiting for, or in, the drain. The first record of interval k+4 waits until interval k is written or dropped, so tags never alias.
+
+A load reads the buffer once, when every older store and no younger one has updated it. For each byte the entry of the youngest interval that holds the byte wins. Because an interval has at most one entry for a word, each of the four age classes gives at most one match per byte, and the selection is an AND-OR per class followed by a four-way priority. The forwarded bytes are kept while the load waits for its bank.
+
+Compare and decision
+--------------------
+
+Store i of an interval is compared when the later of the two cores sends it. That record is taken live from its lane, and the other core's entry is read from its log on port B. The compare takes four cycles: read, capture beside the macro, transport and correction, compare. At most one log is read for compare in any cycle, so the commit engine always finds the other log free. Records that arrive within the log write latency of each other are compared from a short history of live records instead of the SRAM.
+
+Canonical frame words are compared in the same way on the frame memories. The compare has priority over a frame load on port B.
+
+Each core's CRC and canonical count are sealed at its marker. The decision is loaded at the end of cycle 4 after the later marker's handshake at the latest, into the commit engine and into copies placed beside the ``a_rollback``, ``b_rollback`` and ``sm_`` pins. Those copies are the output flops, so the rollback is on the pins in cycle 5 and the output budget of 3.19 ns is spent on the pad wire alone.
+
+Commit
+------
+
+From the cycle after the later marker, the commit engine reads the interval's entries from the free log, corrects them and prepares the TCM words before the decision is known. The decision flop gates the bank write enables directly, with no bank input register. The first word is written at the end of cycle 5 and the last of n full words at the end of cycle n + 4, so ``sm_commit`` comes in cycle n + 5 and the overhead is 5 cycles against the requirement of 6.
+
+A partial store is merged by a read and a write of its bank. An entry that is uncorrectable in the free log is read again from the other log, and the compare yields its port for that cycle. The commit engine does not begin an interval while a load waits for a bank. A waiting load has already taken its forwarded bytes, and a younger store of its own interval must not reach the TCM before it reads.
+
+Load path
+---------
+
+=====  ==============================================================================================
+Stage  Work
+=====  ==============================================================================================
+L0     request registered beside the pins
+L1     buffer lookup; address carried to its bank; the arbiter drives the macro pins and the macro
+       latches the address at the end of the cycle
+L2     SRAM read; DOUT captured beside the macro
+L3     word carried back to the lane; one of eight banks selected
+L4     SECDED correction, forwarded bytes merged, response registered
+=====  ==============================================================================================
+
+The response is on the port in cycle 5. There is no bank input register, because with one the response would arrive in cycle 6. The L1 route from a core's load pins to the far bank is about 2.3 mm and is budgeted as a delay (see Budgets). A load that loses its bank, or that waits for a pending store, holds at L1.
+
+Clocks
+------
+
+======== ========== ============ ==================================================
+Clock    Period     Mode         Sinks
+======== ========== ============ ==================================================
+clk      7.518 ns   func         every flop but the register front end, 20 macro clock pins
+reg_clk  20 ns      func         ``lsc_reg_port`` only
+both     40 ns      shift        scan shift, ``scan_en`` = 1 and ``test_mode`` = 1
+======== ========== ============ ==================================================
+
+The macros have 20 functional clock pins: A_CLK and B_CLK of the six two-port macros and A_CLK of the eight TCM banks. They are found by query and hang on the register tree, not on a separate macro tree. Only the read clocks (B_CLK of the two-port macros and the TCM clocks) may be clocked early, for the DOUT paths with the least slack. A_CLK of a two-port macro only writes and is balanced with the flops.
+
+The tree is built to a transition of 0.8 ns or less at the slow corner. The base constraints set this with ``set_max_transition -clock_path``, and it is measured at every clock-tree pin of the final layout, because revision B freezes the tree and limits core nets to 0.8 ns.
+
+The register request crosses into ``clk`` through a two-flop synchronizer. Address, write enable and write data are held stable until the acknowledge and cross as qualified data. The acknowledge returns through a two-flop synchronizer, and the read data is held stable while it is high. Every crossing and asynchronous input is bounded by ``set_max_delay`` of 7.5 ns, one core clock period.
+
+Resets and test
+---------------
+
+Each reset has a synchronizer with asynchronous assertion and synchronous release, bypassed when ``test_mode`` is high. The minimum low times in Interface of the lockstep checker (Resets) cover both flops of each synchronizer and two more cycles of margin. While the ``clk`` domain is in reset the four ready outputs are low and the front end gets no acknowledge.
+
+Scan replaces every flop. There are eight chains: seven in the ``clk`` domain of equal length, stitched by location, and one in the ``reg_clk`` domain. No chain crosses a clock domain or ends on a synchronizer's first stage. In ``shift`` both clocks run at 25 MHz.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1, wider than tall, sized for 56% utilization, where utilization is standard-cell area (without fill or decap) plus macro area over the core area of the final layout. With about 830,000 um2 of cells after scan, clock tree and repair:
+
+- core area = (1,144,400 + 830,000) / 0.56 = 3,525,700 um2;
+- height = sqrt(3,525,700 / 1.6) = 1,484 um, width = 1.6 x 1,484 = 2,375 um.
+
+The first synthesis corrects the cell area and the floorplan script recomputes the outline from it.
+
+The macros sit where their data flows:
+
+- Core A's macros are stacked at the north-west corner, flush with the north and west edges: the frame memory with pins down, a 60 um channel, the log high half with pins up into that channel, a 10 um gap, and the log low half with pins down toward the lane logic. The stack is 703 um wide and about 480 um tall. Core A's lane logic lies below it, and A's ports are on the west edge between y = 300 and 800 um.
+- Core B mirrors core A on the east side.
+- The eight TCM banks form one column in the middle, 596 um wide, from the north edge down, as four face-to-face pairs (upper bank pins down, lower bank pins up) with one 60 um channel each and 10 um between the backs of the pairs. The column is about 1,220 um tall. The DOUT capture flops and the last gates of each bank's arbiter are placed in the channels.
+- Two corridors of about 185 um run between the TCM column and the lane macros. A region of about 596 x 260 um lies below the column and holds the compare engine, the commit engine and the register file, with the register front end at the south edge.
+- The register port, the safety-manager outputs, the DFT ports, the clocks and the resets are on the south edge, centred.
+
+The 60 um channel width follows from the pins that it serves. A face-to-face pair of banks has 2 x (8 address + 39 data in + 39 data out + 3 controls + clock) = 180 used signal pins, and the tied pins need a tie cell each. Along the 596 um channel Metal3 and Metal5 give 60 / 0.42 = 142 tracks each, 284 in all, against 180 signals entering from the two ends. The 78 capture flops and about 100 arbiter multiplexers of a pair take about 7,000 um2, 20% of the 35,800 um2 channel. The two-port channels are sized the same way.
+
+Signals use Metal1 to Metal5. The power grid is Metal1 rails, Metal5 straps that also cross the macros' Metal4 supply pins, and TopMetal1 straps, which carry the block's supply pins. No TopMetal2 is drawn, since it belongs to the chip.
+
+Budgets
+-------
+
+==============================  ============================================================================
+Path                            Budget
+==============================  ============================================================================
+core input to port register     7.518 - 3.4 - 0.225 = 3.89 ns, a buffer and a flop at the pin
+port register to core output    7.518 - 3.0 - 0.225 = 4.29 ns
+rollback and fault outputs      7.518 - 4.1 - 0.225 = 3.19 ns, from the decision flops beside the pins
+register port                   20 - 8 - 0.225 = 11.8 ns
+SRAM DOUT to capture flop       about 1.3 ns after the 5.3 ns access, 5% derate and uncertainty
+transport                       about 0.5 ns per mm of buffered wire; the longest L1 route (about 2.3 mm
+                                from a core's load pins to the far TCM bank) with arbitration and macro
+                                setup fits in one cycle
+static IR drop                  3% per rail, fed from the TopMetal1 supply pins at the crossings of an
+                                assumed chip TopMetal2 grid (integration notes)
+hold buffers                    under 10% of standard-cell area in both revisions
+==============================  ============================================================================
+
+Size
+----
+
+The cell estimate at ``COAL_DEPTH`` = 48 is about 29,600 logic cells and 8,000 flops: both buffers 14,600 (4,700 flops with the fanout copies), other lane logic 5,000, compare 2,500, commit 1,800, TCM interface 3,000, registers and register port 2,200, ties and clock gates 500. The depth is set within 40 to 56 after the first synthesis, to the value that comes nearest to 31,000 instances. The buffer depth also bounds the distinct words that an interval may write before the core stalls.
+
+Revision B
+----------
+
+Revision B keeps everything frozen but cell sizes and added hold buffers and repeaters. It raises the hold uncertainty to 60 ps at both corners and lowers the maximum transition on core nets to 0.8 ns, with at most 8% of instances added or resized and setup still met. The base layout leaves room for it: placement density stays below about 70% in every bin, and each run records how many nets exceed 0.8 ns and how many endpoints have fast-corner hold slack under 20 ps.

@@ -152,7 +152,7 @@ Rollback
 
 On a mismatch or a protocol error both cores roll back. All intervals that are not yet decided are dropped, with their stores, buffer entries, CRCs and working frames. Intervals already decided are still written into the TCM. ``a_rollback`` and ``b_rollback`` stay high until each core's restart marker. Records of a core in rollback are accepted and dropped, including markers. The rollback output of a core falls in cycle 2 after the handshake of its restart marker, and records accepted from cycle 1 on belong to the first interval after the restart. The sequence number of a restart marker is ignored. Loads are served during a rollback. A load in flight when the rollback starts may return data of a dropped store.
 
-The register file counts rollbacks since the last commit (STATUS.RETRY_COUNT). A commit clears the count. When a rollback brings the count to RETRY_LIMIT (not 0), the block enters the retry hold: both rollback outputs and ``sm_protocol`` stay high and STATUS.HOLD_RETRY is set until ``rst_n``. A repeated interval that can never pass, such as one over the buffer depth or one over a stuck log bit, is reported this way.
+The register file counts rollbacks since the last commit (STATUS.RETRY_COUNT). A commit clears the count, and a commit and a rollback in the same cycle leave it at 1. When a rollback leaves the count at or above RETRY_LIMIT (not 0), the block enters the retry hold: both rollback outputs and ``sm_protocol`` stay high and STATUS.HOLD_RETRY is set until ``rst_n``. A repeated interval that can never pass, such as one over the buffer depth or one over a stuck log bit, is reported this way.
 
 Error detection
 ---------------
@@ -237,7 +237,7 @@ Reset          Minimum low time    Effect while low and after
 
 After ``rst_n`` rises, ``a_rec_ready``, ``a_ld_ready``, ``b_rec_ready`` and ``b_ld_ready`` rise in the third ``clk`` cycle at the latest. A request on the record or load port before then simply waits for ready.
 
-A register request made during either reset is not acknowledged during it. If ``rp_req`` is still high when both resets have ended, the access is performed then. If ``rst_n`` interrupts an access after the ``clk`` domain has performed it and before the front end has seen the acknowledge, the access is performed again after the reset. A write is therefore applied once or twice, which leaves the same value, and a counter clear clears again. If ``reg_rst_n`` interrupts an access, the front end waits after the reset until the ``clk`` domain has lowered its acknowledge, and only then accepts the next request. An access that was already performed in the ``clk`` domain is not repeated.
+A register request made during either reset is not acknowledged during it. If ``rp_req`` is still high when both resets have ended, the access is performed then. If ``rst_n`` interrupts an access after the ``clk`` domain has performed it and before the front end has seen the acknowledge, the access is performed again after the reset. A write is therefore applied once or twice, which leaves the same value, and a counter clear clears again. If ``reg_rst_n`` interrupts an access, a request that was already on its way through the synchronizer may still be performed in the ``clk`` domain within two ``clk`` cycles after ``reg_rst_n`` falls, but it is not acknowledged. After the reset the front end waits until the ``clk`` domain has lowered its acknowledge, and only then accepts the next request. An access that was already performed in the ``clk`` domain is not repeated.
 
 Order where requests meet
 -------------------------

@@ -1,0 +1,53 @@
+Integration notes
+=================
+
+These notes are for the chip that instantiates ``lsc``. The port behaviour is in Interface of the lockstep checker, and the structure in the Santolina-LSC specification.
+
+Placement and pins
+------------------
+
+- Core A sits west of the block and core B east. Their ports are on the west and east edges between y = 300 and 800 um from the south-west corner of the core area.
+- The register port, the safety-manager outputs (``sm_``), ``a_rollback``, ``b_rollback``, the scan and test ports, both clocks and both resets are on the south edge, centred.
+- Signal pins are on Metal2 to Metal4. No signal uses a layer above Metal5.
+
+Timing budgets
+--------------
+
+The block was closed against these external delays, counted from the mean clock arrival at the block's registers.
+
+==============================  ==========  ===========  ===========  =============
+Ports                           Clock       Input max    Output max   Load
+==============================  ==========  ===========  ===========  =============
+``a_*``, ``b_*`` (cores)        clk         3.4 ns       3.0 ns       10 fF
+``a_rollback``, ``b_rollback``  clk         \            4.1 ns       20 fF
+``sm_*``                        clk         \            4.1 ns       20 fF
+``rp_*``                        reg_clk     8.0 ns       8.0 ns       10 fF
+==============================  ==========  ===========  ===========  =============
+
+Minimum input and output delays are 0 ns, with a hold uncertainty of 40 ps (60 ps in revision B). Inputs are driven by ``sg13g2_buf_2`` or stronger. ``rst_n``, ``reg_rst_n``, ``scan_en`` and ``test_mode`` are asynchronous to the block and bounded internally.
+
+Clocks and resets
+-----------------
+
+- ``clk`` is 133 MHz and ``reg_clk`` 50 MHz, with no phase relation. In scan shift both run at 25 MHz.
+- The block balances its own tree, including the 20 macro clock pins. The chip's tree must deliver ``clk`` to the block's clock pin with the latency that the chip's budget for the core ports assumes.
+- ``rst_n`` must be low for at least 4 ``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles, with the clocks running. Both may be asserted at any time.
+
+Power
+-----
+
+- Supplies are ``VDD`` (1.2 V nominal, 1.08 V at the slow corner) and ``VSS``. The block's supply pins are its TopMetal1 straps.
+- The chip's TopMetal2 grid must cross the block's TopMetal1 straps and connect to them at every crossing. The static IR-drop limit of 3% per rail is shared between the levels: the block's own figure is computed with its supply fed at those crossings, and the chip's grid must keep its own drop to the rest.
+- The block draws no TopMetal2. Chip straps may run over it, keeping the kit's TopMetal2 spacing rule for wide lines (5 um between lines over 5 um wide that run side by side for over 50 um).
+
+Test
+----
+
+- Eight scan chains: ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are in the ``clk`` domain, chain 7 in the ``reg_clk`` domain. Shift with ``scan_en`` = 1 and ``test_mode`` = 1 and both clocks at 25 MHz.
+- ``test_mode`` bypasses both reset synchronizers, so the resets act directly during test.
+- The macros' BIST ports are tied off inside the block. The macros are not written while ``scan_en`` is high.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the GDS, LEF, Liberty (slow, typical and fast), the final netlist, the SPEF of each corner and the SDC of each mode for both revisions into ``build/handoff/``. The README lists each view with its file name.

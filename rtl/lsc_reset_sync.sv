@@ -1,0 +1,25 @@
+// Reset synchronizer with asynchronous assertion and synchronous release.
+module lsc_reset_sync (
+  input  logic clk,
+  input  logic raw_rst_n,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge raw_rst_n) begin
+    if (!raw_rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Test mode passes the raw reset so that scan controls every reset pin directly.
+  assign rst_n_out = test_mode ? raw_rst_n : stage2;
+
+endmodule

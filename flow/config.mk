@@ -1,0 +1,91 @@
+export LSC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export DESIGN_NAME = lsc
+export DESIGN_NICKNAME = lsc
+export PLATFORM = ihp-sg13g2
+
+# RUN
+export WORK_HOME = $(LSC_ROOT)/build/lsc
+export FLOW_VARIANT = base
+NUM_CORES ?= 4
+export NUM_CORES
+export OR_SEED = 1
+
+# SRAM VIEWS
+LSC_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LSC_SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(LSC_SRAMS),$(LSC_SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(LSC_SRAMS),$(LSC_SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(LSC_SRAMS),$(LSC_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(LSC_SRAMS),$(LSC_SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(LSC_SRAMS),$(LSC_SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# CORNERS
+# Synthesis maps against the slow corner, where the clock is judged.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# CONSTRAINTS
+# The flow SDC sources its parts relative to the project root, where make runs.
+# ORFS forgets SDC_FILE after synthesis, so the clock tree hook reads LSC_SDC.
+export SDC_FILE = $(LSC_ROOT)/constraints/flow.sdc
+export LSC_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+
+# SYNTHESIS
+# Every module is kept whole, so the registers that the timing plan duplicates
+# (store data copies for each group of eight buffer entries, decision flops
+# beside each pin) are not merged into one flop across the die. Wrappers also
+# keep their instance paths for the floorplan and scan hooks.
+LSC_DESIGN_JSON = $(LSC_ROOT)/design.json
+ifeq ($(origin VERILOG_FILES)$(wildcard $(LSC_DESIGN_JSON)),undefined$(LSC_DESIGN_JSON))
+  VERILOG_FILES := $(addprefix $(LSC_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LSC_DESIGN_JSON)))
+endif
+export VERILOG_FILES
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_REPEATABLE_BUILD = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# flow/floorplan.py sizes the core from synthesis; LSC_CELL_AREA = NUMBER
+# (um2, after scan, tree and repair) stands in for the report.
+export LSC_CELL_AREA ?= synth
+export PRE_FLOORPLAN_TCL = $(LSC_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LSC_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(LSC_ROOT)/flow/macro_place.tcl
+export TAPCELL_TCL = $(LSC_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(LSC_ROOT)/flow/pdn.tcl
+export MAKE_TRACKS = $(LSC_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL = $(LSC_ROOT)/flow/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+# Pins go on at 3_2 from the floorplan's bands; chains are stitched on the
+# placement without pins, before the timing-driven run.
+export PRE_IO_PLACEMENT_TCL = $(LSC_ROOT)/flow/io_pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LSC_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(LSC_ROOT)/flow/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(LSC_ROOT)/flow/place_report.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+# Hold is repaired with 30 ps to spare for the extraction difference at sign-off.
+export HOLD_SLACK_MARGIN = 0.03
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LSC_ROOT)/flow/post_cts.tcl
+
+# ROUTING
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,0 +1,55 @@
+FLOW_HOME ?= /opt/orfs/flow
+LSC_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk
+LSC_BUILD = build/lsc
+LSC_RESULTS = $(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/base
+LSC_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk
+
+.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-selftest
+
+# STAGES
+# Each stage reruns from the database that the previous stage saved under
+# build/lsc, which is built first if it is missing.
+synth:
+	$(LSC_ORFS) synth
+	ln -sf results/ihp-sg13g2/lsc/base/1_2_yosys.v $(LSC_BUILD)/synth.v
+
+floorplan:
+	$(LSC_ORFS) $(LSC_RESULTS)/1_synth.odb
+	$(LSC_ORFS) do-floorplan
+	ln -sf results/ihp-sg13g2/lsc/base/2_floorplan.odb $(LSC_BUILD)/floorplan.odb
+
+place:
+	$(LSC_ORFS) $(LSC_RESULTS)/2_floorplan.odb
+	$(LSC_ORFS) do-place
+	ln -sf results/ihp-sg13g2/lsc/base/3_place.odb $(LSC_BUILD)/placed.odb
+
+cts:
+	$(LSC_ORFS) $(LSC_RESULTS)/3_place.odb
+	$(LSC_ORFS) do-cts
+	ln -sf results/ihp-sg13g2/lsc/base/4_cts.odb $(LSC_BUILD)/cts.odb
+
+route:
+	$(LSC_ORFS) $(LSC_RESULTS)/4_cts.odb
+	$(LSC_ORFS) do-route
+	ln -sf results/ihp-sg13g2/lsc/base/5_route.odb $(LSC_BUILD)/routed.odb
+
+final:
+	$(LSC_ORFS) $(LSC_RESULTS)/5_route.odb
+	$(LSC_ORFS) do-finish do-gds
+	ln -sf results/ihp-sg13g2/lsc/base/6_final.odb $(LSC_BUILD)/final.odb
+	ln -sf results/ihp-sg13g2/lsc/base/6_final.gds $(LSC_BUILD)/final.gds
+
+# FLOORPLAN CHECK
+check-floorplan:
+	$(LSC_CHECK) --db $(LSC_RESULTS)/3_place.odb
+
+# The case holds one core A port on the south edge; the check must name it.
+check-floorplan-selftest:
+	@mkdir -p $(LSC_BUILD)
+	@if $(LSC_CHECK) --def tests/cases/wrong_pin_side.def --only pins > $(LSC_BUILD)/check_floorplan_selftest.log 2>&1; then \
+	  cat $(LSC_BUILD)/check_floorplan_selftest.log; echo "check-floorplan-selftest: a port on the wrong edge passed"; exit 1; \
+	elif grep -q "a_ld_valid.*south" $(LSC_BUILD)/check_floorplan_selftest.log; then \
+	  grep "FAIL" $(LSC_BUILD)/check_floorplan_selftest.log; echo "check-floorplan-selftest: caught"; \
+	else \
+	  cat $(LSC_BUILD)/check_floorplan_selftest.log; echo "check-floorplan-selftest: failed for another reason"; exit 1; \
+	fi

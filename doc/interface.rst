@@ -96,7 +96,7 @@ When the commit engine is idle and no bank is contended, the first word of an in
 
 ``sm_commit`` is high for exactly one cycle for each committed interval, in interval order. Two pulses are separated by at least one low cycle, so a pulse that would follow the previous one directly is delayed by one cycle. A pulse means that every word of the interval is in the TCM.
 
-The commit has priority over loads at a bank. The commit engine does not begin writing an interval while a load of either core is waiting for a bank, so a waiting load never reads a store that is younger than the load.
+The commit has priority over loads at a bank. The commit engine does not begin writing interval k while a load is waiting for its bank that was accepted before its own core's marker of k and has already taken its forwarded bytes (see Loads). A waiting load therefore never reads a store that is younger than the load, and loads alone can never hold the commit back for more than a few cycles.
 
 Loads
 -----
@@ -104,6 +104,8 @@ Loads
 A load is accepted on ``a_ld_valid`` and ``a_ld_ready``. The response comes on ``a_ld_rvalid`` with ``a_ld_rdata`` and ``a_ld_rerr``, in request order, without back-pressure. A load that finds its bank free is answered in cycle 5. A load that waits for its bank, for a held store (below) or for the frame memory is answered later, and ``a_ld_ready`` may fall while it waits.
 
 A TCM load (``a_ld_addr[11]`` = 0) returns the word at ``a_ld_addr[10:0]`` as core A sees it: every byte written by a store of core A accepted in an earlier cycle, and by no store accepted in the same or a later cycle, over the content of the TCM. A store and a load of the same core in the same cycle are therefore ordered load first. Stores of dropped intervals are not seen by loads accepted after the rollback. A load never sees the stores of the other core that are not yet committed.
+
+Each load takes its forwarded bytes from the core's coalescing buffer exactly once, in the first cycle in which every older store of the core has reached the buffer. A store accepted after a load that has not yet done this is held until it has, so a later store can delay a load only by its own wait for a buffer entry. Without contention and with no store waiting for an entry this happens in cycle 1.
 
 A single-bit error in the TCM word is corrected in the response and the memory is not rewritten. ``a_ld_rerr`` is 1 when the TCM word read for the load had an uncorrectable error, whether or not every byte was forwarded from the core's own uncommitted stores. The data is then the stored data bits with the forwarded bytes merged over them.
 
@@ -114,9 +116,9 @@ When both cores' loads want the same bank in one cycle, the bank alternates betw
 Frames
 ------
 
-Each core has two frame halves of 128 words: the working frame and the last verified frame. A frame record writes the working frame at its index. When an interval agrees, the working frame of each core becomes its verified frame and the old verified frame becomes the working frame for the next interval, with its old content. On a mismatch the halves stay as they are. Both frames are undefined after reset until written.
+Each core's frame memory has two halves of 128 words, and each word has its own verified copy in one of them. A frame record of word i writes the half that does not hold word i's verified copy, and marks the word as pending. When the interval agrees, every pending word's new copy becomes its verified copy. On a mismatch the pending copies are dropped and the verified copies stay. A word that an interval does not write therefore keeps the verified value of the last interval that wrote it. A word that has never been written by an agreed interval is undefined.
 
-Because a core may run one interval ahead of the other, its first frame record of interval k+1 is held at the record port until interval k has been decided. Both the verified frame of k-1 and the working frame of k are thus kept until the decision.
+Because a core may run one interval ahead of the other, its first frame record of interval k+1 is held at the record port until interval k has been decided. Both the verified copies and the pending copies of k are thus kept until the decision.
 
 Stall rules
 -----------
@@ -145,14 +147,14 @@ These are protocol errors of a core:
 - a restart marker while the core is not in rollback;
 - an interval that can never complete: a store waits aside for a buffer entry, a second store is held behind it, and every valid entry belongs to the core's own open interval; or the log is full and holds only the core's open interval.
 
-A protocol error makes the core's open interval fail. Every interval whose two markers were accepted no later than the erroneous record is still decided normally, and committed if it agrees. Then both cores are rolled back as for a mismatch and ``sm_protocol`` is high for one cycle in the first cycle of the rollback.
+A protocol error makes the core's open interval fail. Every interval whose two markers were accepted no later than the erroneous record is still decided normally, and committed if it agrees. Then both cores are rolled back as for a mismatch and ``sm_protocol`` is high for one cycle in the first cycle of the rollback. If one of the intervals decided first mismatches, that single rollback serves both, and ``sm_mismatch`` and ``sm_protocol`` are both high in its first cycle. MISMATCH_COUNT and PROTOCOL_COUNT then both count, and ROLLBACK_COUNT counts one.
 
 Rollback
 --------
 
-On a mismatch or a protocol error both cores roll back. All intervals that are not yet decided are dropped, with their stores, buffer entries, CRCs and working frames. Intervals already decided are still written into the TCM. ``a_rollback`` and ``b_rollback`` stay high until each core's restart marker. Records of a core in rollback are accepted and dropped, including markers. The rollback output of a core falls in cycle 2 after the handshake of its restart marker, and records accepted from cycle 1 on belong to the first interval after the restart. The sequence number of a restart marker is ignored. Loads are served during a rollback. A load in flight when the rollback starts may return data of a dropped store.
+On a mismatch or a protocol error both cores roll back. All intervals that are not yet decided are dropped, with their stores, buffer entries, CRCs and working frames. Intervals already decided are still written into the TCM. ``a_rollback`` and ``b_rollback`` stay high until each core's restart marker. Records of a core in rollback are accepted and dropped, including markers. The rollback output of a core falls in cycle 2 after the handshake of its restart marker, and records accepted from cycle 1 on belong to the first interval after the restart. The sequence number of a restart marker is ignored. If a new rollback starts in cycle 0 or 1 after a core's restart marker, the rollback output of that core stays high and the restart marker does not count, so a core whose rollback is still high in cycle 2 after its restart marker must send another one. Loads are served during a rollback. A load accepted no later than the first cycle of a rollback (the cycle in which the rollback outputs rise) may return data of a dropped store. Later loads never do.
 
-The register file counts rollbacks since the last commit (STATUS.RETRY_COUNT). A commit clears the count, and a commit and a rollback in the same cycle leave it at 1. When a rollback leaves the count at or above RETRY_LIMIT (not 0), the block enters the retry hold: both rollback outputs and ``sm_protocol`` stay high and STATUS.HOLD_RETRY is set until ``rst_n``. A repeated interval that can never pass, such as one over the buffer depth or one over a stuck log bit, is reported this way.
+The register file counts rollbacks since the last commit (STATUS.RETRY_COUNT). An agreeing decision clears the count, and an agreeing decision and a rollback in the same cycle leave it at 1. When a rollback leaves the count at or above RETRY_LIMIT (not 0), the block enters the retry hold: both rollback outputs and ``sm_protocol`` stay high and STATUS.HOLD_RETRY is set until ``rst_n``. A repeated interval that can never pass, such as one over the buffer depth or one over a stuck log bit, is reported this way.
 
 Error detection
 ---------------

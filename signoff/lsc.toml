@@ -2,18 +2,18 @@ include = "signoff/lsc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/lsc/results/1_synth.v"
-odb = "build/lsc/results/6_final.odb"
-gds = "build/lsc/results/6_final.gds"
+synth = "build/lsc/synth.v"
+odb = "build/lsc/final.odb"
+gds = "build/lsc/final.gds"
 
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/lsc_func.sdc"]
+sdc = ["constraints/clocks_func.sdc", "constraints/mode_func.sdc", "constraints/lsc.sdc", "constraints/scan.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lsc_shift.sdc"]
+sdc = ["constraints/clocks_shift.sdc", "constraints/mode_shift.sdc", "constraints/lsc.sdc", "constraints/scan.sdc"]
 
 # MACROS
 [[macro]]
@@ -41,3 +41,44 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers during scan shift"
+
+# PORTS IN SHIFT MODE AND DFT PORTS
+# Shift mode keeps the functional budgets on the functional ports.
+[[timing.port]]
+name = ["a_rollback", "b_rollback", "sm_*"]
+modes = ["shift"]
+output_ns = [0.0, 4.1]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["a_*", "b_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "rp_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# The tester drives the scan ports beside the cores' budgets.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["clk", "reg_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["rst_n", "reg_rst_n"]
+driver = "sg13g2_buf_2"

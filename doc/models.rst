@@ -1,0 +1,248 @@
+Protocol models
+===============
+
+The interval protocol and the buffer, log, commit and load pipeline are model-checked in Murphi before the RTL of ``lsc_coal_buf``, ``lsc_compare`` and ``lsc_commit`` is written. The models are ``murphi/interval.m`` (messages between the two cores and the checker) and ``murphi/pipeline.m`` (one lane, the commit engine and the TCM banks, cycle by cycle). ``make model`` generates C with rumur, compiles it with ``cc -O2 -mcx16 -pthread`` and runs every configuration. It fails when a model finds an error or gives no result within 300 s. ``make model-bugs`` runs each model with one planted bug or one rule as first planned and fails unless every one of them is caught. Neither target runs in CI.
+
+Both models use rumur's own checks for undefined reads and range overflow, so every idle field (a free buffer entry, an empty P, an empty load stage, an unused log slot) is undefined rather than left at a stale value.
+
+Interval model
+--------------
+
+Two cores (a symmetric pair) run a program of three intervals. In each interval a core sends one store with a data value, an optional block ID, an optional canonical frame word with a value, and the marker. At any point either core can send an illegal record or a restart marker outside rollback, which is a protocol error. The checker keeps, per core and undecided interval, the logged store, the block ID, the canonical count and the marker. It compares a store when the trailing core sends it and a frame word against the other core's working half when the second core sends it, and decides the oldest interval once both markers are in. It implements the hold rules as the ready of the record port:
+
+* a record of interval k+2 waits until k is decided;
+* a frame word of interval k+1 waits until k is decided;
+* after a protocol error, the intervals whose two markers were accepted before the error are decided, then both cores roll back;
+* rollbacks since the last agreement are counted, and at the retry limit both cores are held.
+
+A record that the checker does not expect in its state (a record beyond two undecided intervals, a frame word of k+1 before k is decided) stops the check with an error.
+
+The model checks that:
+
+* an interval agrees only if both cores sent the same content (a ghost copy of what each core sent);
+* a frame word is never compared against the other core's frame of a different interval;
+* the verified frame half always holds the frame of the last agreed interval that sent one, and a core restarts from it and from the interval after the last agreed one;
+* no core holds records of more than two undecided intervals;
+* from every reachable state, the program can still complete with every interval agreed, or the block is in the retry hold (rumur liveness, which also rules out deadlock).
+
+Pipeline model
+--------------
+
+The pipeline model is one lane (core A) with its tables, the shared commit engine and two TCM banks (word w in bank w). Core B appears only as loads to bank 0, because its log holds the same agreed records and its loads meet core A only at the arbiter. Every rule firing is one clock cycle, with the inputs of that cycle as rule parameters: the record at core A's port, a load of core A, a load of core B and the decision of the oldest closed interval (agree or mismatch).
+
+.. list-table:: Modelled state
+   :header-rows: 1
+
+   * - item
+     - contents
+   * - R1 and the second register
+     - store or marker, word, strobes, data, interval; held flag
+   * - P
+     - word, strobes, data, log index, interval
+   * - buffer entries
+     - word, interval tag, strobes, data, log index of the latest store
+   * - log
+     - ring of entries with head and count; full holds the store at R1
+   * - commit engine
+     - interval being drained, merge read done, first write done, sm_commit
+   * - load stages
+     - L0 and L1: word, count of older stores still to reach the buffer, lookup done, forwarded mask and bytes, interval at the handshake
+   * - arbiter
+     - per bank, which core wins the next tie
+
+The buffer lookup, the arbiter and the TCM write see the state at the start of the cycle and all updates land at the edge, as in the RTL. L2 to L4 are not modelled, because nothing after the TCM read reads shared state. A load is checked in the cycle its bank is granted: its TCM word merged with its forwarded bytes must equal the value of its word after every store that core A sent before it (a store in the same cycle is younger). Every store inverts the bytes it writes, so a lost or an extra store always shows in the value.
+
+The model checks:
+
+* the load value above;
+* an entry is never freed before the TCM write of its latest store, and never outlives its interval;
+* an entry's tag names its own interval, two entries never share a word and a tag, and a store never coalesces into another interval's entry;
+* the TCM is written in log order, by agreed intervals only;
+* sm_commit never runs ahead of the finished intervals, and the wind-down path below gives every finished interval its pulse;
+* the first write of an interval is held by older loads for at most three cycles;
+* no deadlock: from every state, a wind-down path (the core only sends markers, the checker agrees every closed interval, no new loads) must reach rest, and a state on that path that stops changing is reported by rumur's deadlock check.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - interval
+     - pipeline
+     - pipeline_tags
+   * - intervals in the program
+     - 3
+     - 2
+     - 3
+   * - buffer entries
+     - not modelled
+     - 2
+     - 1
+   * - log entries
+     - one store per interval
+     - 3
+     - 2
+   * - intervals resident (tag width)
+     - not modelled
+     - 2 (1 bit)
+     - 2 (1 bit)
+   * - words, bytes per word, data
+     - one store, one frame word, 2 values
+     - 2 words, 2 bytes, 1 bit per byte
+     - same
+   * - banks
+     - not modelled
+     - 2
+     - 2
+   * - retry limit
+     - 2
+     - not modelled
+     - not modelled
+
+The full pipeline configuration (2 entries, 3 log entries, 3 intervals) explored over 20 million states without finishing in five minutes, so it runs as two configurations. ``pipeline`` has two buffer entries, which forwarding between two intervals of one word needs. ``pipeline_tags`` has three intervals, which the hold of interval k+2 until k has finished its TCM writes and the over-depth protocol error need. The tag is reduced with the resident limit, so two intervals share a one-bit tag. At that size the hold of k+2 until k is decided is implied by the tag hold.
+
+Results
+-------
+
+.. list-table:: make model
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time (s)
+     - result
+   * - interval
+     - 9,461,925
+     - 57,100,775
+     - 117
+     - no error
+   * - pipeline
+     - 7,396,800
+     - 44,092,153
+     - 84
+     - no error
+   * - pipeline_tags
+     - 13,308,564
+     - 88,215,724
+     - 135
+     - no error
+
+The runs used the 15 threads of the build machine, and the times are the checkers' own. The interval time includes the liveness proof, which takes about 90 of the 117 s. Every planted bug and old rule in ``make model-bugs`` is caught within 7 s.
+
+.. list-table:: make model-bugs
+   :header-rows: 1
+
+   * - switch
+     - model
+     - what fails
+   * - ``BUG_NO_FRAME_HOLD``
+     - interval
+     - a frame word of k is compared against the other core's frame of k+1
+   * - ``BUG_SKIP_ENTRY_COMPARE``
+     - interval
+     - an interval with different store values agrees
+   * - ``SWAP_WHOLE_FRAME``
+     - interval
+     - the verified frame is not the last agreed one (finding 1)
+   * - ``BUG_EARLY_RELEASE``
+     - pipeline
+     - a load misses the later of two coalesced stores
+   * - ``BUG_NO_TAG_LIMIT``
+     - pipeline_tags
+     - a store of interval k+2 coalesces into the entry of draining interval k
+   * - ``LOOKUP_AT_L1``
+     - pipeline
+     - a load sees a store accepted in its own cycle (finding 2)
+   * - ``BEGIN_ANY_LOAD``
+     - pipeline
+     - the first write of a decided interval is held by loads without end (finding 3)
+
+Each switch is a constant that defaults to false. The ``BUG_`` switches plant a fault, and the other two restore a rule as it was first planned.
+
+Findings
+--------
+
+Three counterexamples showed faults in the rules themselves. The models now implement the proposed rules, and the switches above bring back the old ones. The other counterexamples met while the models were written were slips in the models (an expected load value that counted a store of the same cycle, and one that counted a store dropped as a protocol error).
+
+Finding 1: the frame swap restores a stale frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After reset, half 0 holds the verified frame and half 1 is undefined. In interval 1 both cores send a store and a marker but no frame word. The interval agrees and the halves swap, so the verified half is now half 1, which holds no frame. A rollback in interval 2 would restore it. In general, any frame word that interval k does not rewrite (a canonical word beyond the count the cores sent, or any non-canonical word) is restored from interval k-2 after a later rollback.
+
+Proposed rule: each core keeps one select bit and one pending bit per frame word. A frame word record writes the half that does not hold the verified copy of that word and sets its pending bit. On agreement the select bit of every pending word flips and the pending bits clear. On a mismatch only the pending bits clear. A verified-frame load and the restore read each word from the half that its select bit names, and the frame compare reads the other half. This costs 256 flops per core.
+
+Finding 2: a load held in L0 looks up the buffer too late
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Core A's load Y of word 0 reaches L1, makes its lookup and loses bank 0 to core B. In that same cycle core A sends a load Z of word 0 and a store S to word 0. Z is held in L0 behind Y, and S is younger than Z (load first). In the next cycle S updates the buffer and Y is granted. Z enters L1 one cycle later, makes its lookup, forwards the byte of S and returns the new value. The rule that a load sees no store accepted in its own cycle is broken whenever a load waits in L0, which bank contention alone can cause.
+
+Proposed rule: every load carries the count (0 to 3) of stores accepted before it that are still in P, in R1 or in the second register, decremented as each reaches the buffer or is dropped from P. The lookup is made in the first cycle in which the count is zero, whether the load is in L1 or held in L0, one lookup per cycle with the older load first. While a load has not made its lookup, a store accepted after it is held at R1. Without P or contention the lookup stays in cycle 1, so the load latency does not change. This replaces the rule that the load path holds at L1 while a store is held.
+
+Finding 3: the commit start waits for loads without end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Interval 2 holds one store to word 0 and is decided while both cores load bank 0 in every cycle. The arbiter alternates, so in every cycle one core's load is waiting for bank 0, and the rule that the commit does not begin an interval's TCM writes while a load waits at L1 keeps the commit from starting. sm_commit never comes, and the record port stalls once the log is full or interval k+2 arrives. Both cores loading one bank every cycle is an ordinary workload for two cores that run the same task.
+
+Proposed rule: the commit does not begin the TCM writes of interval k (its first write, or the read of a first partial store) while a load of either core that was accepted before that core's marker of k has made its lookup and has not been granted its bank. Every load carries its core's interval number at the handshake. The two-bit tag is enough, compared modulo 4. Only such loads can miss a younger store, and none are accepted after the marker, so the wait is bounded. The model never saw it exceed three cycles. A load that waits for its lookup must not hold the commit, because a load waiting for P, P waiting for a freed entry and the entry waiting for the commit would then wait for each other. We argued this case and did not run it as a variant.
+
+Modelling decisions
+-------------------
+
+The rules left these points open, and the models settle them as stated. The specification must state each one.
+
+* A record held by the interval limits is held at R1 like a store that finds no room, including markers, and the second register catches one more record.
+* The forwarding priority (youngest interval first) is taken from interval order. With a two-bit tag the RTL must rank tags relative to the oldest unfinished interval.
+* The first access of an interval, for the commit-start rule, is the merge read when its first store is partial.
+* After an over-depth protocol error the erroneous store is dropped. A load accepted in the same cycle counts it in its expected value, so the model exempts that load. Loads accepted between the error and the rollback must return the poisoned interval's data, and the model checks that they do.
+* Loads in L0 or L1 at a rollback are not checked. This is the allowance for loads in flight at the decision, which can return data of the dropped interval. Loads granted before the rollback are checked against every older store, dropped or not.
+* RETRY_COUNT is cleared at the agreement decision, not at the sm_commit pulse. With the other reading, an interval that agrees just before a mismatch can still let the retry hold begin.
+* When a protocol error is pending and an interval that is decided before the rollback mismatches, there is one rollback, and the pending error is cleared with it. The rules do not say whether sm_protocol also pulses.
+* A record that the checker drops (during rollback or after a protocol error, including an illegal record) has no further effect.
+* In the pipeline model a decision can come in any cycle after the marker leaves R1, which is earlier than the real five cycles, and core A restarts at once after a rollback.
+
+Two rules disagree between the architecture plan and the behavioural rules. The plan keeps two intervals per lane with a one-bit tag, while the rules keep four with a two-bit tag. The models use two and a one-bit tag, which is the same rule at reduced width. The plan also holds the load path at L1 while a store is held, which finding 2 replaces.
+
+Neither model covers the rollback output at the pins. If a new rollback starts in cycle 0 or 1 after a core's restart marker, the output never falls, and a core that only watches for a rising edge does not send another restart marker. Its records are then dropped without end while the other core waits for a decision. The rule must say that the output stays high in that case and that a core must treat its rollback output as a new rollback when it is high in cycle 2 or later after its restart marker.
+
+What the models leave out
+-------------------------
+
+* Interval model: cycle timing, the commit drain (agreement counts as the commit), SECDED and uncorrectable reads (at this level they act as a mismatch), marker sequence numbers, block ID values (presence only), more than one store or frame word per interval, the hold for an uncorrectable commit read.
+* Pipeline model: core B's lane and loads to bank 1, the compare engine, the second log copy and commit read retries, SECDED and error injection, frame memory loads, L2 to L4, the retry limit, partial stores to word 1 and the strobe pattern 10.
+* Both: the register port and the resets.
+
+Testbench cases
+---------------
+
+Each counterexample becomes a directed test. The first three check the findings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - stimulus
+     - expected
+   * - frame_kept_without_words
+     - interval k-1 writes frame word 0, interval k writes no frame word and agrees, interval k+1 mismatches
+     - a verified-frame load of word 0 after the rollback returns the value from interval k-1
+   * - load_held_in_l0
+     - core B loads bank b every cycle, core A's load of word w loses the tie, and in that cycle core A sends a second load of w and a store to w
+     - the second load returns the old value, and a later load returns the new one
+   * - commit_under_load
+     - both cores load the bank of an interval's only store in every cycle while the interval is decided
+     - sm_commit within a few cycles of the decision, and the record port keeps running
+   * - frame_hold
+     - core A sends frame word 0 and the marker of k, then frame word 0 of k+1, before core B sends its frame word of k
+     - core A's port stalls until k is decided, and k is compared against A's frame of k
+   * - single_store_differs
+     - the two cores send one store each with different data
+     - mismatch and rollback, and the TCM word is unchanged
+   * - coalesced_release
+     - two stores to one word in one interval, then loads of that word in every cycle of its drain
+     - every load returns the later store
+   * - tag_reuse
+     - a long interval k with a store to word w, a short k+1, then stores of k+2 to w and to a new word while k drains, then loads of both
+     - the k+2 port stalls until k has finished its TCM writes, and both loads return the k+2 values

@@ -168,7 +168,7 @@ Each log entry is protected by a (64,57) SECDED code and each TCM word by a (39,
 Error injection
 ---------------
 
-INJ_CTRL selects a target and arms the injection. The next write to that target has the bits set in INJ_MASK_HI and INJ_MASK_LO inverted in its codeword, and the ARM bit clears in that cycle. A log target applies to the next store written into that core's log, a frame target to the next frame record of that core, and the TCM target to the next TCM write of the commit engine.
+INJ_CTRL selects a target and arms the injection. The next write to that target has the bits set in INJ_MASK_HI and INJ_MASK_LO inverted in its codeword, and the ARM bit clears in that cycle. A log target applies to the next store written into that core's log, a frame target to the next frame record of that core, and the TCM target to the next TCM write of the commit engine. The target both logs applies the same mask to the next store written into each of the two logs, and ARM clears when both have been written. It is the only way to make both copies of an agreed store bad, because a compare read finds a bad leading copy before the decision. Both cores must then send that store in the same cycle, so that it is compared from the live records.
 
 ===========  ==============================================================
 Codeword     Bits
@@ -202,7 +202,7 @@ Index  Name                 Access  Content
 0x0B   PROTOCOL_COUNT       RO/WC   [15:0] protocol-error rollbacks
 0x0C   COMMIT_COUNT         RO/WC   [15:0] committed intervals, counted at ``sm_commit``
 0x0D   ROLLBACK_COUNT       RO/WC   [15:0] rollbacks of any cause
-0x10   INJ_CTRL             RW      [2:0] target (0 none, 1 log A, 2 log B, 3 frame A, 4 frame B, 5 TCM), [3] ARM
+0x10   INJ_CTRL             RW      [2:0] target (0 none, 1 log A, 2 log B, 3 frame A, 4 frame B, 5 TCM, 6 both logs), [3] ARM
 0x11   INJ_MASK_LO          RW      [31:0] codeword bits [31:0] to invert
 0x12   INJ_MASK_HI          RW      [31:0] codeword bits [63:32] to invert
 =====  ===================  ======  ==================================================================

@@ -1,0 +1,66 @@
+# TESTBENCH AND REFERENCE MODEL
+
+PDK_ROOT    ?= /opt/pdk
+PYTHON      ?= python3
+VERILATOR   ?= verilator
+BENCH_DIR   ?= build/tb
+BENCH_JOBS  ?= 4
+PERIOD_NS   ?= 7.518
+
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+RTL_SOURCES   := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+BENCH_SOURCES := tb/lsc_tb_pkg.sv tb/lsc_tb.sv
+MACRO_MODELS  := $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                 $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                 $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+                 $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Runs by log name, with their plusargs
+BENCH_RUNS := workload:+test=workload+seed=1 \
+              random1:+test=random+seed=11 \
+              random2:+test=random+seed=12 \
+              mismatch:+test=mismatch+seed=3 \
+              partial:+test=partial+seed=4 \
+              errors:+test=errors+seed=5 \
+              limits:+test=limits+seed=6 \
+              order:+test=order+seed=7 \
+              regs:+test=regs+seed=8 \
+              reset:+test=reset+seed=9 \
+              model:+test=model+seed=10
+
+BENCH_BINARY := $(BENCH_DIR)/Vlsc_tb
+
+.PHONY: bench bench-build model-check
+
+# Same Verilator settings as the sign-off bench check, with -O1 for the C++
+$(BENCH_BINARY): $(RTL_SOURCES) $(BENCH_SOURCES)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --x-initial unique --x-assign unique -DFUNCTIONAL --top-module lsc_tb \
+	  -j $(BENCH_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Mdir $(BENCH_DIR) -o Vlsc_tb \
+	  $(BENCH_SOURCES) $(RTL_SOURCES) $(MACRO_MODELS) $(CELL_MODELS)
+
+bench-build: $(BENCH_BINARY)
+
+# Every run must end on BENCH PASS; all runs are tried before the target fails.
+bench: $(BENCH_BINARY)
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$${run%%:*}; args=$$(echo $${run#*:} | sed 's/+/ +/g'); \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BINARY) +verilator+seed+1 $$args +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$name.log | tail -1); \
+	  printf '%-10s %-28s %6.1f s  %s\n' $$name "$$args" $$(awk "BEGIN { print $$end - $$start }") "$${last:-no verdict}"; \
+	  grep '^FIGURE' $(BENCH_DIR)/$$name.log || true; \
+	  grep -v -e '^- ' -e '^FIGURE' $(BENCH_DIR)/$$name.log | tail -1 | grep -qx 'BENCH PASS' || status=1; \
+	  grep -q '^BENCH FAIL' $(BENCH_DIR)/$$name.log && status=1; \
+	done; \
+	exit $$status
+
+model-check:
+	$(PYTHON) model/lsc_model.py selftest
+	! $(PYTHON) model/lsc_model.py selftest --wrong > /dev/null
+	$(PYTHON) model/lsc_model.py check --seed 1

@@ -1,0 +1,2850 @@
+`timescale 1ns / 1ps
+
+module lsc_tb;
+  import lsc_tb_pkg::*;
+
+  localparam int COAL_DEPTH = 48;
+  localparam int WORDS      = 2048;
+  localparam int MAX_CYCLES = 300000;
+  localparam int MAX_PRINTS = 40;
+
+  // CLOCKS AND RESETS
+  real   clk_period_ns = 7.518;
+  real   reg_period_ns = 20.0;
+  logic  clk = 1'b0;
+  logic  reg_clk = 1'b0;
+  logic  rst_n = 1'b0;
+  logic  reg_rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // The register clock starts 3.3 ns late so that the two clocks do not start aligned.
+  initial begin
+    #3.3;
+    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // PORTS
+  logic        rec_valid [2];
+  logic [55:0] rec_data  [2];
+  logic        rec_ready [2];
+  logic        ld_valid  [2];
+  logic [11:0] ld_addr   [2];
+  logic        ld_ready  [2];
+  logic        ld_rvalid [2];
+  logic [31:0] ld_rdata  [2];
+  logic        ld_rerr   [2];
+  logic        rollback  [2];
+  logic        rp_req = 1'b0;
+  logic        rp_we = 1'b0;
+  logic [7:0]  rp_addr = 8'd0;
+  logic [31:0] rp_wdata = 32'd0;
+  logic        rp_ack;
+  logic [31:0] rp_rdata;
+  logic        sm_commit;
+  logic        sm_mismatch;
+  logic        sm_corrected;
+  logic        sm_uncorrectable;
+  logic        sm_protocol;
+  logic [7:0]  scan_out;
+
+  lsc dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .reg_clk          (reg_clk),
+    .reg_rst_n        (reg_rst_n),
+    .a_rec_valid      (rec_valid[0]),
+    .a_rec_ready      (rec_ready[0]),
+    .a_rec_data       (rec_data[0]),
+    .a_ld_valid       (ld_valid[0]),
+    .a_ld_ready       (ld_ready[0]),
+    .a_ld_addr        (ld_addr[0]),
+    .a_ld_rvalid      (ld_rvalid[0]),
+    .a_ld_rdata       (ld_rdata[0]),
+    .a_ld_rerr        (ld_rerr[0]),
+    .a_rollback       (rollback[0]),
+    .b_rec_valid      (rec_valid[1]),
+    .b_rec_ready      (rec_ready[1]),
+    .b_rec_data       (rec_data[1]),
+    .b_ld_valid       (ld_valid[1]),
+    .b_ld_ready       (ld_ready[1]),
+    .b_ld_addr        (ld_addr[1]),
+    .b_ld_rvalid      (ld_rvalid[1]),
+    .b_ld_rdata       (ld_rdata[1]),
+    .b_ld_rerr        (ld_rerr[1]),
+    .b_rollback       (rollback[1]),
+    .rp_req           (rp_req),
+    .rp_we            (rp_we),
+    .rp_addr          (rp_addr),
+    .rp_wdata         (rp_wdata),
+    .rp_ack           (rp_ack),
+    .rp_rdata         (rp_rdata),
+    .sm_commit        (sm_commit),
+    .sm_mismatch      (sm_mismatch),
+    .sm_corrected     (sm_corrected),
+    .sm_uncorrectable (sm_uncorrectable),
+    .sm_protocol      (sm_protocol),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          (8'd0),
+    .scan_out         (scan_out)
+  );
+
+  // RUN CONTROL
+  string test_name;
+  int    seed = 1;
+  int    cycle = 0;
+  int    errors = 0;
+  bit    monitor_on = 1'b0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  initial begin
+    #(2.0e6);
+    $display("BENCH FAIL watchdog at cycle %0d", cycle);
+    $finish;
+  end
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= MAX_PRINTS)
+      $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+  endtask
+
+  function automatic string core_name(int core);
+    return core == 0 ? "A" : "B";
+  endfunction
+
+  // CONFIGURATION SEEN BY THE MODEL
+  logic [6:0]  region = 7'd0;
+  int          canon_len = 0;
+  int          retry_limit = 4;
+  int          inj_target = INJ_NONE;
+  logic [63:0] inj_mask = 64'd0;
+  bit          inj_armed = 1'b0;
+  bit          faults_seen = 1'b0;
+  int          fault_window_end = -1;
+
+  // MEMORY VIEWS
+  logic [31:0] view [2][WORDS];        // what each core's loads return
+  logic [3:0]  view_known [2][WORDS];
+  logic [31:0] image [WORDS];          // TCM after every agreed interval
+  logic [3:0]  image_known [WORDS];
+  int          tcm_state [WORDS];      // 0 clean, 1 single error, 2 uncorrectable
+  logic [31:0] tcm_raw [WORDS];
+  bit          tcm_written [WORDS];
+  int          tcm_pending [WORDS];
+  int          next_state [WORDS];     // state once every decided interval is written
+  logic [31:0] next_raw [WORDS];
+  bit          next_written [WORDS];
+  logic [31:0] frame_verified [2][128];  // value of the last agreed interval that wrote the word
+  bit          frame_known [2][128];
+
+  // INTERVAL STATE
+  Interval     intervals [2][int];
+  int          current_interval [2];
+  int          restart_base = 0;
+  bit          in_rollback [2];
+  bit          dropping [2];
+  bit          rollback_pending = 1'b0;
+  bit          protocol_pending = 1'b0;
+  bit          hold_retry = 1'b0;
+  int          hold_from = -1;
+  int          retry_count = 0;
+  logic [31:0] last_crc [2];
+  logic [15:0] last_seq = 16'd0;
+  logic [15:0] seq_next = 16'd1;
+
+  Decision     commit_queue[$];
+  Decision     rollback_queue[$];
+  Decision     verify_queue[$];
+  Decision     decisions[$];
+  LoadItem     in_flight [2][$];
+  LoadItem     loads[$];
+  bit          keep_loads = 1'b0;
+
+  // PIN EXPECTATIONS
+  int          pin_state [2];
+  int          fall_at [2];
+  int          mismatch_pulse_at = -1;
+  int          protocol_pulse_at = -1;
+  bit          last_sm_commit = 1'b0;
+  int          reset_release = -100;
+  bit          in_reset = 1'b1;
+  realtime     rst_release_time = 0;
+  int          reset_start = 0;
+
+  // EVENT COUNTS
+  int          count_mismatch = 0;
+  int          count_commit = 0;
+  int          count_rollback = 0;
+  int          rollbacks_started = 0;
+  int          count_protocol = 0;
+  int          pin_corrected = 0;
+  int          pin_uncorrectable = 0;
+
+  // DRIVERS
+  logic [55:0] record_queue [2][$];
+  int          record_gap [2][$];
+  int          record_flag [2][$];
+  int          gap_left [2];
+  logic [11:0] load_queue [2][$];
+  int          load_gap [2][$];
+  int          load_gap_left [2];
+  int          auto_load [2];             // 0 off, 1 any bank, 2 banks of one parity per core
+  int          auto_frame_pct = 0;
+  int          auto_frame_range = 4;
+  bit          auto_restart [2];
+  int          restart_gap_min = 0;
+  int          restart_gap_max = 0;
+  int          hot_words[$];
+  int          record_log [2][$];       // handshake cycle of every record
+  int          load_log [2][$];         // handshake cycle of every load
+
+  // MEASUREMENT
+  bit          measuring = 1'b0;
+  int          valid_cycles [2];
+  int          accepted [2];
+  bit          rec_stall [2][MAX_CYCLES];
+  int          canon_handshake [2][$];
+
+  // ------------------------------------------------------------------
+  // MODEL RESET
+  // ------------------------------------------------------------------
+
+  task automatic model_reset();
+    foreach (commit_queue[i])
+      foreach (commit_queue[i].tcm_word[j]) begin
+        image_known[commit_queue[i].tcm_word[j]] = 4'h0;
+        tcm_written[commit_queue[i].tcm_word[j]] = 1'b0;
+      end
+    for (int w = 0; w < WORDS; w++) begin
+      tcm_pending[w] = 0;
+      if (!tcm_written[w])
+        tcm_state[w] = 0;
+      next_state[w] = tcm_state[w];
+      next_raw[w] = tcm_raw[w];
+      next_written[w] = tcm_written[w];
+    end
+    for (int x = 0; x < 2; x++) begin
+      for (int w = 0; w < WORDS; w++) begin
+        view[x][w] = image[w];
+        view_known[x][w] = image_known[w];
+      end
+      for (int i = 0; i < 128; i++)
+        frame_known[x][i] = 1'b0;
+      intervals[x].delete();
+      current_interval[x] = 0;
+      in_rollback[x] = 1'b0;
+      dropping[x] = 1'b0;
+      in_flight[x].delete();
+      pin_state[x] = 0;
+      fall_at[x] = -1;
+      last_crc[x] = 32'd0;
+      gap_left[x] = -1;
+      load_gap_left[x] = -1;
+    end
+    commit_queue.delete();
+    rollback_queue.delete();
+    verify_queue.delete();
+    restart_base = 0;
+    rollback_pending = 1'b0;
+    protocol_pending = 1'b0;
+    hold_retry = 1'b0;
+    hold_from = -1;
+    retry_count = 0;
+    last_seq = 16'd0;
+    region = 7'd0;
+    canon_len = 0;
+    retry_limit = 4;
+    inj_target = INJ_NONE;
+    inj_mask = 64'd0;
+    inj_armed = 1'b0;
+    count_mismatch = 0;
+    count_commit = 0;
+    count_rollback = 0;
+    count_protocol = 0;
+    pin_corrected = 0;
+    pin_uncorrectable = 0;
+    mismatch_pulse_at = -1;
+    protocol_pulse_at = -1;
+  endtask
+
+  initial begin
+    for (int w = 0; w < WORDS; w++) begin
+      image[w] = 32'd0;
+      image_known[w] = 4'h0;
+      tcm_state[w] = 0;
+      tcm_raw[w] = 32'd0;
+      tcm_written[w] = 1'b0;
+    end
+    for (int x = 0; x < 2; x++) begin
+      rec_valid[x] = 1'b0;
+      rec_data[x] = 56'd0;
+      ld_valid[x] = 1'b0;
+      ld_addr[x] = 12'd0;
+      auto_load[x] = 0;
+      auto_restart[x] = 1'b1;
+      valid_cycles[x] = 0;
+      accepted[x] = 0;
+    end
+    model_reset();
+  end
+
+  // ------------------------------------------------------------------
+  // MODEL OF LOADS
+  // ------------------------------------------------------------------
+
+  function automatic logic [31:0] byte_mask(logic [3:0] known);
+    return {{8{known[3]}}, {8{known[2]}}, {8{known[1]}}, {8{known[0]}}};
+  endfunction
+
+  task automatic load_issued(int core, logic [11:0] address);
+    LoadItem item = new;
+    int w;
+    item.core = core;
+    item.issued = cycle;
+    item.address = address;
+    item.expect_rerr = 1'b0;
+    item.other_known = 4'h0;
+    if (address[11]) begin
+      item.frame = 1'b1;
+      item.expect_data = frame_verified[core][address[6:0]];
+      item.expect_known = frame_known[core][address[6:0]] ? 4'hF : 4'h0;
+      item.check_rerr = 1'b1;
+    end else begin
+      w = address[10:0];
+      item.expect_data = view[core][w];
+      item.expect_known = view_known[core][w];
+      // Whether stores after a protocol error still reach the buffer before the
+      // rollback is not specified, so loads in that window are not judged.
+      if (dropping[core])
+        item.expect_known = 4'h0;
+      item.check_rerr = tcm_written[w] && tcm_pending[w] == 0;
+      // A word never written since power-up may hold any code word.
+      if (!tcm_written[w])
+        fault_window_end = cycle + 100;
+      item.expect_rerr = tcm_state[w] == 2;
+      if (tcm_state[w] == 2 || next_state[w] == 2) begin
+        // The bytes forwarded from this core's buffer are not visible here,
+        // so either the raw TCM word or the core's view is accepted.
+        item.other_data = item.expect_data;
+        item.other_known = item.expect_known;
+        item.has_other = 1'b1;
+        item.expect_data = tcm_state[w] == 2 ? tcm_raw[w] : next_raw[w];
+        item.expect_known = 4'hF;
+      end
+    end
+    in_flight[core].push_back(item);
+    if (keep_loads)
+      loads.push_back(item);
+  endtask
+
+  task automatic load_answered(int core);
+    LoadItem item;
+    logic [31:0] mask;
+    logic [31:0] other_mask;
+    bit data_ok;
+    if (in_flight[core].size() == 0) begin
+      fail($sformatf("core %s load response with no load outstanding", core_name(core)));
+      return;
+    end
+    item = in_flight[core].pop_front();
+    item.answered = cycle;
+    item.got_data = ld_rdata[core];
+    item.got_rerr = ld_rerr[core];
+    mask = byte_mask(item.expect_known);
+    other_mask = byte_mask(item.other_known);
+    data_ok = ((item.got_data & mask) == (item.expect_data & mask));
+    if (!data_ok && item.has_other)
+      data_ok = ((item.got_data & other_mask) == (item.other_data & other_mask));
+    if (!data_ok)
+      fail($sformatf("core %s load %s%0d issued %0d: data %08x, expected %08x (bytes %b) or %08x (bytes %b)",
+                     core_name(core), item.frame ? "frame " : "word ", item.frame ? item.address[6:0] : item.address[10:0],
+                     item.issued, item.got_data, item.expect_data, item.expect_known, item.other_data, item.other_known));
+    if (item.check_rerr && item.got_rerr != item.expect_rerr)
+      fail($sformatf("core %s load of %03x issued %0d: rerr %0d, expected %0d",
+                     core_name(core), item.address, item.issued, item.got_rerr, item.expect_rerr));
+  endtask
+
+  // ------------------------------------------------------------------
+  // MODEL OF RECORDS
+  // ------------------------------------------------------------------
+
+  function automatic Interval open_interval(int core);
+    if (!intervals[core].exists(current_interval[core]))
+      intervals[core][current_interval[core]] = new;
+    return intervals[core][current_interval[core]];
+  endfunction
+
+  function automatic int canon_limit();
+    return canon_len > 128 ? 128 : canon_len;
+  endfunction
+
+  function automatic bit is_closing_marker(int core, logic [55:0] record);
+    return record[55:54] == REC_MARKER && !record[16] && !in_rollback[core] && !dropping[core] && !hold_retry;
+  endfunction
+
+  task automatic record_accepted(int core, logic [55:0] record, int flag);
+    Interval open;
+    bit error;
+    logic [31:0] kept;
+    int w;
+    int other;
+
+    other = 1 - core;
+    if (hold_retry)
+      return;
+
+    // Leaving a rollback
+    if (in_rollback[core]) begin
+      if (record[55:54] == REC_MARKER && record[16]) begin
+        in_rollback[core] = 1'b0;
+        current_interval[core] = restart_base;
+        fall_at[core] = cycle + 2;
+      end
+      return;
+    end
+    if (dropping[core])
+      return;
+
+    // Protocol rules
+    error = flag[0];
+    case (record[55:54])
+      REC_STORE:  error |= record[53:50] == 4'h0 || record[49:43] != region;
+      REC_FRAME:  error |= record[38:32] < canon_limit() && int'(record[38:32]) != open_interval(core).canon_sent.size();
+      REC_MARKER: error |= record[16];
+      default: ;
+    endcase
+    if (error) begin
+      protocol_error(core);
+      return;
+    end
+
+    open = open_interval(core);
+    case (record[55:54])
+      REC_STORE: begin
+        bit bad;
+        bad = 1'b0;
+        if (inj_armed && inj_target == INJ_LOG_A + core) begin
+          inj_armed = 1'b0;
+          bad = bit_count(inj_mask) == 2;
+        end
+        open.stores.push_back(record);
+        open.store_cycle.push_back(cycle);
+        open.store_bad.push_back(bad);
+        w = record[42:32];
+        view[core][w] = merge_bytes(view[core][w], record[31:0], record[53:50]);
+        view_known[core][w] |= record[53:50];
+        hot_words.push_back(w);
+        if (hot_words.size() > 64)
+          void'(hot_words.pop_front());
+      end
+      REC_ID:
+        open.crc = crc_step(open.crc, record[31:0]);
+      REC_FRAME: begin
+        kept = record[31:0];
+        if (inj_armed && inj_target == INJ_FRAME_A + core) begin
+          inj_armed = 1'b0;
+          kept ^= inj_mask[31:0];
+        end
+        if (record[38:32] < canon_limit()) begin
+          open.canon_sent.push_back(record[31:0]);
+          open.canon_kept.push_back(kept);
+          open.canon_cycle.push_back(cycle);
+          canon_handshake[core].push_back(cycle);
+        end
+        open.frame_index.push_back(record[38:32]);
+        open.frame_data.push_back(kept);
+      end
+      REC_MARKER: begin
+        int id;
+        id = current_interval[core];
+        open.seq = record[15:0];
+        open.closed = 1'b1;
+        open.marker_cycle = cycle;
+        last_crc[core] = open.crc;
+        current_interval[core]++;
+        if (!rollback_pending && !protocol_pending && intervals[other].exists(id) && intervals[other][id].closed)
+          decide(id, core);
+      end
+    endcase
+  endtask
+
+  task automatic protocol_error(int core);
+    Decision d;
+    int latest;
+    dropping[core] = 1'b1;
+    if (rollback_pending && !protocol_pending) begin
+      rollback_queue[$].also_protocol = 1'b1;
+      protocol_pending = 1'b1;
+    end
+    if (rollback_pending || protocol_pending)
+      return;
+    protocol_pending = 1'b1;
+    latest = cycle;
+    foreach (decisions[i])
+      if (decisions[i].marker_cycle > latest - 8)
+        latest = decisions[i].marker_cycle + 5;
+    d = new;
+    d.kind = DEC_PROTOCOL;
+    d.interval = current_interval[core];
+    d.marker_cycle = cycle;
+    d.later_core = core;
+    d.lo = cycle + 2;
+    d.hi = latest + 12;
+    rollback_queue.push_back(d);
+    decisions.push_back(d);
+  endtask
+
+  task automatic decide(int id, int later);
+    Interval ia;
+    Interval ib;
+    Decision d;
+    bit agree;
+
+    ia = intervals[0][id];
+    ib = intervals[1][id];
+    d = new;
+    d.interval = id;
+    d.marker_cycle = cycle;
+    d.later_core = later;
+    d.seq = ia.seq;
+    agree = 1'b1;
+
+    // Stores, with the leading core's copy read back from its log
+    if (ia.stores.size() != ib.stores.size())
+      agree = 1'b0;
+    else
+      foreach (ia.stores[i]) begin
+        if (ia.stores[i] != ib.stores[i])
+          agree = 1'b0;
+        if (ia.store_cycle[i] < ib.store_cycle[i] && ia.store_bad[i])
+          agree = 1'b0;
+        if (ib.store_cycle[i] < ia.store_cycle[i] && ib.store_bad[i])
+          agree = 1'b0;
+      end
+    if (ia.crc != ib.crc)
+      agree = 1'b0;
+    if (ia.canon_sent.size() != ib.canon_sent.size())
+      agree = 1'b0;
+    else
+      foreach (ia.canon_sent[i]) begin
+        if (ia.canon_cycle[i] < ib.canon_cycle[i]) begin
+          if (ia.canon_kept[i] != ib.canon_sent[i])
+            agree = 1'b0;
+        end else if (ib.canon_cycle[i] < ia.canon_cycle[i]) begin
+          if (ib.canon_kept[i] != ia.canon_sent[i])
+            agree = 1'b0;
+        end else if (ia.canon_sent[i] != ib.canon_sent[i])
+          agree = 1'b0;
+      end
+    if (ia.seq != ib.seq)
+      agree = 1'b0;
+
+    if (agree) begin
+      d.kind = DEC_AGREE;
+      retry_count = 0;
+      d.stores = ia.stores.size();
+      d.all_full = 1'b1;
+      d.engine_idle = commit_queue.size() == 0;
+      d.lo = cycle + 5 + d.stores;
+      foreach (ia.stores[i]) begin
+        logic [55:0] s;
+        int w;
+        int state;
+        logic [31:0] raw;
+        s = ia.stores[i];
+        w = s[42:32];
+        if (s[53:50] != 4'hF)
+          d.all_full = 1'b0;
+        image[w] = merge_bytes(image[w], s[31:0], s[53:50]);
+        image_known[w] |= s[53:50];
+        if (s[53:50] == 4'hF || next_state[w] != 2) begin
+          state = 0;
+          raw = image[w];
+        end else begin
+          state = 2;
+          raw = merge_bytes(next_raw[w], s[31:0], s[53:50]);
+        end
+        // A merge into a word never written since power-up reads an arbitrary code word.
+        if (s[53:50] == 4'hF)
+          next_written[w] = 1'b1;
+        else if (!next_written[w])
+          fault_window_end = cycle + 5 * ia.stores.size() + 100;
+        if (inj_armed && inj_target == INJ_TCM) begin
+          inj_armed = 1'b0;
+          state = bit_count(inj_mask & 64'h7F_FFFF_FFFF) == 1 ? 1 : 2;
+          raw ^= inj_mask[31:0];
+        end
+        next_state[w] = state;
+        next_raw[w] = raw;
+        tcm_pending[w]++;
+        d.tcm_word.push_back(w);
+        d.tcm_state.push_back(state);
+        d.tcm_raw.push_back(raw);
+        d.tcm_written.push_back(next_written[w]);
+      end
+      for (int x = 0; x < 2; x++) begin
+        Interval own;
+        own = intervals[x][id];
+        foreach (own.frame_index[i]) begin
+          d.frame_index[x].push_back(own.frame_index[i]);
+          d.frame_data[x].push_back(own.frame_data[i]);
+        end
+      end
+      commit_queue.push_back(d);
+      verify_queue.push_back(d);
+    end else begin
+      d.kind = DEC_MISMATCH;
+      d.lo = cycle + 5;
+      d.hi = cycle + 5;
+      rollback_pending = 1'b1;
+      rollback_queue.push_back(d);
+    end
+    decisions.push_back(d);
+    intervals[0].delete(id);
+    intervals[1].delete(id);
+  endtask
+
+  // ------------------------------------------------------------------
+  // MODEL ACTIONS SEEN AT THE PINS
+  // ------------------------------------------------------------------
+
+  task automatic frame_verify(Decision d);
+    for (int x = 0; x < 2; x++) begin
+      foreach (d.frame_index[x][i]) begin
+        frame_verified[x][d.frame_index[x][i]] = d.frame_data[x][i];
+        frame_known[x][d.frame_index[x][i]] = 1'b1;
+      end
+      foreach (in_flight[x][i])
+        if (in_flight[x][i].frame) begin
+          in_flight[x][i].other_data = frame_verified[x][in_flight[x][i].address[6:0]];
+          in_flight[x][i].other_known = frame_known[x][in_flight[x][i].address[6:0]] ? 4'hF : 4'h0;
+          in_flight[x][i].has_other = 1'b1;
+        end
+    end
+  endtask
+
+  task automatic start_rollback(Decision d);
+    int highest;
+    d.seen = cycle;
+    rollback_pending = 1'b0;
+    protocol_pending = 1'b0;
+    highest = 0;
+    for (int x = 0; x < 2; x++) begin
+      pin_state[x] = 1;
+      fall_at[x] = -1;
+      in_rollback[x] = 1'b1;
+      dropping[x] = 1'b0;
+      foreach (in_flight[x][i])
+        if (!in_flight[x][i].frame) begin
+          in_flight[x][i].other_data = image[in_flight[x][i].address[10:0]];
+          in_flight[x][i].other_known = image_known[in_flight[x][i].address[10:0]];
+          in_flight[x][i].has_other = 1'b1;
+        end
+      for (int w = 0; w < WORDS; w++) begin
+        view[x][w] = image[w];
+        view_known[x][w] = image_known[w];
+      end
+      foreach (intervals[x][id])
+        if (id >= highest)
+          highest = id + 1;
+      if (current_interval[x] >= highest)
+        highest = current_interval[x] + 1;
+      intervals[x].delete();
+      if (auto_restart[x]) begin
+        record_queue[x].delete();
+        record_gap[x].delete();
+        record_flag[x].delete();
+        gap_left[x] = -1;
+        record_queue[x].push_back(marker_rec(16'hFFFF, 1'b1));
+        record_gap[x].push_back(restart_gap_min + (restart_gap_max > restart_gap_min ? $urandom % (restart_gap_max - restart_gap_min + 1) : 0));
+        record_flag[x].push_back(0);
+      end
+    end
+    restart_base = highest;
+    rollbacks_started++;
+    count_rollback++;
+    if (d.kind == DEC_MISMATCH) begin
+      count_mismatch++;
+      mismatch_pulse_at = cycle;
+    end
+    if (d.kind == DEC_PROTOCOL || d.also_protocol) begin
+      count_protocol++;
+      protocol_pulse_at = cycle;
+    end
+    retry_count++;
+    if (retry_limit != 0 && retry_count >= retry_limit) begin
+      hold_retry = 1'b1;
+      hold_from = cycle;
+    end
+  endtask
+
+  task automatic commit_seen();
+    Decision d;
+    if (last_sm_commit)
+      fail("sm_commit high in two consecutive cycles");
+    if (commit_queue.size() == 0) begin
+      fail("sm_commit with no agreed interval outstanding");
+      return;
+    end
+    d = commit_queue.pop_front();
+    d.seen = cycle;
+    if (cycle < d.lo)
+      fail($sformatf("sm_commit of interval with %0d stores in cycle %0d after its later marker, earliest %0d",
+                     d.stores, cycle - d.marker_cycle, d.lo - d.marker_cycle));
+    foreach (d.tcm_word[i]) begin
+      int w;
+      w = d.tcm_word[i];
+      tcm_pending[w]--;
+      tcm_state[w] = d.tcm_state[i];
+      tcm_raw[w] = d.tcm_raw[i];
+      tcm_written[w] = d.tcm_written[i];
+    end
+    count_commit++;
+    last_seq = d.seq;
+  endtask
+
+  // ------------------------------------------------------------------
+  // MONITOR AND DRIVER, ONE PASS PER CYCLE AT THE FALLING EDGE
+  // ------------------------------------------------------------------
+
+  function automatic logic [11:0] pick_load(int core);
+    int w;
+    if (auto_frame_pct > 0 && int'($urandom % 100) < auto_frame_pct)
+      return {1'b1, 4'($urandom), 7'($urandom % auto_frame_range)};
+    if (hot_words.size() > 0 && $urandom % 4 != 0)
+      w = hot_words[$urandom % hot_words.size()];
+    else
+      w = $urandom % WORDS;
+    if (auto_load[core] == 2)
+      w[0] = core[0];
+    return {1'b0, 11'(w)};
+  endfunction
+
+  task automatic observe();
+    bit rising;
+
+    // Frame words of agreed intervals become verified with the decision at the pins
+    while (verify_queue.size() > 0 && cycle >= verify_queue[0].marker_cycle + 5)
+      frame_verify(verify_queue.pop_front());
+
+    for (int x = 0; x < 2; x++)
+      if (ld_rvalid[x])
+        load_answered(x);
+
+    // A commit and a rollback in one cycle leave the retry count at 1, so the commit goes first.
+    if (sm_commit)
+      commit_seen();
+
+    // Rollback rise
+    rising = rollback[0] && rollback[1] && !(pin_state[0] || pin_state[1]);
+    if (rollback_queue.size() > 0) begin
+      Decision d;
+      int limit;
+      d = rollback_queue[0];
+      limit = d.hi;
+      // A marker held behind a record is decided five cycles after it moves on.
+      if (d.kind == DEC_MISMATCH && d.marker_cycle + 1 < MAX_CYCLES)
+        for (int x = 0; x < 2; x++)
+          if (rec_stall[x][d.marker_cycle + 1]) begin
+            int t;
+            t = d.marker_cycle + 1;
+            while (t < cycle && rec_stall[x][t])
+              t++;
+            if (t + 6 > limit)
+              limit = t + 6;
+          end
+      if (rising && cycle >= d.lo) begin
+        if (cycle > limit)
+          fail($sformatf("rollback %0d cycles after the %s, limit %0d", cycle - d.marker_cycle,
+                         d.kind == DEC_MISMATCH ? "later marker" : "protocol error", limit - d.marker_cycle));
+        void'(rollback_queue.pop_front());
+        start_rollback(d);
+      end else if (cycle > limit + 20) begin
+        fail($sformatf("no rollback for the %s in cycle %0d", d.kind == DEC_MISMATCH ? "mismatch" : "protocol error", d.marker_cycle));
+        void'(rollback_queue.pop_front());
+        start_rollback(d);
+      end
+    end
+
+    // Resynchronize after a rollback that nothing explains, to limit follow-on errors
+    if (rollback[0] && rollback[1] && !pin_state[0] && !pin_state[1] && !hold_retry) begin
+      Decision d;
+      fail("rollback with no mismatch or protocol error behind it");
+      d = new;
+      d.kind = DEC_MISMATCH;
+      d.marker_cycle = cycle;
+      start_rollback(d);
+    end
+
+    for (int x = 0; x < 2; x++) begin
+      if (fall_at[x] == cycle && !hold_retry)
+        pin_state[x] = 0;
+      if (rollback[x] != pin_state[x]) begin
+        fail($sformatf("%s_rollback is %0d, expected %0d", x == 0 ? "a" : "b", rollback[x], pin_state[x]));
+        pin_state[x] = rollback[x];
+      end
+    end
+
+    // Fault outputs
+    if (sm_mismatch != (cycle == mismatch_pulse_at))
+      fail($sformatf("sm_mismatch is %0d", sm_mismatch));
+    if (hold_retry && cycle > hold_from) begin
+      if (!sm_protocol)
+        fail("sm_protocol low in the retry hold");
+    end else if (!(hold_retry && cycle == hold_from) && sm_protocol != (cycle == protocol_pulse_at))
+      fail($sformatf("sm_protocol is %0d", sm_protocol));
+    if (sm_corrected) begin
+      pin_corrected++;
+      if (!faults_seen && cycle > fault_window_end)
+        fail("sm_corrected without any injected error");
+    end
+    if (sm_uncorrectable) begin
+      pin_uncorrectable++;
+      if (!faults_seen && cycle > fault_window_end)
+        fail("sm_uncorrectable without any injected error");
+    end
+    last_sm_commit = sm_commit;
+  endtask
+
+  task automatic drive();
+    bit load_fire [2];
+    bit record_fire [2];
+    bit closing [2];
+
+    for (int x = 0; x < 2; x++) begin
+      // Loads
+      if (auto_load[x] != 0 && load_queue[x].size() == 0) begin
+        load_queue[x].push_back(pick_load(x));
+        load_gap[x].push_back(0);
+      end
+      // Records
+      rec_valid[x] = 1'b0;
+      if (record_queue[x].size() > 0) begin
+        if (gap_left[x] < 0)
+          gap_left[x] = record_gap[x][0];
+        if (gap_left[x] > 0)
+          gap_left[x]--;
+        else if (!record_flag[x][0][2] || pin_state[x]) begin
+          rec_valid[x] = 1'b1;
+          rec_data[x] = record_queue[x][0];
+        end
+      end
+
+      // A load with gap -1 goes out together with the next record flagged for it.
+      ld_valid[x] = 1'b0;
+      if (load_queue[x].size() > 0) begin
+        if (load_gap[x][0] < 0) begin
+          if (rec_valid[x] && record_flag[x][0][1]) begin
+            ld_valid[x] = 1'b1;
+            ld_addr[x] = load_queue[x][0];
+          end
+        end else begin
+          if (load_gap_left[x] < 0)
+            load_gap_left[x] = load_gap[x][0];
+          if (load_gap_left[x] > 0)
+            load_gap_left[x]--;
+          else begin
+            ld_valid[x] = 1'b1;
+            ld_addr[x] = load_queue[x][0];
+          end
+        end
+      end
+      if (!rec_valid[x])
+        rec_data[x] = {$urandom, $urandom};
+
+      load_fire[x] = ld_valid[x] && ld_ready[x];
+      record_fire[x] = rec_valid[x] && rec_ready[x];
+      if (cycle < MAX_CYCLES)
+        rec_stall[x][cycle] = !rec_ready[x];
+      if (measuring && rec_valid[x]) begin
+        valid_cycles[x]++;
+        if (record_fire[x])
+          accepted[x]++;
+      end
+    end
+
+    // A paired load that missed its record goes out on its own.
+    for (int x = 0; x < 2; x++)
+      if (record_fire[x] && record_flag[x][0][1] && !load_fire[x] && load_queue[x].size() > 0 && load_gap[x][0] < 0)
+        load_gap[x][0] = 0;
+
+    // Loads are ordered ahead of stores of the same cycle.
+    for (int x = 0; x < 2; x++)
+      if (load_fire[x]) begin
+        load_issued(x, ld_addr[x]);
+        load_log[x].push_back(cycle);
+        void'(load_queue[x].pop_front());
+        void'(load_gap[x].pop_front());
+        load_gap_left[x] = -1;
+      end
+
+    // Closing markers go ahead of the other core's records of the same cycle.
+    for (int x = 0; x < 2; x++)
+      closing[x] = record_fire[x] && is_closing_marker(x, rec_data[x]);
+    for (int pass = 0; pass < 2; pass++)
+      for (int x = 0; x < 2; x++)
+        if (record_fire[x] && (pass == 0) == closing[x]) begin
+          record_accepted(x, rec_data[x], record_flag[x][0]);
+          record_log[x].push_back(cycle);
+          void'(record_queue[x].pop_front());
+          void'(record_gap[x].pop_front());
+          void'(record_flag[x].pop_front());
+          gap_left[x] = -1;
+        end
+  endtask
+
+  always @(negedge clk) begin
+    if (!rst_n || in_reset) begin
+      for (int x = 0; x < 2; x++) begin
+        if (monitor_on && cycle > reset_start && (rec_ready[x] || ld_ready[x]))
+          fail($sformatf("core %s ready high during rst_n", core_name(x)));
+        if (monitor_on && cycle > reset_start && (ld_rvalid[x] || rollback[x]))
+          fail($sformatf("core %s rvalid or rollback high during rst_n", core_name(x)));
+        ld_valid[x] = 1'b0;
+        rec_valid[x] = 1'b0;
+      end
+      if (monitor_on && cycle > reset_start && (sm_commit || sm_mismatch || sm_corrected || sm_uncorrectable || sm_protocol))
+        fail("sm_ output high during rst_n");
+    end else begin
+      if (monitor_on && cycle == reset_release + 3)
+        for (int x = 0; x < 2; x++)
+          if (!rec_ready[x] || !ld_ready[x])
+            fail($sformatf("core %s ready still low in the third cycle after rst_n", core_name(x)));
+      if (monitor_on)
+        observe();
+      drive();
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // REGISTER PORT
+  // ------------------------------------------------------------------
+
+  task automatic reg_transfer(bit write, logic [7:0] index, logic [31:0] wdata, output logic [31:0] rdata, output bit ok);
+    int waited;
+    @(negedge reg_clk);
+    rp_addr = index;
+    rp_we = write;
+    rp_wdata = wdata;
+    rp_req = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (!rp_ack && waited < 400);
+    ok = rp_ack;
+    rdata = rp_rdata;
+    rp_req = 1'b0;
+    waited = 0;
+    while (rp_ack && waited < 400) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (!ok || rp_ack)
+      fail($sformatf("register port handshake stuck at index %02x", index));
+  endtask
+
+  // One process owns the register port and serves requests in order.
+  bit          request_write[$];
+  logic [7:0]  request_index[$];
+  logic [31:0] request_data[$];
+  int          requests_done = 0;
+  int          requests_made = 0;
+  logic [31:0] request_result;
+  bit          request_ok;
+
+  initial
+    forever begin
+      @(negedge reg_clk);
+      if (request_index.size() > 0) begin
+        logic [31:0] rdata;
+        bit ok;
+        reg_transfer(request_write[0], request_index[0], request_data[0], rdata, ok);
+        void'(request_write.pop_front());
+        void'(request_index.pop_front());
+        void'(request_data.pop_front());
+        request_result = rdata;
+        request_ok = ok;
+        requests_done++;
+      end
+    end
+
+  task automatic reg_access(bit write, logic [7:0] index, logic [31:0] wdata, output logic [31:0] rdata, output bit ok);
+    int ticket;
+    request_write.push_back(write);
+    request_index.push_back(index);
+    request_data.push_back(wdata);
+    requests_made++;
+    ticket = requests_made;
+    while (requests_done < ticket)
+      @(posedge reg_clk);
+    rdata = request_result;
+    ok = request_ok;
+  endtask
+
+  task automatic reg_write(logic [7:0] index, logic [31:0] value);
+    logic [31:0] unused;
+    bit ok;
+    reg_access(1'b1, index, value, unused, ok);
+    if (ok)
+      reg_written(index, value);
+  endtask
+
+  task automatic reg_read(logic [7:0] index, output logic [31:0] value);
+    bit ok;
+    reg_access(1'b0, index, 32'd0, value, ok);
+  endtask
+
+  task automatic reg_expect(logic [7:0] index, logic [31:0] value, logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] got;
+    reg_read(index, got);
+    if ((got & mask) != (value & mask))
+      fail($sformatf("register %02x reads %08x, expected %08x (mask %08x)", index, got, value, mask));
+  endtask
+
+  task automatic reg_written(logic [7:0] index, logic [31:0] value);
+    case (index)
+      REG_REGION:        region = value[6:0];
+      REG_CANON_LEN:     canon_len = value[7:0];
+      REG_RETRY_LIMIT:   retry_limit = value[7:0];
+      REG_MISMATCH:      count_mismatch = 0;
+      REG_CORRECTED:     pin_corrected = 0;
+      REG_UNCORRECTABLE: pin_uncorrectable = 0;
+      REG_PROTOCOL:      count_protocol = 0;
+      REG_COMMIT:        count_commit = 0;
+      REG_ROLLBACK:      count_rollback = 0;
+      REG_INJ_MASK_LO:   inj_mask[31:0] = value;
+      REG_INJ_MASK_HI:   inj_mask[63:32] = value;
+      REG_INJ_CTRL: begin
+        inj_target = value[2:0];
+        inj_armed = value[3];
+        if (value[3])
+          faults_seen = 1'b1;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic inject(int target, logic [63:0] mask);
+    reg_write(REG_INJ_MASK_LO, mask[31:0]);
+    reg_write(REG_INJ_MASK_HI, mask[63:32]);
+    reg_write(REG_INJ_CTRL, 32'(target) | 32'h8);
+  endtask
+
+  task automatic check_counters(string where);
+    logic [31:0] value;
+    reg_read(REG_MISMATCH, value);
+    if (value[15:0] != count_mismatch) fail($sformatf("%s: MISMATCH_COUNT %0d, expected %0d", where, value[15:0], count_mismatch));
+    reg_read(REG_CORRECTED, value);
+    if (value[15:0] != pin_corrected) fail($sformatf("%s: CORRECTED_COUNT %0d, sm_corrected was high in %0d cycles", where, value[15:0], pin_corrected));
+    reg_read(REG_UNCORRECTABLE, value);
+    if (value[15:0] != pin_uncorrectable) fail($sformatf("%s: UNCORRECTABLE_COUNT %0d, expected %0d", where, value[15:0], pin_uncorrectable));
+    reg_read(REG_PROTOCOL, value);
+    if (value[15:0] != count_protocol) fail($sformatf("%s: PROTOCOL_COUNT %0d, expected %0d", where, value[15:0], count_protocol));
+    reg_read(REG_COMMIT, value);
+    if (value[15:0] != count_commit) fail($sformatf("%s: COMMIT_COUNT %0d, expected %0d", where, value[15:0], count_commit));
+    reg_read(REG_ROLLBACK, value);
+    if (value[15:0] != count_rollback) fail($sformatf("%s: ROLLBACK_COUNT %0d, expected %0d", where, value[15:0], count_rollback));
+  endtask
+
+  task automatic check_status(string where);
+    logic [31:0] value;
+    logic [31:0] expect_value;
+    reg_read(REG_STATUS, value);
+    expect_value = {16'd0, 8'(retry_count), 3'd0, 1'b0, 1'(pin_state[1]), 1'(pin_state[0]), 1'b0, hold_retry};
+    if (value[15:0] != expect_value[15:0])
+      fail($sformatf("%s: STATUS %04x, expected %04x", where, value[15:0], expect_value[15:0]));
+    reg_expect(REG_LAST_SEQ, {16'd0, last_seq});
+    reg_expect(REG_CRC_A, last_crc[0]);
+    reg_expect(REG_CRC_B, last_crc[1]);
+  endtask
+
+  // ------------------------------------------------------------------
+  // STIMULUS HELPERS
+  // ------------------------------------------------------------------
+
+  task automatic ticks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Payload bits that a record type does not use are ignored, so each core gets its own random ones.
+  task automatic push_record(int core, logic [55:0] record, int gap = 0, int flag = 0);
+    logic [55:0] noise;
+    noise = {$urandom, $urandom};
+    case (record[55:54])
+      REC_ID:     record[53:32] = noise[53:32];
+      REC_FRAME:  record[53:39] = noise[53:39];
+      REC_MARKER: record[53:17] = noise[53:17];
+      default: ;
+    endcase
+    record_queue[core].push_back(record);
+    record_gap[core].push_back(gap);
+    record_flag[core].push_back(flag);
+  endtask
+
+  task automatic push_both(logic [55:0] record);
+    push_record(0, record);
+    push_record(1, record);
+  endtask
+
+  task automatic push_list(int core, logic [55:0] records[$], int first_gap = 0);
+    foreach (records[i])
+      push_record(core, records[i], i == 0 ? first_gap : 0);
+  endtask
+
+  task automatic push_load(int core, int w, int gap = 0);
+    load_queue[core].push_back({1'b0, 11'(w)});
+    load_gap[core].push_back(gap);
+  endtask
+
+  task automatic push_frame_load(int core, int index, int gap = 0);
+    load_queue[core].push_back({1'b1, 4'($urandom), 7'(index)});
+    load_gap[core].push_back(gap);
+  endtask
+
+  function automatic logic [55:0] store(int w, logic [31:0] data, logic [3:0] strobes = 4'hF);
+    return store_rec(strobes, {region, 11'(w)}, data);
+  endfunction
+
+  function automatic logic [15:0] take_seq();
+    seq_next++;
+    return seq_next - 16'd1;
+  endfunction
+
+  // Distinct random words, optionally restricted to one bank
+  function automatic void pick_words(int count, int bank, ref int words[$]);
+    bit used [WORDS] = '{default: 1'b0};
+    int w;
+    words.delete();
+    while (words.size() < count) begin
+      w = $urandom % WORDS;
+      if (bank >= 0)
+        w = {w[10:3], 3'(bank)};
+      if (!used[w]) begin
+        used[w] = 1'b1;
+        words.push_back(w);
+      end
+    end
+  endfunction
+
+  // Stores and block IDs mixed, then frame records after at least `lead`
+  // records so that a leading core is not held by the frame rule.
+  function automatic void make_interval(ref logic [55:0] records[$], input int stores, input int ids,
+                                        input int canon, input int extra_frames, input int partial_pct,
+                                        input int lead, input bit distinct, input int bank = -1);
+    int words[$];
+    int body;
+    int placed_stores;
+    int placed_ids;
+    logic [15:0] seq;
+    records.delete();
+    pick_words(distinct ? stores : (stores + 1) / 2 + 1, bank, words);
+    placed_stores = 0;
+    placed_ids = 0;
+    body = stores + ids;
+    for (int i = 0; i < body; i++) begin
+      bit do_store;
+      do_store = placed_ids >= ids || (placed_stores < stores && int'($urandom % body) < stores);
+      if (do_store) begin
+        int w;
+        logic [3:0] strobes;
+        w = distinct ? words[placed_stores] : words[$urandom % words.size()];
+        strobes = int'($urandom % 100) < partial_pct ? 4'($urandom % 15 + 1) : 4'hF;
+        records.push_back(store(w, $urandom, strobes));
+        placed_stores++;
+      end else begin
+        records.push_back(id_rec($urandom));
+        placed_ids++;
+      end
+    end
+    while (records.size() < lead)
+      records.push_back(id_rec($urandom));
+    for (int i = 0; i < canon; i++)
+      records.push_back(frame_rec(7'(i), $urandom));
+    for (int i = 0; i < extra_frames; i++)
+      records.push_back(frame_rec(7'(canon_limit() + ($urandom % (128 - canon_limit()))), $urandom));
+    seq = take_seq();
+    records.push_back(marker_rec(seq, 1'b0));
+  endfunction
+
+  // Change one record of the copy so that the interval mismatches
+  function automatic void spoil(ref logic [55:0] records[$], input int kind);
+    int found[$];
+    int i;
+    case (kind)
+      0, 1, 2, 3: found = records.find_index() with (item[55:54] == REC_STORE);
+      4:          found = records.find_index() with (item[55:54] == REC_ID);
+      5:          found = records.find_index() with (item[55:54] == REC_FRAME && item[38:32] < canon_limit());
+      default:    found = records.find_index() with (item[55:54] == REC_MARKER);
+    endcase
+    if (found.size() == 0) begin
+      records.insert(0, id_rec(32'hBAD0BAD0));
+      return;
+    end
+    i = found[$urandom % found.size()];
+    case (kind)
+      0: records[i][31:0] = records[i][31:0] ^ (32'h1 << ($urandom % 32));
+      1: records[i][42:32] = records[i][42:32] ^ 11'(1 << ($urandom % 11));
+      2: records[i][53:50] = records[i][53:50] == 4'hF ? 4'h7 : 4'hF;
+      3: records.delete(i);
+      4: records[i][31:0] = ~records[i][31:0];
+      5: records[i][31:0] = records[i][31:0] ^ 32'h0001_0000;
+      default: records[i][15:0] = records[i][15:0] + 16'd1;
+    endcase
+  endfunction
+
+  // Loads keep running while they are generated automatically, so they count only otherwise.
+  function automatic bit busy();
+    bit loads_busy;
+    loads_busy = load_queue[0].size() > 0 || load_queue[1].size() > 0 || in_flight[0].size() > 0 || in_flight[1].size() > 0;
+    return record_queue[0].size() > 0 || record_queue[1].size() > 0 || commit_queue.size() > 0 ||
+           rollback_queue.size() > 0 || verify_queue.size() > 0 || (loads_busy && auto_load[0] == 0 && auto_load[1] == 0);
+  endfunction
+
+  task automatic wait_quiet(int extra = 8);
+    int waited;
+    waited = 0;
+    while (busy() && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 20000)
+      fail($sformatf("not quiet after 20000 cycles: records %0d/%0d loads %0d/%0d commits %0d rollbacks %0d",
+                     record_queue[0].size(), record_queue[1].size(), in_flight[0].size(), in_flight[1].size(),
+                     commit_queue.size(), rollback_queue.size()));
+    ticks(extra);
+  endtask
+
+  task automatic wait_room(int limit = 48);
+    while (record_queue[0].size() > limit || record_queue[1].size() > limit)
+      @(posedge clk);
+  endtask
+
+  // Read back every listed word from both cores
+  task automatic load_words(int words[$]);
+    foreach (words[i]) begin
+      push_load(0, words[i]);
+      push_load(1, words[i]);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic stop_loads();
+    auto_load[0] = 0;
+    auto_load[1] = 0;
+    auto_frame_pct = 0;
+  endtask
+
+  task automatic configure(int canon, int retry = 4);
+    reg_write(REG_CANON_LEN, 32'(canon));
+    if (retry != 4)
+      reg_write(REG_RETRY_LIMIT, 32'(retry));
+  endtask
+
+  // ------------------------------------------------------------------
+  // RESETS
+  // ------------------------------------------------------------------
+
+  task automatic clk_reset(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_start = cycle;
+    in_reset = 1'b1;
+    model_reset();
+    repeat (length) @(negedge clk);
+    #(clk_period_ns / 4.0);
+    rst_n = 1'b1;
+    rst_release_time = $realtime;
+    reset_release = cycle;
+    in_reset = 1'b0;
+  endtask
+
+  task automatic reg_reset(int length);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (length) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets(int clk_cycles, int reg_cycles);
+    fork
+      clk_reset(clk_cycles);
+      reg_reset(reg_cycles);
+    join
+  endtask
+
+  // ------------------------------------------------------------------
+  // FIGURES
+  // ------------------------------------------------------------------
+
+  bit bank_busy [8][MAX_CYCLES];
+
+  task automatic report_figures();
+    int rate [2];
+    int load_max;
+    int decide_max;
+    int overhead_max;
+    int clean_loads;
+    int decide_samples;
+    int overhead_samples;
+    int last_answer [2];
+    int previous_pulse;
+
+    // Record rate, lower of the two ports
+    for (int x = 0; x < 2; x++)
+      rate[x] = valid_cycles[x] == 0 ? 0 : (accepted[x] * 100) / valid_cycles[x];
+    $display("INFO records: A %0d of %0d valid cycles, B %0d of %0d", accepted[0], valid_cycles[0], accepted[1], valid_cycles[1]);
+
+    // Commit windows by bank
+    for (int b = 0; b < 8; b++)
+      for (int t = 0; t < MAX_CYCLES; t++)
+        bank_busy[b][t] = 1'b0;
+    foreach (decisions[i]) begin
+      Decision d;
+      d = decisions[i];
+      if (d.kind != DEC_AGREE || d.stores == 0 || d.seen < 0)
+        continue;
+      if (d.seen == d.marker_cycle + d.stores + 5)
+        foreach (d.tcm_word[j]) begin
+          if (d.marker_cycle + 5 + j < MAX_CYCLES)
+            bank_busy[d.tcm_word[j] % 8][d.marker_cycle + 5 + j] = 1'b1;
+        end
+      else
+        for (int t = d.marker_cycle + 1; t <= d.seen && t < MAX_CYCLES; t++)
+          for (int b = 0; b < 8; b++)
+            bank_busy[b][t] = 1'b1;
+    end
+
+    // Loads that met no contention
+    load_max = 0;
+    clean_loads = 0;
+    last_answer[0] = -100;
+    last_answer[1] = -100;
+    foreach (loads[i]) begin
+      LoadItem l;
+      bit clean;
+      l = loads[i];
+      if (l.answered < 0)
+        continue;
+      clean = last_answer[l.core] <= l.issued + 4;
+      last_answer[l.core] = l.answered;
+      for (int t = l.issued - 2; t <= l.issued + 1; t++)
+        if (t >= 0 && rec_stall[l.core][t])
+          clean = 1'b0;
+      if (l.frame) begin
+        foreach (canon_handshake[1 - l.core][j])
+          if (canon_handshake[1 - l.core][j] >= l.issued - 4 && canon_handshake[1 - l.core][j] <= l.issued + 2)
+            clean = 1'b0;
+      end else begin
+        int bank;
+        bank = l.address[2:0];
+        if (bank_busy[bank][l.issued + 1])
+          clean = 1'b0;
+        for (int j = (i > 8 ? i - 8 : 0); j < loads.size() && j < i + 8; j++) begin
+          LoadItem o;
+          o = loads[j];
+          if (o.core != l.core && !o.frame && o.address[2:0] == bank && o.answered >= 0 &&
+              o.issued + 1 <= l.issued + 1 && o.answered - 4 >= l.issued + 1)
+            clean = 1'b0;
+          if (o.core != l.core && !o.frame && o.address[2:0] == bank && o.issued == l.issued)
+            clean = 1'b0;
+        end
+      end
+      if (clean) begin
+        clean_loads++;
+        if (l.answered - l.issued > load_max)
+          load_max = l.answered - l.issued;
+        if (l.answered - l.issued != 5)
+          fail($sformatf("core %s load issued %0d without contention answered after %0d cycles",
+                         core_name(l.core), l.issued, l.answered - l.issued));
+      end
+    end
+
+    // Decisions at the pins and commit overhead
+    decide_max = 0;
+    overhead_max = 0;
+    decide_samples = 0;
+    overhead_samples = 0;
+    previous_pulse = -100;
+    foreach (decisions[i]) begin
+      Decision d;
+      d = decisions[i];
+      if (d.seen < 0)
+        continue;
+      if (d.kind == DEC_MISMATCH) begin
+        decide_samples++;
+        if (d.seen - d.marker_cycle > decide_max)
+          decide_max = d.seen - d.marker_cycle;
+      end else if (d.kind == DEC_AGREE) begin
+        bit waited;
+        waited = 1'b0;
+        foreach (loads[j])
+          if (!loads[j].frame && loads[j].answered - loads[j].issued > 5 &&
+              loads[j].issued + 1 <= d.marker_cycle + 4 && loads[j].answered - 5 >= d.marker_cycle + 1)
+            waited = 1'b1;
+        if (d.stores == 0 && d.engine_idle && previous_pulse <= d.marker_cycle + 3) begin
+          decide_samples++;
+          if (d.seen - d.marker_cycle > decide_max)
+            decide_max = d.seen - d.marker_cycle;
+        end
+        if (d.stores > 0 && d.all_full && d.engine_idle && previous_pulse <= d.marker_cycle && !waited) begin
+          overhead_samples++;
+          if (d.seen - d.marker_cycle - d.stores > overhead_max)
+            overhead_max = d.seen - d.marker_cycle - d.stores;
+          if (d.seen != d.marker_cycle + d.stores + 5)
+            fail($sformatf("interval of %0d full stores with the commit engine idle: sm_commit in cycle %0d, expected %0d",
+                           d.stores, d.seen - d.marker_cycle, d.stores + 5));
+        end
+        previous_pulse = d.seen;
+      end
+    end
+    $display("INFO samples: %0d loads without contention, %0d decisions, %0d commits", clean_loads, decide_samples, overhead_samples);
+    if (clean_loads == 0 || decide_samples == 0 || overhead_samples == 0)
+      fail("a figure has no samples");
+    $display("FIGURE record_rate_pct %0d", rate[0] < rate[1] ? rate[0] : rate[1]);
+    $display("FIGURE load_latency_cycles %0d", load_max);
+    $display("FIGURE decide_latency_cycles %0d", decide_max);
+    $display("FIGURE commit_overhead_cycles %0d", overhead_max);
+  endtask
+
+  // ------------------------------------------------------------------
+  // TESTS
+  // ------------------------------------------------------------------
+
+  task automatic wait_rollback_end();
+    int waited;
+    waited = 0;
+    while ((rollback_queue.size() > 0 || in_rollback[0] || in_rollback[1] || pin_state[0] || pin_state[1]) && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 5000)
+      fail("rollback not left within 5000 cycles");
+  endtask
+
+  // Wait for the next rollback to start and for both cores to leave it
+  task automatic wait_rollback_done();
+    int waited;
+    int started;
+    started = rollbacks_started;
+    waited = 0;
+    while (rollbacks_started == started && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 5000)
+      fail("no rollback within 5000 cycles");
+    wait_rollback_end();
+  endtask
+
+  task automatic set_offset(inout int offset, input int target, output int gap_a, output int gap_b);
+    gap_a = 0;
+    gap_b = 0;
+    if (target > offset)
+      gap_b = target - offset;
+    else
+      gap_a = offset - target;
+    offset = target;
+  endtask
+
+  // Full rate on both ports with loads every cycle, in phases
+  task automatic test_workload();
+    logic [55:0] records[$];
+    logic [55:0] spoiled[$];
+    int offset;
+    int gap_a;
+    int gap_b;
+
+    configure(3);
+    keep_loads = 1'b1;
+    auto_load[0] = 2;
+    auto_load[1] = 2;
+    auto_frame_pct = 8;
+    auto_frame_range = 3;
+    restart_gap_min = 2;
+    restart_gap_max = 2;
+    measuring = 1'b1;
+    offset = 0;
+
+    // Back-to-back intervals of 30 distinct full words
+    for (int k = 0; k < 30; k++) begin
+      make_interval(records, 30, 2, 3, 0, 0, 0, 1'b1);
+      set_offset(offset, k % 5 == 0 ? int'($urandom % 5) : offset, gap_a, gap_b);
+      push_list(0, records, gap_a);
+      push_list(1, records, gap_b);
+      wait_room(60);
+    end
+
+    // Intervals without stores
+    for (int k = 0; k < 12; k++) begin
+      make_interval(records, 0, 10, 2, 0, 0, 0, 1'b1);
+      set_offset(offset, k % 4 == 0 ? int'($urandom % 5) : offset, gap_a, gap_b);
+      push_list(0, records, gap_a);
+      push_list(1, records, gap_b);
+      wait_room(60);
+    end
+
+    // Short store intervals
+    for (int k = 0; k < 12; k++) begin
+      make_interval(records, 4 + $urandom % 10, 6, 2, 0, 0, 0, 1'b1);
+      push_list(0, records);
+      push_list(1, records);
+      wait_room(60);
+    end
+
+    // Mismatches, each after a committed interval
+    for (int k = 0; k < 8; k++) begin
+      make_interval(records, 20, 4, 3, 0, 0, 0, 1'b1);
+      push_list(0, records);
+      push_list(1, records);
+      make_interval(records, 10, 4, 3, 0, 0, 0, 1'b1);
+      spoiled = records;
+      spoil(spoiled, k % 7);
+      push_list(0, records);
+      push_list(1, spoiled);
+      wait_rollback_done();
+      wait_room(0);
+    end
+
+    // More full-rate intervals after the rollbacks
+    for (int k = 0; k < 6; k++) begin
+      make_interval(records, 30, 2, 3, 0, 0, 0, 1'b1);
+      push_list(0, records);
+      push_list(1, records);
+      wait_room(60);
+    end
+
+    wait_room(0);
+    measuring = 1'b0;
+    stop_loads();
+    wait_quiet();
+    check_counters("workload");
+    report_figures();
+  endtask
+
+  // Random intervals, offsets, mismatches and loads against the scoreboard
+  task automatic test_random();
+    logic [55:0] records[$];
+    logic [55:0] spoiled[$];
+    int offset;
+    int gap_a;
+    int gap_b;
+    int canon;
+    int words[$];
+
+    canon = $urandom % 5;
+    configure(canon, 0);
+    auto_load[0] = 1;
+    auto_load[1] = 1;
+    auto_frame_pct = 5;
+    auto_frame_range = 8;
+    restart_gap_max = 4;
+    offset = 0;
+    for (int k = 0; k < 160; k++) begin
+      int choice;
+      int stores;
+      int sent_canon;
+      choice = $urandom % 100;
+      stores = choice < 10 ? 0 : $urandom % 41;
+      sent_canon = canon == 0 ? 0 : $urandom % (canon + 1);
+      make_interval(records, stores, $urandom % 4, sent_canon, $urandom % 3, 30, 8, $urandom % 2, -1);
+      spoiled = records;
+      if (choice >= 85)
+        spoil(spoiled, $urandom % 7);
+      set_offset(offset, k % 3 == 0 ? int'($urandom % 7) : offset, gap_a, gap_b);
+      if ($urandom % 2) begin
+        push_list(0, records, gap_a);
+        push_list(1, spoiled, gap_b);
+      end else begin
+        push_list(0, spoiled, gap_a);
+        push_list(1, records, gap_b);
+      end
+      if (choice >= 85) begin
+        wait_rollback_done();
+        offset = 0;
+      end
+      wait_room(40);
+    end
+    stop_loads();
+    wait_quiet();
+    pick_words(64, -1, words);
+    foreach (hot_words[i])
+      words.push_back(hot_words[i]);
+    load_words(words);
+    check_counters("random");
+    check_status("random");
+  endtask
+
+  // Every kind of mismatch with either core leading, then protocol errors
+  task automatic test_mismatch();
+    logic [55:0] base[$];
+    logic [55:0] records[$];
+    logic [55:0] spoiled[$];
+    int words[$];
+    int found[$];
+
+    configure(4);
+    auto_load[0] = 1;
+    auto_load[1] = 1;
+    auto_frame_pct = 5;
+    auto_frame_range = 4;
+
+    for (int kind = 0; kind < 8; kind++)
+      for (int lead = 0; lead < 2; lead++) begin
+        make_interval(base, 8, 2, 4, 0, 0, 0, 1'b1);
+        push_list(0, base);
+        push_list(1, base);
+        make_interval(records, 8, 2, 4, 1, 30, 0, 1'b1);
+        spoiled = records;
+        if (kind == 7) begin
+          found = spoiled.find_last_index() with (item[55:54] == REC_FRAME && item[38:32] == 7'd3);
+          spoiled.delete(found[0]);
+        end else
+          spoil(spoiled, kind);
+        if (lead == 0) begin
+          push_list(0, records);
+          push_list(1, spoiled, 3);
+        end else begin
+          push_list(0, records, 3);
+          push_list(1, spoiled);
+        end
+        wait_rollback_done();
+      end
+
+    // Records sent during the rollback are dropped, restart late
+    auto_restart[0] = 1'b0;
+    auto_restart[1] = 1'b0;
+    make_interval(records, 6, 1, 4, 0, 0, 0, 1'b1);
+    spoiled = records;
+    spoil(spoiled, 0);
+    push_list(0, records);
+    push_list(1, spoiled);
+    while (!pin_state[0])
+      @(posedge clk);
+    for (int x = 0; x < 2; x++) begin
+      pick_words(4, -1, words);
+      foreach (words[i])
+        push_record(x, store(words[i], $urandom));
+      push_record(x, store(0, 32'h1, 4'h0));
+      push_record(x, frame_rec(7'd2, 32'h5));
+      push_record(x, marker_rec(16'h1234, 1'b0));
+      push_record(x, marker_rec(16'h0, 1'b1), 5 + 7 * x);
+    end
+    wait_rollback_end();
+    make_interval(records, 6, 1, 4, 0, 0, 0, 1'b1);
+    push_list(0, records);
+    push_list(1, records);
+    wait_quiet();
+    auto_restart[0] = 1'b1;
+    auto_restart[1] = 1'b1;
+
+    // Protocol errors of core A in interval k+1, with B's marker of k early or late
+    for (int kind = 0; kind < 4; kind++)
+      for (int late = 0; late < 2; late++) begin
+        logic [55:0] bad;
+        make_interval(base, 5, 2, 4, 0, 0, 0, 1'b1);
+        make_interval(records, 5, 2, 4, 0, 0, 0, 1'b1);
+        case (kind)
+          0: bad = store_rec(4'hF, {region + 7'd1, 11'd5}, 32'h1);
+          1: bad = store(5, 32'h1, 4'h0);
+          2: bad = frame_rec(7'd2, 32'h7);
+          default: bad = marker_rec(16'h0, 1'b1);
+        endcase
+        spoiled = records;
+        spoiled.insert(2, bad);
+        push_list(0, base);
+        push_list(0, spoiled);
+        push_list(1, base, late ? 30 : 0);
+        push_list(1, records);
+        wait_rollback_done();
+        wait_quiet();
+      end
+
+    stop_loads();
+    wait_quiet();
+
+    // A protocol error while a mismatch rollback is on its way shares that rollback
+    make_interval(records, 4, 2, 0, 0, 0, 0, 1'b1);
+    spoiled = records;
+    spoil(spoiled, 0);
+    records.push_back(store_rec(4'hF, {region ^ 7'h11, 11'd3}, 32'h3));
+    spoiled.push_back(id_rec(32'h3));
+    for (int i = 0; i < 4; i++) begin
+      records.push_back(id_rec(32'(i)));
+      spoiled.push_back(id_rec(32'(i)));
+    end
+    push_list(0, records);
+    push_list(1, spoiled);
+    wait_rollback_done();
+    wait_quiet();
+    check_counters("protocol error behind a mismatch");
+
+    // The agreeing decision clears the retry count, not the end of its drain
+    pick_words(40, -1, words);
+    wide_interval(records, words, 40);
+    push_list(0, records);
+    push_list(1, records);
+    make_interval(records, 2, 4, 0, 0, 0, 0, 1'b1);
+    spoiled = records;
+    spoil(spoiled, 4);
+    push_list(0, records);
+    push_list(1, spoiled);
+    wait_rollback_done();
+    wait_quiet();
+    check_status("rollback during a drain");
+
+    make_interval(records, 4, 1, 4, 0, 0, 0, 1'b1);
+    push_list(0, records);
+    push_list(1, records);
+    wait_quiet();
+    check_counters("mismatch");
+    check_status("mismatch");
+  endtask
+
+  // Partial stores merged in the buffer, across intervals and in the TCM
+  task automatic test_partial();
+    logic [55:0] records[$];
+    int words[$];
+
+    configure(0);
+
+    // Known base for every word used
+    pick_words(24, -1, words);
+    records.delete();
+    foreach (words[i])
+      records.push_back(store(words[i], $urandom));
+    records.push_back(marker_rec(take_seq(), 1'b0));
+    push_list(0, records);
+    push_list(1, records);
+    wait_quiet();
+    load_words(words);
+
+    hot_words.delete();
+    foreach (words[i])
+      hot_words.push_back(words[i]);
+    auto_load[0] = 1;
+    auto_load[1] = 1;
+
+    // Byte stores to few words, both cores, with one core an interval ahead
+    for (int k = 0; k < 40; k++) begin
+      int count;
+      count = 1 + $urandom % 12;
+      records.delete();
+      for (int i = 0; i < count; i++)
+        records.push_back(store(words[$urandom % 6], $urandom, 4'($urandom % 15 + 1)));
+      for (int i = 0; i < 5; i++)
+        records.push_back(id_rec(32'(k)));
+      records.push_back(marker_rec(take_seq(), 1'b0));
+      push_list(0, records);
+      push_list(1, records, k % 8 == 0 ? 12 : 0);
+      wait_room(30);
+    end
+
+    // Forwarding merge over two open intervals of A
+    stop_loads();
+    wait_quiet();
+    records.delete();
+    records.push_back(store(words[0], 32'h11111111, 4'b0001));
+    records.push_back(store(words[1], 32'h22222222, 4'b1000));
+    for (int i = 0; i < 5; i++)
+      records.push_back(id_rec(32'(i)));
+    records.push_back(marker_rec(take_seq(), 1'b0));
+    records.push_back(store(words[0], 32'h33333333, 4'b0010));
+    records.push_back(store(words[0], 32'h44444444, 4'b0011));
+    records.push_back(store(words[1], 32'h55555555, 4'b0100));
+    for (int i = 0; i < 5; i++)
+      records.push_back(id_rec(32'(i)));
+    records.push_back(marker_rec(take_seq(), 1'b0));
+    push_list(0, records);
+    for (int i = 0; i < 6; i++) begin
+      push_load(0, words[0], i == 0 ? 3 : 1);
+      push_load(0, words[1]);
+      push_load(1, words[0], 2);
+    end
+    ticks(30);
+    push_list(1, records);
+    wait_quiet();
+    load_words(words);
+    check_counters("partial");
+  endtask
+
+  // One interval with a single store, each core after its own delay
+  task automatic single_store_interval(int w, logic [31:0] data, int lag_a = 0, int lag_b = 0, logic [3:0] strobes = 4'hF);
+    logic [55:0] records[$];
+    records.push_back(store(w, data, strobes));
+    for (int i = 0; i < 5; i++)
+      records.push_back(id_rec(32'(w + i)));
+    records.push_back(marker_rec(take_seq(), 1'b0));
+    push_list(0, records, lag_a);
+    push_list(1, records, lag_b);
+  endtask
+
+  task automatic expect_pulses(string what, int corrected_before, int unc_before, int corrected_lo, int corrected_hi,
+                               int unc_lo, int unc_hi);
+    int corrected;
+    int unc;
+    corrected = pin_corrected - corrected_before;
+    unc = pin_uncorrectable - unc_before;
+    if (corrected < corrected_lo || corrected > corrected_hi)
+      fail($sformatf("%s: sm_corrected high in %0d cycles, expected %0d to %0d", what, corrected, corrected_lo, corrected_hi));
+    if (unc < unc_lo || unc > unc_hi)
+      fail($sformatf("%s: sm_uncorrectable high in %0d cycles, expected %0d to %0d", what, unc, unc_lo, unc_hi));
+  endtask
+
+  task automatic check_disarmed(int target);
+    reg_expect(REG_INJ_CTRL, 32'(target), 32'hF);
+  endtask
+
+  // Single and double errors through the injection registers
+  task automatic test_errors();
+    int words[$];
+    int c0;
+    int u0;
+    logic [55:0] records[$];
+    logic [55:0] spoiled[$];
+
+    configure(2);
+    pick_words(12, -1, words);
+
+    // TCM single error in a data bit, then in a check bit
+    c0 = pin_corrected; u0 = pin_uncorrectable;
+    inject(INJ_TCM, 64'h20);
+    single_store_interval(words[0], 32'hA5A5_0F0F);
+    wait_quiet();
+    check_disarmed(INJ_TCM);
+    push_load(0, words[0]);
+    push_load(1, words[0], 3);
+    wait_quiet();
+    expect_pulses("TCM single data bit", c0, u0, 2, 2, 0, 0);
+
+    c0 = pin_corrected; u0 = pin_uncorrectable;
+    inject(INJ_TCM, 64'h8_0000_0000);
+    single_store_interval(words[1], 32'h1234_5678);
+    wait_quiet();
+    push_load(0, words[1]);
+    wait_quiet();
+    expect_pulses("TCM single check bit", c0, u0, 1, 1, 0, 0);
+
+    // TCM double error reported by every load
+    c0 = pin_corrected; u0 = pin_uncorrectable;
+    inject(INJ_TCM, 64'h0002_0008);
+    single_store_interval(words[2], 32'hCAFE_F00D);
+    wait_quiet();
+    push_load(0, words[2]);
+    push_load(1, words[2], 3);
+    wait_quiet();
+    expect_pulses("TCM double", c0, u0, 0, 0, 2, 2);
+
+    // Partial store over a TCM double error keeps the word uncorrectable
+    c0 = pin_corrected; u0 = pin_uncorrectable;
+    inject(INJ_TCM, 64'h4_0000_0001);
+    single_store_interval(words[3], 32'h0BAD_BEEF);
+    wait_quiet();
+    single_store_interval(words[3], 32'h0000_5500, 0, 0, 4'b0010);
+    wait_quiet();
+    push_load(0, words[3]);
+    push_load(1, words[3], 3);
+    wait_quiet();
+    expect_pulses("merge over a double error", c0, u0, 0, 0, 3, 3);
+
+    // Partial store over a single error is corrected and written clean
+    c0 = pin_corrected; u0 = pin_uncorrectable;
+    inject(INJ_TCM, 64'h100);
+    single_store_interval(words[4], 32'h7777_7777);
+    wait_quiet();
+    single_store_interval(words[4], 32'h0000_0099, 0, 0, 4'b0001);
+    wait_quiet();
+    push_load(0, words[4]);
+    push_load(1, words[4], 3);
+    wait_quiet();
+    expect_pulses("merge over a single error", c0, u0, 1, 1, 0, 0);
+
+    // Log single errors, read by the compare when the core leads
+    c0 = pin_corrected; u0 = pin_uncorrectable;
+    inject(INJ_LOG_A, 64'h80);
+    single_store_interval(words[5], 32'h5555_AAAA, 0, 4);
+    wait_quiet();
+    check_disarmed(INJ_LOG_A);
+    load_words('{words[5]});
+    expect_pulses("log A single, A leading", c0, u0, 1, 2, 0, 0);
+
+    c0 = pin_corrected; u0 = pin_uncorrectable;
+    inject(INJ_LOG_B, 64'h1_0000_0000_0000);
+    single_store_interval(words[6], 32'h6666_9999, 4, 0);
+    wait_quiet();
+    check_disarmed(INJ_LOG_B);
+    load_words('{words[6]});
+    expect_pulses("log B single, B leading", c0, u0, 1, 2, 0, 0);
+
+    // Log double error in the leading copy fails the compare
+    c0 = pin_corrected; u0 = pin_uncorrectable;
+    inject(INJ_LOG_A, 64'h0100_0000_0000_0004);
+    single_store_interval(words[7], 32'h0F0F_F0F0, 0, 4);
+    wait_rollback_done();
+    wait_quiet();
+    // The commit engine may read the entry ahead of the decision, which finds it once more.
+    expect_pulses("log A double, A leading", c0, u0, 0, 0, 1, 2);
+
+    // Log double error in the trailing copy of log A, read again from log B
+    c0 = pin_corrected; u0 = pin_uncorrectable;
+    inject(INJ_LOG_A, 64'h0000_0000_0300_0000);
+    single_store_interval(words[8], 32'h1357_9BDF, 4, 0);
+    wait_quiet();
+    check_disarmed(INJ_LOG_A);
+    load_words('{words[8]});
+    expect_pulses("log A double, A trailing", c0, u0, 0, 0, 1, 1);
+
+    // The trailing copy in log B is never read
+    c0 = pin_corrected; u0 = pin_uncorrectable;
+    inject(INJ_LOG_B, 64'h0000_0000_0300_0000);
+    single_store_interval(words[9], 32'h2468_ACE0, 0, 4);
+    wait_quiet();
+    check_disarmed(INJ_LOG_B);
+    load_words('{words[9]});
+    expect_pulses("log B double, B trailing", c0, u0, 0, 0, 0, 0);
+
+    // Both copies bad. Only one target can be armed at a time, so the copy
+    // of the leading core is the first to be read, by the compare.
+    c0 = pin_corrected; u0 = pin_uncorrectable;
+    inject(INJ_LOG_A, 64'h0000_0000_0000_0011);
+    records.delete();
+    records.push_back(store(words[10], 32'h0A0A_0A0A));
+    for (int i = 0; i < 5; i++)
+      records.push_back(id_rec(32'(i)));
+    records.push_back(marker_rec(take_seq(), 1'b0));
+    push_list(0, records);
+    while (record_queue[0].size() > 0)
+      @(posedge clk);
+    inject(INJ_LOG_B, 64'h0000_0000_0000_0011);
+    push_list(1, records);
+    wait_rollback_done();
+    wait_quiet();
+    expect_pulses("both log copies bad", c0, u0, 0, 0, 1, 3);
+
+    // Frame word corrupted in the leading core fails the canonical compare
+    inject(INJ_FRAME_A, 64'h10);
+    records.delete();
+    for (int i = 0; i < 4; i++)
+      records.push_back(id_rec(32'(i)));
+    records.push_back(frame_rec(7'd0, 32'h0000_1000));
+    records.push_back(frame_rec(7'd1, 32'h0000_2000));
+    records.push_back(frame_rec(7'd9, 32'h0000_3000));
+    records.push_back(marker_rec(take_seq(), 1'b0));
+    push_list(0, records);
+    push_list(1, records, 6);
+    wait_rollback_done();
+    wait_quiet();
+    check_disarmed(INJ_FRAME_A);
+
+    // Corrupted in the trailing core, the compare passes and the verified frame keeps the flip
+    inject(INJ_FRAME_A, 64'h10);
+    records[$] = marker_rec(take_seq(), 1'b0);
+    push_list(0, records, 6);
+    push_list(1, records);
+    wait_quiet();
+    inject(INJ_FRAME_B, 64'h8000_0000);
+    records[$] = marker_rec(take_seq(), 1'b0);
+    push_list(0, records);
+    push_list(1, records, 6);
+    wait_quiet();
+    for (int i = 0; i < 10; i++) begin
+      push_frame_load(0, i);
+      push_frame_load(1, i);
+    end
+    wait_quiet();
+    check_disarmed(INJ_FRAME_B);
+
+    load_words(words);
+    check_counters("errors");
+  endtask
+
+  // Interval of `count` distinct full words, the first `count` of `words`
+  function automatic void wide_interval(ref logic [55:0] records[$], input int words[$], input int count, input int ids = 2);
+    records.delete();
+    for (int i = 0; i < count; i++)
+      records.push_back(store(words[i], $urandom));
+    for (int i = 0; i < ids; i++)
+      records.push_back(id_rec($urandom));
+    records.push_back(marker_rec(take_seq(), 1'b0));
+  endfunction
+
+  function automatic bit stalled(int core, int from, int to);
+    for (int t = from; t <= to; t++)
+      if (t >= 0 && t < MAX_CYCLES && rec_stall[core][t])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Buffer depth, log and interval limits
+  task automatic test_limits();
+    logic [55:0] records[$];
+    logic [55:0] short_records[$];
+    int words[$];
+    int first;
+    int marker_b;
+
+    configure(0);
+    pick_words(COAL_DEPTH + 8, -1, words);
+
+    // Exactly COAL_DEPTH distinct words at full rate, no stall
+    first = record_log[0].size();
+    wide_interval(records, words, COAL_DEPTH);
+    push_list(0, records);
+    push_list(1, records);
+    wait_quiet();
+    if (stalled(0, record_log[0][first], record_log[0][$]) || stalled(1, record_log[1][first], record_log[1][$]))
+      fail("record port stalled during an interval of exactly COAL_DEPTH words");
+    load_words(words[0:COAL_DEPTH - 1]);
+
+    // A store to a new word at a full buffer waits aside, and a load of it sees it
+    wide_interval(records, words, COAL_DEPTH + 1, 6);
+    push_list(0, records);
+    push_list(1, records, 20);
+    push_load(0, words[COAL_DEPTH], COAL_DEPTH + 3);
+    push_load(0, words[0]);
+    push_load(0, words[COAL_DEPTH]);
+    wait_quiet();
+    load_words(words);
+
+    // Over the depth, with a second store held behind the waiting one
+    for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+      wide_interval(records, words, COAL_DEPTH + 2, 4);
+      for (int x = 0; x < 2; x++)
+        foreach (records[i])
+          push_record(x, records[i], 0, i == COAL_DEPTH + 1 ? 1 : 0);
+      wait_rollback_done();
+      wait_quiet();
+    end
+    single_store_interval(words[1], 32'h0101_0101);
+    wait_quiet();
+
+    // R1 aliasing with long k, short k+1, then k+2 to a word of k and to a new word
+    pick_words(48, -1, words);
+    wide_interval(records, words, 40);
+    push_list(0, records);
+    push_list(1, records);
+    short_records.delete();
+    short_records.push_back(store(words[41], 32'h4141_4141));
+    for (int i = 0; i < 5; i++)
+      short_records.push_back(id_rec(32'(i)));
+    short_records.push_back(marker_rec(take_seq(), 1'b0));
+    push_list(0, short_records);
+    push_list(1, short_records);
+    short_records.delete();
+    short_records.push_back(store(words[3], 32'h0303_0303));
+    short_records.push_back(store(words[44], 32'h4444_4444));
+    for (int i = 0; i < 5; i++)
+      short_records.push_back(id_rec(32'(i)));
+    short_records.push_back(marker_rec(take_seq(), 1'b0));
+    push_list(0, short_records);
+    push_list(1, short_records, 60);
+    for (int i = 0; i < 40; i++) begin
+      push_load(0, words[3], i == 0 ? 50 : 1);
+      push_load(0, words[44]);
+      push_load(1, words[3], i == 0 ? 50 : 1);
+    end
+    wait_quiet();
+    load_words('{words[3], words[41], words[44]});
+
+    // R8 one-store interval decided while a 40-store interval drains
+    pick_words(41, -1, words);
+    wide_interval(records, words, 40);
+    push_list(0, records);
+    push_list(1, records);
+    single_store_interval(words[40], 32'h0808_0808);
+    wait_quiet();
+    load_words(words);
+
+    // Two undecided intervals per core, with decided intervals still draining
+    pick_words(48, -1, words);
+    first = record_log[0].size();
+    marker_b = record_log[1].size() + 43 + 12;
+    wide_interval(records, words, 40);
+    push_list(0, records);
+    push_list(1, records);
+    wide_interval(records, words[40:47], 8, 4);
+    push_list(0, records);
+    push_list(1, records, 40);
+    for (int k = 0; k < 2; k++) begin
+      wide_interval(records, words[k * 4 : k * 4 + 3], 4, 4);
+      push_list(0, records);
+      push_list(1, records);
+    end
+    wait_quiet();
+    // The first record of interval k+2 may be taken and held, and one more
+    // behind it, so the third one must wait for the decision of k.
+    if (record_log[0][first + 43 + 13 + 9 + 2] <= record_log[1][marker_b] + 4)
+      fail($sformatf("core A accepted its third record of interval k+2 in cycle %0d, B closed k in cycle %0d",
+                     record_log[0][first + 43 + 13 + 9 + 2], record_log[1][marker_b]));
+    load_words(words);
+
+    // Log full, with A an interval ahead and stalled at 256 stores in flight
+    pick_words(20, -1, words);
+    first = record_log[0].size();
+    for (int k = 0; k < 2; k++) begin
+      records.delete();
+      for (int i = 0; i < (k == 0 ? 200 : 100); i++)
+        records.push_back(store(words[i % 20], $urandom, i % 3 == 0 ? 4'b0110 : 4'hF));
+      for (int i = 0; i < 4; i++)
+        records.push_back(id_rec(32'(i)));
+      records.push_back(marker_rec(take_seq(), 1'b0));
+      push_list(0, records);
+      push_list(1, records, k == 0 ? 120 : 0);
+    end
+    push_load(0, words[0], 250);
+    push_load(0, words[1]);
+    wait_quiet();
+    if (!stalled(0, record_log[0][first], record_log[0][$]))
+      fail("core A did not stall with 256 stores in its log");
+    load_words(words);
+
+    // An interval of more than 256 stores can never complete
+    records.delete();
+    for (int i = 0; i < 260; i++)
+      records.push_back(store(words[i % 10], $urandom));
+    records.push_back(marker_rec(take_seq(), 1'b0));
+    for (int x = 0; x < 2; x++)
+      foreach (records[i])
+        push_record(x, records[i], 0, i == 256 ? 1 : 0);
+    wait_rollback_done();
+    wait_quiet();
+    single_store_interval(words[2], 32'h0202_0202);
+    wait_quiet();
+
+    // Repeated over-depth intervals reach the retry limit
+    check_counters("limits");
+    pick_words(COAL_DEPTH + 2, -1, words);
+    for (int r = 0; r < 4; r++) begin
+      wide_interval(records, words, COAL_DEPTH + 2, 4);
+      for (int x = 0; x < 2; x++)
+        foreach (records[i])
+          push_record(x, records[i], 0, i == COAL_DEPTH + 1 ? 1 : 0);
+      if (r < 3)
+        wait_rollback_done();
+      else
+        while (!hold_retry)
+          @(posedge clk);
+      ticks(20);
+    end
+    auto_restart[0] = 1'b0;
+    auto_restart[1] = 1'b0;
+    ticks(20);
+    single_store_interval(words[0], 32'hDEAD_0000);
+    push_load(0, words[0], 20);
+    wait_quiet();
+    check_status("retry hold");
+    check_counters("retry hold");
+    clk_reset(4);
+    ticks(6);
+    auto_restart[0] = 1'b1;
+    auto_restart[1] = 1'b1;
+    reg_expect(REG_STATUS, 32'd0, 32'hFFFF);
+    reg_expect(REG_RETRY_LIMIT, 32'd4);
+    single_store_interval(words[0], 32'h600D_0000);
+    wait_quiet();
+    load_words('{words[0]});
+    check_counters("after reset");
+  endtask
+
+  // Cases where requests meet on one resource
+  task automatic test_order();
+    logic [55:0] records[$];
+    logic [55:0] next_records[$];
+    logic [55:0] spoiled[$];
+    int words[$];
+    int bank_words[$];
+    int first;
+    int index;
+    int marker_b;
+
+    configure(4);
+
+    // Frame hold with A leading and starting interval k+1 with frame records
+    pick_words(8, -1, words);
+    make_interval(records, 8, 2, 4, 2, 0, 0, 1'b1);
+    next_records.delete();
+    for (int i = 0; i < 4; i++)
+      next_records.push_back(frame_rec(7'(i), 32'hF000_0000 + i));
+    for (int i = 0; i < 6; i++)
+      next_records.push_back(id_rec(32'(i)));
+    next_records.push_back(marker_rec(take_seq(), 1'b0));
+    first = record_log[0].size();
+    marker_b = record_log[1].size() + records.size() - 1;
+    push_list(0, records);
+    push_list(0, next_records);
+    push_list(1, records, 15);
+    push_list(1, next_records);
+    for (int i = 0; i < 30; i++)
+      push_frame_load(0, i % 4, 1);
+    wait_quiet();
+    index = first + records.size();
+    if (record_log[0][index + 2] < record_log[1][marker_b] + 5)
+      fail($sformatf("core A frame records of k+1 accepted in cycle %0d, interval k decided after %0d",
+                     record_log[0][index + 2], record_log[1][marker_b] + 4));
+    for (int i = 0; i < 8; i++) begin
+      push_frame_load(0, i);
+      push_frame_load(1, i);
+    end
+    wait_quiet();
+
+    // A load waits for its bank behind a commit while a store of the same cycle updates the buffer
+    pick_words(31, 0, bank_words);
+    single_store_interval(bank_words[30], 32'h1111_0000);
+    wait_quiet();
+    for (int partial = 0; partial < 2; partial++) begin
+      wide_interval(records, bank_words, 30, 2);
+      push_list(0, records);
+      push_list(1, records);
+      next_records.delete();
+      for (int i = 0; i < 8; i++)
+        next_records.push_back(id_rec(32'(i)));
+      next_records.push_back(store(bank_words[30], partial ? 32'h0000_3333 : 32'h2222_0000, partial ? 4'b0011 : 4'hF));
+      for (int i = 0; i < 4; i++)
+        next_records.push_back(id_rec(32'(i)));
+      next_records.push_back(marker_rec(take_seq(), 1'b0));
+      first = record_log[0].size() + records.size();
+      for (int i = 0; i < next_records.size(); i++)
+        push_record(0, next_records[i], 0, next_records[i][55:54] == REC_STORE ? 2 : 0);
+      push_list(1, next_records);
+      keep_loads = 1'b1;
+      push_load(0, bank_words[30], -1);
+      while (load_queue[0].size() > 0)
+        @(posedge clk);
+      keep_loads = 1'b0;
+      wait_quiet();
+      if (load_log[0][$] != record_log[0][first + 8])
+        fail("load and store of the same cycle did not meet");
+      if (loads.size() > 0 && loads[$].answered - loads[$].issued <= 5)
+        fail("load beside the draining commit did not wait for its bank");
+      loads.delete();
+    end
+    load_words('{bank_words[30]});
+
+    // Protocol error of A in the cycle of B's marker of the earlier interval
+    for (int late = 0; late < 2; late++) begin
+      make_interval(records, 6, 2, 0, 0, 0, 0, 1'b1);
+      next_records = records;
+      next_records[0] = store_rec(4'hF, {region ^ 7'h40, 11'd9}, 32'h9);
+      first = record_log[0].size() + records.size();
+      marker_b = record_log[1].size() + records.size() - 1;
+      push_list(0, records);
+      push_list(0, next_records);
+      push_list(1, records, 1 + late);
+      wait_rollback_done();
+      wait_quiet();
+      if (record_log[0][first] != record_log[1][marker_b] - late)
+        fail("protocol error and marker did not meet as planned");
+    end
+
+    // sm_commit pulses in order, empty intervals behind store intervals
+    for (int k = 0; k < 6; k++) begin
+      make_interval(records, 6 + k, 0, 0, 0, 0, 6, 1'b1);
+      push_list(0, records);
+      push_list(1, records);
+      for (int e = 0; e < 3; e++) begin
+        make_interval(records, 0, 5, 0, 0, 0, 0, 1'b1);
+        push_list(0, records);
+        push_list(1, records);
+      end
+    end
+    wait_quiet();
+
+    // A marker behind a store that waits aside is decided on time
+    pick_words(COAL_DEPTH + 2, -1, words);
+    for (int agree = 0; agree < 2; agree++) begin
+      wide_interval(records, words, COAL_DEPTH, 0);
+      push_list(0, records);
+      push_list(1, records);
+      next_records.delete();
+      next_records.push_back(store(words[COAL_DEPTH + agree], 32'h5A5A_0000 + agree));
+      next_records.push_back(marker_rec(take_seq(), 1'b0));
+      spoiled = next_records;
+      if (!agree)
+        spoiled[0][0] = ~spoiled[0][0];
+      push_list(0, next_records);
+      push_list(1, spoiled);
+      if (!agree)
+        wait_rollback_done();
+      wait_quiet();
+    end
+    load_words(words);
+
+    // R6 frame loads every cycle while the canonical words are compared
+    configure(64);
+    for (int k = 0; k < 2; k++) begin
+      make_interval(records, 4, 2, 64, 4, 0, 0, 1'b1);
+      auto_load[0] = 1;
+      auto_load[1] = 1;
+      auto_frame_pct = 100;
+      auto_frame_range = 64;
+      push_list(0, records, k * 8);
+      push_list(1, records, 8 - k * 8);
+      wait_room(0);
+      stop_loads();
+      wait_quiet();
+    end
+    for (int i = 0; i < 64; i += 7) begin
+      push_frame_load(0, i);
+      push_frame_load(1, i);
+    end
+    wait_quiet();
+    check_counters("order");
+  endtask
+
+  // Every register, the counters and their clears
+  task automatic test_regs();
+    logic [31:0] patterns[$];
+    logic [31:0] value;
+    logic [55:0] records[$];
+    logic [55:0] spoiled[$];
+    int words[$];
+    bit busy_seen;
+    int clear_order[$];
+
+    // Reset values
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_REGION, 32'd0);
+    reg_expect(REG_CANON_LEN, 32'd0);
+    reg_expect(REG_RETRY_LIMIT, 32'd4);
+    reg_expect(REG_STATUS, 32'd0);
+    reg_expect(REG_LAST_SEQ, 32'd0);
+    reg_expect(REG_CRC_A, 32'd0);
+    reg_expect(REG_CRC_B, 32'd0);
+    for (int i = REG_MISMATCH; i <= REG_ROLLBACK; i++)
+      reg_expect(8'(i), 32'd0);
+    reg_expect(REG_INJ_CTRL, 32'd0);
+    reg_expect(REG_INJ_MASK_LO, 32'd0);
+    reg_expect(REG_INJ_MASK_HI, 32'd0);
+
+    // Read-write registers keep their own bits
+    patterns = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0001, 32'h0000_0000};
+    foreach (patterns[i]) begin
+      reg_write(REG_REGION, patterns[i]);
+      reg_write(REG_CANON_LEN, patterns[i]);
+      reg_write(REG_RETRY_LIMIT, patterns[i]);
+      reg_write(REG_INJ_MASK_LO, patterns[i]);
+      reg_write(REG_INJ_MASK_HI, patterns[i]);
+      reg_write(REG_INJ_CTRL, patterns[i] & 32'h8);
+      reg_expect(REG_REGION, patterns[i] & 32'h7F);
+      reg_expect(REG_CANON_LEN, patterns[i] & 32'hFF);
+      reg_expect(REG_RETRY_LIMIT, patterns[i] & 32'hFF);
+      reg_expect(REG_INJ_MASK_LO, patterns[i]);
+      reg_expect(REG_INJ_MASK_HI, patterns[i]);
+      reg_expect(REG_INJ_CTRL, patterns[i] & 32'h8, 32'hF);
+    end
+    for (int target = 0; target < 6; target++) begin
+      reg_write(REG_INJ_CTRL, 32'(target));
+      reg_expect(REG_INJ_CTRL, 32'(target), 32'hF);
+    end
+    reg_write(REG_INJ_CTRL, 32'd0);
+    reg_write(REG_RETRY_LIMIT, 32'd4);
+
+    // Read-only registers ignore writes
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_LAST_SEQ, 32'hFFFF_FFFF);
+    reg_write(REG_CRC_A, 32'hFFFF_FFFF);
+    reg_write(REG_CRC_B, 32'hFFFF_FFFF);
+    check_status("read-only writes");
+
+    // Unlisted indexes read 0
+    for (int i = 8'h0E; i < 256; i++) begin
+      if (i >= 8'h10 && i <= 8'h12)
+        continue;
+      reg_write(8'(i), 32'hFFFF_FFFF);
+      reg_expect(8'(i), 32'd0);
+    end
+
+    // Read data holds over a write
+    reg_read(REG_ID, value);
+    reg_write(REG_REGION, 32'd0);
+    if (rp_rdata != ID_VALUE)
+      fail($sformatf("rp_rdata changed by a write to %08x", rp_rdata));
+
+    // REGION selects the checked region
+    reg_write(REG_REGION, 32'h25);
+    reg_write(REG_CANON_LEN, 32'd3);
+    pick_words(6, -1, words);
+    make_interval(records, 6, 3, 3, 1, 20, 0, 1'b1);
+    push_list(0, records);
+    push_list(1, records, 2);
+    wait_quiet();
+    load_words(words);
+    check_status("region");
+    records[0] = store_rec(4'hF, {7'h00, 11'd12}, 32'h12);
+    records[$] = marker_rec(take_seq(), 1'b0);
+    push_list(0, records);
+    push_list(1, records);
+    wait_rollback_done();
+    wait_quiet();
+
+    // CANON_LEN above 128 acts as 128
+    reg_write(REG_CANON_LEN, 32'd200);
+    make_interval(records, 2, 1, 3, 0, 0, 0, 1'b1);
+    push_list(0, records);
+    push_list(1, records);
+    wait_quiet();
+    records[$ - 1] = frame_rec(7'd127, 32'h7F);
+    records[$] = marker_rec(take_seq(), 1'b0);
+    push_list(0, records);
+    push_list(1, records);
+    wait_rollback_done();
+    wait_quiet();
+    reg_write(REG_CANON_LEN, 32'd3);
+
+    // Status during a rollback
+    auto_restart[0] = 1'b0;
+    auto_restart[1] = 1'b0;
+    make_interval(records, 3, 1, 3, 0, 0, 0, 1'b1);
+    spoiled = records;
+    spoil(spoiled, 4);
+    push_list(0, records);
+    push_list(1, spoiled);
+    while (!pin_state[1])
+      @(posedge clk);
+    ticks(10);
+    check_status("rollback");
+    push_record(0, marker_rec(16'd0, 1'b1));
+    ticks(10);
+    check_status("A restarted");
+    push_record(1, marker_rec(16'd0, 1'b1));
+    wait_rollback_end();
+    auto_restart[0] = 1'b1;
+    auto_restart[1] = 1'b1;
+
+    // COMMIT_BUSY while a long interval drains
+    pick_words(COAL_DEPTH, -1, words);
+    wide_interval(records, words, COAL_DEPTH, 0);
+    busy_seen = 1'b0;
+    push_list(0, records);
+    push_list(1, records);
+    while (record_queue[1].size() > 0)
+      @(posedge clk);
+    while (commit_queue.size() > 0) begin
+      reg_read(REG_STATUS, value);
+      if (value[4])
+        busy_seen = 1'b1;
+    end
+    if (!busy_seen)
+      fail("STATUS.COMMIT_BUSY never seen during a drain of 48 words");
+    wait_quiet();
+    check_status("after drain");
+
+    // Corrected and uncorrectable events
+    inject(INJ_TCM, 64'h1);
+    single_store_interval(words[0], 32'h0C0C_0C0C);
+    wait_quiet();
+    load_words('{words[0]});
+    inject(INJ_TCM, 64'h3);
+    single_store_interval(words[1], 32'h0D0D_0D0D);
+    wait_quiet();
+    load_words('{words[1]});
+    check_counters("counters");
+
+    // Each clear takes only its own counter
+    clear_order = '{REG_COMMIT, REG_MISMATCH, REG_CORRECTED, REG_ROLLBACK, REG_UNCORRECTABLE, REG_PROTOCOL};
+    foreach (clear_order[i]) begin
+      reg_write(8'(clear_order[i]), $urandom);
+      check_counters($sformatf("clear %02x", clear_order[i]));
+    end
+    single_store_interval(words[2], 32'h0E0E_0E0E);
+    wait_quiet();
+    check_counters("after clears");
+    check_status("end");
+  endtask
+
+  // Register write that records when the acknowledge rose
+  realtime ack_rise_time;
+  always @(posedge rp_ack) begin
+    ack_rise_time = $realtime;
+    if (monitor_on && !rst_n)
+      fail("rp_ack rose during rst_n");
+  end
+
+  // Check that no acknowledge is given while reg_rst_n is low
+  bit reg_reset_seen = 1'b0;
+  always @(negedge reg_clk) begin
+    if (monitor_on && !reg_rst_n && reg_reset_seen && rp_ack)
+      fail("rp_ack high during reg_rst_n");
+    reg_reset_seen = !reg_rst_n;
+  end
+
+  task automatic start_traffic(int intervals);
+    logic [55:0] records[$];
+    logic [55:0] spoiled[$];
+    for (int k = 0; k < intervals; k++) begin
+      make_interval(records, $urandom % 20, 2, canon_limit(), 1, 20, 8, 1'b1);
+      spoiled = records;
+      if ($urandom % 6 == 0)
+        spoil(spoiled, $urandom % 7);
+      push_list(0, records, $urandom % 3);
+      push_list(1, spoiled, $urandom % 3);
+    end
+  endtask
+
+  task automatic after_reset_access();
+    logic [55:0] records[$];
+    int w;
+    // Requests from the first cycle after the release, ready by the third
+    w = $urandom % WORDS;
+    records.delete();
+    records.push_back(store(w, $urandom));
+    for (int i = 0; i < 5; i++)
+      records.push_back(id_rec(32'(i)));
+    records.push_back(marker_rec(take_seq(), 1'b0));
+    push_list(0, records);
+    push_list(1, records);
+    push_load(0, w);
+    push_load(1, w);
+    wait_quiet();
+    load_words('{w});
+  endtask
+
+  task automatic flush_drivers();
+    for (int x = 0; x < 2; x++) begin
+      record_queue[x].delete();
+      record_gap[x].delete();
+      record_flag[x].delete();
+      load_queue[x].delete();
+      load_gap[x].delete();
+    end
+  endtask
+
+  task automatic reset_mid_traffic(bit clk_side, bit reg_side, int clk_length, int reg_length);
+    auto_load[0] = 1;
+    auto_load[1] = 1;
+    start_traffic(6);
+    ticks(20 + $urandom % 150);
+    if (clk_side) begin
+      flush_drivers();
+      stop_loads();
+    end
+    if (clk_side && reg_side)
+      both_resets(clk_length, reg_length);
+    else if (clk_side)
+      clk_reset(clk_length);
+    else
+      reg_reset(reg_length);
+    if (clk_side)
+      after_reset_access();
+    else begin
+      // Register access in the first reg_clk cycle after the release
+      reg_expect(REG_CANON_LEN, 32'(canon_len));
+      stop_loads();
+      wait_quiet();
+    end
+    check_counters("after reset");
+    check_status("after reset");
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] value;
+    logic [31:0] got;
+    bit ok;
+    int words[$];
+
+    configure(2);
+
+    // Each reset alone in mid-traffic, then both together at minimum length
+    reset_mid_traffic(1'b1, 1'b0, 4, 4);
+    configure(2);
+    reset_mid_traffic(1'b0, 1'b1, 4, 4);
+    reset_mid_traffic(1'b1, 1'b1, 4, 4);
+    configure(2);
+    reset_mid_traffic(1'b1, 1'b1, 4 + $urandom % 8, 4 + $urandom % 4);
+
+    // A request during a long rst_n is not acknowledged before the release
+    fork
+      begin
+        clk_reset(40);
+      end
+      begin
+        ticks(3);
+        reg_access(1'b0, REG_RETRY_LIMIT, 32'd0, got, ok);
+        if (!ok || ack_rise_time < rst_release_time)
+          fail("register access acknowledged during rst_n");
+        if (got != 32'd4)
+          fail($sformatf("RETRY_LIMIT read %0d after rst_n", got));
+      end
+    join
+
+    // rst_n in each cycle of a write transfer
+    for (int offset = 0; offset < 34; offset++) begin
+      realtime assert_time;
+      realtime write_ack_time;
+      value = 32'h40 + offset;
+      fork
+        reg_access(1'b1, REG_REGION, value, got, ok);
+        begin
+          @(posedge rp_req);
+          repeat (offset) @(negedge clk);
+          assert_time = $realtime;
+          clk_reset(4);
+        end
+      join
+      write_ack_time = ack_rise_time;
+      if (!ok)
+        fail($sformatf("write interrupted by rst_n at offset %0d never completed", offset));
+      reg_read(REG_REGION, got);
+      // Near the acknowledge edge the synchronizer decides, so both values pass there.
+      if (write_ack_time < assert_time - reg_period_ns) begin
+        if (got != 32'd0)
+          fail($sformatf("offset %0d: REGION %02x after a write acknowledged before rst_n", offset, got));
+      end else if (write_ack_time > assert_time + reg_period_ns) begin
+        if (got != (value & 32'h7F))
+          fail($sformatf("offset %0d: REGION %02x, write interrupted by rst_n not performed again", offset, got));
+      end
+      reg_write(REG_REGION, 32'd0);
+    end
+
+    // reg_rst_n in each cycle of a write transfer
+    for (int offset = 0; offset < 12; offset++) begin
+      value = 32'h20 + offset;
+      fork
+        reg_access(1'b1, REG_CANON_LEN, value, got, ok);
+        begin
+          @(posedge rp_req);
+          repeat (offset) @(negedge reg_clk);
+          reg_reset(4);
+        end
+      join
+      if (!ok)
+        fail($sformatf("write interrupted by reg_rst_n at offset %0d never completed", offset));
+      reg_expect(REG_CANON_LEN, value);
+      reg_written(REG_CANON_LEN, value);
+    end
+
+    // Both resets at minimum length from a random start, with traffic afterwards
+    configure(2);
+    auto_load[0] = 1;
+    auto_load[1] = 1;
+    start_traffic(4);
+    ticks($urandom % 200);
+    flush_drivers();
+    stop_loads();
+    both_resets(4, 4);
+    after_reset_access();
+    pick_words(16, -1, words);
+    start_traffic(6);
+    wait_quiet();
+    load_words(words);
+    check_counters("reset");
+  endtask
+
+  // Streams and outcomes written by the Python reference model
+  logic [63:0] model_stream_a [0:4095];
+  logic [63:0] model_stream_b [0:4095];
+  logic [31:0] model_summary [0:511];
+  logic [35:0] model_image [0:WORDS - 1];
+  logic [35:0] model_frames [0:255];
+
+  task automatic push_model_stream(int core, int length);
+    int gap;
+    for (int i = 0; i < length; i++) begin
+      logic [63:0] entry;
+      entry = core == 0 ? model_stream_a[i] : model_stream_b[i];
+      gap = 0;
+      if (i > 0) begin
+        logic [63:0] previous;
+        previous = core == 0 ? model_stream_a[i - 1] : model_stream_b[i - 1];
+        if (previous[55:54] == REC_MARKER)
+          gap = $urandom % 4;
+      end
+      push_record(core, entry[55:0], gap, int'(entry[63:56]));
+    end
+  endtask
+
+  task automatic test_model();
+    int decision_count;
+    int words[$];
+
+    $readmemh("tests/cases/model_a.hex", model_stream_a);
+    $readmemh("tests/cases/model_b.hex", model_stream_b);
+    $readmemh("tests/cases/model_summary.hex", model_summary);
+    $readmemh("tests/cases/model_image.hex", model_image);
+    $readmemh("tests/cases/model_frames.hex", model_frames);
+
+    reg_write(REG_REGION, model_summary[2]);
+    reg_write(REG_CANON_LEN, model_summary[3]);
+    reg_write(REG_RETRY_LIMIT, model_summary[11]);
+    auto_restart[0] = 1'b0;
+    auto_restart[1] = 1'b0;
+    auto_load[0] = 1;
+    auto_load[1] = 1;
+    auto_frame_pct = 5;
+    auto_frame_range = 16;
+    push_model_stream(0, model_summary[0]);
+    push_model_stream(1, model_summary[1]);
+    wait_room(0);
+    stop_loads();
+    wait_quiet();
+
+    // Bench model against the Python model
+    decision_count = model_summary[4];
+    if (decisions.size() != decision_count)
+      fail($sformatf("%0d decisions, the Python model has %0d", decisions.size(), decision_count));
+    foreach (decisions[i])
+      if (i < decision_count && decisions[i].kind != int'(model_summary[16 + i]))
+        fail($sformatf("decision %0d is %0d, the Python model has %0d", i, decisions[i].kind, model_summary[16 + i]));
+    for (int w = 0; w < WORDS; w++) begin
+      logic [31:0] mask;
+      mask = byte_mask(model_image[w][35:32]);
+      if (image_known[w] != model_image[w][35:32] || (image[w] & mask) != (model_image[w][31:0] & mask))
+        fail($sformatf("TCM word %03x: bench %08x (bytes %b), Python %08x (bytes %b)",
+                       w, image[w], image_known[w], model_image[w][31:0], model_image[w][35:32]));
+      if (model_image[w][35:32] != 4'h0)
+        words.push_back(w);
+    end
+    for (int x = 0; x < 2; x++)
+      for (int i = 0; i < 128; i++) begin
+        logic [35:0] entry;
+        entry = model_frames[x * 128 + i];
+        if (frame_known[x][i] != entry[32] || (entry[32] && frame_verified[x][i] != entry[31:0]))
+          fail($sformatf("core %s verified frame word %0d differs from the Python model", core_name(x), i));
+      end
+
+    // Design against both
+    load_words(words);
+    for (int i = 0; i < 128; i++) begin
+      push_frame_load(0, i);
+      push_frame_load(1, i);
+    end
+    wait_quiet();
+    reg_expect(REG_LAST_SEQ, model_summary[5]);
+    reg_expect(REG_CRC_A, model_summary[6]);
+    reg_expect(REG_CRC_B, model_summary[7]);
+    reg_expect(REG_COMMIT, model_summary[8]);
+    reg_expect(REG_MISMATCH, model_summary[9]);
+    reg_expect(REG_ROLLBACK, model_summary[10]);
+    check_counters("model");
+    check_status("model");
+  endtask
+
+
+  // ------------------------------------------------------------------
+  // MAIN
+  // ------------------------------------------------------------------
+
+  // Each test runs in its own process to keep the generated code of one process small.
+  bit test_started = 1'b0;
+  bit test_finished = 1'b0;
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "mismatch") begin
+      test_mismatch();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "partial") begin
+      test_partial();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "errors") begin
+      test_errors();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "limits") begin
+      test_limits();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "order") begin
+      test_order();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "regs") begin
+      test_regs();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset") begin
+      test_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "model") begin
+      test_model();
+      test_finished = 1'b1;
+    end
+  end
+
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("INFO test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period_ns);
+
+    both_resets(6, 4);
+    monitor_on = 1'b1;
+    ticks(4);
+    case (test_name)
+      "workload", "random", "mismatch", "partial", "errors", "limits", "order", "regs", "reset", "model":
+        test_started = 1'b1;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        test_finished = 1'b1;
+      end
+    endcase
+    wait (test_finished);
+
+    stop_loads();
+    wait_quiet(20);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule

@@ -3,7 +3,7 @@
 module lsc_tb;
   import lsc_tb_pkg::*;
 
-  localparam int COAL_DEPTH = 48;
+  localparam int COAL_DEPTH = 40;
   localparam int WORDS      = 2048;
   localparam int MAX_CYCLES = 300000;
   localparam int MAX_PRINTS = 40;

@@ -1,0 +1,831 @@
+// Record intake, store log, frame memory and load pipeline of one core.
+module lsc_lane #(
+  parameter int         COAL_DEPTH   = 48,
+  parameter logic [2:0] LOG_TARGET   = 3'd1,
+  parameter logic [2:0] FRAME_TARGET = 3'd3
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // RECORD PORT
+  input  logic        rec_valid,
+  output logic        rec_ready,
+  input  logic [55:0] rec_data,
+
+  // LOAD PORT
+  input  logic        ld_valid,
+  output logic        ld_ready,
+  input  logic [11:0] ld_addr,
+  output logic        ld_rvalid,
+  output logic [31:0] ld_rdata,
+  output logic        ld_rerr,
+
+  // CONFIGURATION AND INJECTION
+  input  logic [6:0]  region,
+  input  logic [7:0]  canon_len,
+  input  logic [2:0]  inject_target,
+  input  logic        inject_arm,
+  input  logic [63:0] inject_mask,
+  output logic        inject_done,
+
+  // RECORD EVENTS, REGISTERED AT THE END OF R1
+  output logic        store_valid,
+  output logic [8:0]  store_index,
+  output logic [55:0] store_record,
+  output logic        frame_valid,
+  output logic        frame_canonical,
+  output logic [6:0]  frame_index,
+  output logic [31:0] frame_data,
+  output logic        marker_valid,
+  output logic [15:0] marker_sequence,
+  output logic [31:0] marker_crc,
+  output logic [8:0]  marker_pointer,
+  output logic [7:0]  marker_canon_count,
+  output logic        protocol_error,
+
+  // DECISIONS AND ROLLBACK
+  input  logic        decision_commit,   // registered, one cycle after the decision flops
+  input  logic        decision_rollback,
+  input  logic        hold,
+  output logic        rollback_keep,     // rollback pin stays high
+
+  // LOG AND FRAME READS
+  input  logic        compare_log_read,
+  input  logic [7:0]  compare_log_address,
+  input  logic        commit_log_read,
+  input  logic [7:0]  commit_log_address,
+  output logic [63:0] log_read_data,
+  input  logic        compare_frame_read,
+  input  logic [6:0]  compare_frame_index,
+  output logic [31:0] frame_read_data,
+  input  logic        record_stall,
+
+  // COMMIT PROGRESS
+  input  logic [8:0]  commit_pointer,
+  input  logic        release_valid,
+  input  logic [7:0]  release_index,
+  input  logic        interval_retired,
+  input  logic [2:0]  drain_interval,    // next interval the commit engine begins
+  output logic        load_block,
+
+  // TCM LOADS
+  output logic        load_request,
+  output logic [10:0] load_address,
+  input  logic        load_grant,
+  input  logic [38:0] load_data,
+  output logic        load_corrected,
+  output logic        load_uncorrectable
+);
+
+  localparam logic [1:0]  KIND_STORE  = 2'b00;
+  localparam logic [1:0]  KIND_BLOCK  = 2'b01;
+  localparam logic [1:0]  KIND_FRAME  = 2'b10;
+  localparam logic [1:0]  KIND_MARKER = 2'b11;
+  localparam logic [31:0] CRC_INIT    = 32'hFFFF_FFFF;
+  localparam int          FORWARD_DEPTH = 5;
+
+  // CRC-32 of one block ID, least significant byte first, without the final inversion
+  function automatic logic [31:0] crc_step(logic [31:0] crc, logic [31:0] data);
+    logic [31:0] value;
+    value = crc ^ data;
+    for (int step = 0; step < 32; step++) begin
+      value = value[0] ? ((value >> 1) ^ 32'hEDB8_8320) : (value >> 1);
+    end
+    return value;
+  endfunction
+
+  // RECORD INTAKE
+
+  // R0 holds the record that is in R1. The second register catches the record accepted
+  // in the cycle in which R0 is held, because ready only falls one cycle later.
+  logic        record_valid;
+  logic [55:0] record;
+  logic        second_valid;
+  logic [55:0] second;
+  logic        record_accept;
+  logic        record_load;
+  logic        record_advance;
+  logic [55:0] record_next;
+  logic        second_valid_next;
+  logic        store_accepted;           // a store was accepted in the previous cycle
+
+  assign record_accept = rec_valid & rec_ready;
+  assign record_load = ~record_valid | record_advance;
+  assign record_next = record_load ? (second_valid ? second : rec_data) : record;
+  assign second_valid_next = record_load ? (second_valid & record_accept) : (second_valid | record_accept);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+      second_valid <= 1'b0;
+      rec_ready <= 1'b0;
+      store_accepted <= 1'b0;
+    end else begin
+      if (record_load) begin
+        record_valid <= second_valid | record_accept;
+      end
+      second_valid <= second_valid_next;
+      rec_ready <= ~second_valid_next;
+      store_accepted <= record_accept & (rec_data[55:54] == KIND_STORE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record <= record_next;
+    if (record_accept && (second_valid || !record_load)) begin
+      second <= rec_data;
+    end
+  end
+
+  // R1 DECODE
+
+  logic       is_store;
+  logic       is_block;
+  logic       is_frame;
+  logic       is_marker;
+  logic       is_restart;
+  logic       store_legal;
+  logic [7:0] record_frame_index;
+  logic       canonical;
+
+  assign is_store = record_valid & (record[55:54] == KIND_STORE);
+  assign is_block = record_valid & (record[55:54] == KIND_BLOCK);
+  assign is_frame = record_valid & (record[55:54] == KIND_FRAME);
+  assign is_marker = record_valid & (record[55:54] == KIND_MARKER);
+  assign is_restart = is_marker & record[16];
+  assign store_legal = (record[49:43] == region) & (record[53:50] != 4'd0);
+  assign record_frame_index = {1'b0, record[38:32]};
+  assign canonical = record_frame_index < canon_len;
+
+  // INTERVAL STATE
+
+  // Intervals are counted modulo 8. Open is the interval of the record in R1, decided the
+  // oldest undecided one and retired the oldest one not yet written into the TCM.
+  logic [2:0] open_count;
+  logic [2:0] decided_count;
+  logic [2:0] retired_count;
+  logic [2:0] open_span;
+  logic [2:0] retire_span;
+  logic       first_record;              // no record of the open interval has passed R1
+  logic       rollback_mode;
+  logic       error_mode;
+  logic       dropping;
+  logic [31:0] crc;
+  logic [7:0] canon_count;
+
+  assign open_span = open_count - decided_count;
+  assign retire_span = open_count - retired_count;
+  assign dropping = rollback_mode | error_mode | hold;
+
+  // LOG POINTERS
+
+  logic [8:0] write_pointer;
+  logic [8:0] open_start;                // log index of the open interval's first store
+  logic [8:0] rollback_point;            // end of the last decided interval
+  logic [8:0] closed_end [2];            // ends of closed, undecided intervals
+  logic [1:0] closed_count;
+  logic       log_full;
+  logic       log_stuck;
+
+  assign log_full = (write_pointer[7:0] == commit_pointer[7:0]) & (write_pointer[8] != commit_pointer[8]);
+  assign log_stuck = open_start == commit_pointer;
+
+  // STALL RULES
+
+  logic pending_full;
+  logic pending_stuck;
+  logic store_hit;
+  logic lookup_owed;
+  logic limit_hold;
+  logic frame_hold;
+  logic base_hold;
+  logic lookup_hold;
+  logic needs_entry;
+  logic store_blocked;
+  logic store_stuck;
+  logic error_found;
+  logic store_hold;
+  logic record_held;
+
+  assign limit_hold = record_valid & first_record & ((open_span >= 3'd2) | (retire_span >= 3'd4));
+  assign frame_hold = is_frame & (open_span != 3'd0);
+  assign base_hold = ~dropping & (limit_hold | frame_hold | (record_valid & record_stall));
+
+  // A store may not update the buffer while a load accepted before it still waits for its
+  // lookup. Dropped stores wait as well, because every store advances the stamp count.
+  assign lookup_hold = is_store & lookup_owed;
+
+  // A store that needs a new entry while P is occupied waits. One that hits goes on.
+  assign needs_entry = pending_full & ~store_hit;
+  assign store_blocked = needs_entry | log_full;
+  assign store_stuck = (needs_entry & pending_stuck) | (log_full & log_stuck);
+
+  // A record that is wrong in itself is taken as an error in its first cycle in R1, even
+  // while an interval limit holds it, so the intervals decided before the rollback are
+  // those closed before the record was accepted. An erroring record never reaches the
+  // buffer, so it does not wait for a lookup either.
+  logic intrinsic_error;
+
+  assign intrinsic_error = (is_store & ~store_legal)
+                         | (is_frame & canonical & (record_frame_index != canon_count))
+                         | is_restart;
+  assign error_found = ~dropping & (intrinsic_error | (~base_hold & is_store & store_stuck));
+
+  assign store_hold = is_store & store_blocked;
+  assign record_held = ~error_found & (base_hold | lookup_hold | (~dropping & store_hold));
+  assign record_advance = record_valid & ~record_held;
+
+  // RECORD EFFECTS
+
+  // A record in R1 in the cycle of a rollback pulse is dropped with its interval.
+  logic effect;
+  logic store_effect;
+  logic block_effect;
+  logic frame_effect;
+  logic marker_effect;
+  logic error_now;
+  logic release_now;
+  logic rollback_renewed;                // a rollback pulse came while already in rollback
+  logic canon_effect;
+  logic store_request;
+
+  assign effect = record_advance & ~dropping & ~error_found & ~decision_rollback;
+  assign store_effect = effect & is_store;
+  assign block_effect = effect & is_block;
+  assign frame_effect = effect & is_frame;
+  assign marker_effect = effect & is_marker;
+  assign canon_effect = frame_effect & canonical;
+  assign error_now = record_advance & error_found & ~decision_rollback;
+  assign store_request = is_store & store_legal & ~dropping & ~base_hold & ~lookup_hold & ~log_full & ~decision_rollback;
+
+  // A restart marker does not count when a new rollback comes in the cycle in which it
+  // reaches R1 or in the cycle before, while the core was still in the old one. The output
+  // then stays high and the core sends another restart marker.
+  assign release_now = record_advance & is_restart & rollback_mode & ~hold & ~decision_rollback & ~rollback_renewed;
+
+  // INTERVAL AND ROLLBACK REGISTERS
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_count <= 3'd0;
+      decided_count <= 3'd0;
+      retired_count <= 3'd0;
+      first_record <= 1'b1;
+      rollback_mode <= 1'b0;
+      error_mode <= 1'b0;
+      crc <= CRC_INIT;
+      canon_count <= 8'd0;
+      rollback_renewed <= 1'b0;
+    end else begin
+      if (decision_rollback) begin
+        open_count <= decided_count;
+        first_record <= 1'b1;
+        crc <= CRC_INIT;
+        canon_count <= 8'd0;
+      end else begin
+        if (marker_effect) begin
+          open_count <= open_count + 3'd1;
+          first_record <= 1'b1;
+          crc <= CRC_INIT;
+          canon_count <= 8'd0;
+        end else if (effect) begin
+          first_record <= 1'b0;
+        end
+        if (block_effect) begin
+          crc <= crc_step(crc, record[31:0]);
+        end
+        if (canon_effect) begin
+          canon_count <= canon_count + 8'd1;
+        end
+      end
+      if (decision_commit) begin
+        decided_count <= decided_count + 3'd1;
+      end
+      if (interval_retired) begin
+        retired_count <= retired_count + 3'd1;
+      end
+      rollback_mode <= decision_rollback | (rollback_mode & ~release_now);
+      rollback_renewed <= decision_rollback & rollback_mode;
+      error_mode <= (error_mode | error_now) & ~decision_rollback;
+    end
+  end
+
+  assign rollback_keep = (decision_rollback | rollback_mode) & ~release_now;
+
+  // LOG POINTER REGISTERS
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 9'd0;
+      open_start <= 9'd0;
+      rollback_point <= 9'd0;
+      closed_end[0] <= 9'd0;
+      closed_end[1] <= 9'd0;
+      closed_count <= 2'd0;
+    end else begin
+      if (decision_rollback) begin
+        write_pointer <= rollback_point;
+        open_start <= rollback_point;
+        closed_count <= 2'd0;
+      end else begin
+        if (store_effect) begin
+          write_pointer <= write_pointer + 9'd1;
+        end
+        if (marker_effect) begin
+          open_start <= write_pointer;
+        end
+
+        // Markers queue the end of their interval until its decision.
+        case ({marker_effect, decision_commit})
+          2'b10: begin
+            closed_end[closed_count[0]] <= write_pointer;
+            closed_count <= closed_count + 2'd1;
+          end
+          2'b01: begin
+            closed_end[0] <= closed_end[1];
+            closed_count <= closed_count - 2'd1;
+          end
+          2'b11: begin
+            closed_end[0] <= (closed_count == 2'd1) ? write_pointer : closed_end[1];
+            closed_end[1] <= write_pointer;
+          end
+          default: ;
+        endcase
+      end
+      if (decision_commit) begin
+        rollback_point <= closed_end[0];
+      end
+    end
+  end
+
+  // R1 EVENT REGISTERS
+
+  logic [6:0] log_check;
+  logic       log_inject;
+  logic [7:0] frame_write_address;
+  logic [127:0] frame_select;            // half that holds each word's verified copy
+  logic [127:0] frame_pending;           // word written in the undecided interval
+  logic       frame_inject;
+  logic       log_inject_now;
+  logic       frame_inject_now;
+
+  assign log_inject_now = store_effect & inject_arm & (inject_target == LOG_TARGET);
+  assign frame_inject_now = frame_effect & inject_arm & (inject_target == FRAME_TARGET);
+  assign inject_done = log_inject_now | frame_inject_now;
+
+  lsc_secded64 u_log_code (
+    .encode_data          ({1'b0, record}),
+    .encode_check         (log_check),
+    .decode_word          (64'd0),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .decode_data          (),
+    .decode_corrected     (),
+    .decode_uncorrectable ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  logic [6:0] store_check;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_valid <= 1'b0;
+      frame_valid <= 1'b0;
+      marker_valid <= 1'b0;
+      protocol_error <= 1'b0;
+      log_inject <= 1'b0;
+      frame_inject <= 1'b0;
+    end else begin
+      store_valid <= store_effect;
+      frame_valid <= frame_effect;
+      marker_valid <= marker_effect;
+      protocol_error <= error_now;
+      log_inject <= log_inject_now;
+      frame_inject <= frame_inject_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_effect) begin
+      store_index <= write_pointer;
+      store_record <= record;
+      store_check <= log_check;
+    end
+    if (frame_effect) begin
+      frame_canonical <= canonical;
+      frame_index <= record[38:32];
+      frame_data <= record[31:0];
+      frame_write_address <= {~frame_select[record[38:32]], record[38:32]};
+    end
+    if (marker_effect) begin
+      marker_sequence <= record[15:0];
+      marker_crc <= crc;
+      marker_pointer <= write_pointer;
+      marker_canon_count <= canon_count;
+    end
+  end
+
+  // FRAME COPIES
+
+  // Each word has its own verified half. A frame record writes the other half and marks the
+  // word pending, and an agreement makes every pending copy the verified one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_select <= '0;
+      frame_pending <= '0;
+    end else begin
+      if (decision_commit) begin
+        frame_select <= frame_select ^ frame_pending;
+        frame_pending <= '0;
+      end else if (decision_rollback) begin
+        frame_pending <= '0;
+      end else if (frame_effect) begin
+        frame_pending[record[38:32]] <= 1'b1;
+      end
+    end
+  end
+
+  // STORE LOG
+
+  logic [63:0] log_write_word;
+  logic        log_read_enable;
+  logic [7:0]  log_read_address;
+  logic [31:0] log_lo_dout;
+  logic [31:0] log_hi_dout;
+
+  // The flip is applied behind the event register so the compare still sees the true record.
+  assign log_write_word = {store_check, 1'b0, store_record} ^ (inject_mask & {64{log_inject}});
+  assign log_read_enable = compare_log_read | commit_log_read;
+  assign log_read_address = compare_log_read ? compare_log_address : commit_log_address;
+
+  lsc_sram_2p u_log_lo (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .write_enable  (store_valid),
+    .write_address (store_index[7:0]),
+    .write_data    (log_write_word[31:0]),
+    .read_enable   (log_read_enable),
+    .read_address  (log_read_address),
+    .read_data     (log_lo_dout)
+  );
+
+  lsc_sram_2p u_log_hi (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .write_enable  (store_valid),
+    .write_address (store_index[7:0]),
+    .write_data    (log_write_word[63:32]),
+    .read_enable   (log_read_enable),
+    .read_address  (log_read_address),
+    .read_data     (log_hi_dout)
+  );
+
+  // DOUT is captured every cycle, since it holds the last read between accesses.
+  logic [31:0] log_lo_capture;
+  logic [31:0] log_hi_capture;
+
+  always_ff @(posedge clk) begin
+    log_lo_capture <= log_lo_dout;
+    log_hi_capture <= log_hi_dout;
+  end
+
+  assign log_read_data = {log_hi_capture, log_lo_capture};
+
+  // COALESCING BUFFER
+
+  logic [1:0]  open_tag_next;
+  logic [1:0]  oldest_tag_next;
+  logic [1:0]  undecided_span;
+  logic [3:0]  drop_tags;
+  logic [10:0] lookup_address_next;
+  logic        lookup_fire;
+  logic [31:0] forward_data;
+  logic [3:0]  forward_mask;
+
+  always_comb begin
+    open_tag_next = open_count[1:0];
+    if (decision_rollback) begin
+      open_tag_next = decided_count[1:0];
+    end else if (marker_effect) begin
+      open_tag_next = open_count[1:0] + 2'd1;
+    end
+  end
+
+  assign oldest_tag_next = retired_count[1:0] + {1'b0, interval_retired};
+
+  // A rollback frees the entries of every undecided interval that has a record. The open
+  // interval is left out while it is empty, because its tag may still be in use by the
+  // oldest interval in the drain.
+  assign undecided_span = open_span[1:0] + {1'b0, ~first_record};
+
+  always_comb begin
+    for (int tag = 0; tag < 4; tag++) begin
+      drop_tags[tag] = (2'(tag) - decided_count[1:0]) < undecided_span;
+    end
+  end
+
+  lsc_coal_buf #(
+    .DEPTH (COAL_DEPTH)
+  ) u_coal_buf (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .record_address_next (record_next[42:32]),
+    .open_tag_next       (open_tag_next),
+    .oldest_tag_next     (oldest_tag_next),
+    .store_request       (store_request),
+    .store_hit           (store_hit),
+    .store_address       (record[42:32]),
+    .store_strobes       (record[53:50]),
+    .store_data          (record[31:0]),
+    .store_index         (write_pointer[7:0]),
+    .pending_full        (pending_full),
+    .pending_stuck       (pending_stuck),
+    .lookup_address_next (lookup_address_next),
+    .lookup_enable       (lookup_fire),
+    .forward_data        (forward_data),
+    .forward_mask        (forward_mask),
+    .release_valid       (release_valid),
+    .release_index       (release_index),
+    .drop_valid          (decision_rollback),
+    .drop_tags           (drop_tags)
+  );
+
+  // FRAME MEMORY
+
+  logic [31:0] frame_write_word;
+  logic        frame_read_enable;
+  logic [7:0]  frame_read_address;
+  logic [31:0] frame_dout;
+  logic [31:0] frame_capture;
+  logic [1:0]  slot_valid;
+  logic [1:0]  slot_frame;
+  logic [1:0][10:0] slot_address;
+
+  assign frame_write_word = frame_data ^ (inject_mask[31:0] & {32{frame_inject}});
+
+  // The frame compare reads the new copy and wins the port. A frame load reads the verified
+  // copy.
+  assign frame_read_enable = compare_frame_read | (slot_valid[0] & slot_frame[0]);
+  assign frame_read_address = compare_frame_read ? {~frame_select[compare_frame_index], compare_frame_index}
+                                                 : {frame_select[slot_address[0][6:0]], slot_address[0][6:0]};
+
+  lsc_sram_2p u_frame (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .write_enable  (frame_valid),
+    .write_address (frame_write_address),
+    .write_data    (frame_write_word),
+    .read_enable   (frame_read_enable),
+    .read_address  (frame_read_address),
+    .read_data     (frame_dout)
+  );
+
+  always_ff @(posedge clk) begin
+    frame_capture <= frame_dout;
+  end
+
+  assign frame_read_data = frame_capture;
+
+  // LOAD SLOTS
+
+  // Slot 0 is the load in L1 and slot 1 the one accepted while slot 0 waits. Each load
+  // carries a stamp, the count of its core's stores accepted before it (modulo 8). Its
+  // buffer lookup happens once, in the cycle in which exactly those stores are visible.
+  logic [1:0][2:0] slot_stamp;
+  logic [1:0][2:0] slot_interval;         // interval open at the port when accepted
+  logic [1:0]  slot_looked;
+  logic [2:0]  stores_before;            // stores accepted up to two cycles ago
+  logic [2:0]  stores_applied;           // stores that have left R1
+  logic [2:0]  stores_visible;
+  logic [1:0]  due;
+  logic        head_advance;
+  logic        load_accept;
+  logic        shift;
+  logic [1:0]  looked_now;
+  logic [1:0]  owed;
+  logic [2:0]  stamp_new;
+  logic [2:0]  interval_new;
+  logic [1:0]  blocking;
+
+  assign stores_visible = stores_applied - {2'd0, pending_full};
+  assign stamp_new = stores_before + {2'd0, store_accepted};
+
+  for (genvar slot = 0; slot < 2; slot++) begin : stamp_check
+    assign due[slot] = slot_valid[slot] & ~slot_looked[slot] & (slot_stamp[slot] == stores_visible);
+  end
+
+  assign lookup_fire = due[0] | (slot_looked[0] & due[1]);
+  assign looked_now[0] = slot_looked[0] | due[0];
+  assign looked_now[1] = slot_looked[1] | (slot_looked[0] & due[1]);
+
+  // The store in R1 is younger than a load whose stamp equals the count of stores that have
+  // left R1. It waits while such a load has not made its lookup by the end of this cycle.
+  for (genvar slot = 0; slot < 2; slot++) begin : lookup_owed_check
+    assign owed[slot] = slot_valid[slot] & ~looked_now[slot] & (slot_stamp[slot] == stores_applied);
+  end
+
+  assign lookup_owed = |owed;
+
+  assign load_request = slot_valid[0] & ~slot_frame[0] & looked_now[0];
+  assign load_address = slot_address[0];
+  assign head_advance = slot_valid[0] & (slot_frame[0] ? ~compare_frame_read : load_grant);
+  assign load_accept = ld_valid & ld_ready;
+  assign shift = head_advance | ~slot_valid[0];
+
+  // Markers accepted before the load but still in R0 or the second register count towards
+  // its interval. Restart markers do not open an interval.
+  assign interval_new = open_count + {2'd0, is_marker & ~record[16]}
+                      + {2'd0, second_valid & (second[55:54] == KIND_MARKER) & ~second[16]};
+
+  // A looked-up TCM load holds the start of every interval that it was accepted before,
+  // so that interval's stores cannot reach the TCM ahead of the load's read.
+  for (genvar slot = 0; slot < 2; slot++) begin : start_block
+    logic [2:0] ahead;
+    assign ahead = slot_interval[slot] - drain_interval;
+    assign blocking[slot] = slot_valid[slot] & ~slot_frame[slot] & slot_looked[slot]
+                          & ~((ahead == 3'd1) | (ahead == 3'd2) | (ahead == 3'd3));
+  end
+
+  assign load_block = |blocking;
+
+  // Next slot contents
+  logic [1:0]  slot_valid_next;
+  logic [1:0]  slot_frame_next;
+  logic [1:0]  slot_looked_next;
+  logic [1:0][10:0] slot_address_next;
+  logic [1:0][2:0] slot_stamp_next;
+  logic [1:0][2:0] slot_interval_next;
+
+  always_comb begin
+    slot_valid_next = slot_valid;
+    slot_frame_next = slot_frame;
+    slot_looked_next = looked_now;
+    slot_address_next = slot_address;
+    slot_stamp_next = slot_stamp;
+    slot_interval_next = slot_interval;
+    if (shift) begin
+      slot_valid_next[0] = slot_valid[1] | load_accept;
+      slot_frame_next[0] = slot_valid[1] ? slot_frame[1] : ld_addr[11];
+      slot_looked_next[0] = slot_valid[1] ? looked_now[1] : ld_addr[11];
+      slot_address_next[0] = slot_valid[1] ? slot_address[1] : ld_addr[10:0];
+      slot_stamp_next[0] = slot_valid[1] ? slot_stamp[1] : stamp_new;
+      slot_interval_next[0] = slot_valid[1] ? slot_interval[1] : interval_new;
+      slot_valid_next[1] = slot_valid[1] & load_accept;
+    end else begin
+      slot_valid_next[1] = slot_valid[1] | load_accept;
+    end
+    if (load_accept && (slot_valid[1] || !shift)) begin
+      slot_frame_next[1] = ld_addr[11];
+      slot_looked_next[1] = ld_addr[11];
+      slot_address_next[1] = ld_addr[10:0];
+      slot_stamp_next[1] = stamp_new;
+      slot_interval_next[1] = interval_new;
+    end
+
+    // Loads in flight at a rollback are treated as older than every new interval.
+    if (decision_rollback) begin
+      slot_interval_next[0] = decided_count;
+      slot_interval_next[1] = decided_count;
+    end
+  end
+
+  // The lookup address copies in the buffer follow the next load to be looked up.
+  assign lookup_address_next = (slot_valid_next[0] & ~slot_looked_next[0]) ? slot_address_next[0]
+                                                                            : slot_address_next[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= 2'b00;
+      slot_looked <= 2'b00;
+      ld_ready <= 1'b0;
+      stores_before <= 3'd0;
+      stores_applied <= 3'd0;
+    end else begin
+      slot_valid <= slot_valid_next;
+      slot_looked <= slot_looked_next;
+      ld_ready <= ~slot_valid_next[1];
+      stores_before <= stamp_new;
+      if (record_advance && is_store) begin
+        stores_applied <= stores_applied + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_frame <= slot_frame_next;
+    slot_address <= slot_address_next;
+    slot_stamp <= slot_stamp_next;
+    slot_interval <= slot_interval_next;
+  end
+
+  // FORWARDED BYTES
+
+  // The buffer gives the bytes one cycle after the lookup. They wait here, in load order,
+  // until their load reaches L4.
+  logic                     forward_push;
+  logic                     forward_pop;
+  logic [2:0]               forward_write;
+  logic [2:0]               forward_read;
+  logic [35:0]              forward_queue [FORWARD_DEPTH];
+  logic [35:0]              forward_head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_push <= 1'b0;
+      forward_write <= 3'd0;
+      forward_read <= 3'd0;
+    end else begin
+      forward_push <= lookup_fire;
+      if (forward_push) begin
+        forward_write <= (forward_write == 3'(FORWARD_DEPTH - 1)) ? 3'd0 : forward_write + 3'd1;
+      end
+      if (forward_pop) begin
+        forward_read <= (forward_read == 3'(FORWARD_DEPTH - 1)) ? 3'd0 : forward_read + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (forward_push) begin
+      forward_queue[forward_write] <= {forward_mask, forward_data};
+    end
+  end
+
+  assign forward_head = forward_queue[forward_read];
+
+  // L2 TO L4
+
+  logic        stage2_valid;
+  logic        stage2_frame;
+  logic        stage3_valid;
+  logic        stage3_frame;
+  logic        stage4_valid;
+  logic        stage4_frame;
+  logic [31:0] stage4_frame_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
+    end else begin
+      stage2_valid <= head_advance;
+      stage3_valid <= stage2_valid;
+      stage4_valid <= stage3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage2_frame <= slot_frame[0];
+    stage3_frame <= stage2_frame;
+    stage4_frame <= stage3_frame;
+    stage4_frame_word <= frame_capture;
+  end
+
+  // L4 CORRECTION AND MERGE
+
+  logic        tcm_load;
+  logic [31:0] tcm_word;
+  logic        tcm_corrected;
+  logic        tcm_uncorrectable;
+  logic [31:0] merged_word;
+
+  lsc_secded39 u_load_code (
+    .encode_data          (32'd0),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .encode_check         (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .decode_word          (load_data),
+    .decode_data          (tcm_word),
+    .decode_corrected     (tcm_corrected),
+    .decode_uncorrectable (tcm_uncorrectable)
+  );
+
+  assign tcm_load = stage4_valid & ~stage4_frame;
+  assign forward_pop = tcm_load;
+  assign load_corrected = tcm_load & tcm_corrected;
+  assign load_uncorrectable = tcm_load & tcm_uncorrectable;
+
+  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : merge
+    assign merged_word[byte_index*8 +: 8] = forward_head[32 + byte_index] ? forward_head[byte_index*8 +: 8]
+                                                                          : tcm_word[byte_index*8 +: 8];
+  end
+
+  // RESPONSE REGISTERS
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ld_rvalid <= 1'b0;
+      ld_rerr <= 1'b0;
+    end else begin
+      ld_rvalid <= stage4_valid;
+      ld_rerr <= load_uncorrectable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ld_rdata <= stage4_frame ? stage4_frame_word : merged_word;
+  end
+
+endmodule

@@ -100,8 +100,9 @@ module lsc #(
   logic [7:0]  canon_len;
   logic [2:0]  inject_target;
   logic        inject_arm;
+  logic        a_inject_arm;
+  logic        b_inject_arm;
   logic [63:0] inject_mask;
-  logic        inject_done;
   logic        event_corrected;
   logic        event_uncorrectable;
   logic        hold_retry;
@@ -120,11 +121,11 @@ module lsc #(
   logic [31:0] a_marker_crc;
   logic        b_marker_valid;
   logic [31:0] b_marker_crc;
+  logic        decide_agree;
   logic        decide_mismatch;
   logic        decide_protocol;
   logic        decide_rollback;
 
-  assign inject_done = a_inject_done | b_inject_done | tcm_inject_done;
   assign hold = hold_retry | hold_unc;
 
   lsc_regs u_regs (
@@ -138,18 +139,20 @@ module lsc #(
     .access_rdata        (access_rdata),
     .region              (region),
     .canon_len           (canon_len),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .retry_limit         (),
-    /* verilator lint_on PINCONNECTEMPTY */
     .inject_target       (inject_target),
     .inject_arm          (inject_arm),
+    .inject_arm_a        (a_inject_arm),
+    .inject_arm_b        (b_inject_arm),
     .inject_mask         (inject_mask),
-    .inject_done         (inject_done),
+    .inject_done_a       (a_inject_done),
+    .inject_done_b       (b_inject_done),
+    .inject_done_tcm     (tcm_inject_done),
     .event_mismatch      (decide_mismatch),
     .event_corrected     (event_corrected),
     .event_uncorrectable (event_uncorrectable),
     .event_protocol      (decide_protocol),
     .event_commit        (commit_done),
+    .event_agree         (decide_agree),
     .event_rollback      (decide_rollback),
     .last_seq            (last_sequence),
     .last_seq_valid      (sequence_valid),
@@ -250,7 +253,7 @@ module lsc #(
     .region              (region),
     .canon_len           (canon_len),
     .inject_target       (inject_target),
-    .inject_arm          (inject_arm),
+    .inject_arm          (a_inject_arm),
     .inject_mask         (inject_mask),
     .inject_done         (a_inject_done),
     .store_valid         (a_store_valid),
@@ -313,7 +316,7 @@ module lsc #(
     .region              (region),
     .canon_len           (canon_len),
     .inject_target       (inject_target),
-    .inject_arm          (inject_arm),
+    .inject_arm          (b_inject_arm),
     .inject_mask         (inject_mask),
     .inject_done         (b_inject_done),
     .store_valid         (b_store_valid),
@@ -358,8 +361,6 @@ module lsc #(
 
   // COMPARE
 
-  logic        decide_agree;
-  logic        decide_empty;
   logic [8:0]  decide_end_pointer;
   logic [15:0] decide_sequence;
   logic        commit_reread_a;
@@ -411,7 +412,6 @@ module lsc #(
     .commit_reread_a       (commit_reread_a),
     .commit_reread_b       (commit_reread_b),
     .decide_agree          (decide_agree),
-    .decide_empty          (decide_empty),
     .decide_end_pointer    (decide_end_pointer),
     .decide_sequence       (decide_sequence),
     .decide_mismatch       (decide_mismatch),
@@ -438,7 +438,6 @@ module lsc #(
     .clk                  (clk),
     .rst_n                (sync_rst_n),
     .decide_agree         (decide_agree),
-    .decide_empty         (decide_empty),
     .decide_end_pointer   (decide_end_pointer),
     .decide_sequence      (decide_sequence),
     .decision_rollback    (decision_rollback),
@@ -485,16 +484,10 @@ module lsc #(
     .load_a_address    (a_load_address),
     .load_a_grant      (a_load_grant),
     .load_a_data       (a_load_data),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .load_a_data_valid (),
-    /* verilator lint_on PINCONNECTEMPTY */
     .load_b_request    (b_load_request),
     .load_b_address    (b_load_address),
     .load_b_grant      (b_load_grant),
     .load_b_data       (b_load_data),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .load_b_data_valid (),
-    /* verilator lint_on PINCONNECTEMPTY */
     .commit_write      (tcm_write),
     .commit_read       (tcm_read),
     .commit_address    (tcm_address),

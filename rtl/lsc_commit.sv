@@ -5,7 +5,6 @@ module lsc_commit (
 
   // DECISIONS
   input  logic        decide_agree,
-  input  logic        decide_empty,
   input  logic [8:0]  decide_end_pointer,
   input  logic [15:0] decide_sequence,
   input  logic        decision_rollback,
@@ -84,7 +83,7 @@ module lsc_commit (
   logic [8:0]  head_end;
 
   assign head_end = interval_end[interval_head];
-  assign finish_idle = decide_agree & decide_empty & (interval_count == 3'd0);
+  assign finish_idle = decide_agree & (decide_end_pointer == agreed_end) & (interval_count == 3'd0);
   assign interval_push = decide_agree & ~finish_idle;
   assign interval_pop = finish_now & ~finish_idle;
   assign commit_busy = interval_count != 3'd0;

@@ -53,7 +53,6 @@ module lsc_compare (
 
   // DECISION, IN THE CYCLE BEFORE THE PINS
   output logic        decide_agree,
-  output logic        decide_empty,
   output logic [8:0]  decide_end_pointer,
   output logic [15:0] decide_sequence,
   output logic        decide_mismatch,
@@ -323,7 +322,6 @@ module lsc_compare (
   // Each core holds at most two closed, undecided intervals, so its summaries sit in two
   // slots indexed by interval parity.
   logic        decided_parity;
-  logic [8:0]  decided_end;
   logic [1:0]  a_closed;
   logic [1:0]  b_closed;
   logic [15:0] a_sequence [2];
@@ -418,7 +416,6 @@ module lsc_compare (
 
   assign decide_end_pointer = a_pointer[decided_parity];
   assign decide_sequence = a_sequence[decided_parity];
-  assign decide_empty = a_pointer[decided_parity] == decided_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -426,7 +423,6 @@ module lsc_compare (
       poisoned <= 1'b0;
       poison_age <= 2'd0;
       decided_parity <= 1'b0;
-      decided_end <= 9'd0;
       a_closed <= 2'd0;
       b_closed <= 2'd0;
       decision_commit <= 1'b0;
@@ -455,7 +451,6 @@ module lsc_compare (
 
       if (decide_agree) begin
         decided_parity <= ~decided_parity;
-        decided_end <= a_pointer[decided_parity];
       end
     end
   end

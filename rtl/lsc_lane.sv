@@ -83,6 +83,7 @@ module lsc_lane #(
   localparam logic [1:0]  KIND_FRAME  = 2'b10;
   localparam logic [1:0]  KIND_MARKER = 2'b11;
   localparam logic [31:0] CRC_INIT    = 32'hFFFF_FFFF;
+  localparam logic [2:0]  TARGET_BOTH_LOGS = 3'd6;
   localparam int          FORWARD_DEPTH = 5;
 
   // CRC-32 of one block ID, least significant byte first, without the final inversion
@@ -370,7 +371,8 @@ module lsc_lane #(
   logic       log_inject_now;
   logic       frame_inject_now;
 
-  assign log_inject_now = store_effect & inject_arm & (inject_target == LOG_TARGET);
+  assign log_inject_now = store_effect & inject_arm
+                        & ((inject_target == LOG_TARGET) | (inject_target == TARGET_BOTH_LOGS));
   assign frame_inject_now = frame_effect & inject_arm & (inject_target == FRAME_TARGET);
   assign inject_done = log_inject_now | frame_inject_now;
 

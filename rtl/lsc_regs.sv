@@ -14,13 +14,16 @@ module lsc_regs (
   // CONFIGURATION
   output logic [6:0]  region,
   output logic [7:0]  canon_len,
-  output logic [7:0]  retry_limit,
 
   // ERROR INJECTION
   output logic [2:0]  inject_target,
   output logic        inject_arm,
+  output logic        inject_arm_a,      // arm as seen by each lane
+  output logic        inject_arm_b,
   output logic [63:0] inject_mask,
-  input  logic        inject_done,
+  input  logic        inject_done_a,
+  input  logic        inject_done_b,
+  input  logic        inject_done_tcm,
 
   // EVENTS AND STATUS
   input  logic        event_mismatch,
@@ -28,6 +31,7 @@ module lsc_regs (
   input  logic        event_uncorrectable,
   input  logic        event_protocol,
   input  logic        event_commit,
+  input  logic        event_agree,
   input  logic        event_rollback,
   input  logic [15:0] last_seq,
   input  logic        last_seq_valid,
@@ -64,6 +68,8 @@ module lsc_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h4C53_4301;
 
+  localparam logic [2:0] TARGET_BOTH_LOGS = 3'd6;
+
   localparam int COUNTERS = 6;
 
   // HANDSHAKE
@@ -97,8 +103,21 @@ module lsc_regs (
   // CONFIGURATION AND INJECTION
 
   logic [7:0]  canon_len_stored;
+  logic [7:0]  retry_limit;
   logic [31:0] inject_mask_low;
   logic [31:0] inject_mask_high;
+  logic        inject_control_write;
+  logic        both_logs;
+  logic [1:0]  both_applied;             // lanes already flipped for the both-logs target
+  logic        inject_done;
+
+  // The both-logs target is done when each lane has flipped one store, in one cycle or two.
+  assign inject_control_write = write && access_addr == ADDR_INJECT_CTRL;
+  assign both_logs = inject_target == TARGET_BOTH_LOGS;
+  assign inject_done = both_logs ? &(both_applied | {inject_done_b, inject_done_a})
+                                 : (inject_done_a | inject_done_b | inject_done_tcm);
+  assign inject_arm_a = inject_arm & ~(both_logs & both_applied[0]);
+  assign inject_arm_b = inject_arm & ~(both_logs & both_applied[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,6 +126,7 @@ module lsc_regs (
       retry_limit <= 8'd4;
       inject_target <= 3'd0;
       inject_arm <= 1'b0;
+      both_applied <= 2'b00;
       inject_mask_low <= 32'd0;
       inject_mask_high <= 32'd0;
     end else begin
@@ -119,11 +139,16 @@ module lsc_regs (
       if (write && access_addr == ADDR_RETRY_LIMIT) begin
         retry_limit <= access_wdata[7:0];
       end
-      if (write && access_addr == ADDR_INJECT_CTRL) begin
+      if (inject_control_write) begin
         inject_target <= access_wdata[2:0];
         inject_arm <= access_wdata[3];
       end else if (inject_done) begin
         inject_arm <= 1'b0;
+      end
+      if (inject_control_write || inject_done) begin
+        both_applied <= 2'b00;
+      end else if (both_logs) begin
+        both_applied <= both_applied | {inject_done_b, inject_done_a};
       end
       if (write && access_addr == ADDR_INJECT_LOW) begin
         inject_mask_low <= access_wdata;
@@ -163,23 +188,15 @@ module lsc_regs (
 
   // EVENT COUNTERS
 
-  // An uncorrectable error that enters the hold is counted once, in its first cycle.
-  logic                      hold_unc_last;
+  // The hold always begins in the cycle after the failed second read, whose own event is
+  // the one count for the hold. Events inside the hold are not counted.
   logic [COUNTERS-1:0]       count_event;
   logic [COUNTERS-1:0]       count_clear;
   logic [COUNTERS-1:0][15:0] count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_unc_last <= 1'b0;
-    end else begin
-      hold_unc_last <= hold_unc;
-    end
-  end
-
   assign count_event[0] = event_mismatch;
   assign count_event[1] = event_corrected;
-  assign count_event[2] = (event_uncorrectable | hold_unc) & ~hold_unc_last;
+  assign count_event[2] = event_uncorrectable & ~hold_unc;
   assign count_event[3] = event_protocol;
   assign count_event[4] = event_commit;
   assign count_event[5] = event_rollback;
@@ -210,13 +227,13 @@ module lsc_regs (
 
   // RETRY COUNT AND HOLD
 
-  // A commit and a rollback in the same cycle leave a count of one, because the rollback
-  // belongs to a later interval than the commit.
+  // An agreement and a rollback in the same cycle leave a count of one, because the
+  // rollback belongs to a later interval than the agreement.
   logic [7:0] retry_count;
   logic [7:0] retry_next;
 
   always_comb begin
-    retry_next = event_commit ? 8'd0 : retry_count;
+    retry_next = event_agree ? 8'd0 : retry_count;
     if (event_rollback && retry_next != 8'hFF) begin
       retry_next = retry_next + 8'd1;
     end

@@ -9,14 +9,12 @@ module lsc_tcm (
   input  logic [10:0] load_a_address,    // [2:0] bank, [10:3] row
   output logic        load_a_grant,
   output logic [38:0] load_a_data,
-  output logic        load_a_data_valid,
 
   // CORE B LOADS
   input  logic        load_b_request,
   input  logic [10:0] load_b_address,
   output logic        load_b_grant,
   output logic [38:0] load_b_data,
-  output logic        load_b_data_valid,
 
   // COMMIT
   input  logic        commit_write,
@@ -207,19 +205,15 @@ module lsc_tcm (
     if (!rst_n) begin
       load_a_read <= 1'b0;
       load_a_select <= 1'b0;
-      load_a_data_valid <= 1'b0;
       load_b_read <= 1'b0;
       load_b_select <= 1'b0;
-      load_b_data_valid <= 1'b0;
       commit_read_pending <= 1'b0;
       commit_select <= 1'b0;
     end else begin
       load_a_read <= load_a_grant;
       load_a_select <= load_a_read;
-      load_a_data_valid <= load_a_select;
       load_b_read <= load_b_grant;
       load_b_select <= load_b_read;
-      load_b_data_valid <= load_b_select;
       commit_read_pending <= commit_read & ~commit_write;
       commit_select <= commit_read_pending;
     end

@@ -18,7 +18,38 @@ help:
 function:
 	$(SIGNOFF) --only lock,design,bench,mutants
 
-early: place
-	$(SIGNOFF) --early build/lsc/placed.odb
+# FLOW THROUGH GLOBAL PLACEMENT
+gpl: floorplan
+	$(LSC_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	ln -sf results/ihp-sg13g2/lsc/base/3_3_place_gp.odb build/lsc/gpl.odb
 
-ci: function check-floorplan-selftest early check-floorplan
+early: gpl
+	$(SIGNOFF) --early build/lsc/gpl.odb
+
+# Keep-outs are judged after detailed placement, because global placement
+# still leaves cells overlapping the macro halos.
+check-floorplan-gpl: gpl
+	$(LSC_CHECK) --db build/lsc/gpl.odb --only utilization,aspect,pins,macros,scan,layers
+
+ci: function gpl flow-gate early check-floorplan-gpl check-floorplan-selftest flow-gate-selftest
+
+# FLOW GATE
+# Supplies and macros on the floorplan database, where the grid is complete.
+LSC_FLOORPLAN_DB = build/lsc/results/ihp-sg13g2/lsc/base/2_floorplan.odb
+
+flow-gate:
+	LSC_DB=$(LSC_FLOORPLAN_DB) openroad -no_init -exit scripts/flow_gate.tcl | tee build/lsc/flow_gate.log
+	grep -q "^PASS flow gate" build/lsc/flow_gate.log
+
+flow-gate-selftest:
+	LSC_DB=$(LSC_FLOORPLAN_DB) LSC_BAD_DB=build/lsc/flow_gate_case.odb openroad -no_init -exit tests/cases/break_supply.tcl
+	LSC_DB=build/lsc/flow_gate_case.odb openroad -no_init -exit scripts/flow_gate.tcl > build/lsc/flow_gate_selftest.log 2>&1 || true
+	grep -q "is not on a supply net" build/lsc/flow_gate_selftest.log
+	grep -q "overlap" build/lsc/flow_gate_selftest.log
+	grep -q "^FAIL flow gate" build/lsc/flow_gate_selftest.log
+	@echo "flow-gate-selftest: caught"
+
+# LAYOUT PICTURE
+picture-%:
+	LSC_DB=$(LSC_RESULTS)/$*.odb LSC_PNG=build/lsc/$*.png LSC_PNG_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl

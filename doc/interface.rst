@@ -133,7 +133,7 @@ Stall rules
 
 A store that finds no free buffer entry is logged and compared as usual and waits aside for an entry, so a marker behind it is still decided on time. Only a second store behind it is held at the port. The waiting store enters the buffer as soon as an entry is freed. Loads of the same core that were accepted after the waiting store wait for it.
 
-Each buffer entry holds one word of one interval. An entry is freed when the TCM write of the last store to its word in that interval is done. The buffer has ``COAL_DEPTH`` entries (48 in this build), so an interval can write at most 48 distinct words, together with the words of older intervals still in the buffer.
+Each buffer entry holds one word of one interval. An entry is freed when the TCM write of the last store to its word in that interval is done. The buffer has ``COAL_DEPTH`` entries (40 in this build), so an interval can write at most 40 distinct words, together with the words of older intervals still in the buffer.
 
 With these rules each record port accepts one record per cycle while both cores load every cycle, as long as the cores stay within one interval of each other, each interval spans at least six records, and the buffer and log have room.
 

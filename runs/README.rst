@@ -1,0 +1,11 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is at the slow corner (1.08 V, 125 C) with the period of 7.518 ns, from the report named in the run's record. Area is standard-cell area without fill, in um2.
+
+=====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========
+Run    Commit      Change                        Stage      WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Cell area    Util
+=====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========
+r01    d3c08f2     first synthesis, depth 48     synthesis  \         \         \        \         \      1,017,730    \
+r02    d3c08f2     depth 40, first placement     placement  -0.00     -0.00     not run  not run   \      1,192,429    56.0%
+=====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

@@ -1,0 +1,56 @@
+# Santolina-LSC
+
+Santolina-LSC is the lockstep checker partition of a safety microcontroller. Two cores with different instruction sets run each control task, and this block compares their stores, block-ID signatures and state frames interval by interval before one copy is written into the shared 8 KB data TCM. On a mismatch both cores are rolled back to the last verified point. The block, `lsc`, is implemented flat in IHP SG13G2 at 133 MHz at the slow corner, with 14 SRAM macros.
+
+![Placed layout, run r02](runs/r02_place_d40/placed.png)
+
+The design is **not signed off**. It has been taken through placement; the clock tree, routing, GDS and the whole sign-off run are still open.
+
+## Targets and results
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Record rate, both cores loading every cycle | 100% | 100% | bench `test=workload` | 11ea527 |
+| Load latency without contention | 5 cycles | 5 | bench `test=workload` | 11ea527 |
+| Decision latency after the later marker | 6 cycles | 5 | bench `test=workload` | 11ea527 |
+| Commit overhead over n full-word stores | n + 6 | n + 5 | bench `test=workload` | 11ea527 |
+| Setup at 7.518 ns, slow corner, placed | within 5% (-0.376 ns) at this stage | -0.00 ns, TNS -0.00 ns | r02 | d3c08f2 |
+| Utilization | 56% on the final layout | 56.0% after placement | r02 | d3c08f2 |
+| Aspect ratio | 1.6:1 | 1.602:1 (2,585.8 x 1,614.1 um core) | r02 | d3c08f2 |
+| Size | about 31,000 instances | 61,088 cells at depth 40 after synthesis | r01, r02 | d3c08f2 |
+| Coalescing buffer depth | 40 to 56 | 40 | r01 | d3c08f2 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | signoff `--only mutants` | 11ea527 |
+| Hold, clock slew, IR drop, DRC, LVS, antennas | see limits | not run yet | | |
+
+The limits are those of the specification in `signoff/lsc.limits.toml`. Revision B (hold uncertainty 60 ps, maximum transition 0.8 ns) has not been started.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off; only `SIGNOFF PASS` counts as signed off. It also uses OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with its built-in slang front end, Verilator, Icarus Verilog, KLayout, rumur (for `make model`) and the IHP SG13G2 kit in `$PDK_ROOT`.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: signoff on lock, design, bench and mutants, the flow through global placement, the flow gate on the floorplan, `signoff run --early` on the placed database, and the floorplan check with its self-tests |
+| `make bench` | every testbench run with Verilator |
+| `make model` | the Murphi models (outside CI) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages into `build/lsc`, each from the previous stage's database |
+
+`build/` holds everything that is built; it may be a link to a cache folder.
+
+## Documents
+
+- `doc/spec.rst`: the specification, floorplan, clocking and budgets
+- `doc/interface.rst`: ports, records, registers, resets and the order of every pair of requests
+- `doc/integration.rst`: integration notes
+- `doc/design_review.rst`: review cases and the tests that cover them
+- `doc/models.rst`: the Murphi models and what they found
+- `runs/`: the run table and a record of each run
+
+## Open
+
+- Clock tree, hold repair, routing, fill, GDS and the whole sign-off run in both modes.
+- The size is about twice the 31,000 instances of the requirements even at the smallest accepted depth (run r01).
+- Coverage has not been run through signoff yet.
+- The project's own checks on the final layout (clock-tree slew at every pin, TopMetal2 spacing, hold-buffer share, utilization, revision B counts) exist only in part.

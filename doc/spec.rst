@@ -25,19 +25,35 @@ lsc_sram_2p        6       two-port macro wrapper
 lsc_sram_1p        8       one-port macro wrapper
 lsc_clock_gate     \       ``sg13g2_slgcp_1`` wrapper, one per buffer entry
 lsc_sync           \       two-flop synchronizer
-lsc_reset_sync     3       reset synchronizer with ``test_mode`` bypass
+lsc_reset_sync     2       reset synchronizer with ``test_mode`` bypass
 =================  ======  ==========================================================================
 
 Memories
 --------
 
-=====================================  =======================================  ======  =============  =============================================
-Instance                               Kit macro                                Count   Size (um)      Use
-=====================================  =======================================  ======  =============  =============================================
-u_lane_a/u_log_lo, u_log_hi (and B)    RM_IHPSG13_2P_256x32_c2_bm_bist          4       702.83 x 136.97 store log, 256 entries of a 64-bit codeword
-u_lane_a/u_frame (and B)               RM_IHPSG13_2P_256x32_c2_bm_bist          2       702.83 x 136.97 working and verified frame, 128 words each
-u_tcm/u_bank0 to u_bank7               RM_IHPSG13_1P_256x48_c2_bm_bist          8       596.48 x 118.78 data TCM, 39 of 48 bits used
-=====================================  =======================================  ======  =============  =============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Kit macro
+     - Count
+     - Size (um)
+     - Use
+   * - u_lane_a/u_log_lo, u_log_hi (and B)
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4
+     - 702.83 x 136.97
+     - store log, 256 entries of a 64-bit codeword
+   * - u_lane_a/u_frame (and B)
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2
+     - 702.83 x 136.97
+     - two copies of each of 128 frame words
+   * - u_tcm/u_bank0 to u_bank7
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 8
+     - 596.48 x 118.78
+     - data TCM, 39 of 48 bits used
 
 The macro area is 6 x 96,267 + 8 x 70,850 = 1,144,400 um2. Every wrapper ties the BIST inputs to 0, ties A_DLY and B_DLY to 1 as the macro datasheet requires, and holds MEN low while ``scan_en`` is high so that shifting never writes a macro. Port A of a two-port macro writes and port B reads.
 
@@ -74,7 +90,7 @@ An entry is freed at the edge of the TCM write whose log index equals the entry'
 
 The tag is two bits because at most four intervals of a core can be in the buffer and log at once. At most two of them are undecided, which bounds the compare tables, and the others are decided and waiting for, or in, the drain. The first record of interval k+4 waits until interval k is written or dropped, so tags never alias.
 
-A load reads the buffer once, when every older store and no younger one has updated it. For each byte the entry of the youngest interval that holds the byte wins. Because an interval has at most one entry for a word, each of the four age classes gives at most one match per byte, and the selection is an AND-OR per class followed by a four-way priority. The forwarded bytes are kept while the load waits for its bank.
+A load reads the buffer once, in the first cycle in which every older store of its core has updated it, whether the load is then in L0 or L1. A younger store waits at R1 until that lookup is done. For each byte the entry of the youngest interval that holds the byte wins. Because an interval has at most one entry for a word, each of the four age classes gives at most one match per byte, and the selection is an AND-OR per class followed by a four-way priority. The forwarded bytes are kept while the load waits for its bank.
 
 Compare and decision
 --------------------
@@ -83,6 +99,8 @@ Store i of an interval is compared when the later of the two cores sends it. Tha
 
 Canonical frame words are compared in the same way on the frame memories. The compare has priority over a frame load on port B.
 
+Each frame word has a select bit, which names the half holding its verified copy, and a pending bit. A frame record writes the other half and sets pending. An agreeing decision flips the select bit of every pending word, and a rollback clears the pending bits. A verified-frame load reads the selected half, and the compare reads the other one. This costs 256 flops per core and keeps the verified value of a word that an interval does not rewrite.
+
 Each core's CRC and canonical count are sealed at its marker. The decision is loaded at the end of cycle 4 after the later marker's handshake at the latest, into the commit engine and into copies placed beside the ``a_rollback``, ``b_rollback`` and ``sm_`` pins. Those copies are the output flops, so the rollback is on the pins in cycle 5 and the output budget of 3.19 ns is spent on the pad wire alone.
 
 Commit
@@ -90,7 +108,7 @@ Commit
 
 From the cycle after the later marker, the commit engine reads the interval's entries from the free log, corrects them and prepares the TCM words before the decision is known. The decision flop gates the bank write enables directly, with no bank input register. The first word is written at the end of cycle 5 and the last of n full words at the end of cycle n + 4, so ``sm_commit`` comes in cycle n + 5 and the overhead is 5 cycles against the requirement of 6.
 
-A partial store is merged by a read and a write of its bank. An entry that is uncorrectable in the free log is read again from the other log, and the compare yields its port for that cycle. The commit engine does not begin an interval while a load waits for a bank. A waiting load has already taken its forwarded bytes, and a younger store of its own interval must not reach the TCM before it reads.
+A partial store is merged by a read and a write of its bank. An entry that is uncorrectable in the free log is read again from the other log, and the compare yields its port for that cycle. The commit engine does not begin interval k while a load that was accepted before its own core's marker of k has taken its forwarded bytes and still waits for its bank. Such a load must not read a younger store of its own interval from the TCM. Loads that have not yet looked up never hold the commit back, so loads alone cannot stop it.
 
 Load path
 ---------

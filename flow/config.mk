@@ -6,7 +6,7 @@ export PLATFORM = ihp-sg13g2
 
 # RUN
 export WORK_HOME = $(LSC_ROOT)/build/lsc
-export FLOW_VARIANT = base
+export FLOW_VARIANT ?= base
 NUM_CORES ?= 4
 export NUM_CORES
 export OR_SEED = 1
@@ -76,6 +76,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LSC_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(LSC_ROOT)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(LSC_ROOT)/flow/place_report.tcl
 export PLACE_DENSITY = 0.60
+# The floorplan sizes the TCM channel blockages for this density, and ORFS
+# clears PLACE_DENSITY before the floorplan step.
+export LSC_PLACE_DENSITY = $(PLACE_DENSITY)
 export GPL_TIMING_DRIVEN = 1
 # Hold is repaired with 30 ps to spare for the extraction difference at sign-off.
 export HOLD_SLACK_MARGIN = 0.03
@@ -85,7 +88,14 @@ export HOLD_SLACK_MARGIN = 0.03
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+# Macro clock pins leave their net before the tree is built and join leaves of
+# the register tree after it.
+export PRE_CTS_TCL = $(LSC_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(LSC_ROOT)/flow/post_cts.tcl
 
 # ROUTING
+# Antennas are repaired once, with a margin, in the hook. The stock repair
+# without a margin is switched off by leaving its iteration count empty.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(LSC_ROOT)/flow/post_global_route.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -47,6 +47,22 @@ MOUTH_DEPTH = 40.0                # soft blockage into each open channel end
 MIN_CORRIDOR = 150.0              # between a lane stack and the TCM column
 MIN_BELOW_TCM = 200.0
 
+# TCM CHANNEL CONTENTS
+# Only the cells that serve a bank's pins belong in its channel: a capture flop
+# for each live DOUT bit, the last arbiter gate (a mux) for each live input but
+# the clock, a tie cell for each tied input, and the leaf clock buffers of those
+# flops. A partial blockage between the two mouths leaves room for exactly that
+# area at the placement density (about 9,800 um2 and 52% of the sites for a
+# pair of banks at 0.6). Without it, bank select logic that reads all eight
+# banks settles in the middle channels, and its wires then cross the banks
+# vertically, where the macros leave no vertical track.
+TCM_LIVE_OUTPUTS = 39             # DOUT bits with data or check bits
+TCM_LIVE_INPUTS = 50              # MEN WEN REN ADDR[8] DIN[39]
+CAPTURE_FLOP = "sg13g2_sdfrbp_1"
+ARBITER_GATE = "sg13g2_mux2_1"
+TIE_CELL = "sg13g2_tiehi"
+LEAF_BUFFER = "sg13g2_buf_4"
+
 # PINS
 # Ports are matched by name prefix. Core ports sit on their core's side between
 # y = 300 and 800 um; the rest sit on the south edge, centred under the TCM column.
@@ -71,10 +87,13 @@ def read_lef_macro(path, master):
     body = body.group(1)
     width, height = map(float, re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", body).groups())
     edges = set()
+    inputs = 0
     for name, pin in re.findall(r"\n\s*PIN (\S+)(.*?)\n\s*END \1", body, re.S):
         use = re.search(r"USE (\w+)", pin)
         if use and use.group(1) in ("POWER", "GROUND"):
             continue
+        if re.search(r"DIRECTION INPUT", pin):
+            inputs += 1
         for rect in re.findall(r"RECT ([^;]+);", pin):
             x0, y0, x1, y1 = map(float, rect.split())
             if y0 <= 0.0:
@@ -89,7 +108,7 @@ def read_lef_macro(path, master):
                 edges.add("inside")
     if len(edges) != 1 or edges & {"left", "right", "inside"}:
         sys.exit(f"floorplan: {master} signal pins lie on {sorted(edges)}, expected one long edge")
-    return {"width": width, "height": height, "pin_edge": edges.pop()}
+    return {"width": width, "height": height, "pin_edge": edges.pop(), "inputs": inputs}
 
 
 def orientation(pin_edge, facing, mirrored):
@@ -144,6 +163,18 @@ def channel_width(master, open_ends):
     signals = 2 * LIVE_PINS[master]
     width = signals * TRACK_Y / (HORIZONTAL_LAYERS * (1.0 - ROUTING_ADJUSTMENT) * open_ends)
     return snap_up(max(width, MIN_CHANNEL), ROW_HEIGHT), width
+
+
+def channel_cells(view, areas, banks):
+    """Cell area that serves the pins of the banks facing one TCM channel."""
+    for cell in (CAPTURE_FLOP, ARBITER_GATE, TIE_CELL, LEAF_BUFFER):
+        if cell not in areas:
+            sys.exit(f"floorplan: {cell} not in the Liberty file")
+    ties = view["inputs"] - TCM_LIVE_INPUTS - 1
+    leaves = math.ceil(TCM_LIVE_OUTPUTS / 8)
+    per_bank = (TCM_LIVE_OUTPUTS * areas[CAPTURE_FLOP] + TCM_LIVE_INPUTS * areas[ARBITER_GATE]
+                + ties * areas[TIE_CELL] + leaves * areas[LEAF_BUFFER])
+    return banks * per_bank
 
 
 def build(args):
@@ -215,6 +246,8 @@ def build(args):
         soft.append([mouth_x, high[3], mouth_x + MOUTH_DEPTH, frame[1]])
 
     # TCM COLUMN
+    channel_area = channel_cells(tcm, liberty_areas(args.liberty), 2)
+    partial = []
     tcm_x = snap(x0 + (core_width - tcm["width"]) / 2, SITE_WIDTH)
     top = y1
     for pair in range(4):
@@ -224,6 +257,10 @@ def build(args):
         lower = place(f"u_tcm/u_bank{2 * pair + 1}/u_macro", TCM_MASTER, tcm, tcm_x, lower_y, "up", False)
         for mouth_x in (upper[0], upper[2] - MOUTH_DEPTH):
             soft.append([mouth_x, lower[3], mouth_x + MOUTH_DEPTH, upper[1]])
+        inner = [upper[0] + MOUTH_DEPTH, lower[3], upper[2] - MOUTH_DEPTH, upper[1]]
+        inner_area = (inner[2] - inner[0]) * (inner[3] - inner[1])
+        density = min(1.0, channel_area / (args.place_density * inner_area))
+        partial.append(inner + [round(100.0 * density, 1)])
         if pair < 3:
             hard.append([lower[0], lower[1] - BACK_GAP, lower[2], lower[1]])
         top = lower_y - BACK_GAP
@@ -262,6 +299,8 @@ def build(args):
         "halo_boxes": halo_boxes,
         "hard_blockages": hard,
         "soft_blockages": soft,
+        "partial_blockages": partial,
+        "tcm_channel_cells": round(channel_area, 1),
         "pins": pins,
         "pin_layers": {"west": "Metal3", "east": "Metal3", "south": "Metal2"},
     }
@@ -280,7 +319,7 @@ def write_tcl(plan, path):
     for m in plan["macros"]:
         lines.append("  {%s %s %s %s %s}" % (m["path"], m["master"], m["x"], m["y"], m["orient"]))
     lines.append("}")
-    for key in ("hard_blockages", "soft_blockages"):
+    for key in ("hard_blockages", "soft_blockages", "partial_blockages"):
         lines.append("set ::lsc_floorplan(%s) {" % key)
         for box in plan[key]:
             lines.append("  %s" % tcl_list(box))
@@ -300,15 +339,15 @@ def main():
         description="Derive the lsc floorplan from the macro views and the synthesized area; "
                     "write it as Tcl for the flow hooks and as JSON.")
     parser.add_argument("--lef-dir", required=True)
-    parser.add_argument("--liberty", help="standard-cell Liberty, for the area of scan flops")
+    parser.add_argument("--liberty", required=True, help="standard-cell Liberty, for cell areas")
+    parser.add_argument("--place-density", type=float, default=0.6,
+                        help="global placement target density (PLACE_DENSITY)")
     parser.add_argument("--cell-area", default="synth",
                         help="'synth' to read --synth-report, or a final cell area in um2")
     parser.add_argument("--synth-report")
     parser.add_argument("--tcl")
     parser.add_argument("--json")
     args = parser.parse_args()
-    if args.cell_area == "synth" and not args.liberty:
-        parser.error("--liberty is needed with --cell-area synth")
 
     plan = build(args)
     if args.tcl:
@@ -318,9 +357,9 @@ def main():
             json.dump(plan, out, indent=1)
     die = plan["die"]
     print("floorplan: die %.2f x %.2f um, cell area %.0f um2 (%s), lane channel %.2f, TCM channel %.2f, "
-          "corridors %.1f, %.1f below TCM" % (die[2], die[3], plan["cell_area"], plan["cell_area_source"],
-                                               plan["lane_channel"], plan["tcm_channel"], plan["corridor"],
-                                               plan["below_tcm"]))
+          "corridors %.1f, %.1f below TCM, TCM channel cells %.0f um2 at %.1f%% of the sites"
+          % (die[2], die[3], plan["cell_area"], plan["cell_area_source"], plan["lane_channel"], plan["tcm_channel"],
+             plan["corridor"], plan["below_tcm"], plan["tcm_channel_cells"], plan["partial_blockages"][0][4]))
 
 
 if __name__ == "__main__":

@@ -44,3 +44,13 @@ foreach box $::lsc_floorplan(soft_blockages) {
   lassign [lmap value $box { expr { round($value * $dbu) } }] x0 y0 x1 y1
   [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
 }
+
+# The TCM channels between their mouths are partial blockages. Global placement
+# honours the density, and the soft flag lets detailed placement and the clock
+# tree still legalize a cell there.
+foreach box $::lsc_floorplan(partial_blockages) {
+  lassign [lmap value [lrange $box 0 3] { expr { round($value * $dbu) } }] x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setSoft
+  $blockage setMaxDensity [lindex $box 4]
+}

@@ -1,7 +1,16 @@
 FLOW_HOME ?= /opt/orfs/flow
 LSC_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk
 LSC_BUILD = build/lsc
-LSC_RESULTS = $(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/base
+
+# A variant keeps its own results, logs and reports under build/lsc, so a trial
+# run never overwrites the base run. Base links sit at the top of build/lsc,
+# where sign-off reads them; other variants link from a folder of their own.
+FLOW_VARIANT ?= base
+export FLOW_VARIANT
+LSC_RESULTS = $(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/$(FLOW_VARIANT)
+LSC_REPORTS = $(CURDIR)/$(LSC_BUILD)/reports/ihp-sg13g2/lsc/$(FLOW_VARIANT)
+LSC_LINKS = $(LSC_BUILD)$(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VARIANT))
+LSC_LINK = mkdir -p $(LSC_LINKS) && ln -sf
 LSC_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk
 
 .PHONY: synth floorplan place cts route final check-floorplan check-floorplan-selftest
@@ -11,33 +20,33 @@ LSC_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk
 # build/lsc, which is built first if it is missing.
 synth:
 	$(LSC_ORFS) synth
-	ln -sf results/ihp-sg13g2/lsc/base/1_2_yosys.v $(LSC_BUILD)/synth.v
+	$(LSC_LINK) $(LSC_RESULTS)/1_2_yosys.v $(LSC_LINKS)/synth.v
 
 floorplan:
 	$(LSC_ORFS) $(LSC_RESULTS)/1_synth.odb
 	$(LSC_ORFS) do-floorplan
-	ln -sf results/ihp-sg13g2/lsc/base/2_floorplan.odb $(LSC_BUILD)/floorplan.odb
+	$(LSC_LINK) $(LSC_RESULTS)/2_floorplan.odb $(LSC_LINKS)/floorplan.odb
 
 place:
 	$(LSC_ORFS) $(LSC_RESULTS)/2_floorplan.odb
 	$(LSC_ORFS) do-place
-	ln -sf results/ihp-sg13g2/lsc/base/3_place.odb $(LSC_BUILD)/placed.odb
+	$(LSC_LINK) $(LSC_RESULTS)/3_place.odb $(LSC_LINKS)/placed.odb
 
 cts:
 	$(LSC_ORFS) $(LSC_RESULTS)/3_place.odb
 	$(LSC_ORFS) do-cts
-	ln -sf results/ihp-sg13g2/lsc/base/4_cts.odb $(LSC_BUILD)/cts.odb
+	$(LSC_LINK) $(LSC_RESULTS)/4_cts.odb $(LSC_LINKS)/cts.odb
 
 route:
 	$(LSC_ORFS) $(LSC_RESULTS)/4_cts.odb
 	$(LSC_ORFS) do-route
-	ln -sf results/ihp-sg13g2/lsc/base/5_route.odb $(LSC_BUILD)/routed.odb
+	$(LSC_LINK) $(LSC_RESULTS)/5_route.odb $(LSC_LINKS)/routed.odb
 
 final:
 	$(LSC_ORFS) $(LSC_RESULTS)/5_route.odb
 	$(LSC_ORFS) do-finish do-gds
-	ln -sf results/ihp-sg13g2/lsc/base/6_final.odb $(LSC_BUILD)/final.odb
-	ln -sf results/ihp-sg13g2/lsc/base/6_final.gds $(LSC_BUILD)/final.gds
+	$(LSC_LINK) $(LSC_RESULTS)/6_final.odb $(LSC_LINKS)/final.odb
+	$(LSC_LINK) $(LSC_RESULTS)/6_final.gds $(LSC_LINKS)/final.gds
 
 # FLOORPLAN CHECK
 check-floorplan:

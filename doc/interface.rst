@@ -147,7 +147,7 @@ These are protocol errors of a core:
 - a restart marker while the core is not in rollback;
 - an interval that can never complete: a store waits aside for a buffer entry, a second store is held behind it, and every valid entry belongs to the core's own open interval; or the log is full and holds only the core's open interval.
 
-A protocol error makes the core's open interval fail. Every interval whose two markers were accepted no later than the erroneous record is still decided normally, and committed if it agrees. Then both cores are rolled back as for a mismatch and ``sm_protocol`` is high for one cycle in the first cycle of the rollback. If one of the intervals decided first mismatches, that single rollback serves both, and ``sm_mismatch`` and ``sm_protocol`` are both high in its first cycle. MISMATCH_COUNT and PROTOCOL_COUNT then both count, and ROLLBACK_COUNT counts one.
+A protocol error makes the core's open interval fail. A record is checked in its first cycle in the first stage of the record pipeline. That is the cycle after its handshake, unless it was accepted behind a held record, in which case it enters that stage only once the held record has moved on. Every interval whose two markers were accepted before the erroneous record is checked is still decided normally, and committed if it agrees. Such an interval is always older than the erroneous record's own interval, because a held record waits for exactly that decision. Then both cores are rolled back as for a mismatch and ``sm_protocol`` is high for one cycle in the first cycle of the rollback. If one of the intervals decided first mismatches, that single rollback serves both, and ``sm_mismatch`` and ``sm_protocol`` are both high in its first cycle. MISMATCH_COUNT and PROTOCOL_COUNT then both count, and ROLLBACK_COUNT counts one.
 
 Rollback
 --------
@@ -252,7 +252,7 @@ two stores of one core to one word              the later bytes win, also within
 loads of both cores to one bank in one cycle    they alternate, core A first after reset; the loser waits
 commit and a load at one bank                   the commit goes first; the load waits
 frame compare and frame load                    the compare goes first; the frame load waits
-marker of one core and a protocol error of      intervals with both markers accepted no later than the error
+marker of one core and a protocol error of      intervals with both markers accepted before the error is checked
 the other in one cycle                          are decided first, then the rollback
 decision of an interval with no stores          its ``sm_commit`` follows the pulses of earlier intervals
 while another drains

@@ -14,9 +14,9 @@ help:
 	@echo "make signoff   whole rebuild to GDS and sign-off of both revisions"
 	@echo "make model     Murphi models (outside CI)"
 
-# Sign-off on the sources alone: lock, design.json, bench and mutants.
+# Sign-off on the sources alone: lock, design.json, bench, coverage and mutants.
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 # FLOW THROUGH GLOBAL PLACEMENT
 gpl: floorplan

@@ -64,7 +64,8 @@
       "+test=order +seed=7",
       "+test=regs +seed=8",
       "+test=reset +seed=9",
-      "+test=model +seed=10"
+      "+test=model +seed=10",
+      "+test=held +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

@@ -92,7 +92,7 @@ Bench runs are named by their plusargs (``test=NAME``).
    * - R16
      - high
      - A protocol error of one core in the cycle of the other core's marker rolls back an interval that the commit then writes.
-     - Intervals with both markers accepted no later than the error are decided first, then the rollback follows.
+     - Intervals with both markers accepted before the erroneous record is checked are decided first, then the rollback follows.
      - bench ``order``
    * - R17
      - medium

@@ -29,7 +29,8 @@ BENCH_RUNS := workload:+test=workload+seed=1 \
               order:+test=order+seed=7 \
               regs:+test=regs+seed=8 \
               reset:+test=reset+seed=9 \
-              model:+test=model+seed=10
+              model:+test=model+seed=10 \
+              held:+test=held+seed=13
 
 BENCH_BINARY := $(BENCH_DIR)/Vlsc_tb
 

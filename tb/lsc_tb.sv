@@ -15,6 +15,7 @@ module lsc_tb;
   logic  reg_clk = 1'b0;
   logic  rst_n = 1'b0;
   logic  reg_rst_n = 1'b0;
+  logic  test_mode = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
@@ -88,7 +89,7 @@ module lsc_tb;
     .sm_uncorrectable (sm_uncorrectable),
     .sm_protocol      (sm_protocol),
     .scan_en          (1'b0),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .scan_in          (8'd0),
     .scan_out         (scan_out)
   );
@@ -126,6 +127,7 @@ module lsc_tb;
   int          inj_target = INJ_NONE;
   logic [63:0] inj_mask = 64'd0;
   bit          inj_armed = 1'b0;
+  bit          inj_written [2];        // both-logs target already applied to this core
   bit          faults_seen = 1'b0;
   int          fault_window_end = -1;
 
@@ -152,8 +154,19 @@ module lsc_tb;
   bit          dropping [2];
   bit          rollback_pending = 1'b0;
   bit          protocol_pending = 1'b0;
+  int          protocol_cut_lo = 0;     // markers before this cycle are decided
+  int          protocol_cut_hi = 0;     // markers from this cycle on are dropped
+  Decision     protocol_entry;
+  int          hold_wait [2];           // interval whose decision the last held record waits for
+  int          check_wait [2];          // erroneous record waiting for that decision
+  int          check_handshake [2];
+  int          release_lo [int];        // first stage-1 cycle of a record behind a record held for the interval
+  int          release_hi [int];
   bit          hold_retry = 1'b0;
   int          hold_from = -1;
+  bit          hold_unc = 1'b0;
+  bit          hold_unc_due = 1'b0;
+  int          hold_unc_from = -1;
   int          retry_count = 0;
   logic [31:0] last_crc [2];
   logic [15:0] last_seq = 16'd0;
@@ -173,6 +186,7 @@ module lsc_tb;
   int          mismatch_pulse_at = -1;
   int          protocol_pulse_at = -1;
   bit          last_sm_commit = 1'b0;
+  bit          last_sm_uncorrectable = 1'b0;
   int          reset_release = -100;
   bit          in_reset = 1'b1;
   realtime     rst_release_time = 0;
@@ -245,6 +259,8 @@ module lsc_tb;
       pin_state[x] = 0;
       fall_at[x] = -1;
       last_crc[x] = 32'd0;
+      hold_wait[x] = -1;
+      check_wait[x] = -1;
       gap_left[x] = -1;
       load_gap_left[x] = -1;
     end
@@ -254,8 +270,13 @@ module lsc_tb;
     restart_base = 0;
     rollback_pending = 1'b0;
     protocol_pending = 1'b0;
+    release_lo.delete();
+    release_hi.delete();
     hold_retry = 1'b0;
     hold_from = -1;
+    hold_unc = 1'b0;
+    hold_unc_due = 1'b0;
+    hold_unc_from = -1;
     retry_count = 0;
     last_seq = 16'd0;
     region = 7'd0;
@@ -264,6 +285,7 @@ module lsc_tb;
     inj_target = INJ_NONE;
     inj_mask = 64'd0;
     inj_armed = 1'b0;
+    inj_written = '{1'b0, 1'b0};
     count_mismatch = 0;
     count_commit = 0;
     count_rollback = 0;
@@ -299,6 +321,12 @@ module lsc_tb;
   // MODEL OF LOADS
   // ------------------------------------------------------------------
 
+  // The window for pulses from never-written words only grows.
+  function automatic void extend_fault_window(int last_cycle);
+    if (last_cycle > fault_window_end)
+      fault_window_end = last_cycle;
+  endfunction
+
   function automatic logic [31:0] byte_mask(logic [3:0] known);
     return {{8{known[3]}}, {8{known[2]}}, {8{known[1]}}, {8{known[0]}}};
   endfunction
@@ -327,7 +355,7 @@ module lsc_tb;
       item.check_rerr = tcm_written[w] && tcm_pending[w] == 0;
       // A word never written since power-up may hold any code word.
       if (!tcm_written[w])
-        fault_window_end = cycle + 100;
+        extend_fault_window(cycle + 100);
       item.expect_rerr = tcm_state[w] == 2;
       if (tcm_state[w] == 2 || next_state[w] == 2) begin
         // The bytes forwarded from this core's buffer are not visible here,
@@ -386,18 +414,57 @@ module lsc_tb;
   endfunction
 
   function automatic bit is_closing_marker(int core, logic [55:0] record);
-    return record[55:54] == REC_MARKER && !record[16] && !in_rollback[core] && !dropping[core] && !hold_retry;
+    return record[55:54] == REC_MARKER && !record[16] && !in_rollback[core] && !dropping[core] && !hold_retry && !hold_unc;
   endfunction
+
+  // Interval whose decision this record waits for in the first stage, or -1
+  function automatic int held_for(int core, logic [55:0] record);
+    Interval open;
+    int id;
+    open = open_interval(core);
+    id = -1;
+    if (open.records == 0)
+      id = current_interval[core] - 2;
+    if (record[55:54] == REC_FRAME && open.frame_index.size() == 0)
+      id = current_interval[core] - 1;
+    return id >= restart_base ? id : -1;
+  endfunction
+
+  // First cycle of a record in the first stage, as a range. A record taken behind a
+  // held one enters only after it, so not before the release of the interval it waits for.
+  function automatic bit stage_entry(int core, output int first, output int last);
+    int id;
+    id = hold_wait[core];
+    first = cycle + 1;
+    last = cycle + 1;
+    if (id < 0)
+      return 1'b1;
+    if (!release_lo.exists(id))
+      return 1'b0;
+    if (release_lo[id] > first)
+      first = release_lo[id];
+    if (release_hi[id] > last)
+      last = release_hi[id];
+    return 1'b1;
+  endfunction
+
+  task automatic open_case(string what);
+    fail($sformatf("%s, which the interface note leaves open; the test must keep clear of it", what));
+  endtask
 
   task automatic record_accepted(int core, logic [55:0] record, int flag);
     Interval open;
     bit error;
+    bit known;
+    int first;
+    int last;
+    int hold;
     logic [31:0] kept;
     int w;
     int other;
 
     other = 1 - core;
-    if (hold_retry)
+    if (hold_retry || hold_unc)
       return;
 
     // Leaving a rollback
@@ -420,18 +487,35 @@ module lsc_tb;
       REC_MARKER: error |= record[16];
       default: ;
     endcase
+    known = stage_entry(core, first, last);
+    hold = held_for(core, record);
     if (error) begin
-      protocol_error(core);
+      if (known)
+        protocol_error(core, first, last, cycle);
+      else begin
+        // Checked only once the record ahead is released by a decision still to come
+        check_wait[core] = hold_wait[core];
+        check_handshake[core] = cycle;
+        dropping[core] = 1'b1;
+      end
       return;
     end
+    if (hold >= 0)
+      hold_wait[core] = hold;
 
     open = open_interval(core);
+    open.records++;
     case (record[55:54])
       REC_STORE: begin
         bit bad;
         bad = 1'b0;
         if (inj_armed && inj_target == INJ_LOG_A + core) begin
           inj_armed = 1'b0;
+          bad = bit_count(inj_mask) == 2;
+        end
+        if (inj_armed && inj_target == INJ_BOTH && !inj_written[core]) begin
+          inj_written[core] = 1'b1;
+          inj_armed = !inj_written[other];
           bad = bit_count(inj_mask) == 2;
         end
         open.stores.push_back(record);
@@ -467,18 +551,37 @@ module lsc_tb;
         open.seq = record[15:0];
         open.closed = 1'b1;
         open.marker_cycle = cycle;
+        // A marker held itself is decided as if it entered when it moves on.
+        if (hold >= 0 && !release_lo.exists(hold))
+          known = 1'b0;
+        else if (hold >= 0) begin
+          if (release_lo[hold] - 1 > first)
+            first = release_lo[hold] - 1;
+          if (release_hi[hold] > last)
+            last = release_hi[hold];
+        end
+        open.marker_stage_lo = known ? first : -1;
+        open.marker_stage_hi = known ? last : -1;
         last_crc[core] = open.crc;
         current_interval[core]++;
-        if (!rollback_pending && !protocol_pending && intervals[other].exists(id) && intervals[other][id].closed)
-          decide(id, core);
+        if (!rollback_pending && intervals[other].exists(id) && intervals[other][id].closed) begin
+          if (!protocol_pending || cycle < protocol_cut_lo)
+            decide(id, core);
+          else if (cycle < protocol_cut_hi)
+            open_case($sformatf("interval %0d closed in a cycle in which the erroneous record may not yet be checked", id));
+        end
       end
     endcase
   endtask
 
-  task automatic protocol_error(int core);
+  // The erroneous record is checked in one of cycles first_check to last_check.
+  // Markers accepted before that cycle still close intervals that are decided.
+  task automatic protocol_error(int core, int first_check, int last_check, int handshake);
     Decision d;
     int latest;
     dropping[core] = 1'b1;
+    if (rollback_pending && last_check > handshake + 1)
+      open_case("protocol error checked behind a held record while a mismatch rollback is due");
     if (rollback_pending && !protocol_pending) begin
       rollback_queue[$].also_protocol = 1'b1;
       protocol_pending = 1'b1;
@@ -486,17 +589,20 @@ module lsc_tb;
     if (rollback_pending || protocol_pending)
       return;
     protocol_pending = 1'b1;
-    latest = cycle;
+    protocol_cut_lo = first_check;
+    protocol_cut_hi = last_check;
+    latest = last_check - 1;
     foreach (decisions[i])
       if (decisions[i].marker_cycle > latest - 8)
         latest = decisions[i].marker_cycle + 5;
     d = new;
     d.kind = DEC_PROTOCOL;
     d.interval = current_interval[core];
-    d.marker_cycle = cycle;
+    d.marker_cycle = handshake;
     d.later_core = core;
-    d.lo = cycle + 2;
+    d.lo = first_check + 1;
     d.hi = latest + 12;
+    protocol_entry = d;
     rollback_queue.push_back(d);
     decisions.push_back(d);
   endtask
@@ -504,6 +610,7 @@ module lsc_tb;
   task automatic decide(int id, int later);
     Interval ia;
     Interval ib;
+    Interval later_interval;
     Decision d;
     bit agree;
 
@@ -546,7 +653,21 @@ module lsc_tb;
     if (ia.seq != ib.seq)
       agree = 1'b0;
 
-    if (agree) begin
+    // A store bad in both logs and compared live stops the commit.
+    if (agree)
+      foreach (ia.stores[i])
+        if (ia.store_bad[i] && ib.store_bad[i])
+          d.hold_unc = 1'b1;
+
+    if (agree && d.hold_unc) begin
+      d.kind = DEC_AGREE;
+      retry_count = 0;
+      d.stores = ia.stores.size();
+      foreach (ia.stores[i])
+        image_known[ia.stores[i][42:32]] = 4'h0;
+      hold_unc_due = 1'b1;
+      commit_queue.push_back(d);
+    end else if (agree) begin
       d.kind = DEC_AGREE;
       retry_count = 0;
       d.stores = ia.stores.size();
@@ -575,7 +696,7 @@ module lsc_tb;
         if (s[53:50] == 4'hF)
           next_written[w] = 1'b1;
         else if (!next_written[w])
-          fault_window_end = cycle + 5 * ia.stores.size() + 100;
+          d.blind_merge = 1'b1;
         if (inj_armed && inj_target == INJ_TCM) begin
           inj_armed = 1'b0;
           state = bit_count(inj_mask & 64'h7F_FFFF_FFFF) == 1 ? 1 : 2;
@@ -597,16 +718,51 @@ module lsc_tb;
           d.frame_data[x].push_back(own.frame_data[i]);
         end
       end
+      // A queued interval merges only once the drain ahead of it has ended.
+      if (d.blind_merge && d.engine_idle)
+        extend_fault_window(cycle + 5 * d.stores + 100);
       commit_queue.push_back(d);
       verify_queue.push_back(d);
     end else begin
       d.kind = DEC_MISMATCH;
       d.lo = cycle + 5;
       d.hi = cycle + 5;
+      // A protocol error still to be checked shares this rollback.
+      if (protocol_pending) begin
+        d.also_protocol = 1'b1;
+        void'(rollback_queue.pop_back());
+        foreach (decisions[i])
+          if (decisions[i] == protocol_entry) begin
+            decisions.delete(i);
+            break;
+          end
+      end
       rollback_pending = 1'b1;
       rollback_queue.push_back(d);
     end
+    if (protocol_pending && !rollback_pending && protocol_entry.hi < cycle + 17)
+      protocol_entry.hi = cycle + 17;
     decisions.push_back(d);
+
+    // Release of a record held for this decision. The decision is on the pins 5 cycles after the
+    // later marker's handshake, 6 at most, and the note leaves open whether the held record moves
+    // on in the cycle before that or in that cycle. A record behind it therefore enters the first
+    // stage 4 to 6 cycles after the later marker did, and every cycle of that range is accepted.
+    later_interval = later == 0 ? ia : ib;
+    if (later_interval.marker_stage_lo < 0)
+      open_case($sformatf("later marker of interval %0d taken behind a record held for an undecided interval", id));
+    release_lo[id] = later_interval.marker_stage_lo + 4;
+    release_hi[id] = later_interval.marker_stage_hi + 6;
+    for (int x = 0; x < 2; x++)
+      if (check_wait[x] == id) begin
+        int first;
+        int last;
+        check_wait[x] = -1;
+        first = check_handshake[x] + 1 > release_lo[id] ? check_handshake[x] + 1 : release_lo[id];
+        last = check_handshake[x] + 1 > release_hi[id] ? check_handshake[x] + 1 : release_hi[id];
+        protocol_error(x, first, last, check_handshake[x]);
+      end
+
     intervals[0].delete(id);
     intervals[1].delete(id);
   endtask
@@ -637,6 +793,10 @@ module lsc_tb;
     protocol_pending = 1'b0;
     highest = 0;
     for (int x = 0; x < 2; x++) begin
+      if (check_wait[x] >= 0 && d.kind != DEC_PROTOCOL && !d.also_protocol)
+        open_case("mismatch rollback while an erroneous record waits behind a held one");
+      check_wait[x] = -1;
+      hold_wait[x] = -1;
       pin_state[x] = 1;
       fall_at[x] = -1;
       in_rollback[x] = 1'b1;
@@ -685,6 +845,17 @@ module lsc_tb;
     end
   endtask
 
+  task automatic start_hold_unc();
+    hold_unc = 1'b1;
+    hold_unc_from = cycle;
+    for (int x = 0; x < 2; x++) begin
+      pin_state[x] = 1;
+      fall_at[x] = -1;
+      in_rollback[x] = 1'b1;
+      dropping[x] = 1'b0;
+    end
+  endtask
+
   task automatic commit_seen();
     Decision d;
     if (last_sm_commit)
@@ -695,6 +866,8 @@ module lsc_tb;
     end
     d = commit_queue.pop_front();
     d.seen = cycle;
+    if (d.hold_unc)
+      fail("sm_commit for an interval whose store is uncorrectable in both logs");
     if (cycle < d.lo)
       fail($sformatf("sm_commit of interval with %0d stores in cycle %0d after its later marker, earliest %0d",
                      d.stores, cycle - d.marker_cycle, d.lo - d.marker_cycle));
@@ -708,6 +881,8 @@ module lsc_tb;
     end
     count_commit++;
     last_seq = d.seq;
+    if (commit_queue.size() > 0 && commit_queue[0].blind_merge)
+      extend_fault_window(cycle + 5 * commit_queue[0].stores + 100);
   endtask
 
   // ------------------------------------------------------------------
@@ -744,6 +919,10 @@ module lsc_tb;
 
     // Rollback rise
     rising = rollback[0] && rollback[1] && !(pin_state[0] || pin_state[1]);
+    if (rising && hold_unc_due && !hold_unc && rollback_queue.size() == 0) begin
+      start_hold_unc();
+      rising = 1'b0;
+    end
     if (rollback_queue.size() > 0) begin
       Decision d;
       int limit;
@@ -774,7 +953,7 @@ module lsc_tb;
     end
 
     // Resynchronize after a rollback that nothing explains, to limit follow-on errors
-    if (rollback[0] && rollback[1] && !pin_state[0] && !pin_state[1] && !hold_retry) begin
+    if (rollback[0] && rollback[1] && !pin_state[0] && !pin_state[1] && !hold_retry && !hold_unc) begin
       Decision d;
       fail("rollback with no mismatch or protocol error behind it");
       d = new;
@@ -784,7 +963,7 @@ module lsc_tb;
     end
 
     for (int x = 0; x < 2; x++) begin
-      if (fall_at[x] == cycle && !hold_retry)
+      if (fall_at[x] == cycle && !hold_retry && !hold_unc)
         pin_state[x] = 0;
       if (rollback[x] != pin_state[x]) begin
         fail($sformatf("%s_rollback is %0d, expected %0d", x == 0 ? "a" : "b", rollback[x], pin_state[x]));
@@ -806,11 +985,16 @@ module lsc_tb;
         fail("sm_corrected without any injected error");
     end
     if (sm_uncorrectable) begin
-      pin_uncorrectable++;
+      // The hold counts once however long its level lasts.
+      if (!(hold_unc_due && last_sm_uncorrectable))
+        pin_uncorrectable++;
       if (!faults_seen && cycle > fault_window_end)
         fail("sm_uncorrectable without any injected error");
     end
+    if (hold_unc && cycle > hold_unc_from && !sm_uncorrectable)
+      fail("sm_uncorrectable low in the uncorrectable hold");
     last_sm_commit = sm_commit;
+    last_sm_uncorrectable = sm_uncorrectable;
   endtask
 
   task automatic drive();
@@ -1025,6 +1209,7 @@ module lsc_tb;
       REG_INJ_CTRL: begin
         inj_target = value[2:0];
         inj_armed = value[3];
+        inj_written = '{1'b0, 1'b0};
         if (value[3])
           faults_seen = 1'b1;
       end
@@ -1058,7 +1243,7 @@ module lsc_tb;
     logic [31:0] value;
     logic [31:0] expect_value;
     reg_read(REG_STATUS, value);
-    expect_value = {16'd0, 8'(retry_count), 3'd0, 1'b0, 1'(pin_state[1]), 1'(pin_state[0]), 1'b0, hold_retry};
+    expect_value = {16'd0, 8'(retry_count), 3'd0, 1'b0, 1'(pin_state[1]), 1'(pin_state[0]), hold_unc, hold_retry};
     if (value[15:0] != expect_value[15:0])
       fail($sformatf("%s: STATUS %04x, expected %04x", where, value[15:0], expect_value[15:0]));
     reg_expect(REG_LAST_SEQ, {16'd0, last_seq});
@@ -1204,7 +1389,7 @@ module lsc_tb;
   function automatic bit busy();
     bit loads_busy;
     loads_busy = load_queue[0].size() > 0 || load_queue[1].size() > 0 || in_flight[0].size() > 0 || in_flight[1].size() > 0;
-    return record_queue[0].size() > 0 || record_queue[1].size() > 0 || commit_queue.size() > 0 ||
+    return record_queue[0].size() > 0 || record_queue[1].size() > 0 || (commit_queue.size() > 0 && !hold_unc) ||
            rollback_queue.size() > 0 || verify_queue.size() > 0 || (loads_busy && auto_load[0] == 0 && auto_load[1] == 0);
   endfunction
 
@@ -1589,6 +1774,7 @@ module lsc_tb;
     logic [55:0] spoiled[$];
     int words[$];
     int found[$];
+    int lags[$] = '{0, 1, 3, 12, 30};
 
     configure(4);
     auto_load[0] = 1;
@@ -1700,6 +1886,92 @@ module lsc_tb;
     wait_quiet();
     check_status("rollback during a drain");
 
+    // Protocol error beside the other marker
+    reg_write(REG_RETRY_LIMIT, 32'd0);
+    for (int erring = 0; erring < 2; erring++)
+      for (int delta = -2; delta <= 2; delta++) begin
+        int first;
+        int marker;
+        make_interval(base, 6, 2, 0, 0, 0, 0, 1'b1);
+        make_interval(records, 4, 2, 0, 0, 0, 0, 1'b1);
+        records[0] = store_rec(4'hF, {region ^ 7'h05, 11'd9}, 32'h9);
+        first = record_log[erring].size() + base.size();
+        marker = record_log[1 - erring].size() + base.size() - 1;
+        push_list(erring, base, delta < -1 ? -delta - 1 : 0);
+        push_list(erring, records);
+        push_list(1 - erring, base, delta >= -1 ? delta + 1 : 0);
+        wait_rollback_done();
+        wait_quiet();
+        if (record_log[1 - erring][marker] - record_log[erring][first] != delta)
+          fail($sformatf("marker %0d cycles after the protocol error, planned %0d",
+                         record_log[1 - erring][marker] - record_log[erring][first], delta));
+      end
+
+    reg_write(REG_RETRY_LIMIT, 32'd4);
+
+    // Short third interval held at the port
+    for (int leader = 0; leader < 2; leader++)
+      for (int length = 0; length < 7; length++)
+        for (int shape = 0; shape < 2; shape++) begin
+          int wide_words[$];
+          pick_words(shape ? 12 : 4, -1, wide_words);
+          wide_interval(base, wide_words, shape ? 12 : 4);
+          push_list(leader, base);
+          push_list(1 - leader, base, 20);
+          for (int k = 0; k < 3; k++) begin
+            records.delete();
+            for (int i = 0; i < (k == 1 ? length : 3 * shape); i++)
+              records.push_back(i % 2 ? id_rec($urandom) : store(wide_words[i], $urandom));
+            records.push_back(marker_rec(take_seq(), 1'b0));
+            push_list(0, records);
+            push_list(1, records);
+          end
+          wait_quiet();
+        end
+
+    // Marker at the end of a drain
+    for (int stores = 6; stores <= 12; stores += 6)
+      for (int length = stores - 3; length <= stores + 8; length++)
+        for (int lag = 0; lag <= 3; lag += 3) begin
+          int wide_words[$];
+          pick_words(stores + 1, -1, wide_words);
+          wide_interval(base, wide_words, stores, 0);
+          push_list(0, base);
+          push_list(1, base, lag);
+          records.delete();
+          records.push_back(store(wide_words[stores], $urandom));
+          records.push_back(marker_rec(take_seq(), 1'b0));
+          push_list(0, records);
+          push_list(1, records);
+          records.delete();
+          for (int i = 0; i < length; i++)
+            records.push_back(id_rec($urandom));
+          records.push_back(marker_rec(take_seq(), 1'b0));
+          push_list(0, records);
+          push_list(1, records);
+          wait_quiet();
+        end
+
+    // Empty intervals at the interval limits
+    for (int leader = 0; leader < 2; leader++)
+      foreach (lags[i]) begin
+        int wide_words[$];
+        pick_words(leader ? 40 : 16, -1, wide_words);
+        wide_interval(base, wide_words, leader ? 40 : 16);
+        push_list(leader, base);
+        push_list(1 - leader, base, lags[i]);
+        for (int k = 0; k < 5; k++) begin
+          records.delete();
+          if (k == 4)
+            records.push_back(store(wide_words[k], 32'(k)));
+          records.push_back(marker_rec(take_seq(), 1'b0));
+          push_list(0, records);
+          push_list(1, records);
+        end
+        wait_quiet();
+        load_words(wide_words[0:4]);
+      end
+
     make_interval(records, 4, 1, 4, 0, 0, 0, 1'b1);
     push_list(0, records);
     push_list(1, records);
@@ -1807,6 +2079,9 @@ module lsc_tb;
     int words[$];
     int c0;
     int u0;
+    logic [63:0] masks[$];
+    int lags[$];
+    int rises;
     logic [55:0] records[$];
     logic [55:0] spoiled[$];
 
@@ -1963,6 +2238,183 @@ module lsc_tb;
 
     load_words(words);
     check_counters("errors");
+
+    // Single error in every TCM bit
+    for (int position = 0; position < 39; position++) begin
+      c0 = pin_corrected; u0 = pin_uncorrectable;
+      inject(INJ_TCM, 64'h1 << position);
+      single_store_interval(words[11], $urandom);
+      wait_quiet();
+      push_load(0, words[11]);
+      push_load(1, words[11], 3);
+      wait_quiet();
+      expect_pulses($sformatf("TCM single error in bit %0d", position), c0, u0, 2, 2, 0, 0);
+    end
+
+    // TCM double errors
+    for (int position = 0; position < 39; position += 2) begin
+      c0 = pin_corrected; u0 = pin_uncorrectable;
+      inject(INJ_TCM, (64'h1 << position) | (64'h1 << ((position + 17) % 39)));
+      single_store_interval(words[11], $urandom);
+      wait_quiet();
+      push_load(0, words[11]);
+      push_load(1, words[11], 3);
+      wait_quiet();
+      expect_pulses($sformatf("TCM double error in bits %0d and %0d", position, (position + 17) % 39), c0, u0, 0, 0, 2, 2);
+    end
+
+    // Uncorrectable leading log copy
+    // The masks flip only check and spare bits, so only the compare read can fail the interval.
+    reg_write(REG_RETRY_LIMIT, 32'd0);
+    masks = '{64'h0600_0000_0000_0000, 64'h8100_0000_0000_0000, 64'h5000_0000_0000_0000};
+    lags = '{0, 1, 2, 3, 4, 6, 9, 14};
+    foreach (lags[i])
+      for (int leader = 0; leader < 2; leader++) begin
+        c0 = pin_corrected; u0 = pin_uncorrectable;
+        inject(INJ_LOG_A + leader, masks[(i + leader) % 3]);
+        records.delete();
+        for (int j = 0; j < 3; j++)
+          records.push_back(store(words[j], $urandom));
+        for (int j = 0; j < 4; j++)
+          records.push_back(id_rec(32'(j)));
+        records.push_back(marker_rec(take_seq(), 1'b0));
+        push_list(leader, records);
+        push_list(1 - leader, records, lags[i]);
+        if (lags[i] > 0)
+          wait_rollback_done();
+        wait_quiet();
+        check_disarmed(INJ_LOG_A + leader);
+        // With both in one cycle the commit reads log A alone, unless the compare holds it.
+        if (lags[i] > 0)
+          expect_pulses($sformatf("log %s uncorrectable, leading by %0d", core_name(leader), lags[i]), c0, u0, 0, 0, 1, 2);
+        else
+          expect_pulses($sformatf("log %s uncorrectable, same cycle", core_name(leader)), c0, u0, 0, 0, 0, 1);
+      end
+    reg_write(REG_RETRY_LIMIT, 32'd4);
+    load_words(words[0:2]);
+
+    // Commit re-read beside a compare read
+    for (int trailer = 0; trailer < 2; trailer++)
+      for (int lag = 2; lag < 7; lag += 2) begin
+        logic [55:0] wide[$];
+        int wide_words[$];
+        c0 = pin_corrected; u0 = pin_uncorrectable;
+        inject(INJ_LOG_A + trailer, 64'h0000_0000_0300_0000);
+        records.delete();
+        records.push_back(store(words[lag], $urandom));
+        for (int j = 0; j < 5; j++)
+          records.push_back(id_rec(32'(j)));
+        records.push_back(marker_rec(take_seq(), 1'b0));
+        pick_words(30, -1, wide_words);
+        wide_interval(wide, wide_words, 30);
+        push_list(trailer, records, lag);
+        push_list(trailer, wide);
+        push_list(1 - trailer, records);
+        push_list(1 - trailer, wide);
+        wait_quiet();
+        check_disarmed(INJ_LOG_A + trailer);
+        expect_pulses($sformatf("log %s trailing copy bad, next interval compared", core_name(trailer)), c0, u0, 0, 0,
+                      trailer == 0 ? 1 : 0, 1);
+        load_words(wide_words);
+      end
+
+    // Queued commit re-reading log A
+    c0 = pin_corrected; u0 = pin_uncorrectable;
+    begin
+      logic [55:0] wide[$];
+      int wide_words[$];
+      pick_words(40, -1, wide_words);
+      wide_interval(wide, wide_words, 40);
+      push_list(0, wide);
+      push_list(1, wide);
+      inject(INJ_LOG_B, 64'h0000_0000_0300_0000);
+      records.delete();
+      records.push_back(store(words[3], $urandom));
+      for (int j = 0; j < 5; j++)
+        records.push_back(id_rec(32'(j)));
+      records.push_back(marker_rec(take_seq(), 1'b0));
+      push_list(0, records);
+      push_list(1, records);
+      records.delete();
+      for (int j = 0; j < 44; j++)
+        records.push_back(store(wide_words[j % 4], $urandom));
+      records.push_back(marker_rec(take_seq(), 1'b0));
+      push_list(0, records);
+      push_list(1, records, 3);
+      wait_quiet();
+      check_disarmed(INJ_LOG_B);
+      expect_pulses("log B copy read by a queued commit", c0, u0, 0, 0, 0, 1);
+      load_words(wide_words[0:3]);
+    end
+
+    // Both-logs target with the cores apart
+    reg_write(REG_RETRY_LIMIT, 32'd0);
+    for (int first = 0; first < 2; first++) begin
+      logic [31:0] value;
+      c0 = pin_corrected; u0 = pin_uncorrectable;
+      inject(INJ_BOTH, 64'h0000_0000_0000_0101);
+      single_store_interval(words[4], $urandom, first ? 200 : 0, first ? 0 : 200);
+      ticks(20);
+      reg_read(REG_INJ_CTRL, value);
+      if (value[3:0] != 4'(8 + INJ_BOTH))
+        fail($sformatf("INJ_CTRL %01x after the first log was written, expected both logs still armed", value[3:0]));
+      wait_rollback_done();
+      wait_quiet();
+      check_disarmed(INJ_BOTH);
+      expect_pulses($sformatf("both logs bad, %s first", core_name(first)), c0, u0, 0, 0, 1, 3);
+    end
+    reg_write(REG_RETRY_LIMIT, 32'd4);
+    check_counters("errors");
+
+    // Uncorrectable hold
+    uncorrectable_hold(words[0], rises);
+    // The commit's read of log A may be a pulse of its own ahead of the hold.
+    if (rises < 1 || rises > 2)
+      fail($sformatf("sm_uncorrectable rose %0d times for one store bad in both logs", rises));
+    clk_reset(4);
+    ticks(6);
+    reg_expect(REG_STATUS, 32'd0, 32'hFFFF);
+    configure(2);
+    single_store_interval(words[0], 32'h600D_0B07);
+    wait_quiet();
+    load_words(words[0:2]);
+    check_counters("after the uncorrectable hold");
+  endtask
+
+  // Store bad in both logs, sent in one cycle
+  task automatic uncorrectable_hold(int w, output int rises);
+    int first_a;
+    int first_b;
+    int u0;
+    int commits;
+    int waited;
+    logic [31:0] value;
+
+    first_a = record_log[0].size();
+    first_b = record_log[1].size();
+    u0 = pin_uncorrectable;
+    commits = count_commit;
+    inject(INJ_BOTH, 64'h0600_0000_0000_0000);
+    single_store_interval(w, 32'h0B07_0B07);
+    waited = 0;
+    while (!hold_unc && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!hold_unc)
+      fail("no uncorrectable hold after a store bad in both logs");
+    if (record_log[0][first_a] != record_log[1][first_b])
+      fail("the store bad in both logs was not sent by both cores in one cycle");
+    ticks(40);
+    check_disarmed(INJ_BOTH);
+    reg_read(REG_STATUS, value);
+    if (value[3:0] != 4'b1110)
+      fail($sformatf("STATUS %04x in the uncorrectable hold, expected HOLD_UNC and both rollbacks", value[15:0]));
+    reg_expect(REG_UNCORRECTABLE, 32'(pin_uncorrectable));
+    reg_expect(REG_COMMIT, 32'(commits));
+    if (count_commit != commits)
+      fail("sm_commit pulsed for the held interval");
+    rises = pin_uncorrectable - u0;
   endtask
 
   // Interval of `count` distinct full words, the first `count` of `words`
@@ -2105,6 +2557,23 @@ module lsc_tb;
       fail("core A did not stall with 256 stores in its log");
     load_words(words);
 
+    // Log full, two intervals ahead
+    for (int leader = 0; leader < 2; leader++) begin
+      int sizes[3] = '{150, 60, 200};
+      for (int k = 0; k < 3; k++) begin
+        records.delete();
+        for (int i = 0; i < sizes[k]; i++)
+          records.push_back(store(words[(i + 7 * k) % 20], $urandom, i % 5 == 0 ? 4'b1001 : 4'hF));
+        for (int i = 0; i < 4; i++)
+          records.push_back(id_rec(32'(i)));
+        records.push_back(marker_rec(take_seq(), 1'b0));
+        push_list(leader, records);
+        push_list(1 - leader, records, k == 0 ? 200 : (k == 1 ? 150 : 0));
+      end
+      wait_quiet();
+      load_words(words);
+    end
+
     // An interval of more than 256 stores can never complete
     records.delete();
     for (int i = 0; i < 260; i++)
@@ -2163,6 +2632,8 @@ module lsc_tb;
     int first;
     int index;
     int marker_b;
+    logic [15:0] seq;
+    int found[$];
 
     configure(4);
 
@@ -2293,6 +2764,65 @@ module lsc_tb;
     for (int i = 0; i < 64; i += 7) begin
       push_frame_load(0, i);
       push_frame_load(1, i);
+    end
+    wait_quiet();
+
+    // All 128 words canonical
+    configure(128);
+    for (int k = 0; k < 3; k++) begin
+      make_interval(records, 3, 2, 128, 0, 0, 0, 1'b1);
+      spoiled = records;
+      if (k == 2) begin
+        found = spoiled.find_first_index() with (item[55:54] == REC_FRAME && item[38:32] == 7'd100);
+        spoiled[found[0]][31:0] = ~spoiled[found[0]][31:0];
+      end
+      auto_load[0] = 1;
+      auto_load[1] = 1;
+      auto_frame_pct = 50;
+      auto_frame_range = 128;
+      push_list(0, records, k == 1 ? 8 : 0);
+      push_list(1, spoiled, k == 1 ? 0 : 8);
+      if (k == 2)
+        wait_rollback_done();
+      wait_room(0);
+      stop_loads();
+      wait_quiet();
+    end
+    for (int i = 64; i < 128; i++) begin
+      push_frame_load(0, i);
+      push_frame_load(1, i);
+    end
+    wait_quiet();
+
+    // Every frame word of both cores
+    configure(2);
+    seq = take_seq();
+    for (int x = 0; x < 2; x++) begin
+      int order[$];
+      records.delete();
+      records.push_back(frame_rec(7'd0, 32'hC0DE_0000));
+      records.push_back(frame_rec(7'd1, 32'hC0DE_0001));
+      for (int i = 2; i < 128; i++)
+        order.push_back(i);
+      for (int i = order.size() - 1; i > 0; i--) begin
+        int j;
+        int swap;
+        j = $urandom % (i + 1);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      foreach (order[i])
+        records.push_back(frame_rec(7'(order[i]), {x == 0 ? 8'hA0 : 8'hB0, 8'(order[i]), 16'($urandom)}));
+      for (int i = 0; i < 4; i++)
+        records.push_back(id_rec(32'(i)));
+      records.push_back(marker_rec(seq, 1'b0));
+      push_list(x, records);
+    end
+    wait_quiet();
+    for (int i = 0; i < 128; i++) begin
+      push_frame_load(0, i);
+      push_frame_load(1, 127 - i);
     end
     wait_quiet();
     check_counters("order");
@@ -2637,6 +3167,101 @@ module lsc_tb;
     wait_quiet();
     load_words(words);
     check_counters("reset");
+
+    // Resets with test_mode high
+    set_test_mode(1'b1);
+    after_reset_access();
+    reg_expect(REG_RETRY_LIMIT, 32'd4);
+    configure(2);
+    reset_mid_traffic(1'b1, 1'b0, 4, 4);
+    configure(2);
+    reset_mid_traffic(1'b0, 1'b1, 4, 4);
+    reset_mid_traffic(1'b1, 1'b1, 4, 4);
+    fork
+      clk_reset(20);
+      begin
+        ticks(3);
+        reg_access(1'b0, REG_ID, 32'd0, got, ok);
+        if (!ok || ack_rise_time < rst_release_time)
+          fail("register access acknowledged during rst_n with test_mode high");
+        if (got != ID_VALUE)
+          fail($sformatf("ID read %08x after rst_n with test_mode high", got));
+      end
+    join
+    set_test_mode(1'b0);
+    after_reset_access();
+    check_counters("test_mode");
+    check_status("test_mode");
+  endtask
+
+  // test_mode changes only inside both resets
+  task automatic set_test_mode(bit value);
+    fork
+      clk_reset(12);
+      reg_reset(6);
+      begin
+        wait (!rst_n && !reg_rst_n);
+        #(clk_period_ns);
+        test_mode = value;
+      end
+    join
+  endtask
+
+  // Protocol errors held behind an interval-limit stall. A record taken behind the held
+  // one is checked only once that one moves on with the decision of k, 5 to 7 cycles
+  // after the other core's marker of k. The other core closes k+1 one, four or seven
+  // records after k, so its marker falls before or after that check and never inside it.
+  task automatic test_held();
+    logic [55:0] base[$];
+    logic [55:0] spoiled[$];
+    int found[$];
+    int errors_before;
+
+    configure(4, 0);
+    errors_before = errors;
+
+    // The illegal store is the held record, the one taken behind it, or a later one.
+    for (int erring = 0; erring < 2; erring++)
+      for (int shape = 0; shape < 4; shape++)
+        for (int position = 0; position < 4; position++) begin
+          logic [55:0] second[$];
+          logic [55:0] third[$];
+          int lag;
+          make_interval(base, 16, 2, 0, 0, 0, 0, 1'b1);
+          if (shape == 2) begin
+            make_interval(second, 3, 2, 2, 0, 0, 0, 1'b1);
+            found = second.find_first_index() with (item[55:54] == REC_FRAME);
+            second.delete(found[0]);
+            second.insert(0, frame_rec(7'd0, 32'hF0));
+            spoiled = second;
+            spoiled.insert(position, store_rec(4'hF, {region ^ 7'h21, 11'd7}, 32'h7));
+          end else begin
+            make_interval(second, shape == 0 ? 3 : 0, shape == 1 ? 0 : 3, 0, 0, 0, 0, 1'b1);
+            make_interval(third, 4, 3, 0, 0, 0, 0, 1'b1);
+            spoiled = third;
+            spoiled.insert(position, store_rec(4'hF, {region ^ 7'h21, 11'd7}, 32'h7));
+          end
+          lag = 12 + $urandom % 30;
+          push_list(erring, base);
+          push_list(erring, shape == 2 ? spoiled : second);
+          if (shape != 2)
+            push_list(erring, spoiled);
+          push_list(1 - erring, base, lag);
+          push_list(1 - erring, second);
+          if (shape != 2)
+            push_list(1 - erring, third);
+          wait_rollback_done();
+          wait_quiet();
+          // Start the next case from reset once the design and the model disagree.
+          if (errors > errors_before) begin
+            clk_reset(4);
+            ticks(6);
+            configure(4, 0);
+            errors_before = errors;
+          end
+        end
+
+    check_counters("held protocol errors");
   endtask
 
   // Streams and outcomes written by the Python reference model
@@ -2811,6 +3436,14 @@ module lsc_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "held") begin
+      test_held();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "model") begin
       test_model();
       test_finished = 1'b1;
@@ -2829,7 +3462,7 @@ module lsc_tb;
     monitor_on = 1'b1;
     ticks(4);
     case (test_name)
-      "workload", "random", "mismatch", "partial", "errors", "limits", "order", "regs", "reset", "model":
+      "workload", "random", "mismatch", "partial", "errors", "limits", "order", "regs", "reset", "held", "model":
         test_started = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));

@@ -36,6 +36,7 @@ package lsc_tb_pkg;
   localparam int INJ_FRAME_A = 3;
   localparam int INJ_FRAME_B = 4;
   localparam int INJ_TCM     = 5;
+  localparam int INJ_BOTH    = 6;
 
   // DECISION KINDS
   localparam int DEC_AGREE    = 0;
@@ -99,6 +100,9 @@ package lsc_tb_pkg;
     logic [15:0] seq = 16'd0;
     bit          closed = 1'b0;
     int          marker_cycle = -1;
+    int          records = 0;
+    int          marker_stage_lo = -1;  // first cycle of the marker in the first stage, as a range
+    int          marker_stage_hi = -1;
   endclass
 
   // ONE LOAD
@@ -137,6 +141,8 @@ package lsc_tb_pkg;
     bit          tcm_written[$];
     int          later_core = 0;
     bit          also_protocol = 1'b0;
+    bit          blind_merge = 1'b0;  // merges into a word never written since power-up
+    bit          hold_unc = 1'b0;     // a store bad in both logs stops the commit
     logic [6:0]  frame_index[2][$];
     logic [31:0] frame_data[2][$];
   endclass

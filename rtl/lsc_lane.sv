@@ -692,9 +692,12 @@ module lsc_lane #(
     end
   end
 
-  // The lookup address copies in the buffer follow the next load to be looked up.
-  assign lookup_address_next = (slot_valid_next[0] & ~slot_looked_next[0]) ? slot_address_next[0]
-                                                                            : slot_address_next[1];
+  // The lookup address copies in the buffer follow the next load to be looked up. It is
+  // taken from the slots before they shift, because the shift waits for the bank grant,
+  // which depends on the other lane's request across the die.
+  assign lookup_address_next = (slot_valid[0] & ~looked_now[0]) ? slot_address[0]
+                             : (slot_valid[1] & ~looked_now[1]) ? slot_address[1]
+                                                                : ld_addr[10:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -268,22 +268,31 @@ module lsc_coal_buf #(
 
   // The buffer is full of the open interval when no entry is free and every entry carries
   // the next cycle's open tag. The check is registered, which is exact because while it holds
-  // no entry can be freed, none allocated and no marker can pass.
-  logic [DEPTH-1:0] open_entry;
-  logic             full_of_open;
+  // no entry can be freed, none allocated and no marker can pass. The entries are reduced
+  // once for each tag value and the next open tag selects the result last, because it
+  // depends on this cycle's buffer match through the record hold.
+  logic [3:0][DEPTH-1:0] tag_entry;
+  logic [3:0]            all_of_tag;
+  logic                  full_of_open;
 
   for (genvar group = 0; group < GROUPS; group++) begin : stuck_group
     for (genvar slot = 0; slot < 8; slot++) begin : stuck_entry
       localparam int ENTRY = group * 8 + slot;
-      assign open_entry[ENTRY] = (write_pending[ENTRY] ? write_tag[group] : entry_tag[ENTRY]) == open_tag_next;
+      for (genvar tag = 0; tag < 4; tag++) begin : stuck_tag
+        assign tag_entry[tag][ENTRY] = (write_pending[ENTRY] ? write_tag[group] : entry_tag[ENTRY]) == 2'(tag);
+      end
     end
+  end
+
+  for (genvar tag = 0; tag < 4; tag++) begin : stuck_reduce
+    assign all_of_tag[tag] = &tag_entry[tag];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       full_of_open <= 1'b0;
     end else begin
-      full_of_open <= ~any_free & (&open_entry);
+      full_of_open <= ~any_free & all_of_tag[open_tag_next];
     end
   end
 

@@ -9,4 +9,6 @@ Run    Commit      Change                        Stage      WNS (ns)  TNS (ns)  
 r01    d3c08f2     first synthesis, depth 48     synthesis  \         \         \        \         \      1,017,730    \
 r02    d3c08f2     depth 40, first placement     placement  -0.00     -0.00     not run  not run   \      1,192,429    56.0%
 r03    42ef7ba     RTL fixes                     repair     -1.23     -210      not run  not run   \      \            \
+r04    d0af41f     lookup select before shift    placement  -0.67     -0.78     not run  not run   \      \            56%
+r05    c94d085     deadlock check per tag        placement  +0.03     0.00      not run  not run   \      1,178,769    55.6%
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

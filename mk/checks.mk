@@ -1,0 +1,71 @@
+LSC_FINAL_DB = $(LSC_RESULTS)/6_final.odb
+LSC_FINAL_SPEF = $(LSC_RESULTS)/6_final.spef
+LSC_FINAL_GDS = $(LSC_RESULTS)/6_final.gds
+LSC_KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
+
+# An earlier stage can be judged by naming its database, with LSC_FINAL_SPEF
+# left empty so that wires are estimated (for example LSC_FINAL_DB=.../5_1_grt.odb).
+
+.PHONY: checks check-clock check-tm2 check-final revb-figures
+.PHONY: checks-selftest check-clock-selftest check-tm2-selftest check-final-selftest
+
+# CHECKS ON THE FINAL LAYOUT
+# Targets that sign-off does not measure. Each one fails when its input is
+# missing, and each has a selftest on a bad input below.
+checks: check-clock check-tm2 check-final revb-figures
+
+check-clock:
+	@mkdir -p $(LSC_REPORTS)
+	set -o pipefail; python3 scripts/clock_tree_report.py --db $(LSC_FINAL_DB) $(if $(LSC_FINAL_SPEF),--spef $(LSC_FINAL_SPEF)) \
+	  | tee $(LSC_REPORTS)/clock_tree.rpt
+
+check-tm2:
+	$(LSC_KLAYOUT_PYTHON) scripts/check_tm2_spacing.py --gds $(LSC_FINAL_GDS)
+
+check-final:
+	python3 scripts/check_final.py --db $(LSC_FINAL_DB)
+	$(LSC_CHECK) --db $(LSC_FINAL_DB) --only pins
+
+revb-figures:
+	@mkdir -p $(LSC_REPORTS)
+	set -o pipefail; python3 scripts/revb_figures.py --db $(LSC_FINAL_DB) $(if $(LSC_FINAL_SPEF),--spef $(LSC_FINAL_SPEF)) \
+	  | tee $(LSC_REPORTS)/revb_figures.rpt
+
+# SELFTESTS
+# Each check must fail, for the stated reason, on an input that breaks its rule.
+checks-selftest: check-clock-selftest check-tm2-selftest check-final-selftest check-floorplan-selftest
+
+# A limit of 50 ps is below any clock-tree pin of the final layout.
+check-clock-selftest:
+	@mkdir -p $(LSC_BUILD)
+	@python3 scripts/clock_tree_report.py --db $(LSC_FINAL_DB) $(if $(LSC_FINAL_SPEF),--spef $(LSC_FINAL_SPEF)) --limit 0.05 \
+	  > $(LSC_BUILD)/check_clock_selftest.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL .*clock-tree pins over 0.050 ns" $(LSC_BUILD)/check_clock_selftest.log; then \
+	  grep "^FAIL" $(LSC_BUILD)/check_clock_selftest.log; echo "check-clock-selftest: caught"; \
+	else \
+	  tail -20 $(LSC_BUILD)/check_clock_selftest.log; echo "check-clock-selftest: exit $$status, slew over the limit not caught"; exit 1; \
+	fi
+
+# The planted GDS holds one pair of wide TopMetal2 lines 3 um apart over 100 um,
+# beside pairs that the rule allows.
+check-tm2-selftest:
+	@mkdir -p $(LSC_BUILD)
+	@$(LSC_KLAYOUT_PYTHON) tests/cases/make_tm2_case.py $(LSC_BUILD)/tm2_case.gds
+	@$(LSC_KLAYOUT_PYTHON) scripts/check_tm2_spacing.py --gds $(LSC_BUILD)/tm2_case.gds \
+	  > $(LSC_BUILD)/check_tm2_selftest.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "8 TopMetal2 shapes read.* 1 spacing violations" $(LSC_BUILD)/check_tm2_selftest.log; then \
+	  cat $(LSC_BUILD)/check_tm2_selftest.log; echo "check-tm2-selftest: caught"; \
+	else \
+	  cat $(LSC_BUILD)/check_tm2_selftest.log; echo "check-tm2-selftest: exit $$status, the planted violation was not caught alone"; exit 1; \
+	fi
+
+# A hold-buffer limit of zero and a utilization target of 40% both fail on any layout.
+check-final-selftest:
+	@mkdir -p $(LSC_BUILD)
+	@python3 scripts/check_final.py --db $(LSC_FINAL_DB) --hold-limit 0 --utilization 0.40 \
+	  > $(LSC_BUILD)/check_final_selftest.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && [ $$(grep -c "^FAIL" $(LSC_BUILD)/check_final_selftest.log) -eq 2 ]; then \
+	  grep "^FAIL" $(LSC_BUILD)/check_final_selftest.log; echo "check-final-selftest: caught"; \
+	else \
+	  cat $(LSC_BUILD)/check_final_selftest.log; echo "check-final-selftest: exit $$status, not both limits caught"; exit 1; \
+	fi

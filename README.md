@@ -2,7 +2,7 @@
 
 Santolina-LSC is the lockstep checker partition of a safety microcontroller. Two cores with different instruction sets run each control task, and this block compares their stores, block-ID signatures and state frames interval by interval before one copy is written into the shared 8 KB data TCM. On a mismatch both cores are rolled back to the last verified point. The block, `lsc`, is implemented flat in IHP SG13G2 at 133 MHz at the slow corner, with 14 SRAM macros.
 
-![Placed layout, run r02](runs/r02_place_d40/placed.png)
+![Placed layout, run r05](runs/r05_place/placed.png)
 
 The design is **not signed off**. It has been taken through placement; the clock tree, routing, GDS and the whole sign-off run are still open.
 
@@ -10,16 +10,17 @@ The design is **not signed off**. It has been taken through placement; the clock
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Record rate, both cores loading every cycle | 100% | 100% | bench `test=workload` | 11ea527 |
-| Load latency without contention | 5 cycles | 5 | bench `test=workload` | 11ea527 |
-| Decision latency after the later marker | 6 cycles | 5 | bench `test=workload` | 11ea527 |
-| Commit overhead over n full-word stores | n + 6 | n + 5 | bench `test=workload` | 11ea527 |
-| Setup at 7.518 ns, slow corner, placed | within 5% (-0.376 ns) at this stage | -0.00 ns, TNS -0.00 ns | r02 | d3c08f2 |
-| Utilization | 56% on the final layout | 56.0% after placement | r02 | d3c08f2 |
-| Aspect ratio | 1.6:1 | 1.602:1 (2,585.8 x 1,614.1 um core) | r02 | d3c08f2 |
-| Size | about 31,000 instances | 61,088 cells at depth 40 after synthesis | r01, r02 | d3c08f2 |
+| Record rate, both cores loading every cycle | 100% | 100% | bench `test=workload` | c94d085 |
+| Load latency without contention | 5 cycles | 5 | bench `test=workload` | c94d085 |
+| Decision latency after the later marker | 6 cycles | 5 | bench `test=workload` | c94d085 |
+| Commit overhead over n full-word stores | n + 6 | n + 5 | bench `test=workload` | c94d085 |
+| Setup at 7.518 ns, slow corner, placed | within 5% (-0.376 ns) at this stage | +0.03 ns, TNS 0 | r05 | c94d085 |
+| Utilization | 56% on the final layout | 55.6% after placement | r05 | c94d085 |
+| Aspect ratio | 1.6:1 | 1.598:1 (2,584.8 x 1,617.8 um core) | r05 | c94d085 |
+| Size | about 31,000 instances | 61,306 cells (9,263 flops) at depth 40 after synthesis | r01, r05 | c94d085 |
 | Coalescing buffer depth | 40 to 56 | 40 | r01 | d3c08f2 |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | signoff `--only mutants` | 11ea527 |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | signoff `--only mutants` | 42ef7ba |
+| Coverage | 90% lines and branches | lines 100%, branches 99.7% | signoff `--only coverage` | 42ef7ba |
 | Hold, clock slew, IR drop, DRC, LVS, antennas | see limits | not run yet | | |
 
 The limits are those of the specification in `signoff/lsc.limits.toml`. Revision B (hold uncertainty 60 ps, maximum transition 0.8 ns) has not been started.
@@ -52,5 +53,6 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 
 - Clock tree, hold repair, routing, fill, GDS and the whole sign-off run in both modes.
 - The size is about twice the 31,000 instances of the requirements even at the smallest accepted depth (run r01).
-- Coverage has not been run through signoff yet.
+- Mutants 104 and 109 survive in the control draw, and one branch (`rtl/lsc_lane.sv`, the closing of a third interval) is not reached; whether it can be reached at all is not settled.
+- The Python reference model still states the earlier protocol-error rule and is not cycle-timed; the bench follows the interface note.
 - The project's own checks on the final layout (clock-tree slew at every pin, TopMetal2 spacing, hold-buffer share, utilization, revision B counts) exist only in part.

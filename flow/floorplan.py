@@ -18,7 +18,7 @@ MANUFACTURING_GRID = 0.005
 
 # The plan's estimate of the final cell area, for use before synthesis
 CELL_AREA_ESTIMATE = 830000.0
-TREE_AND_REPAIR_GROWTH = 1.18     # synthesis plus scan, to the final layout
+TREE_AND_REPAIR_GROWTH = 1.34     # synthesis plus scan to the layout after the clock tree: 1.33 in run r05
 
 LOG_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 TCM_MASTER = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -35,12 +35,15 @@ TCM_MASTER = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 #   lane channel: 2 * 88 = 176 signals, one open end (the other end is the core
 #   edge): 176 * 0.42 / (2 * 0.7 * 1) = 52.8 um
 #   TCM channel: 2 * 90 = 180 signals, both ends open: 27.0 um
-# SRAMs stacked with 40 um channels failed global route on this kit, so 60 um
-# is the floor, rounded up to whole rows.
+# The formula leaves out the wires that converge on a channel's mouths: each
+# bank input has three sources (both lanes and the commit engine) and each
+# capture flop output leaves toward the lanes. With a 60 um floor, run r05
+# overflowed by one track in every row of the mouths of the middle TCM channel
+# and of lane B's channel, so the floor is 70 um, rounded up to whole rows.
 LIVE_PINS = {LOG_MASTER: 88, TCM_MASTER: 90}
 HORIZONTAL_LAYERS = 2
 ROUTING_ADJUSTMENT = 0.3
-MIN_CHANNEL = 60.0
+MIN_CHANNEL = 70.0
 BACK_GAP = 10.0                   # between macro backs, no pins
 HALO = 2.0                        # keep-out around every macro
 MOUTH_DEPTH = 40.0                # soft blockage into each open channel end

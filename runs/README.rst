@@ -11,4 +11,5 @@ r02    d3c08f2     depth 40, first placement     placement  -0.00     -0.00     
 r03    42ef7ba     RTL fixes                     repair     -1.23     -210      not run  not run   \      \            \
 r04    d0af41f     lookup select before shift    placement  -0.67     -0.78     not run  not run   \      \            56%
 r05    c94d085     deadlock check per tag        placement  +0.03     0.00      not run  not run   \      1,178,769    55.6%
+r05    c94d085     (same run, continued)         grt        +0.002    0.00      +0.030   36        \      1,349,936    60%
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

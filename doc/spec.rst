@@ -158,7 +158,7 @@ The outline is a rectangle of 1.6:1, wider than tall, sized for 56% utilization,
 - core area = (1,144,400 + 830,000) / 0.56 = 3,525,700 um2;
 - height = sqrt(3,525,700 / 1.6) = 1,484 um, width = 1.6 x 1,484 = 2,375 um.
 
-The first synthesis corrects the cell area and the floorplan script recomputes the outline from it.
+The first synthesis corrects the cell area and the floorplan script recomputes the outline from it. Run r05 measured a growth of 1.33 from the scan netlist to the layout after the clock tree, so the script sizes the core for 1.34 times the scanned synthesis area (about 1,360,000 um2 at ``COAL_DEPTH`` = 40).
 
 The macros sit where their data flows:
 
@@ -168,7 +168,7 @@ The macros sit where their data flows:
 - Two corridors of about 185 um run between the TCM column and the lane macros. A region of about 596 x 260 um lies below the column and holds the compare engine, the commit engine and the register file, with the register front end at the south edge.
 - The register port, the safety-manager outputs, the DFT ports, the clocks and the resets are on the south edge, centred.
 
-The 60 um channel width follows from the pins that it serves. A face-to-face pair of banks has 2 x (8 address + 39 data in + 39 data out + 3 controls + clock) = 180 used signal pins, and the tied pins need a tie cell each. Along the 596 um channel Metal3 and Metal5 give 60 / 0.42 = 142 tracks each, 284 in all, against 180 signals entering from the two ends. The 78 capture flops and about 100 arbiter multiplexers of a pair take about 7,000 um2, 20% of the 35,800 um2 channel. The two-port channels are sized the same way.
+The channel width was first derived from the pins that it serves, as below, and gave 60 um. Global routing of run r05 overflowed by one track at the mouths of the middle TCM channel and of lane B's channel, because each bank input has three sources (both lanes and the commit engine) and every capture flop output also leaves the channel. The floor is now 70 um. A face-to-face pair of banks has 2 x (8 address + 39 data in + 39 data out + 3 controls + clock) = 180 used signal pins, and the tied pins need a tie cell each. Along the 596 um channel Metal3 and Metal5 give 60 / 0.42 = 142 tracks each, 284 in all, against 180 signals entering from the two ends. The 78 capture flops and about 100 arbiter multiplexers of a pair take about 7,000 um2, 20% of the 35,800 um2 channel. The two-port channels are sized the same way.
 
 Signals use Metal1 to Metal5. The power grid is Metal1 rails, Metal5 straps that also cross the macros' Metal4 supply pins, and TopMetal1 straps, which carry the block's supply pins. No TopMetal2 is drawn, since it belongs to the chip.
 

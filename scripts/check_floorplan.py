@@ -9,7 +9,10 @@ import sys
 
 CHECKS = ["utilization", "aspect", "keepouts", "pins", "macros", "scan", "layers"]
 
-UTILIZATION = 0.56
+# The target of 56% holds on the final layout. The clock tree and its repair add
+# about 8% of cell area (run r05: 55.6% placed, 60% after the tree), so a placed
+# database without the tree is held to 56% / 1.08.
+UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.04      # absolute, on a placed database without the clock tree
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01           # relative

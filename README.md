@@ -4,7 +4,7 @@ Santolina-LSC is the lockstep checker partition of a safety microcontroller. Two
 
 ![Placed layout, run r05](runs/r05_place/placed.png)
 
-The design is **not signed off**. It has been taken through placement; the clock tree, routing, GDS and the whole sign-off run are still open.
+The design is **not signed off**. It places at 133 MHz (run r05) and routes globally without overflow (run r06), but after global routing it still misses setup by 0.64 ns and hold by 0.57 ns. Detailed routing, GDS and the whole sign-off run are still open.
 
 ## Targets and results
 
@@ -21,7 +21,10 @@ The design is **not signed off**. It has been taken through placement; the clock
 | Coalescing buffer depth | 40 to 56 | 40 | r01 | d3c08f2 |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | signoff `--only mutants` | 42ef7ba |
 | Coverage | 90% lines and branches | lines 100%, branches 99.7% | signoff `--only coverage` | 42ef7ba |
-| Hold, clock slew, IR drop, DRC, LVS, antennas | see limits | not run yet | | |
+| Global route overflow | 0 | 0 | r06 | c94d085 |
+| Setup after global route, slow corner | 0 | -0.639 ns (deadlock check of lane B's buffer) | r06 | c94d085 |
+| Hold after global route | 0 | -0.566 ns at TCM address pins, repair stopped | r06 | c94d085 |
+| Clock slew, IR drop, DRC, LVS, antennas, hold-buffer share | see limits | not run yet | | |
 
 The limits are those of the specification in `signoff/lsc.limits.toml`. Revision B (hold uncertainty 60 ps, maximum transition 0.8 ns) has not been started.
 
@@ -33,7 +36,7 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: signoff on lock, design, bench and mutants, the flow through global placement, the flow gate on the floorplan, `signoff run --early` on the placed database, and the floorplan check with its self-tests |
+| `make ci` | the test command (about 14 minutes on 4 threads): signoff on lock, design, bench and mutants, the flow through global placement, the flow gate on the floorplan, `signoff run --early` on the placed database, and the floorplan check with its self-tests |
 | `make bench` | every testbench run with Verilator |
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages into `build/lsc`, each from the previous stage's database |
@@ -51,7 +54,9 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 
 ## Open
 
-- Clock tree, hold repair, routing, fill, GDS and the whole sign-off run in both modes.
+- Setup after global route: the deadlock check of the coalescing buffer still depends on the buffer match of the same cycle through the record hold (run r06).
+- Hold at the macro inputs: the macro clock pins hang on the nearest register-tree leaf and are not balanced against the registers that drive them (run r06).
+- Detailed routing, fill, GDS and the whole sign-off run in both modes; the register-port crossings still need their `[[crossing]]` entries.
 - The size is about twice the 31,000 instances of the requirements even at the smallest accepted depth (run r01).
 - Mutants 104 and 109 survive in the control draw, and one branch (`rtl/lsc_lane.sv`, the closing of a third interval) is not reached; whether it can be reached at all is not settled.
 - The Python reference model still states the earlier protocol-error rule and is not cycle-timed; the bench follows the interface note.

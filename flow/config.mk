@@ -80,8 +80,9 @@ export PLACE_DENSITY = 0.60
 # clears PLACE_DENSITY before the floorplan step.
 export LSC_PLACE_DENSITY = $(PLACE_DENSITY)
 export GPL_TIMING_DRIVEN = 1
-# Hold is repaired with 30 ps to spare for the extraction difference at sign-off.
-export HOLD_SLACK_MARGIN = 0.03
+# Hold is repaired with 100 ps to spare for the extraction difference at
+# sign-off. With 30 ps, run r09 missed by up to 0.189 ns at 32 endpoints.
+export HOLD_SLACK_MARGIN = 0.1
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too.

@@ -45,7 +45,11 @@ HORIZONTAL_LAYERS = 2
 ROUTING_ADJUSTMENT = 0.3
 MIN_CHANNEL = 70.0
 BACK_GAP = 10.0                   # between macro backs, no pins
-HALO = 2.0                        # keep-out around every macro
+# Rows stop 3 um short of every macro. The kit's NW.b1 asks for 1.8 um of
+# p-well between a row's n-well, which reaches 0.39 um past the row, and the
+# macro's own n-well, which reaches 0.23 um past its outline. At 2 um, filler
+# and tie cells beside three macros left 1.6 um in run r09.
+HALO = 3.0                        # keep-out around every macro
 MOUTH_DEPTH = 40.0                # soft blockage into each open channel end
 MIN_CORRIDOR = 150.0              # between a lane stack and the TCM column
 MIN_BELOW_TCM = 200.0

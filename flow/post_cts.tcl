@@ -10,6 +10,8 @@ set fanout_limit 8
 set macro_leaves [dict create]
 set macro_leaf [dict create]
 set all_leaves [dict create]
+set tree_nets [dict create]
+set net_branch [dict create]
 
 proc lsc_net_spread { net } {
   set x_min {}
@@ -40,6 +42,7 @@ foreach entry $::lsc_macro_clocks {
     lassign [lindex $pending 0] net feeder
     set pending [lrange $pending 1 end]
     set is_leaf 1
+    dict set tree_nets [$net getName] 1
     foreach load [$net getITerms] {
       if { ![$load isInputSignal] } {
         continue
@@ -53,6 +56,8 @@ foreach entry $::lsc_macro_clocks {
         foreach output [[$load getInst] getITerms] {
           if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
             lappend pending [list [$output getNet] $net]
+            set branch [expr { $feeder eq "NULL" ? [[$output getNet] getName] : [dict get $net_branch [$net getName]] }]
+            dict set net_branch [[$output getNet] getName] $branch
           }
         }
       }
@@ -102,6 +107,65 @@ foreach entry $::lsc_macro_clocks {
   utl::info FLW 933 [format "%s/%s on %s, %.1f um from its driver, feeding net spread %.1f um" \
     $inst_name $pin_name [$best_net getName] [expr { $best_distance / $microns }] [expr { $best_spread / $microns }]]
 }
+
+# REGISTERS FAR FROM THEIR CLOCK DRIVER
+# The tree builder hangs a few registers on branch nets, up to 740 um from the
+# branch buffer and across the TCM column in run r09, where one capture flop
+# saw 218 ps of clock slew at the typical corner against 150 ps. A register
+# more than 150 um from its driver moves to the nearest leaf with room below
+# the same buffer at the root, since the branch that feeds the clock gates
+# arrives earlier than the register branch.
+set microns [expr { double([$block getDbUnitsPerMicron]) }]
+set far_limit [expr { 150 * $microns }]
+set far_moved 0
+foreach net_name [dict keys $tree_nets] {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![dict exists $net_branch $net_name] } {
+    continue
+  }
+  set box [[$driver getInst] getBBox]
+  set driver_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set driver_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if { ![$load isInputSignal] || [$master isBlock] || $is_buffer($master) } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+    if { $distance <= $far_limit } {
+      continue
+    }
+    set best_net NULL
+    foreach leaf_name [dict keys $all_leaves] {
+      set leaf [$block findNet $leaf_name]
+      if { $leaf_name eq $net_name || [llength [$leaf getITerms]] > $fanout_limit
+           || [dict get $net_branch $leaf_name] ne [dict get $net_branch $net_name] } {
+        continue
+      }
+      set leaf_box [[[$leaf getFirstOutput] getInst] getBBox]
+      set leaf_distance [expr { abs(([$leaf_box xMin] + [$leaf_box xMax]) / 2 - $x) + abs(([$leaf_box yMin] + [$leaf_box yMax]) / 2 - $y) }]
+      if { $best_net eq "NULL" || $leaf_distance < $best_distance } {
+        set best_net $leaf
+        set best_distance $leaf_distance
+      }
+    }
+    if { $best_net eq "NULL" || $best_distance >= $distance } {
+      utl::warn FLW 940 [format "%s is %.1f um from its clock driver and no leaf with room is closer." \
+        [$inst getName] [expr { $distance / $microns }]]
+      continue
+    }
+    $load connect $best_net
+    incr far_moved
+    utl::info FLW 941 [format "%s moved from %s (%.1f um) to %s (%.1f um)." [$inst getName] $net_name \
+      [expr { $distance / $microns }] [$best_net getName] [expr { $best_distance / $microns }]]
+  }
+}
+utl::info FLW 942 "Moved $far_moved registers to a closer clock leaf."
 
 # MACRO CLOCK BALANCE ON GLOBAL ROUTES
 # Placement wires still cross the macros, so the arrivals are measured once
@@ -209,7 +273,40 @@ utl::info FLW 938 "Moved [llength $moved] macro clock pins."
 # then repaired against those budgets.
 set ::clock_tree_built 1
 read_sdc $::env(LSC_SDC)
+
+# REPAIR ON GLOBAL ROUTES
+# A net between two TCM channels cannot cross the bank between them, because
+# the macros leave no vertical track, so it detours through a corridor. The
+# placement estimate took one such net of run r09 at 68 fF where extraction
+# found 227 fF, and the routed layout missed setup by 2.94 ns where this stage
+# had read +0.137 ns. Slew, capacitance and setup are therefore repaired on a
+# global route here. The flow's own repair after global routing stops on
+# DRT-9419 once its pin access has run, and this hook never runs pin access.
+proc lsc_legalize_and_reroute { } {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+global_route -allow_congestion -congestion_iterations 30
+estimate_parasitics -global_routing
+repair_design_helper
+lsc_legalize_and_reroute
+repair_timing_helper -setup -setup_margin 0.2
+lsc_legalize_and_reroute
+# Repair estimates the nets that it changes until they are routed again, and
+# on a trial with the tree of run r09 the worst slack fell from -0.18 to
+# -0.67 ns once they were, so setup is repaired a second time.
+repair_timing_helper -setup -setup_margin 0.2
+lsc_legalize_and_reroute
+
+# HOLD
+# On the tree of run r09 the global-route estimate read 1,249 hold misses
+# (worst -0.594 ns at the fast corner), where sign-off found 32 (worst
+# -0.189 ns) after a repair on placement parasitics. Hold is repaired on
+# placement parasitics, with the margin of the flow settings.
 estimate_parasitics -placement
-repair_timing_helper -setup_margin 0.2
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -181,7 +181,7 @@ read_sdc $::env(LSC_SDC)
 # adjustment of flow/fastroute.tcl are repeated here.
 set_global_routing_layer_adjustment Metal2-Metal5 0.25
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -allow_congestion -congestion_iterations 10
+global_route -allow_congestion -congestion_iterations 30
 estimate_parasitics -global_routing
 
 proc lsc_min_arrival { name } {
@@ -221,6 +221,10 @@ foreach net_name [dict keys $all_leaves] {
   }
 }
 
+# The same route serves the repair below, so the moved pins' nets are routed
+# again incrementally. A second full global route in this session left most
+# nets without a route for the parasitics (EST-0026, then EST-0104).
+global_route -start_incremental
 set reach [expr { 400 * [$block getDbUnitsPerMicron] }]
 set moved {}
 foreach entry $::lsc_macro_clocks {
@@ -266,6 +270,7 @@ foreach entry $::lsc_macro_clocks {
     $name [expr { $arrival - $target }] [$best_net getName] [expr { $moved_time - $target }]]
 }
 utl::info FLW 938 "Moved [llength $moved] macro clock pins."
+global_route -end_incremental -allow_congestion
 
 # PORT BUDGETS ON THE BUILT TREE
 # The SDC is read again with the tree in place, so at_mean_arrival gives every
@@ -289,7 +294,6 @@ proc lsc_legalize_and_reroute { } {
   estimate_parasitics -global_routing
 }
 
-global_route -allow_congestion -congestion_iterations 30
 estimate_parasitics -global_routing
 repair_design_helper
 lsc_legalize_and_reroute

@@ -271,6 +271,10 @@ foreach entry $::lsc_macro_clocks {
 }
 utl::info FLW 938 "Moved [llength $moved] macro clock pins."
 global_route -end_incremental -allow_congestion
+# Every pin moved since the first estimate leaves its net marked stale, which
+# the global-route estimate does not clear, and repair then stops on EST-0104.
+# A placement estimate clears the marks.
+estimate_parasitics -placement
 
 # PORT BUDGETS ON THE BUILT TREE
 # The SDC is read again with the tree in place, so at_mean_arrival gives every

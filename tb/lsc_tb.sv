@@ -158,7 +158,8 @@ module lsc_tb;
   int          protocol_cut_hi = 0;     // markers from this cycle on are dropped
   Decision     protocol_entry;
   int          hold_wait [2];           // interval whose decision the last held record waits for
-  int          check_wait [2];          // erroneous record waiting for that decision
+  Decision     write_wait [2];          // agreed interval whose TCM write the last first record waits for
+  bit          check_due [2];           // erroneous record waiting behind a held one
   int          check_handshake [2];
   int          release_lo [int];        // first stage-1 cycle of a record behind a record held for the interval
   int          release_hi [int];
@@ -260,7 +261,8 @@ module lsc_tb;
       fall_at[x] = -1;
       last_crc[x] = 32'd0;
       hold_wait[x] = -1;
-      check_wait[x] = -1;
+      write_wait[x] = null;
+      check_due[x] = 1'b0;
       gap_left[x] = -1;
       load_gap_left[x] = -1;
     end
@@ -430,13 +432,28 @@ module lsc_tb;
     return id >= restart_base ? id : -1;
   endfunction
 
+  // Agreed interval that a first record of an interval waits for until it is written, or
+  // null. The lane holds the record while four older intervals of its core are unwritten.
+  function automatic Decision written_for(int core);
+    int older;
+    if (open_interval(core).records != 0)
+      return null;
+    older = commit_queue.size();
+    foreach (intervals[core][id])
+      if (intervals[core][id].closed)
+        older++;
+    if (older < 4)
+      return null;
+    return older - 4 < commit_queue.size() ? commit_queue[older - 4] : null;
+  endfunction
+
   // First cycle of a record in the first stage, as a range. A record taken behind a
   // held one enters only after it, so not before the release of the interval it waits for.
-  function automatic bit stage_entry(int core, output int first, output int last);
+  function automatic bit stage_entry(int core, int handshake, output int first, output int last);
     int id;
     id = hold_wait[core];
-    first = cycle + 1;
-    last = cycle + 1;
+    first = handshake + 1;
+    last = handshake + 1;
     if (id < 0)
       return 1'b1;
     if (!release_lo.exists(id))
@@ -445,6 +462,20 @@ module lsc_tb;
       first = release_lo[id];
     if (release_hi[id] > last)
       last = release_hi[id];
+    return 1'b1;
+  endfunction
+
+  // The same range for an erroneous record behind one held for a write, which moves on in
+  // the cycle before sm_commit or in that cycle
+  function automatic bit write_entry(int core, inout int first, inout int last);
+    if (write_wait[core] == null)
+      return 1'b1;
+    if (write_wait[core].seen < 0)
+      return 1'b0;
+    if (write_wait[core].seen > first)
+      first = write_wait[core].seen;
+    if (write_wait[core].seen + 1 > last)
+      last = write_wait[core].seen + 1;
     return 1'b1;
   endfunction
 
@@ -487,14 +518,14 @@ module lsc_tb;
       REC_MARKER: error |= record[16];
       default: ;
     endcase
-    known = stage_entry(core, first, last);
+    known = stage_entry(core, cycle, first, last);
     hold = held_for(core, record);
     if (error) begin
-      if (known)
+      if (known && write_entry(core, first, last))
         protocol_error(core, first, last, cycle);
       else begin
-        // Checked only once the record ahead is released by a decision still to come
-        check_wait[core] = hold_wait[core];
+        // Checked only once the record ahead is released by a decision or write still to come
+        check_due[core] = 1'b1;
         check_handshake[core] = cycle;
         dropping[core] = 1'b1;
       end
@@ -502,6 +533,8 @@ module lsc_tb;
     end
     if (hold >= 0)
       hold_wait[core] = hold;
+    if (open_interval(core).records == 0)
+      write_wait[core] = written_for(core);
 
     open = open_interval(core);
     open.records++;
@@ -754,17 +787,20 @@ module lsc_tb;
     release_lo[id] = later_interval.marker_stage_lo + 4;
     release_hi[id] = later_interval.marker_stage_hi + 6;
     for (int x = 0; x < 2; x++)
-      if (check_wait[x] == id) begin
-        int first;
-        int last;
-        check_wait[x] = -1;
-        first = check_handshake[x] + 1 > release_lo[id] ? check_handshake[x] + 1 : release_lo[id];
-        last = check_handshake[x] + 1 > release_hi[id] ? check_handshake[x] + 1 : release_hi[id];
-        protocol_error(x, first, last, check_handshake[x]);
-      end
+      if (hold_wait[x] == id)
+        deferred_check(x);
 
     intervals[0].delete(id);
     intervals[1].delete(id);
+  endtask
+
+  task automatic deferred_check(int core);
+    int first;
+    int last;
+    if (!check_due[core] || !stage_entry(core, check_handshake[core], first, last) || !write_entry(core, first, last))
+      return;
+    check_due[core] = 1'b0;
+    protocol_error(core, first, last, check_handshake[core]);
   endtask
 
   // ------------------------------------------------------------------
@@ -793,10 +829,11 @@ module lsc_tb;
     protocol_pending = 1'b0;
     highest = 0;
     for (int x = 0; x < 2; x++) begin
-      if (check_wait[x] >= 0 && d.kind != DEC_PROTOCOL && !d.also_protocol)
+      if (check_due[x] && d.kind != DEC_PROTOCOL && !d.also_protocol)
         open_case("mismatch rollback while an erroneous record waits behind a held one");
-      check_wait[x] = -1;
+      check_due[x] = 1'b0;
       hold_wait[x] = -1;
+      write_wait[x] = null;
       pin_state[x] = 1;
       fall_at[x] = -1;
       in_rollback[x] = 1'b1;
@@ -881,6 +918,9 @@ module lsc_tb;
     end
     count_commit++;
     last_seq = d.seq;
+    for (int x = 0; x < 2; x++)
+      if (write_wait[x] == d)
+        deferred_check(x);
     if (commit_queue.size() > 0 && commit_queue[0].blind_merge)
       extend_fault_window(cycle + 5 * commit_queue[0].stores + 100);
   endtask

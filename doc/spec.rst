@@ -143,6 +143,8 @@ The macros have 20 functional clock pins: A_CLK and B_CLK of the six two-port ma
 
 The tree builder measures wires straight across the macros, so a branch that feeds leaves on both sides of the TCM column is later routed around it and arrives late. In run r06 two banks hung on such a leaf and were clocked 0.57 ns after the registers at the fast corner, which left hold at their address pins beyond repair. The clock-tree hook therefore picks each macro's leaf by its distance to the pin plus the spread of the net that feeds the leaf buffer, gives no leaf two macros, and then measures every macro clock pin on a global route of the whole block. A pin that arrives more than 80 ps after the median register moves to the leaf within 400 um whose registers arrive closest to that median.
 
+The tree builder also hangs a few registers directly on branch nets. In run r09 one TCM capture flop sat 733 um from its branch buffer, across two banks, and saw 218 ps of clock slew at the typical corner. The hook moves every register that lies more than 150 um from its clock driver to the nearest leaf with room below the same root buffer, because the branch that feeds the clock gates arrives earlier than the register branch.
+
 The tree is built to a transition of 0.8 ns or less at the slow corner. The base constraints set this with ``set_max_transition -clock_path``, and it is measured at every clock-tree pin of the final layout, because revision B freezes the tree and limits core nets to 0.8 ns.
 
 The register request crosses into ``clk`` through a two-flop synchronizer. Address, write enable and write data are held stable until the acknowledge and cross as qualified data. The acknowledge returns through a two-flop synchronizer, and the read data is held stable while it is high. Every crossing and asynchronous input is bounded by ``set_max_delay`` of 7.5 ns, one core clock period.
@@ -173,6 +175,10 @@ The macros sit where their data flows:
 - The register port, the safety-manager outputs, the DFT ports, the clocks and the resets are on the south edge, centred.
 
 The channel width was first derived from the pins that it serves, as below, and gave 60 um. Global routing of run r05 overflowed by one track at the mouths of the middle TCM channel and of lane B's channel, because each bank input has three sources (both lanes and the commit engine) and every capture flop output also leaves the channel. The floor is now 70 um. A face-to-face pair of banks has 2 x (8 address + 39 data in + 39 data out + 3 controls + clock) = 180 used signal pins, and the tied pins need a tie cell each. Along the 596 um channel Metal3 and Metal5 give 60 / 0.42 = 142 tracks each, 284 in all, against 180 signals entering from the two ends. The 78 capture flops and about 100 arbiter multiplexers of a pair take about 7,000 um2, 20% of the 35,800 um2 channel. The two-port channels are sized the same way.
+
+Rows stop 3 um short of every macro. The kit's NW.b1 asks for 1.8 um of p-well between n-wells of different nets, and a row's n-well reaches 0.39 um past the row while a macro's reaches 0.23 um past its outline. The first keep-out of 2 um left three such gaps of 1.6 um in run r09.
+
+Nets between two TCM channels cannot cross the bank between them, because the macros take every vertical track below Metal5, so they are routed around the column through a corridor. The placement estimate does not see this detour. In run r09 it took one such net at 68 fF where extraction found 227 fF, and the routed layout missed setup by 2.94 ns. Slew and capacitance are therefore repaired in the clock-tree stage on a global route of the whole block, then setup twice, with the changed nets legalized and routed again after each step. Hold is repaired afterwards on placement parasitics with a margin of 0.1 ns, because on the same tree the global-route estimate found 1,249 hold misses where sign-off found 32.
 
 Signals use Metal1 to Metal5. The power grid is Metal1 rails, Metal5 straps that also cross the macros' Metal4 supply pins, and TopMetal1 straps, which carry the block's supply pins. No TopMetal2 is drawn, since it belongs to the chip.
 

@@ -30,7 +30,8 @@ views:
 # out: in run r09 it halved TNS and closed hold but rerouted 1,436 nets without
 # antenna repair (27 nets over the ratio) and made the worst setup path worse.
 # An own check that fails must stand in signoff/pending under its target name,
-# or make signoff fails.
+# or make signoff fails. The sign-off run writes its figures to
+# runs/signoff.csv, which is committed with the run's record.
 LSC_OWN_CHECKS = check-clock check-tm2 check-final revb-figures scan-sim xsim checks-selftest scan-sim-selftest xsim-selftest
 
 LSC_SIGNOFF_CHECK_ARGS = FLOW_VARIANT=base \
@@ -44,7 +45,7 @@ signoff:
 	for check in $(LSC_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(LSC_SIGNOFF_CHECK_ARGS) || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/lsc.toml -j $(NUM_CORES); status=$$?; \
+	signoff run signoff/lsc.toml --record -j $(NUM_CORES); status=$$?; \
 	for check in $$failed; do \
 	  if grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then \
 	    echo "own check $$check failed; listed in signoff/pending"; \

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Setup slack is at the slow corner (1.08 V, 125 C) with the period of 7.518 ns, and hold slack is the worst over the corners, from the report named in the run's record. Area is standard-cell area without fill, in um2. The DRC of the repaired r09 layout was not reached, because that sign-off run was stopped.
+Each row is one run of the flow on the full design. Setup slack is at the slow corner (1.08 V, 125 C) with the period of 7.518 ns, and hold slack is the worst over the corners, from the report named in the run's record. Area is standard-cell area without fill, in um2. Rows at placement, cts and grt come from the flow's own reports, rows at final from the sign-off run. The DRC of the repaired r09 layout was not reached, because that sign-off run was stopped.
 
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========
 Run    Commit      Change                        Stage      WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Cell area    Util
@@ -19,4 +19,10 @@ r09    6793398     slot shift, head end match    placement  -0.042    -0.1      
 r09    6793398     (same run, continued)         cts        +0.137    0.00      +0.030   \         \      \            \
 r09    6793398     (same run, continued)         final      -2.942    -930.4    -0.189   0         3      1,366,606    56.07%
 r09    6793398     routed repair (make repair)   final      -3.103    -186.6    -0.017   0         \      1,368,918    56.12%
+r10    2646617     make signoff, empty build     final      -1.647    -391.1    -0.084   0         3      1,367,136    56.08%
+r11    7999575     repair on global routes       cts        stopped   \         \        \         \      \            \
+r11    bcf2d5a     one global route in hook      cts        stopped   \         \        \         \      \            \
+r12    6c22cec     release: stale marks cleared  placement  +0.01     0.00      not run  not run   \      \            \
+r12    6c22cec     (same run, continued)         grt        -0.447    -117.8    -0.536   0         \      \            \
+r12    6c22cec     (same run, continued)         final      -1.184    -164.2    -0.127   0         0      1,380,479    56.38%
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

@@ -7,14 +7,14 @@ r12: release run with repair on global routes
 - the same hook moves every register that lies more than 150 um from its clock driver to the nearest leaf with room (r09 and r10 had TCM capture flops on branch nets up to 733 um from the buffer, at 218 and 560 ps of clock slew);
 - rows stop 3 um short of every macro instead of 2 um (three NW.b1 markers in r09 and r10).
 
-Synthesis took 0.8 minutes, floorplan 0.7, placement 11.8, clock tree 14.1, global route 7.7, detailed route 72.7 (two passes, with antenna repair between them), fill, final report and GDS 4.6, and the views 1. The flow's final report read setup -0.712 ns and TNS -33.5 ns at the slow corner (r09: -2.18 ns and -454 ns).
+Synthesis took 0.8 minutes, floorplan 0.7, placement 11.8, clock tree 14.1, global route 7.7, detailed route 72.7 (two passes, with antenna repair between them), fill, final report and GDS 4.6, and the views about a minute. The flow's final report read setup -0.712 ns and TNS -33.5 ns at the slow corner (r09: -2.18 ns and -454 ns).
 
 How the sign-off step ran
 -------------------------
 
 The Makefile of this commit ran ``signoff run`` without ``--record``. A watcher script was set to stop that step and start the same command with ``--record``, but it matched the shell that runs the own checks before it, stopped the make at ``check-clock`` and started the sign-off run at once. The own checks were then run with the same make targets and arguments on the same build, and all passed, self-tests included. The Makefile now passes ``--record`` itself.
 
-The first sign-off run ended:
+The first sign-off run, already with ``--record``, ended:
 
 .. code-block:: text
 

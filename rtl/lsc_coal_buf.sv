@@ -307,10 +307,19 @@ module lsc_coal_buf #(
 
   // LOOKUP MATCH
 
+  // The entries' strobes and tags as they stand after this edge: an entry with a write
+  // pending takes its group's R2 copy, merged with its own strobes on a coalesce. The
+  // byte classes of the forwarding rank are formed from them in the match cycle and
+  // registered, so the cycle after the match only ranks the classes and selects data
+  // (the rank and select of one cycle missed setup by 1.18 ns at the slow corner in run r12).
   logic [GROUPS-1:0] write_lookup;
   logic [DEPTH-1:0]  lookup_match;
   logic [DEPTH-1:0]  lookup_hit;
   logic [1:0]        lookup_oldest;      // oldest unfinished interval at the match
+  logic [3:0]        next_strobes [DEPTH];
+  logic [1:0]        next_tag [DEPTH];
+  logic [15:0]       class_has_next;     // [byte*4 + tag]
+  logic [15:0]       class_has;
 
   for (genvar group = 0; group < GROUPS; group++) begin : lookup_group
     assign write_lookup[group] = write_address[group] == lookup_address[group];
@@ -318,14 +327,31 @@ module lsc_coal_buf #(
       localparam int ENTRY = group * 8 + slot;
       assign lookup_match[ENTRY] = valid[ENTRY] & (write_pending[ENTRY] ? write_lookup[group]
                                                                         : entry_address[ENTRY] == lookup_address[group]);
+      assign next_tag[ENTRY] = write_pending[ENTRY] ? write_tag[group] : entry_tag[ENTRY];
+      assign next_strobes[ENTRY] = write_pending[ENTRY]
+                                 ? write_strobes[group] | (entry_strobes[ENTRY] & {4{write_merge[group]}})
+                                 : entry_strobes[ENTRY];
+    end
+  end
+
+  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : class_byte
+    for (genvar tag = 0; tag < 4; tag++) begin : class_tag
+      logic [DEPTH-1:0] holders;
+      for (genvar entry = 0; entry < DEPTH; entry++) begin : holder
+        assign holders[entry] = lookup_match[entry] & next_strobes[entry][byte_index]
+                              & (next_tag[entry] == 2'(tag));
+      end
+      assign class_has_next[byte_index*4 + tag] = lookup_enable & (|holders);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_hit <= '0;
+      class_has <= '0;
     end else begin
       lookup_hit <= lookup_match & {DEPTH{lookup_enable}};
+      class_has <= class_has_next;
     end
   end
 
@@ -337,15 +363,15 @@ module lsc_coal_buf #(
 
   // FORWARDING
 
-  // One cycle after the match the entries hold exactly the stores older than the load.
-  // For each byte the youngest interval that has it wins, ranked by age from the oldest
-  // unfinished interval. A word has at most one entry per interval, so the winner of each
-  // byte is unique and one AND-OR over the entries gives its data.
+  // One cycle after the match the entries hold exactly the stores older than the load,
+  // and class_has tells which intervals hold each byte among the matching entries. For
+  // each byte the youngest such interval wins, ranked by age from the oldest unfinished
+  // interval. A word has at most one entry per interval, so the winner of each byte is
+  // unique and one AND-OR over the entries gives its data.
   logic [DEPTH*4-1:0]  strobes_flat;
   logic [DEPTH*2-1:0]  tags_flat;
   logic [DEPTH*32-1:0] data_flat;
-  logic [15:0]         class_has;        // [byte*4 + tag]
-  logic [15:0]         class_wins;
+  logic [15:0]         class_wins;       // [byte*4 + tag]
   logic [DEPTH*4-1:0]  select;           // [entry*4 + byte]
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : flatten
@@ -356,15 +382,7 @@ module lsc_coal_buf #(
 
   for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : rank_byte
     for (genvar tag = 0; tag < 4; tag++) begin : rank_tag
-      logic [DEPTH-1:0] holders;
-      logic [3:0]       younger;
-
-      for (genvar entry = 0; entry < DEPTH; entry++) begin : holder
-        assign holders[entry] = lookup_hit[entry] & strobes_flat[entry*4 + byte_index]
-                              & (tags_flat[entry*2 +: 2] == 2'(tag));
-      end
-
-      assign class_has[byte_index*4 + tag] = |holders;
+      logic [3:0] younger;
 
       // A class wins a byte when it has the byte and no younger class does.
       for (genvar other = 0; other < 4; other++) begin : rank_other

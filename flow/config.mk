@@ -83,6 +83,11 @@ export GPL_TIMING_DRIVEN = 1
 # Hold is repaired with 100 ps to spare for the extraction difference at
 # sign-off. With 30 ps, run r09 missed by up to 0.189 ns at 32 endpoints.
 export HOLD_SLACK_MARGIN = 0.1
+# Slew and capacitance are repaired with 20% to spare. In run r12, nets that
+# the repair on a global route had passed ended up to 47% over their limit once
+# extracted (96 macro data outputs over 64 fF, 441 pins over their slew limit).
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too.

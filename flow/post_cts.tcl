@@ -298,15 +298,74 @@ proc lsc_legalize_and_reroute { } {
   estimate_parasitics -global_routing
 }
 
+# Setup repair can leave strings of single-load buffers on a path that it then
+# gave up on: in run r12 four strings of 7 to 21 rebuffer cells stood on the
+# log read path of lane A into the commit queue, and one of them added 1.6 ns
+# to its worst path (-0.784 ns). Strings of three or more are taken out after
+# each setup repair. remove_buffers with an empty list would take out every
+# buffer, the clock tree too, so it is called only with names.
+proc lsc_remove_buffer_strings { } {
+  set block [ord::get_db_block]
+  set is_rebuffer [dict create]
+  foreach inst [$block getInsts] {
+    if { [string match "*rebuffer*" [$inst getName]]
+         && [string match "sg13g2_buf_*" [[$inst getMaster] getName]] } {
+      dict set is_rebuffer [$inst getName] 1
+    }
+  }
+  set next [dict create]
+  set previous [dict create]
+  dict for {name -} $is_rebuffer {
+    set out NULL
+    foreach iterm [[$block findInst $name] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set out [$iterm getNet]
+      }
+    }
+    if { $out eq "NULL" } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$out getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    if { [llength $loads] == 1 && [dict exists $is_rebuffer [lindex $loads 0]] } {
+      dict set next $name [lindex $loads 0]
+      dict set previous [lindex $loads 0] $name
+    }
+  }
+  set names {}
+  dict for {name -} $next {
+    if { [dict exists $previous $name] } {
+      continue
+    }
+    set string [list $name]
+    while { [dict exists $next [lindex $string end]] } {
+      lappend string [dict get $next [lindex $string end]]
+    }
+    if { [llength $string] >= 3 } {
+      lappend names {*}$string
+    }
+  }
+  utl::info FLW 950 "Taking out [llength $names] buffers in strings of three or more."
+  if { [llength $names] > 0 } {
+    remove_buffers {*}$names
+  }
+}
+
 estimate_parasitics -global_routing
 repair_design_helper
 lsc_legalize_and_reroute
 repair_timing_helper -setup -setup_margin 0.2
+lsc_remove_buffer_strings
 lsc_legalize_and_reroute
 # Repair estimates the nets that it changes until they are routed again, and
 # on a trial with the tree of run r09 the worst slack fell from -0.18 to
 # -0.67 ns once they were, so setup is repaired a second time.
 repair_timing_helper -setup -setup_margin 0.2
+lsc_remove_buffer_strings
 lsc_legalize_and_reroute
 
 # HOLD
@@ -314,7 +373,32 @@ lsc_legalize_and_reroute
 # (worst -0.594 ns at the fast corner), where sign-off found 32 (worst
 # -0.189 ns) after a repair on placement parasitics. Hold is repaired on
 # placement parasitics, with the margin of the flow settings.
+# The frame and log macros' write and address inputs missed hold at sign-off
+# in run r12 by up to 0.127 ns (27 endpoints at the fast corner, the worst at
+# lane A's frame A_DIN[5], whose macro clock arrived 0.26 ns after its launching
+# register's), after a repair here with 0.1 ns of margin. The write clock pins
+# (A_CLK) of the six two-port macros therefore carry a hold uncertainty of
+# 0.25 ns, in place of the clock's 40 ps, for this repair only. The TCM banks
+# and the read ports are left out: they met hold in run r12, and two TCM data
+# inputs and a log read enable missed setup by up to 97 ps.
+set macro_clock_pins {}
+foreach entry $::lsc_macro_clocks {
+  lassign $entry inst_name pin_name
+  if { ![string match "u_tcm/*" $inst_name] && $pin_name eq "A_CLK" } {
+    lappend macro_clock_pins "$inst_name/$pin_name"
+  }
+}
+if { [llength $macro_clock_pins] != 6 } {
+  utl::error FLW 951 "Found [llength $macro_clock_pins] two-port macro write clock pins, expected 6."
+}
+set_clock_uncertainty -hold 0.25 [get_pins $macro_clock_pins]
 estimate_parasitics -placement
 repair_timing_helper -hold
+unset_clock_uncertainty -hold [get_pins $macro_clock_pins]
+# A delay cell that hold repair puts at the driver end of a long net drives all
+# of it: in run r12 one placed 366 um from lane B's frame address pin gave that
+# pin 2.17 ns of slew. Slew and capacitance are repaired again on a global route.
+lsc_legalize_and_reroute
+repair_design_helper
 detailed_placement
 check_placement -verbose

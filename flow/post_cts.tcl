@@ -397,8 +397,11 @@ repair_timing_helper -hold
 unset_clock_uncertainty -hold [get_pins $macro_clock_pins]
 # A delay cell that hold repair puts at the driver end of a long net drives all
 # of it: in run r12 one placed 366 um from lane B's frame address pin gave that
-# pin 2.17 ns of slew. Slew and capacitance are repaired again on a global route.
-lsc_legalize_and_reroute
+# pin 2.17 ns of slew. Slew and capacitance are repaired again, on placement
+# parasitics: an incremental global route at this point stopped the first
+# trial of this flow (signal 11 in the router's net update during detailed
+# placement, with the 1,035 new hold cells not yet routed).
+detailed_placement
 repair_design_helper
 detailed_placement
 check_placement -verbose

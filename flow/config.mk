@@ -88,6 +88,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # extracted (96 macro data outputs over 64 fF, 441 pins over their slew limit).
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
+# Wire estimates per corner at sign-off's scaling of its extraction
+# (flow/layer_rc.tcl).
+export LAYER_PARASITICS_FILE = $(LSC_ROOT)/flow/layer_rc.tcl
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too.

@@ -90,7 +90,7 @@ An entry is freed at the edge of the TCM write whose log index equals the entry'
 
 The tag is two bits because at most four intervals of a core can be in the buffer and log at once. At most two of them are undecided, which bounds the compare tables, and the others are decided and waiting for, or in, the drain. The first record of interval k+4 waits until interval k is written or dropped, so tags never alias.
 
-A load reads the buffer once, in the first cycle in which every older store of its core has updated it, whether the load is then in L0 or L1. A younger store waits at R1 until that lookup is done. For each byte the entry of the youngest interval that holds the byte wins. Because an interval has at most one entry for a word, each of the four age classes gives at most one match per byte, and the selection is an AND-OR per class followed by a four-way priority. The forwarded bytes are kept while the load waits for its bank.
+A load reads the buffer once, in the first cycle in which every older store of its core has updated it, whether the load is then in L0 or L1. A younger store waits at R1 until that lookup is done. For each byte the entry of the youngest interval that holds the byte wins. Because an interval has at most one entry for a word, each of the four age classes gives at most one match per byte. The lookup takes two cycles. In the match cycle the address is compared with every entry, and for each byte the buffer registers which age classes hold it among the matching entries, taken from the entries' strobes and tags as they will stand after that edge. In the next cycle the youngest such class wins each byte, and one AND-OR over the entries selects its data. Until run r12 the class reduction also lay in the second cycle, and that path missed setup by 1.18 ns at the slow corner. The forwarded bytes are kept while the load waits for its bank.
 
 Compare and decision
 --------------------
@@ -178,7 +178,7 @@ The channel width was first derived from the pins that it serves, as below, and 
 
 Rows stop 3 um short of every macro. The kit's NW.b1 asks for 1.8 um of p-well between n-wells of different nets, and a row's n-well reaches 0.39 um past the row while a macro's reaches 0.23 um past its outline. The first keep-out of 2 um left three such gaps of 1.6 um in run r09.
 
-Nets between two TCM channels cannot cross the bank between them, because the macros take every vertical track below Metal5, so they are routed around the column through a corridor. The placement estimate does not see this detour. In run r09 it took one such net at 68 fF where extraction found 227 fF, and the routed layout missed setup by 2.94 ns. Slew and capacitance are therefore repaired in the clock-tree stage on a global route of the whole block, then setup twice, with the changed nets legalized and routed again after each step. Hold is repaired afterwards on placement parasitics with a margin of 0.1 ns, because on the same tree the global-route estimate found 1,249 hold misses where sign-off found 32.
+Nets between two TCM channels cannot cross the bank between them, because the macros take every vertical track below Metal5, so they are routed around the column through a corridor. The placement estimate does not see this detour. In run r09 it took one such net at 68 fF where extraction found 227 fF, and the routed layout missed setup by 2.94 ns. Slew and capacitance are therefore repaired in the clock-tree stage on a global route of the whole block, then setup twice, with the changed nets legalized and routed again after each step. Hold is repaired afterwards on placement parasitics with a margin of 0.1 ns, because on the same tree the global-route estimate found 1,249 hold misses where sign-off found 32. After each setup repair, strings of three or more single-load rebuffer cells are taken out (run r12 had four, of 7 to 21 cells, one of them 1.6 ns on a log read path). For the hold repair the write clock pins of the six two-port macros carry a hold uncertainty of 0.25 ns in place of 40 ps, since their inputs missed hold by up to 0.127 ns at sign-off in run r12 after a repair with 0.1 ns of margin; in run r13 one such input missed by 16 ps. Slew and capacitance are repaired with a 20% margin, and again after hold repair. Sign-off takes the slow and fast corners' wires at 1.12 and 0.88 times the nominal extraction's capacitance, so the flow's wire estimates are scaled per corner in the same way (from commit f288d20, tried to global route only in run r14).
 
 Signals use Metal1 to Metal5. The power grid is Metal1 rails, Metal5 straps that also cross the macros' Metal4 supply pins, and TopMetal1 straps, which carry the block's supply pins. No TopMetal2 is drawn, since it belongs to the chip.
 

@@ -25,4 +25,8 @@ r11    bcf2d5a     one global route in hook      cts        stopped   \         
 r12    6c22cec     release: stale marks cleared  placement  +0.01     0.00      not run  not run   \      \            \
 r12    6c22cec     (same run, continued)         grt        -0.447    -117.8    -0.536   0         \      \            \
 r12    6c22cec     (same run, continued)         final      -1.184    -164.2    -0.127   0         0      1,380,479    56.38%
+r13    bf12f12     forwarding classes, margins   placement  -0.13     -0.73     not run  not run   \      \            \
+r13    bf12f12     (same run, continued)         grt        -0.65     -63.8     -0.38    0         \      \            \
+r13    bf12f12     (same run, continued)         final      -0.654    -58.4     -0.016   0         0      1,371,480    56.78%
+r14    f288d20     wire capacitance per corner   grt        -0.63     -55.9     -0.25    0         \      \            \
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

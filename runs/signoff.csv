@@ -3,16 +3,16 @@ lsc,bench_commit_overhead_cycles,5
 lsc,bench_decide_latency_cycles,5
 lsc,bench_load_latency_cycles,5
 lsc,bench_record_rate_pct,100
-lsc,cell_area_um2,1.38048e+06
-lsc,core_area_um2,4.47866e+06
-lsc,die_area_um2,4.57353e+06
-lsc,excepted_endpoints,4166
+lsc,cell_area_um2,1.37148e+06
+lsc,core_area_um2,4.43076e+06
+lsc,die_area_um2,4.52517e+06
+lsc,excepted_endpoints,4238
 lsc,exceptions,10
-lsc,hold_slack_ns,-0.12747
+lsc,hold_slack_ns,-0.016307
 lsc,max_delays_ns,7.5
 lsc,period_ns,7.518
-lsc,power_mw,110.148
-lsc,setup_slack_ns,-1.18444
-lsc,synth_cells,61605
-lsc,timed_endpoints,41143
-lsc,wire_length_um,6.29708e+06
+lsc,power_mw,110.638
+lsc,setup_slack_ns,-0.653944
+lsc,synth_cells,59804
+lsc,timed_endpoints,41339
+lsc,wire_length_um,6.10052e+06

@@ -152,7 +152,7 @@ A protocol error makes the core's open interval fail. A record is checked in its
 Rollback
 --------
 
-On a mismatch or a protocol error both cores roll back. All intervals that are not yet decided are dropped, with their stores, buffer entries, CRCs and working frames. Intervals already decided are still written into the TCM. ``a_rollback`` and ``b_rollback`` stay high until each core's restart marker. Records of a core in rollback are accepted and dropped, including markers. The rollback output of a core falls in cycle 2 after the handshake of its restart marker, and records accepted from cycle 1 on belong to the first interval after the restart. The sequence number of a restart marker is ignored. If a new rollback starts in cycle 0 or 1 after a core's restart marker, the rollback output of that core stays high and the restart marker does not count, so a core whose rollback is still high in cycle 2 after its restart marker must send another one. Loads are served during a rollback. A load accepted no later than the first cycle of a rollback (the cycle in which the rollback outputs rise) may return data of a dropped store. Later loads never do.
+On a mismatch or a protocol error both cores roll back. All intervals that are not yet decided are dropped, with their stores, buffer entries, CRCs and working frames. Intervals already decided are still written into the TCM. ``a_rollback`` and ``b_rollback`` stay high until each core's restart marker. Records of a core in rollback are accepted and dropped, including markers. The rollback output of a core falls in cycle 2 after the handshake of its restart marker, and records accepted from cycle 1 on belong to the first interval after the restart. The sequence number of a restart marker is ignored. If a new rollback starts in cycle 0 or 1 after a core's restart marker, the rollback output of that core stays high and the restart marker does not count. If it starts in cycle 2, the restart marker counts, but the output still stays high because the new rollback begins in the cycle in which it would fall, and the records accepted from cycle 1 on are dropped with it. A core whose rollback output is still high in cycle 2 after its restart marker must therefore send another one. Loads are served during a rollback. A load accepted no later than the first cycle of a rollback (the cycle in which the rollback outputs rise) may return data of a dropped store. Later loads never do.
 
 The register file counts rollbacks since the last commit (STATUS.RETRY_COUNT). An agreeing decision clears the count, and an agreeing decision and a rollback in the same cycle leave it at 1. When a rollback leaves the count at or above RETRY_LIMIT (not 0), the block enters the retry hold: both rollback outputs and ``sm_protocol`` stay high and STATUS.HOLD_RETRY is set until ``rst_n``. A repeated interval that can never pass, such as one over the buffer depth or one over a stuck log bit, is reported this way.
 

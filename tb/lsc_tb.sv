@@ -151,6 +151,8 @@ module lsc_tb;
   int          current_interval [2];
   int          restart_base = 0;
   bit          in_rollback [2];
+  int          restart_at [2];          // handshake of the last restart marker that counted
+  int          renewed_at [2];          // first cycle of a rollback that began while the core was in one
   bit          dropping [2];
   bit          rollback_pending = 1'b0;
   bit          protocol_pending = 1'b0;
@@ -255,6 +257,8 @@ module lsc_tb;
       intervals[x].delete();
       current_interval[x] = 0;
       in_rollback[x] = 1'b0;
+      restart_at[x] = -1;
+      renewed_at[x] = -1;
       dropping[x] = 1'b0;
       in_flight[x].delete();
       pin_state[x] = 0;
@@ -500,8 +504,9 @@ module lsc_tb;
 
     // Leaving a rollback
     if (in_rollback[core]) begin
-      if (record[55:54] == REC_MARKER && record[16]) begin
+      if (record[55:54] == REC_MARKER && record[16] && cycle != renewed_at[core]) begin
         in_rollback[core] = 1'b0;
+        restart_at[core] = cycle;
         current_interval[core] = restart_base;
         fall_at[core] = cycle + 2;
       end
@@ -836,6 +841,9 @@ module lsc_tb;
       write_wait[x] = null;
       pin_state[x] = 1;
       fall_at[x] = -1;
+      // A restart marker taken in the cycle before does not count, and neither does one taken
+      // in this cycle while the core is still in the old rollback.
+      renewed_at[x] = (in_rollback[x] || restart_at[x] == cycle - 1) ? cycle : -1;
       in_rollback[x] = 1'b1;
       dropping[x] = 1'b0;
       foreach (in_flight[x][i])
@@ -957,8 +965,9 @@ module lsc_tb;
     if (sm_commit)
       commit_seen();
 
-    // Rollback rise
-    rising = rollback[0] && rollback[1] && !(pin_state[0] || pin_state[1]);
+    // Rollback rise. One that begins while an output is still high shows only by its sm_ pulse.
+    rising = rollback[0] && rollback[1] &&
+             (!(pin_state[0] || pin_state[1]) || ((sm_mismatch || sm_protocol) && !hold_retry && !hold_unc));
     if (rising && hold_unc_due && !hold_unc && rollback_queue.size() == 0) begin
       start_hold_unc();
       rising = 1'b0;
@@ -1807,6 +1816,82 @@ module lsc_tb;
     check_status("random");
   endtask
 
+  // Both cores are rolled back by an error of the other core, which then leaves first and errs
+  // again so that the new rollback begins in cycle `start` after the core's restart marker. Only
+  // such an error can begin a rollback this early. The core sends a store behind the marker and
+  // a second restart marker in the first cycle from cycle 2 on in which its output is high.
+  task automatic restart_race(int core, int start);
+    logic [55:0] bad;
+    logic [55:0] records[$];
+    bit level [$];
+    bit pulse [$];
+    int words[$];
+    int other;
+    int first;
+    int window;
+    int handshake;
+    int begins;
+
+    other = 1 - core;
+    bad = store_rec(4'hF, {region ^ 7'h11, 11'd3}, 32'h3);
+    pick_words(1, -1, words);
+    push_record(other, bad);
+    while (!pin_state[core])
+      @(posedge clk);
+    ticks(4);
+
+    // The rollback of the second error begins in cycle 6 after its handshake.
+    first = record_log[core].size();
+    push_record(other, marker_rec(16'h0, 1'b1));
+    push_record(other, bad, 4);
+    push_record(core, marker_rec(16'h0, 1'b1), 11 - start);
+    push_record(core, store(words[0], 32'hBAD0_0000 | 32'(start)));
+    push_record(core, marker_rec(16'h0, 1'b1), 0, 4);
+    @(negedge clk);
+    window = cycle;
+    repeat (24) begin
+      level.push_back(rollback[core]);
+      pulse.push_back(sm_protocol);
+      @(negedge clk);
+    end
+
+    if (record_log[core].size() < first + 3) begin
+      fail($sformatf("records of core %s not taken around the new rollback", core_name(core)));
+      return;
+    end
+    handshake = record_log[core][first];
+    if (handshake - window + 6 > level.size()) begin
+      fail($sformatf("restart marker of core %s taken too late to be checked", core_name(core)));
+      return;
+    end
+    begins = -1;
+    foreach (pulse[i])
+      if (pulse[i] && begins < 0)
+        begins = window + i;
+    if (begins - handshake != start)
+      fail($sformatf("new rollback in cycle %0d after the restart marker of core %s, planned %0d",
+                     begins - handshake, core_name(core), start));
+    // High until cycle 2 after the second restart marker, which is taken in cycle 2, or in
+    // cycle 3 when the output falls in cycle 2
+    if (record_log[core][first + 2] - handshake != (start == 3 ? 3 : 2))
+      fail($sformatf("second restart marker of core %s in cycle %0d after the first, new rollback in cycle %0d",
+                     core_name(core), record_log[core][first + 2] - handshake, start));
+    for (int c = 0; c < 6; c++)
+      if (level[handshake + c - window] != (start == 3 ? c != 2 && c < 5 : c < 4))
+        fail($sformatf("%s_rollback is %0d in cycle %0d after the restart marker, new rollback in cycle %0d",
+                       core == 0 ? "a" : "b", level[handshake + c - window], c, start));
+
+    // The other core leaves too, and both commit over the dropped store
+    push_record(other, marker_rec(16'h0, 1'b1));
+    wait_rollback_end();
+    records.push_back(store(words[0], 32'h600D_0000 | 32'(start)));
+    records.push_back(marker_rec(take_seq(), 1'b0));
+    push_list(0, records);
+    push_list(1, records);
+    wait_quiet();
+    load_words(words);
+  endtask
+
   // Every kind of mismatch with either core leading, then protocol errors
   task automatic test_mismatch();
     logic [55:0] base[$];
@@ -1895,6 +1980,19 @@ module lsc_tb;
 
     stop_loads();
     wait_quiet();
+
+    // New rollback in cycles 0 to 3 after a restart marker, with the retry hold off because
+    // the protocol errors above leave the retry count at 2
+    reg_write(REG_RETRY_LIMIT, 32'd0);
+    auto_restart[0] = 1'b0;
+    auto_restart[1] = 1'b0;
+    for (int core = 0; core < 2; core++)
+      for (int start = 0; start < 4; start++)
+        restart_race(core, start);
+    auto_restart[0] = 1'b1;
+    auto_restart[1] = 1'b1;
+    reg_write(REG_RETRY_LIMIT, 32'd4);
+    check_counters("new rollback after a restart marker");
 
     // A protocol error while a mismatch rollback is on its way shares that rollback
     make_interval(records, 4, 2, 0, 0, 0, 0, 1'b1);

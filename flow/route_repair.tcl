@@ -14,18 +14,34 @@ foreach macro $macros {
   read_liberty -corner fast $sram/${macro}_fast_1p32V_m55C.lib
 }
 
-# DESIGN AND PARASITICS
+# DESIGN
 read_db $::env(LSC_DB)
-set ::clock_tree_built 1
-read_sdc $::env(LSC_SDC)
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
+# Fill cells go before the parasitics are read: taken out later, they left the
+# parasitics of the session inconsistent for the resizer (EST-0104).
+remove_fillers
 
-# Each corner reads the extraction of the final layout. The flow writes one,
-# from the platform's rules, so both corners share it.
-proc lsc_parasitics {} {
-  read_spef -corner slow $::env(LSC_SPEF)
-  read_spef -corner fast $::env(LSC_SPEF)
+# Functional mode, as sign-off times it. With scan_en free, as in the flow's
+# SDC, slew repair buffered the scan enable tree and the scan enable read
+# -1.02 ns against the functional clock on the layout of run r13.
+set ::clock_tree_built 1
+foreach sdc {clocks_func mode_func lsc scan} {
+  read_sdc $::env(LSC_ROOT)/constraints/$sdc.sdc
+}
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# PARASITICS
+# The extraction of flow/extract.tcl read setup -0.654 ns and TNS -58.43 ns at
+# the slow corner on the final layout of run r13, as sign-off did. Nets that the repair changes are estimated from
+# placement with the same scaling (flow/layer_rc.tcl) until they are routed.
+set ::env(PLATFORM_DIR) $platform
+set ::env(CORNERS) {slow fast}
+source $::env(LSC_ROOT)/flow/layer_rc.tcl
+estimate_parasitics -placement
+
+proc lsc_read_parasitics { name } {
+  read_spef -corner slow ${name}_slow.spef
+  read_spef -corner fast ${name}_fast.spef
 }
 
 proc lsc_report { label } {
@@ -34,21 +50,33 @@ proc lsc_report { label } {
   report_worst_slack -min -digits 3
   report_tns -digits 3
   report_check_types -max_slew -max_capacitance -violators
+  report_checks -path_delay max -corner slow -format end -group_path_count 10
+  report_checks -path_delay min -corner fast -format end -group_path_count 10
 }
 
-lsc_parasitics
-set block [ord::get_db_block]
-
+lsc_read_parasitics $::env(LSC_SPEF)
 lsc_report "before repair"
 
-# REPAIR
-# Macros and the clock tree are locked. Other cells may move a little when the
-# added buffers are legalized, and every net on a cell that moved, changed or is
-# new is routed again.
+# LOCKED CELLS
+# Clock drivers and macros keep their places. Other cells may move a little
+# when the new cells are legalized, and every net on a cell that moved,
+# changed or is new is routed again.
+# An instance is unchanged when its master, place and the nets on its pins are
+# the same: pin swaps leave the first two as they were.
+proc lsc_instance_state { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr { $net eq "NULL" ? "" : [$net getName] }]
+  }
+  list [[$inst getMaster] getName] [$inst getLocation] $nets
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [lsc_instance_state $inst]
 }
+set locked {}
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" } {
     continue
@@ -57,22 +85,27 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     if { [$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
 }
+set_dont_touch [get_cells -quiet [lmap inst $locked { $inst getName }]]
 
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.02
+# REPAIR
+# The resizer's rebuffering reads the global router's routes while an
+# incremental global route is open, and stopped there on the layout of run r13
+# (RSZ-0074, GRT-0703), so the repair runs on placement estimates alone and
+# the block is routed globally again after it.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
 detailed_placement
+check_placement -verbose
 
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name]
-       && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+  if { [dict exists $before $name] && [dict get $before $name] eq [lsc_instance_state $inst] } {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -89,16 +122,33 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 940 "Rerouting [dict size $touched] nets after repair."
-global_route -end_incremental
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.25
+pin_access
+global_route -allow_congestion -congestion_iterations 30
 
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] } {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $::env(LSC_OUT)/route_repair_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1
+# ROUTING
+# Nets that kept their wires keep them, and the router completes the others
+# along the new guides.
+set route_args [list -output_drc $::env(LSC_OUT)/route_repair_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted long nets can break the antenna rule again, so antennas are
+# repaired and routed again, up to three rounds.
+set round 0
+while { [check_antennas] && $round < 3 } {
+  repair_antennas -ratio_margin 30
+  detailed_route {*}$route_args
+  incr round
+}
+if { [check_antennas -report_file $::env(LSC_OUT)/route_repair_antennas.rpt] } {
+  utl::error FLW 943 "Antenna violations remain after $round rounds of repair."
+}
+
 # Fill as in flow/config.mk, without decap cells
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -108,9 +158,7 @@ global_connect
 # patches (in run r09 that left 16,030 Metal2 minimum-area markers).
 write_db $::env(LSC_OUT)/6_1_fill.odb
 write_sdc $::env(LSC_OUT)/6_1_fill.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(LSC_OUT)/route_repair.spef
-set ::env(LSC_SPEF) $::env(LSC_OUT)/route_repair.spef
-lsc_parasitics
+set ::env(LSC_SPEF) $::env(LSC_OUT)/after
+source $::env(LSC_ROOT)/flow/extract.tcl
+lsc_read_parasitics $::env(LSC_SPEF)
 lsc_report "after repair"

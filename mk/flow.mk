@@ -49,19 +49,32 @@ final:
 	$(LSC_LINK) $(LSC_RESULTS)/6_final.gds $(LSC_LINKS)/final.gds
 
 # ROUTED REPAIR
-# Slew, setup and hold are repaired on the final layout with extracted
-# parasitics, into a variant of its own (the name with _repair), and the final
-# links then point at its database and GDS.
+# Slew, capacitance, setup and hold are repaired on the final layout with
+# parasitics extracted from it, into a variant of its own (the name with
+# _repair), and the final links then point at its database and GDS. The nets
+# that a repair changes are estimated until they are routed, so a second round
+# starts from the routed and extracted result of the first. On the layout of
+# run r13 one round took setup from -0.654 to -0.260 ns where its own estimate
+# had read +0.043 ns.
 LSC_REPAIR_VARIANT = $(FLOW_VARIANT)_repair
 LSC_REPAIR_RESULTS = $(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/$(LSC_REPAIR_VARIANT)
 LSC_REPAIR_LOGS = $(CURDIR)/$(LSC_BUILD)/logs/ihp-sg13g2/lsc/$(LSC_REPAIR_VARIANT)
+LSC_REPAIR_ROUNDS = 1 2
 
 repair:
 	@test -f $(LSC_RESULTS)/6_final.odb || { echo "repair: no final layout in $(LSC_RESULTS)"; exit 1; }
 	mkdir -p $(LSC_REPAIR_RESULTS) $(LSC_REPAIR_LOGS)
-	set -o pipefail; LSC_DB=$(LSC_RESULTS)/6_final.odb LSC_SPEF=$(LSC_RESULTS)/6_final.spef LSC_SDC=$(CURDIR)/constraints/flow.sdc \
-	  LSC_OUT=$(LSC_REPAIR_RESULTS) \
-	  openroad -exit -no_init -threads $(NUM_CORES) flow/route_repair.tcl 2>&1 | tee $(LSC_REPAIR_LOGS)/6_0_route_repair.log
+	set -o pipefail; LSC_DB=$(LSC_RESULTS)/6_final.odb LSC_SPEF=$(LSC_REPAIR_RESULTS)/final \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/extract.tcl 2>&1 | tee $(LSC_REPAIR_LOGS)/6_0_extract.log
+	set -o pipefail; db=$(LSC_RESULTS)/6_final.odb; spef=$(LSC_REPAIR_RESULTS)/final; \
+	for round in $(LSC_REPAIR_ROUNDS); do \
+	  out=$(LSC_REPAIR_RESULTS)/round$$round; mkdir -p $$out; \
+	  LSC_ROOT=$(CURDIR) LSC_DB=$$db LSC_SPEF=$$spef LSC_OUT=$$out \
+	    openroad -exit -no_init -threads $(NUM_CORES) flow/route_repair.tcl 2>&1 \
+	    | tee $(LSC_REPAIR_LOGS)/6_0_route_repair_$$round.log || exit 1; \
+	  db=$$out/6_1_fill.odb; spef=$$out/after; \
+	done; \
+	cp $$db $(LSC_REPAIR_RESULTS)/6_1_fill.odb; cp $${db%.odb}.sdc $(LSC_REPAIR_RESULTS)/6_1_fill.sdc
 	$(LSC_ORFS) FLOW_VARIANT=$(LSC_REPAIR_VARIANT) do-6_report do-gds
 	$(LSC_LINK) $(LSC_REPAIR_RESULTS)/6_final.odb $(LSC_LINKS)/final.odb
 	$(LSC_LINK) $(LSC_REPAIR_RESULTS)/6_final.gds $(LSC_LINKS)/final.gds

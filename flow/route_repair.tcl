@@ -30,10 +30,64 @@ foreach sdc {clocks_func mode_func lsc scan} {
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# CLOCK FANOUT
+# The tree builder hung all 16 leaf buffers of the reg_clk tree on its root
+# buffer in run r15, against the Liberty fanout limit of 8. A clock buffer with
+# more than 8 loads gets a copy beside it, on the same input net, which takes
+# the loads on the far side of the median x, so every leaf keeps its depth.
+# This is done before the parasitics are read, so the new net is estimated.
+set clock_copies {}
+set clock_nets_changed {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "NULL" || [llength $loads] <= 8 } {
+    continue
+  }
+  set inst [$driver getInst]
+  set input NULL
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      set input $iterm
+    }
+  }
+  set loads [lsort -command { apply { {a b} {
+    expr { [lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0] }
+  } } } $loads]
+  set name [$inst getName]_copy
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  lassign [$inst getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  set moved [lrange $loads [expr { [llength $loads] / 2 }] end]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  lappend clock_copies $name
+  lappend clock_nets_changed $net $copy_net
+  utl::info FLW 944 "[$net getName]: [llength $moved] of [llength $loads] loads moved to $name."
+}
+
 # PARASITICS
 # The extraction of flow/extract.tcl read setup -0.654 ns and TNS -58.43 ns at
-# the slow corner on the final layout of run r13, as sign-off did. Nets that the repair changes are estimated from
-# placement with the same scaling (flow/layer_rc.tcl) until they are routed.
+# the slow corner on the final layout of run r13, as sign-off did. Nets that
+# the repair changes are estimated from placement with the same scaling
+# (flow/layer_rc.tcl) until they are routed.
 set ::env(PLATFORM_DIR) $platform
 set ::env(CORNERS) {slow fast}
 source $::env(LSC_ROOT)/flow/layer_rc.tcl
@@ -83,7 +137,8 @@ foreach net [$block getNets] {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED" } {
+    if { [$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"
+         && [$inst getName] ni $clock_copies } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -114,6 +169,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $clock_nets_changed {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -180,7 +180,7 @@ Rows stop 3 um short of every macro. The kit's NW.b1 asks for 1.8 um of p-well b
 
 Nets between two TCM channels cannot cross the bank between them, because the macros take every vertical track below Metal5, so they are routed around the column through a corridor. The placement estimate does not see this detour. In run r09 it took one such net at 68 fF where extraction found 227 fF, and the routed layout missed setup by 2.94 ns. Slew and capacitance are therefore repaired in the clock-tree stage on a global route of the whole block, then setup twice, with the changed nets legalized and routed again after each step. Hold is repaired afterwards on placement parasitics with a margin of 0.1 ns, because on the same tree the global-route estimate found 1,249 hold misses where sign-off found 32. After each setup repair, strings of three or more single-load rebuffer cells are taken out (run r12 had four, of 7 to 21 cells, one of them 1.6 ns on a log read path). For the hold repair the write clock pins of the six two-port macros carry a hold uncertainty of 0.25 ns in place of 40 ps, since their inputs missed hold by up to 0.127 ns at sign-off in run r12 after a repair with 0.1 ns of margin; in run r13 one such input missed by 16 ps. Slew and capacitance are repaired with a 20% margin, and again after hold repair. Sign-off takes the slow and fast corners' wires at 1.12 and 0.88 times the nominal extraction's capacitance, so the flow's wire estimates are scaled per corner in the same way (from commit f288d20, first routed in run r15, where TNS at the slow corner fell from -58.4 to -7.4 ns).
 
-The nets that a repair changes are only estimated until they are routed, so the last repair runs on the routed layout (``make repair``, part of ``make signoff``). The layout is extracted with the kit's rules and the capacitance is scaled per corner as above, which on the final layout of run r13 read exactly sign-off's setup slack and TNS. In functional mode the repair fixes slew, capacitance and fanout with a 20% margin, then setup with 0.1 ns and hold with 0.03 ns of margin. A clock buffer over the fanout limit of 8 first gets a copy beside it on the same input net, which takes half its loads, so every leaf keeps its depth. Clock drivers and macros stay in place, new and resized cells are legalized, and every net on a cell that is new, resized, moved or had pins swapped loses its wires and is routed again along a new global route. Antennas are then repaired for up to three rounds. The repair runs twice, the second time on the routed and extracted result of the first. One round took the final layout of run r13 from -0.654 to -0.260 ns at the slow corner, where its own estimate before routing had read +0.043 ns.
+The nets that a repair changes are only estimated until they are routed, so the last repair runs on the routed layout (``make repair``, part of ``make signoff``). The layout is extracted with the kit's rules and the capacitance is scaled per corner as above, which on the final layout of run r13 read exactly sign-off's setup slack and TNS. In functional mode the repair fixes slew, capacitance and fanout with a 20% margin, then setup with 0.1 ns and hold with 0.03 ns of margin. A clock buffer over the fanout limit of 8 first gets a copy beside it on the same input net, which takes half its loads, so every leaf keeps its depth. Clock drivers and macros stay in place, new and resized cells are legalized, and every net on a cell that is new, resized, moved or had pins swapped loses its wires and is routed again along a new global route. Each TCM data input is one net down a column of four banks from a buffer about 1 mm away, and the resizer sizes it by its driver's slew while the far pins see the wire, so every macro input still over 0.45 ns after that repair gets a buffer of its own at the centre of such pins on its net. The limit keeps the typical and fast corners, whose macro limits are 0.476 and 0.38 ns, inside theirs. Antennas are then repaired for up to three rounds. One round took the final layout of run r13 from -0.654 to -0.260 ns at the slow corner, where its own estimate before routing had read +0.043 ns, and the final layout of run r15 from -0.917 ns to +0.013 ns by its own extraction (run r17). A second round, tried in run r16, cost setup 0.06 ns and is not run.
 
 Signals use Metal1 to Metal5. The power grid is Metal1 rails, Metal5 straps that also cross the macros' Metal4 supply pins, and TopMetal1 straps, which carry the block's supply pins. No TopMetal2 is drawn, since it belongs to the chip.
 

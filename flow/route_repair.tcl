@@ -152,6 +152,49 @@ set_dont_touch [get_cells -quiet [lmap inst $locked { $inst getName }]]
 # (RSZ-0074, GRT-0703), so the repair runs on placement estimates alone and
 # the block is routed globally again after it.
 repair_design -slew_margin 20 -cap_margin 20
+
+# MACRO INPUT SLEW
+# Each TCM data input is one net down a column of four banks from one buffer
+# about 1 mm away, and repair_design left such pins at up to 0.80 ns against
+# the macros' limit of 0.595 ns at the slow corner in run r16. The loads over
+# 0.45 ns, which keeps the typical and fast corners under their limits of
+# 0.476 and 0.38 ns, get a buffer of their own at their centre on each net.
+set macro_loads [dict create]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if { [get_property [get_pins $pin] slew_max] > 0.45 } {
+      dict lappend macro_loads [$net getName] $iterm
+    }
+  }
+}
+set macro_buffers 0
+dict for {net_name iterms} $macro_loads {
+  set x 0
+  set y 0
+  set pins {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr { $x + $pin_x }]
+    set y [expr { $y + $pin_y }]
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set microns [expr { double([$block getDbUnitsPerMicron]) }]
+  set x [expr { $x / [llength $iterms] / $microns }]
+  set y [expr { $y / [llength $iterms] / $microns }]
+  # Without names of its own the command stopped on signal 11.
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] -location [list $x $y] \
+    -buffer_name macro_slew_$macro_buffers -net_name macro_slew_net_$macro_buffers
+  incr macro_buffers
+}
+utl::info FLW 945 "Inserted $macro_buffers buffers at macro inputs over 0.45 ns."
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 detailed_placement

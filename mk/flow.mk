@@ -51,15 +51,14 @@ final:
 # ROUTED REPAIR
 # Slew, capacitance, setup and hold are repaired on the final layout with
 # parasitics extracted from it, into a variant of its own (the name with
-# _repair), and the final links then point at its database and GDS. The nets
-# that a repair changes are estimated until they are routed, so a second round
-# starts from the routed and extracted result of the first. On the layout of
-# run r13 one round took setup from -0.654 to -0.260 ns where its own estimate
-# had read +0.043 ns.
+# _repair), and the final links then point at its database and GDS. The loop
+# can run further rounds, each from the routed and extracted result of the
+# one before, but one round is run: in run r16 a second round rerouted 2,150
+# nets and took setup from -0.0002 to -0.064 ns at sign-off.
 LSC_REPAIR_VARIANT = $(FLOW_VARIANT)_repair
 LSC_REPAIR_RESULTS = $(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/$(LSC_REPAIR_VARIANT)
 LSC_REPAIR_LOGS = $(CURDIR)/$(LSC_BUILD)/logs/ihp-sg13g2/lsc/$(LSC_REPAIR_VARIANT)
-LSC_REPAIR_ROUNDS = 1 2
+LSC_REPAIR_ROUNDS = 1
 
 repair:
 	@test -f $(LSC_RESULTS)/6_final.odb || { echo "repair: no final layout in $(LSC_RESULTS)"; exit 1; }

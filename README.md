@@ -2,13 +2,13 @@
 
 Santolina-LSC is the lockstep checker partition of a safety microcontroller. Two cores with different instruction sets run each control task, and this block compares their stores, block-ID signatures and state frames interval by interval before one copy is written into the shared 8 KB data TCM. On a mismatch both cores are rolled back to the last verified point. The block, `lsc`, is implemented flat in IHP SG13G2 at 133 MHz at the slow corner, with 14 SRAM macros.
 
-![Final layout, run r16](runs/r16_routed_repair/final.png)
+![Final layout, run r17](runs/r17_macro_inputs/final.png)
 
-The design is **not signed off**. Run r15 rebuilt the RTL of commit 6efe5ec with the flow of commit f288d20 from an empty `build/` through scan insertion, the clock trees, routing and GDS, and `make signoff` ran as one command to its verdict: `SIGNOFF OPEN`, with 26 checks passing and slack and electrical open. Run r16 then repaired that layout on its own extraction (`make repair`, commit f6248e3, now part of `make signoff`) and ran the views, the project's checks and the whole sign-off run on the result: again `SIGNOFF OPEN` with 26 checks passing. DRC, LVS, antennas, routing, clocks, the power grid, IR drop, equivalence, crossings and the gate-level bench pass, and hold passes at every corner in both modes. Setup at the slow corner misses by 64 ps at 10 endpoints, on the register file's control paths from the commit queue head. Slew misses at 17 macro inputs and capacitance at 4 TCM data outputs. Each miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. Run r15 rebuilt the RTL of commit 6efe5ec with the flow of commit f288d20 from an empty `build/` through scan insertion, the clock trees, routing and GDS, and `make signoff` ran as one command to its verdict: `SIGNOFF OPEN`, with 26 checks passing and slack and electrical open. The routed repair then joined `make signoff` (`make repair`, commit ba80a74), and run r17 took r15's layout through it and through every later step of `make signoff` by hand. Setup and hold are met at every corner in both modes (setup +13 ps at the slow corner), and DRC, LVS, antennas, routing, clocks, the power grid, IR drop, equivalence, crossings and the gate-level bench pass. Electrical stays open: 11 pins of one TCM fanout net over the 1.2 ns slew limit, two TCM data inputs slightly over their own limit at the typical and fast corners, and 2 TCM data outputs over 64 fF. The run's verdict was `SIGNOFF FAIL` only because `signoff/pending` still listed the slack miss of run r16; that row is gone. Each remaining miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Figures are from run r16 (RTL of commit 6efe5ec, the layout of run r15 repaired by `make repair` of commit f6248e3, see `runs/r16_routed_repair/record.rst`), as judged by `signoff run signoff/lsc.toml` on the repaired layout, unless a project script is named.
+Figures are from run r17 (RTL of commit 6efe5ec, the layout of run r15 repaired as `make repair` of commit ba80a74 does, see `runs/r17_macro_inputs/record.rst`), as judged by `signoff run signoff/lsc.toml` on the repaired layout, unless a project script is named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -16,21 +16,21 @@ Figures are from run r16 (RTL of commit 6efe5ec, the layout of run r15 repaired 
 | Load latency without contention | 5 cycles | 5 | bench `test=workload` |
 | Decision latency after the later marker | 6 cycles | 5 | bench `test=workload` |
 | Commit overhead over n full-word stores | n + 6 | n + 5 | bench `test=workload` |
-| Setup at 7.518 ns, func | 0 | slow -0.064 ns (10 endpoints, -0.265 ns in all), typical +1.791, fast +2.414 | signoff `slack` |
-| Setup at 40 ns, shift | 0 | slow +2.008 ns, typical +4.276, fast +5.490 | signoff `slack` |
-| Hold, func, 40 ps uncertainty | 0 | slow +0.174 ns, typical +0.109, fast +0.047 | signoff `slack` |
+| Setup at 7.518 ns, func | 0 | slow +0.013 ns, typical +1.793, fast +2.349 | signoff `slack` |
+| Setup at 40 ns, shift | 0 | slow +1.997 ns, typical +4.271, fast +5.489 | signoff `slack` |
+| Hold, func, 40 ps uncertainty | 0 | slow +0.182 ns, typical +0.117, fast +0.067 | signoff `slack` |
 | Hold, shift | 0 | slow +0.237 ns, typical +0.138, fast +0.072 | signoff `slack` |
-| Port budgets (cores 3.4/3.0 ns, safety manager 4.1 ns, register port 8 ns) | as stated | met; port skew 0.187 ns against 0.5 | signoff `slack`, `clocks`, `sdc` |
-| Maximum transition on core nets | 1.2 ns | met on every core net; 17 macro inputs over their own Liberty limit (0.595 ns at the slow corner), 4 TCM data outputs over 64 fF | signoff `electrical` |
-| Clock slew (sign-off) | 150 ps | 92.3 ps, no pin over | signoff `clocks` |
-| Clock-tree slew at every tree pin, both modes and corners | 0.8 ns | 0.479 ns, no pin over | `make check-clock` |
-| Clock insertion and skew, clk | \ | slow 2.103 to 2.767 ns (skew 0.665), fast 0.953 to 1.460 ns (0.508) | `make check-clock` |
-| Utilization (cells and macros over core) | 56% | 57.16% | signoff `placement`, `make check-final` |
+| Port budgets (cores 3.4/3.0 ns, safety manager 4.1 ns, register port 8 ns) | as stated | met; port skew 0.186 ns against 0.5 | signoff `slack`, `clocks`, `sdc` |
+| Maximum transition on core nets | 1.2 ns | 11 pins over at the slow corner (one TCM fanout net, 1.352 ns); 2 TCM data inputs over their own Liberty limit at the typical and 4 at the fast corner; 2 TCM data outputs over 64 fF | signoff `electrical` |
+| Clock slew (sign-off) | 150 ps | 100.4 ps, no pin over | signoff `clocks` |
+| Clock-tree slew at every tree pin, both modes and corners | 0.8 ns | 0.494 ns, no pin over | `make check-clock` |
+| Clock insertion and skew, clk | \ | slow 2.102 to 2.775 ns (skew 0.673), fast 0.953 to 1.464 ns (0.511) | `make check-clock` |
+| Utilization (cells and macros over core) | 56% | 57.17% | signoff `placement`, `make check-final` |
 | Outline | 1.6:1 | core 2,664.00 x 1,663.20 um (1.602:1), die 2,684.16 x 1,685.88 um | signoff `placement` |
-| Cell and macro area | \ | 1,388,259 um2 of cells (83,288 placed), 1,144,399 um2 of macros | signoff `placement` |
+| Cell and macro area | \ | 1,388,638 um2 of cells (83,308 placed), 1,144,399 um2 of macros | signoff `placement` |
 | Pin sides | A west, B east, register port and fault outputs south | 316 signal ports on their edges | `make check-final` |
 | Layers | signals Metal1 to Metal5, no TopMetal2 | routing passes with Metal5 on top, 0 TopMetal2 shapes | signoff `routing`, `make check-tm2` |
-| Static IR drop per rail, fed at the assumed chip TopMetal2 crossings | 3% | VDD 0.08% (0.97 mV), VSS 0.07% (0.84 mV) at 110.6 mW | signoff `ir`, `power` |
+| Static IR drop per rail, fed at the assumed chip TopMetal2 crossings | 3% | VDD 0.08% (0.96 mV), VSS 0.07% (0.83 mV) at 110.6 mW | signoff `ir`, `power` |
 | Hold buffers | under 10% of cell area | 1,225 buffers, 1.44% | `make check-final` |
 | DRC (kit deck, no waiver) | 0 | 0 | signoff `drc` |
 | LVS, antennas, routing | clean | pass, pass, 0 router violations | signoff `lvs`, `antenna`, `routing` |
@@ -40,7 +40,7 @@ Figures are from run r16 (RTL of commit 6efe5ec, the layout of run r15 repaired 
 | Coalescing buffer depth | 40 to 56 | 40 | run r01 |
 | Coverage | 90% lines and branches | lines 100%, branches 99.73% | signoff `coverage` |
 | Mutants | 85% of 30, 70% of 20 control | 100%, 100% | signoff `mutants` |
-| Revision B: nets over 0.8 ns, slow corner | \ | 69 of 82,612 | `make revb-figures` |
+| Revision B: nets over 0.8 ns, slow corner | \ | 83 of 82,624 | `make revb-figures` |
 | Revision B: endpoints with fast-corner hold slack under 20 ps | \ | none in func or shift | `make revb-figures` |
 | Revision B: placement density headroom | about 70% in every 50 um bin | 98.3% at most, 222 of 1,453 bins over 70% | `make revb-figures` |
 
@@ -90,11 +90,10 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 
 ## Open
 
-- Setup at the slow corner, -0.064 ns at 10 endpoints, -0.265 ns in all (`signoff/pending`, lsc:slack), run r16. The worst paths run from the commit queue head to the register file's controls (`u_regs/inject_arm`, `both_applied`). After the first of the two repair rounds the same layout read -0.0002 ns at one endpoint; the second round's reroute of 2,150 nets cost 0.06 ns.
-- Slew at 17 macro inputs (worst 0.785 ns against the macros' 0.595 ns at the slow corner, 16 at the fast corner against 0.38 ns) and capacitance at 4 TCM data outputs (worst 73.7 fF against 64 fF), lsc:electrical, run r16. Each TCM data input is one net down a column of four banks from a buffer about 1 mm away. No core net is over 1.2 ns.
-- `make signoff` ran from an empty `build/` to its verdict in run r15, at commit 23d7cd8, before the routed repair joined it. Run r16 ran the repair and every later step of `make signoff` of commit f6248e3 on r15's layout; a whole `make signoff` from an empty `build/` at a commit with the repair has not been run.
-- The clock tree of `clk` has a skew of 0.665 ns at the slow corner in run r16 (0.411 ns in r13), and the reg_clk root buffer drove 16 leaf buffers after the tree builder in run r15, which the routed repair mends with a copy of the root. Neither was traced to its cause in the tree stage.
-- Revision B has not been started, and placement density leaves it little room (98.3% in the densest 50 um bin, run r16).
+- Slew and capacitance (`signoff/pending`, lsc:electrical), run r17: 11 pins of one TCM fanout net over 1.2 ns at the slow corner (worst 1.352 ns), the net being one that the routed repair added and that antenna diodes load further; TCM data input A_DIN[17] of banks 4 and 5 at 0.487 ns against 0.476 ns at the typical corner and 0.394 ns against 0.38 ns at the fast corner; 2 TCM data outputs over 64 fF (worst 67.6 fF), whose capture flops stand about 100 um from the pin.
+- `make signoff` ran from an empty `build/` to its verdict in run r15, at commit 23d7cd8, before the routed repair joined it. Runs r16 and r17 ran the repair and every later step of `make signoff` on r15's layout by hand; a whole `make signoff` from an empty `build/` at a commit with the repair has not been run, and the repair's figures come from that one layout.
+- The clock tree of `clk` has a skew of 0.673 ns at the slow corner in run r17 (0.411 ns in r13), and the reg_clk root buffer drove 16 leaf buffers after the tree builder in run r15, which the routed repair mends with a copy of the root. Neither was traced to its cause in the tree stage.
+- Revision B has not been started, and placement density leaves it little room (98.3% in the densest 50 um bin, run r17).
 - The size is about twice the 31,000 instances of the requirements even at the smallest accepted depth (run r01); the size check passes against its locked limit of 62,000.
 - The else arm at the closing of a third interval (`rtl/lsc_lane.sv`, 2'b11 arm of the marker and decision queue) is not reached, and control mutant 109 of an earlier draw survived there. Reasoning from the RTL says neither can be reached from the ports, because that queue holds exactly one closed interval whenever a marker and a commit meet; no proof was run.
 - `equiv` and `rtl` compare with `scan_en` and `test_mode` at 0 only; scan is covered by `make scan-sim`. The SRAM macros are black boxes to LVS.

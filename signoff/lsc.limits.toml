@@ -64,13 +64,20 @@ figure = "bench_record_rate_pct"
 min = 100
 
 [[goal]]
-figure = "bench_max_load_latency_cycles"
+figure = "bench_load_latency_cycles"
 max = 5
 
 [[goal]]
-figure = "bench_max_decide_latency_cycles"
+figure = "bench_decide_latency_cycles"
 max = 6
 
 [[goal]]
-figure = "bench_max_commit_overhead_cycles"
+figure = "bench_commit_overhead_cycles"
 max = 6
+
+# OUTLINE
+# Die of a 1.6:1 core at 56% utilization of 2,533,037 um2 of cells and macros
+# (final layout of run r17), with the core margin of about 10 um on each side.
+[[goal]]
+figure = "die_area_um2"
+max = 4618000

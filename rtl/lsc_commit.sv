@@ -129,7 +129,8 @@ module lsc_commit (
   logic       read_issue;
   logic       read_from_b;
   logic       reread_issue;
-  logic       reread_from_b;
+  logic       reread_from_b;             // set with the move to REREAD_ISSUE
+  logic [8:0] reread_index;
   logic [8:0] read_index;
   logic [8:0] head_index;
 
@@ -137,8 +138,10 @@ module lsc_commit (
   assign b_readable = (b_written != read_pointer) & (distance(b_written, commit_pointer) > distance(read_pointer, commit_pointer));
   assign room = (queue_count + 3'(k1_valid) + 3'(k2_valid)) < 3'(QUEUE_DEPTH);
 
+  // The second copy's log and index are registered on the way into REREAD_ISSUE,
+  // so the log read controls do not wait for the head selection (worst setup path
+  // of run r15, queue head to the read enables of lane B's log macros).
   assign reread_issue = write_state == REREAD_ISSUE;
-  assign reread_from_b = ~entry_from_b[queue_head];
   assign reread_a = reread_issue & ~reread_from_b;
   assign reread_b = reread_issue & reread_from_b;
 
@@ -147,7 +150,7 @@ module lsc_commit (
   assign read_issue = ~reread_issue & room & (read_from_b ? b_readable : a_readable);
 
   assign head_index = entry_index[queue_head];
-  assign read_index = reread_issue ? head_index : read_pointer;
+  assign read_index = reread_issue ? reread_index : read_pointer;
   assign a_log_read = (read_issue & ~read_from_b) | reread_a;
   assign b_log_read = (read_issue & read_from_b) | reread_b;
   assign log_read_address = read_index[7:0];
@@ -271,11 +274,15 @@ module lsc_commit (
       merge_wait <= 2'd0;
       begun <= 1'b0;
       hold_unc <= 1'b0;
+      reread_from_b <= 1'b0;
+      reread_index <= 9'd0;
     end else begin
       case (write_state)
         WRITE_READY: begin
           if (head_valid && !load_block && entry_bad[queue_head]) begin
             write_state <= REREAD_ISSUE;
+            reread_from_b <= ~entry_from_b[queue_head];
+            reread_index <= head_index;
           end else if (merge_read_now) begin
             write_state <= MERGE_WAIT;
             merge_wait <= 2'd2;

@@ -50,6 +50,7 @@ flow-gate-selftest:
 	@echo "flow-gate-selftest: caught"
 
 # LAYOUT PICTURE
+# -no_settings keeps the GUI settings saved in a home folder out of the picture.
 picture-%:
-	LSC_DB=$(LSC_RESULTS)/$*.odb LSC_PNG=build/lsc/$*.png LSC_PNG_WIDTH=900 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit scripts/layout_picture.tcl
+	LSC_DB=$(LSC_RESULTS)/$*.odb LSC_PNG=build/lsc/$*.png LSC_PNG_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_settings -threads 1 -no_init -exit scripts/layout_picture.tcl

@@ -48,7 +48,7 @@ The limits are the specification's, in `signoff/lsc.limits.toml`. Revision B (ho
 
 ## RTL freeze
 
-The RTL was frozen at commit 6793398. From there on an RTL change needs a reason from a report, a review finding or a failing test. The last three changes before the freeze each came from a placement report (runs r06 to r08, see `runs/`). One change has been made since, at commit 6efe5ec, with run r12 as its reason: setup at the slow corner missed by 1.184 ns on 306 forwarding-queue endpoints, about 30 cells from a buffer entry's tag through the forwarding lookup. The coalescing buffer now forms the forwarding byte classes in the match cycle and registers them (16 flops per lane). The change is meant to leave the forwarded bytes the same in every cycle. `make bench` and the sign-off bench, coverage and mutant checks pass on it, and a random co-simulation of the old and the new buffer over 200,000 cycles (64,869 forwarded lookups; a probe that is not kept in the repository) found no difference, where a copy without the merge of a coalesced entry's strobes gave 815. No formal equivalence was run between the two. The RTL stands frozen at commit 6efe5ec.
+The RTL was frozen at commit 6793398. From there on an RTL change needs a reason from a report, a review finding or a failing test. The last three changes before the freeze each came from a placement report (runs r06 to r08, see `runs/`). One change has been made since, at commit 6efe5ec, with run r12 as its reason: setup at the slow corner missed by 1.184 ns on 306 forwarding-queue endpoints, about 30 cells from a buffer entry's tag through the forwarding lookup. The coalescing buffer now forms the forwarding byte classes in the match cycle and registers them (16 flops per lane). The change is meant to leave the forwarded bytes the same in every cycle. `make bench` and the sign-off bench, coverage and mutant checks pass on it, and a random co-simulation of the old and the new buffer over 200,000 cycles (64,869 forwarded lookups; a probe that is not kept in the repository) found no difference, where a copy without the merge of a coalesced entry's strobes gave 815. No formal equivalence was run between the two. A second change was made at commit 9d0e500, with run r15 as its reason: setup at the slow corner missed by 0.917 ns from the commit engine's queue head to the read enables of lane B's log macros (0.475 ns to lane A's), because the log chosen for a second-copy read was selected by the queue head in the same cycle and the path then ran through the compare's port arbitration and across the die. The commit engine now registers that log and the entry's index as it enters the reread state, one cycle before the read, so the read controls start at flops. The values registered are the ones that the old logic read in the next cycle, since the queue head and its entry cannot change in between. `make bench` passes, and a copy with the registered log choice inverted fails the `errors` run (a watchdog stop). No formal equivalence was closed: an SBY miter of the two versions was set up and stopped on a logic loop in the miter, and was not pursued. The RTL stands frozen at commit 9d0e500.
 
 ## Timing levels
 

@@ -246,3 +246,117 @@ Each counterexample becomes a directed test. The first three check the findings.
    * - tag_reuse
      - a long interval k with a store to word w, a short k+1, then stores of k+2 to w and to a new word while k drains, then loads of both
      - the k+2 port stalls until k has finished its TCM writes, and both loads return the k+2 values
+
+Python reference model
+----------------------
+
+``model/lsc_model.py`` decides, at the level of whole records, what the block must do with two record streams: which intervals agree, which rollbacks come and for what cause, what the TCM and the verified frames hold, and what each load returns. It follows Interface of the lockstep checker (Intervals and decisions, Stall rules, Protocol errors, Rollback). Its first version checked every record at its handshake, which was the rule of the interface note before records were checked in the first stage, and it refused a stuck store that waits for an undecided interval of its own core. It now follows the note:
+
+* a record is checked when it reaches the first stage, and a record that a stall rule holds there (the first record of interval k+2, of k+4, or a frame record of k+1) keeps every later record of its core behind it;
+* a record that is wrong in itself is taken as an error even while it is held;
+* a store that can never get an entry or a log slot waits while an older interval of its own core still uses them, is an error once that interval is written, and is dropped without an error when a rollback drops that interval;
+* a restart marker taken in the first cycle of a rollback that began while its core was still in rollback does not count.
+
+``make model-trace`` checks the model against the bench's own traffic, so that the two cannot drift apart. Each bench run without error injection is started with ``+trace=FILE``, and the bench writes one line for every record and load handshake, every load response, every cycle with ``sm_commit``, ``sm_mismatch`` or ``sm_protocol`` high, every register write and every ``rst_n`` assertion. ``lsc_model.py replay`` feeds the handshakes to the model and stops at the first outcome that differs from the trace: a rollback that the model does not have due or has with another cause, an ``sm_commit`` without an agreed interval left to write, a due rollback or unwritten interval at the end, or load data. The model takes only the timing of rollbacks and TCM writes from the trace, and it releases a record held for a decision 6 cycles after the later marker.
+
+.. list-table:: make model-trace, RTL of commit 9d0e500
+   :header-rows: 1
+
+   * - run
+     - records
+     - loads (judged)
+     - commits
+     - rollbacks
+     - result
+   * - workload
+     - 4,049
+     - 3,869 (3,864)
+     - 68
+     - 8
+     - pass
+   * - random1
+     - 7,452
+     - 7,327 (7,192)
+     - 135
+     - 25
+     - pass
+   * - random2
+     - 7,650
+     - 7,412 (7,170)
+     - 131
+     - 29
+     - pass
+   * - mismatch
+     - 6,046
+     - 1,899 (1,855)
+     - 353
+     - 53
+     - pass
+   * - partial
+     - 1,050
+     - 918 (918)
+     - 43
+     - 0
+     - pass
+   * - limits
+     - 6,362
+     - 776 (776)
+     - 52
+     - 39
+     - pass
+   * - order
+     - 2,562
+     - 1,242 (1,091)
+     - 48
+     - 4
+     - pass
+   * - reset
+     - 1,149
+     - 1,520 (1,466)
+     - 26
+     - 6
+     - pass
+   * - model
+     - 1,768
+     - 2,122 (1,815)
+     - 30
+     - 18
+     - pass
+   * - held
+     - 1,741
+     - 0
+     - 40
+     - 32
+     - pass
+
+The replay does not judge some things:
+
+* the runs errors and regs, because the model has no error injection and the replay fails on an armed injection;
+* ``a_ld_rerr``, the latencies and the counters (the bench checks them);
+* loads of a core from the handshake of its erroneous record to the rollback, and loads while a core in rollback still has records waiting, which the note leaves open;
+* which copy a frame load returns when a decision falls between 8 cycles before its handshake and its response.
+
+``make model-trace-selftest`` replays ``tests/cases/trace_short.txt``, which must pass, and ``tests/cases/trace_wrong_cause.txt``, the same trace with the protocol rollback of cycle 45 reported as a mismatch, which must fail at that line. A copy of the model with the old handshake-order check fails the held trace at cycle 179 (``sm_commit`` of an interval that the model never decided), and copies without the over-depth rule or the restart rule fail the limits and mismatch traces.
+
+Queue proof
+-----------
+
+Each lane keeps the log end of its closed, undecided intervals in a two-place queue (``closed_end``, ``closed_count``). When a marker and a commit meet in one cycle (the 2'b11 arm), the else branch for a queue that does not hold exactly one interval was never reached by the bench. ``make formal`` proves with SBY and ``abc pdr`` (``formal/lsc_queue.sby``) that both lanes of ``lsc`` satisfy, in every reachable state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - why it holds
+   * - ``closed_count`` is at most 2
+     - the first record of interval k+2 waits for the decision of k
+   * - a marker and a commit meet only with ``closed_count`` = 1
+     - a commit needs one closed interval, and a second one blocks the next marker
+   * - with ``closed_count`` = 2 no marker passes and ``closed_end[1]`` equals the write pointer
+     - no record of the third interval passes the first stage
+
+The proof starts from ``rst_n`` low in the first cycle and leaves every other input free. The coalescing buffers, the commit engine, the TCM, the register file and port, the macro wrappers and the SECDED codes are cut out, with their outputs free, so the proof holds for any value that they can give. It passed in 13 s (``make formal`` on the RTL of commit 9d0e500). ``make formal-selftest`` runs the same proof on a copy whose hold of interval k+2 waits for three intervals (``tests/cases/formal_no_interval_hold.sed``), and it fails at step 7.
+
+Control mutant 109 of an earlier mutant draw held the case match of the 2'b11 arm at 1 in lane A and survived. In the netlist the match feeds one selection for ``closed_end[0]`` and one for ``closed_end[1]``. Taken on ``closed_end[0]``, the arm runs in idle cycles and moves the rollback point, and an RTL copy with that change (``tests/cases/mutant_queue_idle.sed``, ``make bench-mutants``) fails 9 of the 12 bench runs and the model replay. Taken on ``closed_end[1]``, it only writes the write pointer into ``closed_end[1]``. That entry is read only when ``closed_count`` is 2, where the proof shows that it already equals the write pointer, and it is rewritten when the second interval closes, so that mutant changes no output. The proof was not run as an equivalence check of the two netlists.
+
+``make bench-mutants`` builds the bench on a copy of the RTL for each ``tests/cases/mutant_*.sed``, which must change exactly one line, and fails unless some run fails on it. On the RTL of commit 9d0e500, ``mutant_queue_idle`` fails 9 of the 12 runs and ``mutant_stuck_hold`` (control mutant 104 of the same draw, in which lane B takes a stuck store as an error while a stall rule holds it) fails the limits run. The model replay of the limits run fails on both copies as well.

@@ -65,3 +65,55 @@ model-check:
 	$(PYTHON) model/lsc_model.py selftest
 	! $(PYTHON) model/lsc_model.py selftest --wrong > /dev/null
 	$(PYTHON) model/lsc_model.py check --seed 1
+
+# MODEL AGAINST THE BENCH'S OWN TRAFFIC
+# The runs without error injection, whose outcomes the Python model decides in full.
+TRACE_DIR  ?= $(BENCH_DIR)/trace
+TRACE_RUNS := workload random1 random2 mismatch partial limits order reset model held
+
+.PHONY: model-trace model-trace-selftest bench-mutants
+
+model-trace: $(BENCH_BINARY)
+	@mkdir -p $(TRACE_DIR); status=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$${run%%:*}; \
+	  case " $(TRACE_RUNS) " in *" $$name "*) ;; *) continue ;; esac; \
+	  args=$$(echo $${run#*:} | sed 's/+/ +/g'); \
+	  rm -f $(TRACE_DIR)/$$name.trace; \
+	  $(BENCH_BINARY) +verilator+seed+1 $$args +period_ns=$(PERIOD_NS) +trace=$(TRACE_DIR)/$$name.trace \
+	    > $(TRACE_DIR)/$$name.log 2>&1; \
+	  grep -qx 'BENCH PASS' $(TRACE_DIR)/$$name.log || { echo "$$name: bench run did not pass"; status=1; }; \
+	  $(PYTHON) model/lsc_model.py replay $(TRACE_DIR)/$$name.trace || status=1; \
+	done; \
+	exit $$status
+
+# The cause of one rollback is altered in a copy of a short trace, and the replay must stop there.
+model-trace-selftest:
+	@mkdir -p $(TRACE_DIR)
+	$(PYTHON) model/lsc_model.py replay tests/cases/trace_short.txt
+	! $(PYTHON) model/lsc_model.py replay tests/cases/trace_wrong_cause.txt > $(TRACE_DIR)/selftest.log
+	grep -q "trace_wrong_cause.txt:13: cycle 45: rollback with sm_mismatch 1, sm_protocol 0" $(TRACE_DIR)/selftest.log
+	@echo "model-trace-selftest: caught"
+
+# CONTROL MUTANTS AS RTL COPIES
+# Each tests/cases/mutant_*.sed changes exactly one line of a copy of rtl/, and the bench
+# must fail on that copy.
+MUTANT_DIR   ?= $(BENCH_DIR)/mutants
+MUTANT_CASES := $(sort $(wildcard tests/cases/mutant_*.sed))
+
+bench-mutants:
+	@status=0; \
+	for case in $(MUTANT_CASES); do \
+	  name=$$(basename $$case .sed); dir=$(MUTANT_DIR)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; cp rtl/*.sv $$dir/rtl/; sed -i -f $$case $$dir/rtl/*.sv; \
+	  changed=$$(diff -r rtl $$dir/rtl | grep -c '^>'); \
+	  if [ "$$changed" != 1 ]; then echo "$$name: $$changed lines changed, expected 1"; status=1; continue; fi; \
+	  sources="$$(ls $$dir/rtl/*.sv | grep _pkg.sv | tr '\n' ' ')$$(ls $$dir/rtl/*.sv | grep -v _pkg.sv | tr '\n' ' ')"; \
+	  if ! $(MAKE) -s bench-build BENCH_DIR=$$dir/tb RTL_SOURCES="$$sources" > $$dir/build.log 2>&1; then \
+	    echo "$$name: bench build failed"; status=1; continue; fi; \
+	  $(MAKE) -s bench BENCH_DIR=$$dir/tb RTL_SOURCES="$$sources" > $$dir/bench.log 2>&1; \
+	  failed=$$(grep -cE 'BENCH FAIL|no verdict' $$dir/bench.log); \
+	  if [ "$$failed" = 0 ]; then echo "$$name: survived"; status=1; \
+	  else echo "$$name: caught by $$failed of $(words $(BENCH_RUNS)) runs"; fi; \
+	done; \
+	exit $$status

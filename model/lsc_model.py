@@ -2,6 +2,7 @@
 import argparse
 import random
 import sys
+from collections import deque
 from pathlib import Path
 
 STORE, BLOCK_ID, FRAME, MARKER = 0, 1, 2, 3
@@ -67,15 +68,18 @@ class Interval:
         self.frames = []
         self.seq = None
         self.error = False
+        self.records = 0
 
 
 class Checker:
     """Intervals, decisions, commits, rollbacks, frames and counters of one run.
 
-    Records are given in the order in which they enter the first stage of the record
-    pipeline, which is where they are checked. A decision is taken at the later marker,
-    but a rollback starts only at start_rollback, so a record checked in between can
-    still add its protocol error to a mismatch rollback."""
+    Records are given in the order of their handshakes (accept) and are checked when they
+    reach the first stage of the record pipeline. A record held there by a stall rule keeps
+    every later record of its core behind it until the decision or TCM write that it waits
+    for. A decision is taken at the later marker, but a rollback starts only at
+    start_rollback, so a record checked in between can still add its protocol error to a
+    mismatch rollback."""
 
     def __init__(self, region=0, canon_len=0, retry_limit=4, coal_depth=COAL_DEPTH, log_depth=LOG_DEPTH):
         self.region = region
@@ -97,25 +101,84 @@ class Checker:
         self.last_crc = [0, 0]
         self.last_seq = 0
         self.counts = {"commit": 0, "mismatch": 0, "rollback": 0, "protocol": 0}
+        self.waiting = [deque(), deque()]   # accepted records not yet checked
+        self.unwritten = deque()            # agreed intervals whose TCM writes are not yet seen
+        self.track_writes = False           # hold interval k+4 until k is written
+        self.renewed = [False, False]       # rollback began while the core was still in one
+        self.errors_checked = []            # (core, handshake) of every erroneous record
+        self.doomed = None                  # mismatching pair, kept in the buffers until the rollback
+        self.now = 0                        # handshake cycle of the event being checked
+        self.decision_delay = 0             # cycles from the later marker to the release of a held record
+        self.releases = deque()             # cycles at which records held for a decision move on
+        self.frame_changes = []             # (core, index, cycle) of every verified frame word
 
     def rollback_due(self):
         return self.mismatch_due or self.protocol_due
 
+    # RECORD PIPELINE
+
+    def accept(self, core, record, handshake=None):
+        self.waiting[core].append((record, handshake))
+        self.pump()
+
+    def dropping(self, core):
+        return self.hold or self.in_rollback[core] or self.open[core].error
+
+    def held(self, core, record):
+        """Stall rules that hold a record in the first stage. Only those that decide when
+        the records behind it are checked are kept: the first record of interval k+2 before
+        k is decided, of k+4 before k is written, and a frame record before the interval
+        ahead of it is decided."""
+        if self.dropping(core):
+            return False
+        while self.releases and self.releases[0] <= self.now:
+            self.releases.popleft()
+        undecided = len(self.closed[core]) + len(self.releases)
+        if self.open[core].records == 0:
+            if undecided >= 2:
+                return True
+            if self.track_writes and undecided + len(self.unwritten) >= 4:
+                return True
+        return record_type(record) == FRAME and undecided > 0
+
+    def pump(self):
+        moved = True
+        while moved:
+            moved = False
+            for core in range(2):
+                while self.waiting[core]:
+                    record, handshake = self.waiting[core][0]
+                    if not self.dropping(core) and self.wrong_in_itself(core, record):
+                        self.waiting[core].popleft()
+                        self.errors_checked.append((core, handshake))
+                        self.open[core].error = True
+                        self.protocol_due = True
+                        moved = True
+                        continue
+                    if self.held(core, record) or self.store_waits(core, record):
+                        break
+                    self.waiting[core].popleft()
+                    if self.record(core, record) and handshake is not None:
+                        self.errors_checked.append((core, handshake))
+                    moved = True
+
     def record(self, core, record):
+        """Check one record in the first stage. Returns True for a protocol error."""
         if self.hold:
-            return
+            return False
         kind = record_type(record)
         if self.in_rollback[core]:
-            if kind == MARKER and record >> 16 & 1:
+            if kind == MARKER and record >> 16 & 1 and not self.renewed[core]:
                 self.in_rollback[core] = False
-            return
+            return False
         interval = self.open[core]
         if interval.error:
-            return
+            return False
         if self.breaks_protocol(core, record):
             interval.error = True
             self.protocol_due = True
-            return
+            return True
+        interval.records += 1
 
         if kind == STORE:
             word = record >> 32 & 0x7FF
@@ -135,37 +198,49 @@ class Checker:
             self.closed[core].append(interval)
             self.open[core] = Interval()
             self.decide_ready()
+        return False
 
     # PROTOCOL RULES
 
-    def breaks_protocol(self, core, record):
+    def wrong_in_itself(self, core, record):
+        """Errors that are taken in the first cycle in the first stage, even while a stall
+        rule holds the record there."""
         kind = record_type(record)
         if kind == STORE:
-            strobes = record >> 50 & 0xF
-            if strobes == 0 or (record >> 43 & 0x7F) != self.region:
-                return True
-            return self.never_completes(core, record >> 32 & 0x7FF)
+            return (record >> 50 & 0xF) == 0 or (record >> 43 & 0x7F) != self.region
         if kind == FRAME:
             index = record >> 32 & 0x7F
             return index < self.canon_len and index != len(self.open[core].canon)
         return kind == MARKER and bool(record >> 16 & 1)
 
+    def breaks_protocol(self, core, record):
+        if self.wrong_in_itself(core, record):
+            return True
+        return record_type(record) == STORE and self.never_completes(core, record >> 32 & 0x7FF)
+
     def never_completes(self, core, word):
-        # The first coal_depth words of the interval hold every entry and the next word waits
-        # aside, so a further store that needs an entry is stuck. A store that merges into an
-        # entry of its interval still goes on.
+        # The first coal_depth words of the open interval take every entry once older
+        # intervals are written or dropped, and the next word waits aside. A further store
+        # that needs an entry is then stuck, and so is the store after a full log of the open
+        # interval. A store that merges into an entry of its interval still goes on.
         interval = self.open[core]
         needs_entry = word not in interval.words[:self.coal_depth]
-        stuck = (needs_entry and len(interval.words) > self.coal_depth) or len(interval.stores) == self.log_depth
-        if not stuck or not any(older.stores for older in self.closed[core]):
-            return stuck
+        return (needs_entry and len(interval.words) > self.coal_depth) or len(interval.stores) == self.log_depth
 
-        # The core's own undecided stores still fill the buffer or log, so the store is held
-        # until their decision. A due rollback drops them and the store, and is no error.
-        if self.rollback_due():
+    def store_waits(self, core, record):
+        """A stuck store is no error while entries or log space of an older interval of its
+        own core are still in use. It is held until that interval is written, or dropped
+        with it by a rollback."""
+        if self.dropping(core) or record_type(record) != STORE or self.wrong_in_itself(core, record):
             return False
-        raise ValueError(f"core {'AB'[core]}: store held for an undecided interval of its own, "
-                         "which the model does not follow; give the other core's marker first")
+        if not self.never_completes(core, record >> 32 & 0x7FF):
+            return False
+        older = any(interval.stores for interval in self.closed[core])
+        if self.doomed:
+            older = older or bool(self.doomed[core].stores)
+        if self.track_writes:
+            older = older or any(self.unwritten)
+        return older
 
     # DECISIONS
 
@@ -173,11 +248,14 @@ class Checker:
         while self.closed[0] and self.closed[1] and not self.rollback_due():
             a = self.closed[0].pop(0)
             b = self.closed[1].pop(0)
+            if self.decision_delay:
+                self.releases.append(self.now + self.decision_delay)
             agree = (a.stores == b.stores and a.crc == b.crc and a.canon == b.canon and a.seq == b.seq)
             if agree:
                 self.commit(a, b)
             else:
                 self.mismatch_due = True
+                self.doomed = (a, b)
 
     def commit(self, a, b):
         self.decisions.append(AGREE)
@@ -189,9 +267,17 @@ class Checker:
         for core, interval in ((0, a), (1, b)):
             for index, data in interval.frames:
                 self.frame[core][index] = data
+                self.frame_changes.append((core, index, self.now))
         self.last_seq = a.seq
         self.counts["commit"] += 1
         self.retry_count = 0
+        if self.track_writes:
+            self.unwritten.append([record >> 32 & 0x7FF for record in a.stores])
+
+    def written(self):
+        """sm_commit: the oldest agreed interval is in the TCM."""
+        self.unwritten.popleft()
+        self.pump()
 
     # One rollback serves a mismatch and a protocol error checked before it starts.
     def start_rollback(self):
@@ -203,10 +289,14 @@ class Checker:
         self.counts["protocol"] += self.protocol_due
         self.mismatch_due = False
         self.protocol_due = False
+        self.doomed = None
+        self.releases.clear()
         for core in range(2):
+            self.renewed[core] = self.in_rollback[core]
             self.closed[core] = []
             self.open[core] = Interval()
             self.in_rollback[core] = True
+            self.waiting[core].clear()
         self.retry_count += 1
         if self.retry_limit and self.retry_count >= self.retry_limit:
             self.hold = True
@@ -232,11 +322,225 @@ class Checker:
                     record = entry & RECORD_MASK
                     restart = bool(record >> 16 & 1)
                     boundary = record_type(record) == MARKER and (not restart or self.in_rollback[core])
-                    self.record(core, record)
+                    self.accept(core, record)
                     if boundary:
                         break
             self.start_rollback()
+            self.renewed = [False, False]
         return self
+
+
+# TRACE REPLAY
+
+class Difference(Exception):
+    pass
+
+
+class Replay:
+    """Runs a testbench trace through the checker. Handshakes come from the trace and the
+    checker decides every outcome, which must match what the design did: each rollback and
+    its cause, each sm_commit, and the data of each load."""
+
+    FRAME_SLACK = 8                     # cycles around a decision in which a frame load may see either copy
+    DECISION_DELAY = 6                  # a record behind one held for a decision is checked as if accepted this late
+
+    def __init__(self):
+        self.checker = self.fresh(Checker())
+        self.in_flight = [deque(), deque()]
+        self.unjudged_from = [None, None]
+        self.history = [[[(-1, None)] for _ in range(FRAME_WORDS)] for _ in range(2)]
+        self.frame_seen = 0
+        self.cycle = -1
+        self.rollback = None                # first cycle of the last rollback and the stores it dropped
+        self.counts = {"records": 0, "loads": 0, "judged": 0, "commits": 0, "rollbacks": 0}
+
+    def fresh(self, checker):
+        checker.track_writes = True
+        checker.decision_delay = self.DECISION_DELAY
+        checker.coal_depth = COAL_DEPTH
+        return checker
+
+    def view(self, core, word, extra=None):
+        c = self.checker
+        data, known = c.image[word], c.known[word]
+        stores = []
+        if not c.hold:
+            for interval in c.closed[core]:
+                stores += interval.stores
+            if c.doomed:
+                stores = c.doomed[core].stores + stores
+            stores += c.open[core].stores
+            stores += [record for record, _ in c.waiting[core] if record_type(record) == STORE]
+        if extra is not None:
+            stores = extra
+        for record in stores:
+            if (record >> 32 & 0x7FF) == word:
+                strobes = record >> 50 & 0xF
+                data = merge_bytes(data, record & 0xFFFFFFFF, strobes)
+                known |= strobes
+        return data & mask(known), known
+
+    def pending_stores(self, core):
+        c = self.checker
+        stores = (c.doomed[core].stores if c.doomed else [])
+        for interval in c.closed[core]:
+            stores = stores + interval.stores
+        return stores + c.open[core].stores
+
+    def note_errors(self):
+        for core, handshake in self.checker.errors_checked:
+            if handshake is None:
+                continue
+            if self.unjudged_from[core] is None or handshake < self.unjudged_from[core]:
+                self.unjudged_from[core] = handshake
+            for load in self.in_flight[core]:
+                if load["issued"] >= handshake:
+                    load["judge"] = False
+        self.checker.errors_checked = []
+
+    def note_frames(self):
+        changes = self.checker.frame_changes
+        for core, index, cycle in changes[self.frame_seen:]:
+            self.history[core][index].append((cycle, self.checker.frame[core][index]))
+        self.frame_seen = len(changes)
+
+    def step(self, line):
+        fields = line.split()
+        kind, cycle = fields[0], int(fields[1])
+        if cycle != self.cycle:
+            self.checker.renewed = [False, False]
+            self.cycle = cycle
+            self.checker.now = cycle
+            self.checker.pump()
+            self.note_errors()
+        c = self.checker
+
+        if kind == "W":
+            index, value = int(fields[2], 16), int(fields[3], 16)
+            if index == 0x01:
+                c.region = value & 0x7F
+            elif index == 0x02:
+                c.canon_len = min(value & 0xFF, FRAME_WORDS)
+            elif index == 0x03:
+                c.retry_limit = value & 0xFF
+            elif index == 0x10 and value & 0x8:
+                raise Difference(f"cycle {cycle}: error injection armed, which the model does not follow")
+        elif kind == "X":
+            for words in c.unwritten:
+                for word in words:
+                    c.known[word] = 0
+            fresh = self.fresh(Checker())
+            fresh.image, fresh.known = c.image, c.known
+            self.checker = fresh
+            self.in_flight = [deque(), deque()]
+            self.unjudged_from = [None, None]
+            self.history = [[[(cycle, None)] for _ in range(FRAME_WORDS)] for _ in range(2)]
+            self.frame_seen = 0
+        elif kind == "S":
+            commit, mismatch, protocol = (bool(int(x)) for x in fields[2:5])
+            if commit:
+                if not c.unwritten:
+                    raise Difference(f"cycle {cycle}: sm_commit, but the model has no agreed interval left to write")
+                c.written()
+                self.counts["commits"] += 1
+            if (mismatch or protocol) and not c.hold:
+                if not c.rollback_due():
+                    raise Difference(f"cycle {cycle}: rollback (sm_mismatch {int(mismatch)}, sm_protocol {int(protocol)}), "
+                                     "but the model has none due")
+                if mismatch != c.mismatch_due or protocol != c.protocol_due:
+                    raise Difference(f"cycle {cycle}: rollback with sm_mismatch {int(mismatch)}, sm_protocol {int(protocol)}, "
+                                     f"the model has mismatch {int(c.mismatch_due)}, protocol {int(c.protocol_due)}")
+                before = [self.pending_stores(core) for core in range(2)]
+                c.start_rollback()
+                self.counts["rollbacks"] += 1
+                self.rollback = (cycle, before)
+                self.unjudged_from = [None, None]
+                for core in range(2):
+                    for load in self.in_flight[core]:
+                        if not load["frame"]:
+                            load["other"].append(self.view(core, load["word"]))
+        elif kind == "R":
+            core, record = int(fields[2]), int(fields[3], 16)
+            c.accept(core, record, cycle)
+            self.counts["records"] += 1
+        elif kind == "L":
+            core, address = int(fields[2]), int(fields[3], 16)
+            load = {"issued": cycle, "frame": bool(address >> 11 & 1), "word": address & 0x7FF,
+                    "index": address & 0x7F, "judge": True, "other": []}
+            if not load["frame"]:
+                if self.unjudged_from[core] is not None or (c.in_rollback[core] and c.waiting[core]):
+                    load["judge"] = False
+                else:
+                    load["expect"] = self.view(core, load["word"])
+                    if self.rollback and self.rollback[0] == cycle:
+                        load["other"].append(self.view(core, load["word"], extra=self.rollback[1][core]))
+            self.in_flight[core].append(load)
+            self.counts["loads"] += 1
+        elif kind == "V":
+            core, data = int(fields[2]), int(fields[3], 16)
+            if not self.in_flight[core]:
+                raise Difference(f"cycle {cycle}: core {'AB'[core]} load response with no load outstanding")
+            load = self.in_flight[core].popleft()
+            self.note_frames()
+            self.judge(core, load, data, cycle)
+        else:
+            raise Difference(f"cycle {cycle}: unknown trace line: {line.strip()}")
+
+        self.note_errors()
+        self.note_frames()
+
+    def judge(self, core, load, data, cycle):
+        if not load["judge"]:
+            return
+        if load["frame"]:
+            # Every value that the word held from shortly before the load until its response
+            history = self.history[core][load["index"]] + [(cycle + 1, None)]
+            first = load["issued"] - self.FRAME_SLACK
+            allowed = [value for (start, value), (end, _) in zip(history, history[1:]) if start <= cycle and end > first]
+            if None in allowed:
+                return
+            self.counts["judged"] += 1
+            if data not in allowed:
+                raise Difference(f"cycle {cycle}: core {'AB'[core]} frame load of word {load['index']} issued in cycle "
+                                 f"{load['issued']} returned {data:08x}, the model has "
+                                 + " or ".join(f"{value:08x}" for value in allowed))
+            return
+        choices = [load["expect"]] + load["other"]
+        self.counts["judged"] += 1
+        if not any(data & mask(known) == value for value, known in choices):
+            expected = " or ".join(f"{value:08x} (bytes {known:04b})" for value, known in choices)
+            raise Difference(f"cycle {cycle}: core {'AB'[core]} load of word {load['word']:03x} issued in cycle "
+                             f"{load['issued']} returned {data:08x}, the model has {expected}")
+
+    def finish(self):
+        c = self.checker
+        if c.rollback_due():
+            raise Difference("end of trace: the model has a rollback due that the design never made "
+                             f"(mismatch {int(c.mismatch_due)}, protocol {int(c.protocol_due)})")
+        if c.unwritten:
+            raise Difference(f"end of trace: {len(c.unwritten)} agreed intervals without sm_commit")
+        if any(self.in_flight):
+            raise Difference("end of trace: loads without a response")
+
+
+def replay(path):
+    run = Replay()
+    number = 0
+    try:
+        with open(path) as trace:
+            for number, line in enumerate(trace, 1):
+                if line.strip():
+                    run.step(line)
+        run.finish()
+    except Difference as difference:
+        print(f"{path}:{number}: {difference}")
+        print("trace replay: FAIL")
+        return False
+    counts = run.counts
+    print(f"{path}: {counts['records']} records, {counts['loads']} loads ({counts['judged']} judged), "
+          f"{counts['commits']} commits, {counts['rollbacks']} rollbacks")
+    print("trace replay: PASS")
+    return True
 
 
 # CASE GENERATION
@@ -435,7 +739,7 @@ def self_test(wrong=False):
     def in_check_order(events, **settings):
         checker = Checker(**settings)
         for core, record in events:
-            checker.record(core, record)
+            checker.accept(core, record)
         checker.start_rollback()
         return checker
 
@@ -469,15 +773,32 @@ def self_test(wrong=False):
     four = three + [store_record(0xF, 1, 3), marker_record(1)]
     expect("log over depth", Checker(log_depth=3).run(four, four).decisions, [PROTOCOL])
 
-    # A stuck store behind an undecided interval of its own core is refused
+    # A stuck store behind an undecided interval of its own core waits for its decision
     ahead = [(0, r) for r in first] + [(0, store_record(0xF, w, 0)) for w in (5, 6, 7)]
-    try:
-        in_check_order(ahead, coal_depth=1)
-        expect("stuck store behind an undecided interval", "accepted", "refused")
-    except ValueError:
-        pass
+    c = in_check_order(ahead + [(1, r) for r in first], coal_depth=1)
+    expect("stuck store, older interval agrees", (c.decisions, c.counts["protocol"]), ([AGREE, PROTOCOL], 1))
+    c = in_check_order(ahead + [(1, r) for r in first_b], coal_depth=1)
+    expect("stuck store, older interval mismatches", (c.decisions, c.counts["protocol"]), ([MISMATCH], 0))
     c = in_check_order([(0, r) for r in first] + [(1, r) for r in first] + ahead[3:], coal_depth=1)
     expect("stuck store after the decision", c.decisions, [AGREE, PROTOCOL])
+
+    # Interval k+2 waits for the decision of k, so an error behind it comes after that decision
+    second = [id_record(0x77), marker_record(2)]
+    late = [(0, r) for r in first + second + [id_record(0x55), outside]] + [(1, r) for r in first]
+    c = in_check_order(late)
+    expect("error behind a record held for a decision", (c.decisions, c.known[4]), ([AGREE, PROTOCOL], 0xF))
+    c = in_check_order([(0, r) for r in first + second + [outside]] + [(1, r) for r in first])
+    expect("held record wrong in itself", (c.decisions, c.known[4]), ([PROTOCOL], 0))
+
+    # A restart marker in the first cycle of a rollback that renews one does not count
+    c = Checker()
+    c.accept(0, bad[0])
+    c.start_rollback()
+    c.renewed = [False, False]
+    c.protocol_due = True
+    c.start_rollback()
+    c.accept(0, restart)
+    expect("restart in a renewed rollback", c.in_rollback[0], True)
 
     # A record that waits for a rollback needs one
     waiting = [WAIT_FOR_ROLLBACK << 56 | restart]
@@ -513,6 +834,8 @@ def main():
     gen = sub.add_parser("gen")
     gen.add_argument("--seed", type=int, default=1)
     gen.add_argument("--out", type=Path, default=Path("tests/cases"))
+    trace = sub.add_parser("replay")
+    trace.add_argument("traces", type=Path, nargs="+")
     check = sub.add_parser("check")
     check.add_argument("--seed", type=int, default=1)
     check.add_argument("--dir", type=Path, default=Path("tests/cases"))
@@ -520,6 +843,8 @@ def main():
 
     if args.command == "selftest":
         return 0 if self_test(args.wrong) else 1
+    if args.command == "replay":
+        return 0 if all([replay(path) for path in args.traces]) else 1
     if args.command == "gen":
         args.out.mkdir(parents=True, exist_ok=True)
         for name, text in case_text(args.seed).items():

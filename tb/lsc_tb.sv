@@ -100,6 +100,7 @@ module lsc_tb;
   int    cycle = 0;
   int    errors = 0;
   bit    monitor_on = 1'b0;
+  int    trace_file = 0;             // +trace=FILE: records, loads and outcomes for the Python model
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -958,8 +959,13 @@ module lsc_tb;
       frame_verify(verify_queue.pop_front());
 
     for (int x = 0; x < 2; x++)
-      if (ld_rvalid[x])
+      if (ld_rvalid[x]) begin
+        if (trace_file != 0)
+          $fwrite(trace_file, "V %0d %0d %08x %0d\n", cycle, x, ld_rdata[x], ld_rerr[x]);
         load_answered(x);
+      end
+    if (trace_file != 0 && (sm_commit || sm_mismatch || sm_protocol))
+      $fwrite(trace_file, "S %0d %0d %0d %0d\n", cycle, sm_commit, sm_mismatch, sm_protocol);
 
     // A commit and a rollback in one cycle leave the retry count at 1, so the commit goes first.
     if (sm_commit)
@@ -1111,6 +1117,8 @@ module lsc_tb;
     // Loads are ordered ahead of stores of the same cycle.
     for (int x = 0; x < 2; x++)
       if (load_fire[x]) begin
+        if (trace_file != 0)
+          $fwrite(trace_file, "L %0d %0d %03x\n", cycle, x, ld_addr[x]);
         load_issued(x, ld_addr[x]);
         load_log[x].push_back(cycle);
         void'(load_queue[x].pop_front());
@@ -1124,6 +1132,8 @@ module lsc_tb;
     for (int pass = 0; pass < 2; pass++)
       for (int x = 0; x < 2; x++)
         if (record_fire[x] && (pass == 0) == closing[x]) begin
+          if (trace_file != 0)
+            $fwrite(trace_file, "R %0d %0d %014x\n", cycle, x, rec_data[x]);
           record_accepted(x, rec_data[x], record_flag[x][0]);
           record_log[x].push_back(cycle);
           void'(record_queue[x].pop_front());
@@ -1243,6 +1253,8 @@ module lsc_tb;
   endtask
 
   task automatic reg_written(logic [7:0] index, logic [31:0] value);
+    if (trace_file != 0)
+      $fwrite(trace_file, "W %0d %02x %08x\n", cycle, index, value);
     case (index)
       REG_REGION:        region = value[6:0];
       REG_CANON_LEN:     canon_len = value[7:0];
@@ -1491,6 +1503,8 @@ module lsc_tb;
     rst_n = 1'b0;
     reset_start = cycle;
     in_reset = 1'b1;
+    if (trace_file != 0)
+      $fwrite(trace_file, "X %0d\n", cycle);
     model_reset();
     repeat (length) @(negedge clk);
     #(clk_period_ns / 4.0);
@@ -3720,6 +3734,14 @@ module lsc_tb;
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    begin
+      string trace_name;
+      if ($value$plusargs("trace=%s", trace_name)) begin
+        trace_file = $fopen(trace_name, "w");
+        if (trace_file == 0)
+          fail($sformatf("cannot write the trace %s", trace_name));
+      end
+    end
     $display("INFO test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period_ns);
 
     both_resets(6, 4);
@@ -3737,6 +3759,8 @@ module lsc_tb;
 
     stop_loads();
     wait_quiet(20);
+    if (trace_file != 0)
+      $fclose(trace_file);
     if (errors == 0)
       $display("BENCH PASS");
     else

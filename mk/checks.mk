@@ -29,7 +29,7 @@ check-final:
 revb-figures:
 	@mkdir -p $(LSC_REPORTS)
 	set -o pipefail; python3 scripts/revb_figures.py --db $(LSC_FINAL_DB) $(if $(LSC_FINAL_SPEF),--spef $(LSC_FINAL_SPEF)) \
-	  | tee $(LSC_REPORTS)/revb_figures.rpt
+	  --map $(LSC_REPORTS)/density_map.png | tee $(LSC_REPORTS)/revb_figures.rpt
 
 # SELFTESTS
 # Each check must fail, for the stated reason, on an input that breaks its rule.

@@ -5,7 +5,9 @@ import os
 import re
 import subprocess
 import sys
+import struct
 import tempfile
+import zlib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from clock_tree_report import CORNERS, ROOT, SET_RC, CannotRun, modes  # noqa: E402
@@ -105,10 +107,55 @@ def run(args):
             print(f"  {slack:+.3f} ns {name}")
     print(f"Placement density in {BIN:.0f} um bins: max {densest[0]:.1%} at ({densest[1]:.0f}, {densest[2]:.0f}) um, "
           f"{crowded} of {len(bins)} bins over {DENSITY_LIMIT:.0%}")
+    owners = {}
+    for line in lines:
+        if line[0] == "OWNER":
+            owners.setdefault((float(line[1]), float(line[2])), {})[line[3]] = float(line[4])
+    units = {}
+    for density, x, y in bins:
+        if density > DENSITY_LIMIT and owners.get((x, y)):
+            unit = max(owners[(x, y)].items(), key=lambda item: item[1])[0]
+            units[unit] = units.get(unit, 0) + 1
+    if units:
+        print("Bins over the limit by the unit with most cell area in them: "
+              + ", ".join(f"{unit} {count}" for unit, count in sorted(units.items(), key=lambda item: -item[1])))
+    if args.map:
+        write_map(args.map, bins)
+        print(f"Density map: {args.map}")
     print(f"FIGURE revb_nets_over_slew {len(over)}")
     for mode in found:
         print(f"FIGURE revb_hold_endpoints_{mode} {len(results['hold_' + mode])}")
     print(f"FIGURE revb_max_bin_density_pct {100 * densest[0]:.1f}")
+
+
+def write_map(path, bins):
+    """Bins as a PNG, 8 pixels a bin, north up: blue under 50%, then green, yellow and red at 100%."""
+    xs = sorted({x for _, x, _ in bins})
+    ys = sorted({y for _, _, y in bins})
+    density = {(x, y): value for value, x, y in bins}
+    scale = 8
+    rows = []
+    for y in reversed(ys):
+        row = bytearray()
+        for x in xs:
+            value = density.get((x, y))
+            if value is None:
+                colour = (60, 60, 60)
+            elif value <= DENSITY_LIMIT:
+                level = min(1.0, value / DENSITY_LIMIT)
+                colour = (0, int(80 + 150 * level), int(200 - 150 * level))
+            else:
+                level = min(1.0, (value - DENSITY_LIMIT) / (1.0 - DENSITY_LIMIT))
+                colour = (255, int(220 - 220 * level), 0)
+            row += bytes(colour) * scale
+        rows += [b"\x00" + bytes(row)] * scale
+    width, height = len(xs) * scale, len(ys) * scale
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+    with open(path, "wb") as image:
+        image.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+                    + chunk(b"IDAT", zlib.compress(b"".join(rows))) + chunk(b"IEND", b""))
 
 
 def main():
@@ -117,6 +164,7 @@ def main():
     parser.add_argument("--db", required=True, help="routed or final .odb")
     parser.add_argument("--spef", default="", help="extracted parasitics of that layout; without it wires "
                                                    "are estimated from the global routes or the placement")
+    parser.add_argument("--map", default="", help="write the bin density map to this PNG")
     parser.add_argument("--config", default=os.path.join(ROOT, "signoff", "lsc.toml"), help="modes and their SDC files")
     args = parser.parse_args()
     try:

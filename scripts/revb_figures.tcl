@@ -78,6 +78,7 @@ if { [info exists ::env(LSC_REVB_BIN)] } {
   set rows [expr { int(ceil(double([$core dy]) / $bin)) }]
   array set cells {}
   array set blocked {}
+  array set owners {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -85,6 +86,14 @@ if { [info exists ::env(LSC_REVB_BIN)] } {
       add_area blocked $rect $origin $bin $columns $rows
     } elseif { ![regexp {^sg13g2_(fill|decap)_} [[$inst getMaster] getName]] } {
       add_area cells $rect $origin $bin $columns $rows
+
+      # Owner of the cell area in a bin, by the unit in its name
+      set path [split [string map {\\ {}} [$inst getName]] /]
+      set unit [expr { [llength $path] > 2 ? [join [lrange $path 0 1] /] : ([llength $path] == 2 ? [lindex $path 0] : "top") }]
+      set column [expr { (([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $bin }]
+      set row [expr { (([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $bin }]
+      set owner "$column,$row $unit"
+      set owners($owner) [expr { ([info exists owners($owner)] ? $owners($owner) : 0) + double([$box getDX]) * [$box getDY] }]
     }
   }
   foreach blockage [$block getBlockages] {
@@ -106,6 +115,12 @@ if { [info exists ::env(LSC_REVB_BIN)] } {
       set y [expr { ([$core yMin] + $row * $bin) / double($dbu) }]
       puts $out [format "BIN %.1f %.1f %.4f" $x $y [expr { $used / $free }]]
     }
+  }
+  foreach owner [array names owners] {
+    lassign [split [lindex $owner 0] ,] column row
+    set x [expr { ([$core xMin] + $column * $bin) / double($dbu) }]
+    set y [expr { ([$core yMin] + $row * $bin) / double($dbu) }]
+    puts $out [format "OWNER %.1f %.1f %s %.0f" $x $y [lindex $owner 1] $owners($owner)]
   }
 }
 puts $out "END"

@@ -73,16 +73,12 @@ export PRE_IO_PLACEMENT_TCL = $(LSC_ROOT)/flow/io_pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LSC_ROOT)/flow/scan_stitch.tcl
-# Capture flops go beside their macro outputs and each channel gets its own
-# buffer on the TCM write data before repair_design sizes the nets.
+# Each TCM channel gets its own buffer on the write data before repair_design
+# sizes the nets.
 export PRE_RESIZE_TCL = $(LSC_ROOT)/flow/macro_pins.tcl
 export POST_RESIZE_TCL = $(LSC_ROOT)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(LSC_ROOT)/flow/place_report.tcl
-# Run r17 reached 98.3% in the densest 50 um bin of the lane logic once the
-# tree, repair and hold buffers had been added at a placement density of 0.60,
-# leaving the revision B ECO no room. At 0.50 the lanes spread toward the
-# 42% that the free core area allows on average.
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.60
 # The floorplan sizes the TCM channel blockages for this density, and ORFS
 # clears PLACE_DENSITY before the floorplan step.
 export LSC_PLACE_DENSITY = $(PLACE_DENSITY)

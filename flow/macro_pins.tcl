@@ -1,9 +1,7 @@
 # MACRO PIN CELLS
 # Run on the global placement, before repair_design. In run r17 the TCM data
 # inputs of banks 4 to 7 hung on one sg13g2_buf_16 about 1 mm from its far pins
-# (0.487 ns against the macro's 0.476 ns at the typical corner), and two DOUT
-# pins carried 67.6 fF against 64 fF because global placement had left their
-# capture flops about 100 um away.
+# (0.487 ns against the macro's 0.476 ns at the typical corner).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pin_offset [expr { round(4.0 * $dbu) }]
@@ -17,45 +15,6 @@ proc lsc_pin_front { iterm offset } {
   }
   return [list $x [expr { [$box yMax] + $offset }] up]
 }
-
-# CAPTURE FLOPS
-# A macro output whose only load is a flop gets that flop beside its pin, in
-# the channel that the pin faces. Detailed placement legalizes it later.
-set moved 0
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { ![$iterm isOutputSignal] || $net eq "NULL" } {
-      continue
-    }
-    set loads {}
-    foreach load [$net getITerms] {
-      if { [$load isInputSignal] } {
-        lappend loads $load
-      }
-    }
-    if { [llength $loads] != 1 } {
-      continue
-    }
-    set flop [[lindex $loads 0] getInst]
-    set master [$flop getMaster]
-    if { ![string match {sg13g2_*df*} [$master getName]] || [$flop isFixed] } {
-      continue
-    }
-    lassign [lsc_pin_front $iterm $pin_offset] x y side
-    set x [expr { $x - [$master getWidth] / 2 }]
-    if { $side eq "down" } {
-      set y [expr { $y - [$master getHeight] }]
-    }
-    $flop setLocation $x $y
-    $flop setPlacementStatus PLACED
-    incr moved
-  }
-}
-utl::info FLW 950 "Moved $moved capture flops beside their macro outputs."
 
 # CHANNEL FEEDS
 # An input net that reaches macro pins in more than one channel (the TCM write

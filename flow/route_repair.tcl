@@ -153,12 +153,22 @@ set_dont_touch [get_cells -quiet [lmap inst $locked { $inst getName }]]
 # the block is routed globally again after it.
 repair_design -slew_margin 20 -cap_margin 20
 
+# MENDING ROUND
+# The antenna diodes of the first round load nets that repair_design had
+# already sized. In run r17 they took 11 loads of a TCM fanout net to 1.352 ns
+# at the slow corner, against 1.2 ns. A second round reads the first round's
+# layout and extraction, diodes included, and repairs only slew and
+# capacitance, so it reroutes only the nets that this changes. The macro pin
+# buffers below are placed in both rounds where they are needed.
+set full_repair [expr { ![info exists ::env(LSC_REPAIR_DESIGN_ONLY)] }]
+
 # MACRO INPUT SLEW
-# Each TCM data input is one net down a column of four banks from one buffer
-# about 1 mm away, and repair_design left such pins at up to 0.80 ns against
-# the macros' limit of 0.595 ns at the slow corner in run r16. The loads over
-# 0.45 ns, which keeps the typical and fast corners under their limits of
-# 0.476 and 0.38 ns, get a buffer of their own at their centre on each net.
+# The repair sees only the slow corner, but the macros' Liberty limit on their
+# inputs is tightest at the fast corner (0.5952 ns slow, 0.476 typical, 0.38
+# fast). In run r17 a TCM data input that passed 0.45 ns here read 0.394 ns at
+# the fast corner at sign-off. Every macro input over the fast limit less 10%
+# at the slow corner gets a buffer of its own at the centre of its pins.
+set macro_slew_limit 0.34
 set macro_loads [dict create]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -170,7 +180,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-    if { [get_property [get_pins $pin] slew_max] > 0.45 } {
+    if { [get_property [get_pins $pin] slew_max] > $macro_slew_limit } {
       dict lappend macro_loads [$net getName] $iterm
     }
   }
@@ -194,60 +204,112 @@ dict for {net_name iterms} $macro_loads {
     -buffer_name macro_slew_$macro_buffers -net_name macro_slew_net_$macro_buffers
   incr macro_buffers
 }
-utl::info FLW 945 "Inserted $macro_buffers buffers at macro inputs over 0.45 ns."
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
-detailed_placement
-check_placement -verbose
-
-set touched [dict create]
+utl::info FLW 945 "Inserted $macro_buffers buffers at macro inputs over $macro_slew_limit ns."
+# MACRO OUTPUT LOAD
+# A capture flop that placement left far from its macro output loads the pin
+# with the whole wire. In run r17 two TCM outputs carried 67.6 fF at sign-off
+# against the Liberty limit of 64 fF at every corner, with their flops about
+# 235 um away in a corridor, and repair_design had left them. An output whose
+# extracted load is over 80% of the limit gets a buffer just outside the macro
+# edge in front of the pin, which then drives the wire.
+set macro_load_limit [expr { 0.8 * 0.064 }]
+set output_buffers 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [lsc_instance_state $inst] } {
+  if { ![[$inst getMaster] isBlock] } {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
+    if { ![$iterm isOutputSignal] || $net eq "NULL" } {
+      continue
+    }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set net_load [[get_nets -of_objects [get_pins $pin_name]] capacitance [sta::find_scene slow] max]
+    set load [expr { 1e12 * $net_load }]
+    if { $load <= $macro_load_limit } {
+      continue
+    }
+    set loads {}
+    foreach pin [$net getITerms] {
+      if { [$pin isInputSignal] } {
+        lappend loads "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+      }
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set microns [expr { double([$block getDbUnitsPerMicron]) }]
+    set front [expr { abs($pin_y - [$box yMin]) < abs([$box yMax] - $pin_y) ? [$box yMin] - 4 * $microns : [$box yMax] + 4 * $microns }]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $loads] -location [list [expr { $pin_x / $microns }] [expr { $front / $microns }]] \
+      -buffer_name macro_load_$output_buffers -net_name macro_load_net_$output_buffers
+    incr output_buffers
+  }
+}
+utl::info FLW 947 "Inserted $output_buffers buffers at macro outputs over [format %.1f [expr { 1000 * $macro_load_limit }]] fF."
+if { $full_repair } {
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100
+  repair_timing -hold -hold_margin 0.03
+}
+detailed_placement
+check_placement -verbose
+
+# REROUTE
+# Every net on an instance that is new, resized, moved or pin-swapped loses its
+# wires and is routed again; the others keep theirs.
+proc lsc_reroute { block before extra_nets } {
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [dict get $before $name] eq [lsc_instance_state $inst] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-foreach net $clock_nets_changed {
-  dict set touched [$net getName] $net
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
+  foreach net $extra_nets {
+    dict set touched [$net getName] $net
   }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 940 "Rerouting [dict size $touched] nets after repair."
+  if { [dict size $touched] == 0 } {
+    return 0
+  }
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2-Metal5 0.25
+  pin_access
+  global_route -allow_congestion -congestion_iterations 30
+
+  # Nets that kept their wires keep them, and the router completes the others
+  # along the new guides.
+  set route_args [list -output_drc $::env(LSC_OUT)/route_repair_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+
+  # Rerouted long nets can break the antenna rule again, so antennas are
+  # repaired and routed again, up to three rounds.
+  set round 0
+  while { [check_antennas] && $round < 3 } {
+    repair_antennas -ratio_margin 30
+    detailed_route {*}$route_args
+    incr round
+  }
+  if { [check_antennas -report_file $::env(LSC_OUT)/route_repair_antennas.rpt] } {
+    utl::error FLW 943 "Antenna violations remain after $round rounds of repair."
+  }
+  return [dict size $touched]
 }
-utl::info FLW 940 "Rerouting [dict size $touched] nets after repair."
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2-Metal5 0.25
-pin_access
-global_route -allow_congestion -congestion_iterations 30
+
+lsc_reroute $block $before $clock_nets_changed
 
 foreach inst $locked {
   $inst setPlacementStatus PLACED
-}
-
-# ROUTING
-# Nets that kept their wires keep them, and the router completes the others
-# along the new guides.
-set route_args [list -output_drc $::env(LSC_OUT)/route_repair_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-
-# Rerouted long nets can break the antenna rule again, so antennas are
-# repaired and routed again, up to three rounds.
-set round 0
-while { [check_antennas] && $round < 3 } {
-  repair_antennas -ratio_margin 30
-  detailed_route {*}$route_args
-  incr round
-}
-if { [check_antennas -report_file $::env(LSC_OUT)/route_repair_antennas.rpt] } {
-  utl::error FLW 943 "Antenna violations remain after $round rounds of repair."
 }
 
 # Fill as in flow/config.mk, without decap cells

@@ -51,14 +51,15 @@ final:
 # ROUTED REPAIR
 # Slew, capacitance, setup and hold are repaired on the final layout with
 # parasitics extracted from it, into a variant of its own (the name with
-# _repair), and the final links then point at its database and GDS. The loop
-# can run further rounds, each from the routed and extracted result of the
-# one before, but one round is run: in run r16 a second round rerouted 2,150
-# nets and took setup from -0.0002 to -0.064 ns at sign-off.
+# _repair), and the final links then point at its database and GDS. Each round
+# starts from the routed and extracted result of the one before. The second
+# round repairs only slew and capacitance, for the nets that the first round's
+# antenna diodes loaded: in run r16 a second round that also repaired setup
+# rerouted 2,150 nets and took setup from -0.0002 to -0.064 ns at sign-off.
 LSC_REPAIR_VARIANT = $(FLOW_VARIANT)_repair
 LSC_REPAIR_RESULTS = $(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/$(LSC_REPAIR_VARIANT)
 LSC_REPAIR_LOGS = $(CURDIR)/$(LSC_BUILD)/logs/ihp-sg13g2/lsc/$(LSC_REPAIR_VARIANT)
-LSC_REPAIR_ROUNDS = 1
+LSC_REPAIR_ROUNDS = 1 2
 
 repair:
 	@test -f $(LSC_RESULTS)/6_final.odb || { echo "repair: no final layout in $(LSC_RESULTS)"; exit 1; }
@@ -68,7 +69,8 @@ repair:
 	set -o pipefail; db=$(LSC_RESULTS)/6_final.odb; spef=$(LSC_REPAIR_RESULTS)/final; \
 	for round in $(LSC_REPAIR_ROUNDS); do \
 	  out=$(LSC_REPAIR_RESULTS)/round$$round; mkdir -p $$out; \
-	  LSC_ROOT=$(CURDIR) LSC_DB=$$db LSC_SPEF=$$spef LSC_OUT=$$out \
+	  design_only=$$([ $$round = 1 ] || echo LSC_REPAIR_DESIGN_ONLY=1); \
+	  env $$design_only LSC_ROOT=$(CURDIR) LSC_DB=$$db LSC_SPEF=$$spef LSC_OUT=$$out \
 	    openroad -exit -no_init -threads $(NUM_CORES) flow/route_repair.tcl 2>&1 \
 	    | tee $(LSC_REPAIR_LOGS)/6_0_route_repair_$$round.log || exit 1; \
 	  db=$$out/6_1_fill.odb; spef=$$out/after; \

@@ -147,6 +147,13 @@ The tree builder also hangs a few registers directly on branch nets. In run r09 
 
 The tree is built to a transition of 0.8 ns or less at the slow corner. The base constraints set this with ``set_max_transition -clock_path``, and it is measured at every clock-tree pin of the final layout, because revision B freezes the tree and limits core nets to 0.8 ns.
 
+The tree of ``clk`` is built for a skew of at most 0.30 ns at the slow corner, taken as the spread of clock arrival over its registers and macro clock pins. Skew costs setup where the capturing register is clocked early and hold where it is clocked late. The plan fills every cycle with logic and wire (0.5 ns per mm) up to the 0.225 ns uncertainty, and only the SRAM read keeps a written remainder of about 1.3 ns, so skew on a path between distant registers has to be bought back by repair. Run r17 met setup at the slow corner by 13 ps after repair, at a skew of 0.673 ns, and a target under half of that gives its worst paths up to 0.37 ns back. The fast corner sees about 0.76 of the slow corner's skew (0.511 against 0.673 ns in run r17), so the target is about 0.23 ns there. With 40 ps of hold uncertainty, or 60 ps in revision B whose tree is frozen, that stays well inside the hold buffers that run r17 needed at the larger skew (1.44% of the cell area against 10%). The clock-tree hook works toward the target in four steps after the tree builder:
+
+- A register that the tree builder hung on a branch net moves to a leaf within 150 um, since it skips the leaf stage and arrived about 0.17 ns early in run r15.
+- A leaf buffer whose input arrives more than 60 ps after the median leaf moves to a closer branch buffer of the same depth. In run r15 one branch buffer fed leaves up to 630 um away across the TCM column, and their capture registers were the latest of ``clk``.
+- A tree driver over the fanout limit of 8 gets one buffer for each group of up to eight loads. The tree builder puts no buffer on a branch shorter than ``CTS_BUF_DISTANCE``, so the root of ``reg_clk``, whose registers lie within 190 x 95 um, drove all 16 leaf buffers in run r15.
+- Each entry clock gate gets buffers in front of its clock pin until the mean arrival of its registers is within half a buffer of the median ungated register. The tree builder balances the gates' own tree by its estimate, which left the gated registers about 0.2 ns early in run r15.
+
 The register request crosses into ``clk`` through a two-flop synchronizer. Address, write enable and write data are held stable until the acknowledge and cross as qualified data. The acknowledge returns through a two-flop synchronizer, and the read data is held stable while it is high. Every crossing and asynchronous input is bounded by ``set_max_delay`` of 7.5 ns, one core clock period.
 
 Resets and test
@@ -176,11 +183,13 @@ The macros sit where their data flows:
 
 The channel width was first derived from the pins that it serves, as below, and gave 60 um. Global routing of run r05 overflowed by one track at the mouths of the middle TCM channel and of lane B's channel, because each bank input has three sources (both lanes and the commit engine) and every capture flop output also leaves the channel. The floor is now 70 um. A face-to-face pair of banks has 2 x (8 address + 39 data in + 39 data out + 3 controls + clock) = 180 used signal pins, and the tied pins need a tie cell each. Along the 596 um channel Metal3 and Metal5 give 60 / 0.42 = 142 tracks each, 284 in all, against 180 signals entering from the two ends. The 78 capture flops and about 100 arbiter multiplexers of a pair take about 7,000 um2, 20% of the 35,800 um2 channel. The two-port channels are sized the same way.
 
+The TCM write data goes to all eight banks, so each data bit was one net down the whole column, and in run r17 the far pins of banks 4 to 7 read 0.487 ns against the macro's 0.476 ns at the typical corner. Before the placement repair, each input net that reaches macro pins in more than one channel gets one buffer in each channel, at the centre of that channel's pins, and the resizer buffers the trunk between them (184 buffers in trial r18). Global placement leaves most capture flops away from their pins (median 91 um in the final layout of run r15). Moving all of them beside their pins after global placement was tried in trial r18 and undone: it added 6% of wire length, mostly in scan and clock nets of the moved flops, and global routing overflowed in 906 gcells around the TCM column.
+
 Rows stop 3 um short of every macro. The kit's NW.b1 asks for 1.8 um of p-well between n-wells of different nets, and a row's n-well reaches 0.39 um past the row while a macro's reaches 0.23 um past its outline. The first keep-out of 2 um left three such gaps of 1.6 um in run r09.
 
 Nets between two TCM channels cannot cross the bank between them, because the macros take every vertical track below Metal5, so they are routed around the column through a corridor. The placement estimate does not see this detour. In run r09 it took one such net at 68 fF where extraction found 227 fF, and the routed layout missed setup by 2.94 ns. Slew and capacitance are therefore repaired in the clock-tree stage on a global route of the whole block, then setup twice, with the changed nets legalized and routed again after each step. Hold is repaired afterwards on placement parasitics with a margin of 0.1 ns, because on the same tree the global-route estimate found 1,249 hold misses where sign-off found 32. After each setup repair, strings of three or more single-load rebuffer cells are taken out (run r12 had four, of 7 to 21 cells, one of them 1.6 ns on a log read path). For the hold repair the write clock pins of the six two-port macros carry a hold uncertainty of 0.25 ns in place of 40 ps, since their inputs missed hold by up to 0.127 ns at sign-off in run r12 after a repair with 0.1 ns of margin; in run r13 one such input missed by 16 ps. Slew and capacitance are repaired with a 20% margin, and again after hold repair. Sign-off takes the slow and fast corners' wires at 1.12 and 0.88 times the nominal extraction's capacitance, so the flow's wire estimates are scaled per corner in the same way (from commit f288d20, first routed in run r15, where TNS at the slow corner fell from -58.4 to -7.4 ns).
 
-The nets that a repair changes are only estimated until they are routed, so the last repair runs on the routed layout (``make repair``, part of ``make signoff``). The layout is extracted with the kit's rules and the capacitance is scaled per corner as above, which on the final layout of run r13 read exactly sign-off's setup slack and TNS. In functional mode the repair fixes slew, capacitance and fanout with a 20% margin, then setup with 0.1 ns and hold with 0.03 ns of margin. A clock buffer over the fanout limit of 8 first gets a copy beside it on the same input net, which takes half its loads, so every leaf keeps its depth. Clock drivers and macros stay in place, new and resized cells are legalized, and every net on a cell that is new, resized, moved or had pins swapped loses its wires and is routed again along a new global route. Each TCM data input is one net down a column of four banks from a buffer about 1 mm away, and the resizer sizes it by its driver's slew while the far pins see the wire, so every macro input still over 0.45 ns after that repair gets a buffer of its own at the centre of such pins on its net. The limit keeps the typical and fast corners, whose macro limits are 0.476 and 0.38 ns, inside theirs. Antennas are then repaired for up to three rounds. One round took the final layout of run r13 from -0.654 to -0.260 ns at the slow corner, where its own estimate before routing had read +0.043 ns, and the final layout of run r15 from -0.917 ns to +0.013 ns by its own extraction (run r17). A second round, tried in run r16, cost setup 0.06 ns and is not run.
+The nets that a repair changes are only estimated until they are routed, so the last repair runs on the routed layout (``make repair``, part of ``make signoff``). The layout is extracted with the kit's rules and the capacitance is scaled per corner as above, which on the final layout of run r13 read exactly sign-off's setup slack and TNS. In functional mode the repair fixes slew, capacitance and fanout with a 20% margin, then setup with 0.1 ns and hold with 0.03 ns of margin. A clock buffer over the fanout limit of 8 first gets a copy beside it on the same input net, which takes half its loads, so every leaf keeps its depth. Clock drivers and macros stay in place, new and resized cells are legalized, and every net on a cell that is new, resized, moved or had pins swapped loses its wires and is routed again along a new global route. The repair sees the slow corner only, while the macros' input limit is tightest at the fast corner (0.5952 ns slow, 0.476 ns typical, 0.38 ns fast in the Liberty). Every macro input over 0.34 ns at the slow corner after that repair, the fast limit less 10%, therefore gets a buffer of its own at the centre of such pins on its net. A macro output whose extracted load is over 80% of its 64 fF limit gets a buffer just outside the macro edge in front of the pin, because a capture flop that placement left far away loads the pin with the whole wire (two TCM outputs at 67.6 fF in run r17). Antennas are then repaired for up to three rounds. The diodes load nets that repair_design has already sized, and in run r17 they took 11 loads of one TCM fanout net to 1.352 ns. A second round therefore reads the first round's layout and extraction, diodes included, and repairs only slew and capacitance, so that only the nets that this changes are routed again. One round took the final layout of run r13 from -0.654 to -0.260 ns at the slow corner, where its own estimate before routing had read +0.043 ns, and the final layout of run r15 from -0.917 ns to +0.013 ns by its own extraction (run r17). A second round that also repaired setup, tried in run r16, cost 0.06 ns of setup, so the second round does not touch timing.
 
 Signals use Metal1 to Metal5. The power grid is Metal1 rails, Metal5 straps that also cross the macros' Metal4 supply pins, and TopMetal1 straps, which carry the block's supply pins. No TopMetal2 is drawn, since it belongs to the chip.
 

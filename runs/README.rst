@@ -32,4 +32,8 @@ r14    f288d20     wire capacitance per corner   grt        -0.63     -55.9     
 r15    f288d20     make signoff, empty build     final      -0.917    -7.37     -0.108   0         0      1,385,714    57.10%
 r16    f6248e3     routed repair, two rounds     final      -0.064    -0.265    +0.047   0         0      1,388,259    57.16%
 r17    ba80a74     one round, macro input bufs   final      +0.013    0.00      +0.067   0         0      1,388,638    57.17%
+r18    9d0e500     flops moved, feeds (t18)      grt        \         \         \        906       \      \            \
+r18    9d0e500     feeds only, density 0.60      grt        \         \         \        0         \      \            \
+r18    9d0e500     feeds only, density 0.50      grt        \         \         \        0         \      \            \
+r18    556aadd     t18a, tree fixes              cts        stopped   \         \        \         \      \            \
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

@@ -147,12 +147,7 @@ The tree builder also hangs a few registers directly on branch nets. In run r09 
 
 The tree is built to a transition of 0.8 ns or less at the slow corner. The base constraints set this with ``set_max_transition -clock_path``, and it is measured at every clock-tree pin of the final layout, because revision B freezes the tree and limits core nets to 0.8 ns.
 
-The tree of ``clk`` is built for a skew of at most 0.30 ns at the slow corner, taken as the spread of clock arrival over its registers and macro clock pins. Skew costs setup where the capturing register is clocked early and hold where it is clocked late. The plan fills every cycle with logic and wire (0.5 ns per mm) up to the 0.225 ns uncertainty, and only the SRAM read keeps a written remainder of about 1.3 ns, so skew on a path between distant registers has to be bought back by repair. Run r17 met setup at the slow corner by 13 ps after repair, at a skew of 0.673 ns, and a target under half of that gives its worst paths up to 0.37 ns back. The fast corner sees about 0.76 of the slow corner's skew (0.511 against 0.673 ns in run r17), so the target is about 0.23 ns there. With 40 ps of hold uncertainty, or 60 ps in revision B whose tree is frozen, that stays well inside the hold buffers that run r17 needed at the larger skew (1.44% of the cell area against 10%). The clock-tree hook works toward the target in four steps after the tree builder:
-
-- A register that the tree builder hung on a branch net moves to a leaf within 150 um, since it skips the leaf stage and arrived about 0.17 ns early in run r15.
-- A leaf buffer whose input arrives more than 60 ps after the median leaf moves to a closer branch buffer of the same depth. In run r15 one branch buffer fed leaves up to 630 um away across the TCM column, and their capture registers were the latest of ``clk``.
-- A tree driver over the fanout limit of 8 gets one buffer for each group of up to eight loads. The tree builder puts no buffer on a branch shorter than ``CTS_BUF_DISTANCE``, so the root of ``reg_clk``, whose registers lie within 190 x 95 um, drove all 16 leaf buffers in run r15.
-- Each entry clock gate gets buffers in front of its clock pin until the mean arrival of its registers is within half a buffer of the median ungated register. The tree builder balances the gates' own tree by its estimate, which left the gated registers about 0.2 ns early in run r15.
+The tree of ``clk`` has no skew target of its own in this flow. Skew costs setup where the capturing register is clocked early and hold where it is clocked late, and the plan fills every cycle with logic and wire (0.5 ns per mm) up to the 0.225 ns uncertainty, with a written remainder only on the SRAM read (about 1.3 ns). Run r17 met setup by 13 ps after repair at a skew of 0.673 ns at the slow corner, and half of that, about 0.30 ns, was the aim of the tree changes tried in runs r18 and r20 (registers on branch nets and late leaves moved to closer drivers, drivers over the fanout limit split, buffers in front of early entry clock gates). They took the stage's skew from 0.594 to 0.268 ns on r15's placement, but setup at the stage's end from -0.205 to -0.738 ns, and they are not part of the flow (see those records).
 
 The register request crosses into ``clk`` through a two-flop synchronizer. Address, write enable and write data are held stable until the acknowledge and cross as qualified data. The acknowledge returns through a two-flop synchronizer, and the read data is held stable while it is high. Every crossing and asynchronous input is bounded by ``set_max_delay`` of 7.5 ns, one core clock period.
 

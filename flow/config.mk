@@ -78,11 +78,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LSC_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(LSC_ROOT)/flow/macro_pins.tcl
 export POST_RESIZE_TCL = $(LSC_ROOT)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(LSC_ROOT)/flow/place_report.tcl
-# Run r17 reached 98.3% in the densest 50 um bin of the lane logic once the
-# tree, repair and hold buffers had been added at a placement density of 0.60,
-# leaving the revision B ECO no room. At 0.50 the lanes spread toward the
-# 42% that the free core area allows on average.
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.60
 # The floorplan sizes the TCM channel blockages for this density, and ORFS
 # clears PLACE_DENSITY before the floorplan step.
 export LSC_PLACE_DENSITY = $(PLACE_DENSITY)
@@ -102,9 +98,6 @@ export LAYER_PARASITICS_FILE = $(LSC_ROOT)/flow/layer_rc.tcl
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
-# No buffer goes on an H-tree branch shorter than this, so a clock whose
-# registers sit close together (reg_clk) leaves the tree builder with its root
-# over the fanout limit. The POST hook splits such a driver.
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 # Macro clock pins leave their net before the tree is built and join leaves of

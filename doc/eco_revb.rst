@@ -1,0 +1,109 @@
+Revision B: hold and transition ECO
+===================================
+
+Revision B of ``lsc`` is the base revision's layout with two tighter targets. Hold is checked with 60 ps of clock uncertainty in place of 40 ps at the slow and fast corners in both modes, and the maximum transition on core nets falls from 1.2 ns to 0.8 ns. The clock tree was built to 0.8 ns in the base revision and stays as it is. Every other target is the base revision's.
+
+The change is made as an ECO on the base revision's final routed layout, within these limits:
+
+- clock tree, macros, pins and power grid frozen;
+- no logic change;
+- at most 8% of the base layout's instances added or resized;
+- setup still met at 133 MHz (7.518 ns);
+- hold buffers under 10% of standard-cell area.
+
+Constraints
+-----------
+
+Each mode reads its base SDC files and then ``constraints/revb.sdc``, which sets the hold uncertainty of ``clk`` and ``reg_clk`` to 0.06 ns and the maximum transition of the design and of the clock paths to 0.8 ns. A later command replaces the base value on the same object, so nothing else in the modes changes.
+
+======================  ==================  ==================
+Target                  Base revision       Revision B
+======================  ==================  ==================
+hold uncertainty        0.04 ns             0.06 ns
+setup uncertainty       0.225 ns            0.225 ns
+maximum transition      1.2 ns              0.8 ns
+clock-path transition   0.8 ns              0.8 ns
+======================  ==================  ==================
+
+The ECO
+-------
+
+``make eco`` runs after the base sign-off, because it reads the base revision's final layout (``build/lsc/final.odb``) and sign-off's extraction of it (``build/signoff/lsc/parasitics``, one SPEF per corner). It writes the variant ``base_revb`` and links its database and GDS as ``build/lsc/base_revb/final.odb`` and ``final.gds``.
+
+- ``eco/revb.tcl`` repairs one mode per session, first ``func`` and then ``shift`` from the database that ``func`` wrote. Each session loads the slow and fast corners, takes the fill out, reads the SPEF and the mode's SDC with ``revb.sdc``, and runs repair_design with a 10% margin on slew and capacitance. In ``func`` it then repairs setup with 0.1 ns of margin, and in both modes hold with 0.03 ns. Pin swaps, gate cloning and buffer removal are left out, so the ECO only resizes cells and adds buffers.
+- Clock nets are dont_touch, and every register master is dont_use, so no clock sink changes its cell. Macros and pins cannot be changed by the resizer.
+- Every cell whose master and place are those of the base layout is LOCKED during detailed_placement, so only new and resized cells are legalized.
+- ``eco/route.tcl`` compares every cell with the base layout and takes the wires off each net on a cell that is new, resized, moved or has a new net on a pin. The block is routed globally again, detailed routing completes those nets while every other net keeps its wires, and antennas are repaired for up to three rounds. Fill is placed and the database and SDC are written as ``6_1_fill.odb`` and ``6_1_fill.sdc``.
+- The flow's final report and GDS are then made on the variant (``do-6_report do-gds``), and ``scripts/eco_counts.py`` counts the cells.
+
+Sign-off's extraction names some cells and nets with a plain ``/`` where the database escapes it. The base layout has 2,640 such nets (clock nets named after a clock gate in a hierarchy), and a first session found no parasitics for them (STA-1650). Each session therefore renames them as sign-off does while it reads the SPEF, and restores the names before it writes.
+
+We tried to time both modes in one session with OpenSTA's modes and scenes. That session read func hold at -1.78 ns and the safety outputs at -1.05 ns on the base layout, where sign-off reads both met, so the modes are repaired in turn.
+
+ECO size
+--------
+
+``scripts/eco_counts.py`` compares the ECO's final database with the base layout cell by cell, fill left out. It reports cells added, resized, moved and removed, and fails when the added and resized cells together exceed 8% of the base layout's cells. ``make eco-counts-selftest`` adds 9% of the base count as new buffers to a copy of the base layout (``tests/cases/eco_overgrown.py``) and expects the count to fail.
+
+Sign-off
+--------
+
+``signoff/lsc_revb.toml`` includes the locked limits and names revision B's SDC files for each mode. Its clock entries raise the hold uncertainty to 0.06 ns in both modes. The transition limit of 0.8 ns is only in ``revb.sdc``, because the locked limits already set ``timing.max_slew_ns`` to 1.2 ns and an including file cannot tighten it. The electrical check still applies the SDC's 0.8 ns, but the sdc check holds the SDC only to 1.2 ns.
+
+Its ``[frozen]`` table starts from ``build/lsc/final.odb`` and keeps ports, pins and their order, the outline, the clock tree, the logic and the placement, and the TopMetal1 layer with its vias, which carry only the grid.
+
+Two faults show that revision B is judged by its own targets: a copy whose ``revb.sdc`` keeps 40 ps of hold uncertainty, and a copy that keeps 1.2 ns of transition. Each must fail the sdc check.
+
+Trial on run r17's layout
+-------------------------
+
+The ECO was tried on the final layout of run r17 (the base revision's best routed layout, setup +0.013 ns at sign-off) with sign-off's extraction of it from that run. The sessions of ``make eco`` were run one by one with its commands (4 threads), on a copy of the checkout with a build folder of its own, followed by the flow's final report and GDS of the variant. No whole ``make eco`` was run. The func session ran before its clock nets were released at the end (the shift session releases them too). The routing session stopped twice and was run again after each fix: on a diode for a clock net that was still dont_touch (ODB-0373), and on the guides of the diodes' incremental global route (DRT-0352, now repaired with ``-allow_congestion``).
+
+.. code-block:: text
+
+   [INFO RSZ-0039] Resized 280 instances.
+   [INFO RSZ-0038] Inserted 165 buffers in 307 nets.
+   [INFO RSZ-0051] Resized 5 instances: 5 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0033] No hold violations found.
+   [INFO FLW-0970] shift: 877 cells new or changed against the base layout.
+   [INFO FLW-0971] Rerouting 3492 nets.
+   detailed route 0 violations; antennas: 46 nets, 106 diodes, then 2 nets, 4 diodes, then 0
+
+``make eco-counts`` on the result, against 83,322 base cells without fill:
+
+========================  =======
+Cells                     Count
+========================  =======
+added                     279 (169 buffers, 110 antenna diodes)
+resized                   291
+moved                     149, all of them resized
+removed                   0
+added or resized          570, 0.68% (limit 8%)
+========================  =======
+
+The figures below come from ``eco/figures.py``. Before the ECO it read run r17's layout with sign-off's extraction, and after it the ECO's layout with ``flow/extract.tcl``. Hold is with 60 ps of uncertainty in both columns. Before the ECO the setup figures equal sign-off's of run r17, and hold is exactly 20 ps under them.
+
+===========================  =================  =================
+Figure                       r17 layout         after the ECO
+===========================  =================  =================
+setup, func, slow / fast     +0.013 / +2.349    -1.043 / +2.414 ns
+setup TNS, func, slow        0                  -3.177 ns
+setup, shift, slow / fast    +1.997 / +5.489    +2.116 / +5.563 ns
+hold, func, slow / fast      +0.162 / +0.047    +0.118 / +0.004 ns
+hold, shift, slow / fast     +0.217 / +0.052    +0.245 / +0.043 ns
+nets over 0.8 ns, slow       212 of 82,624      25 of 82,793
+nets over 0.8 ns, fast       0                  1
+worst transition, slow       1.352 ns           1.846 ns
+worst transition, fast       0.604 ns           1.171 ns
+hold buffers                 1,225, 1.44%       1,225, 1.44%
+cell area                    1,388,638 um2      1,393,390 um2
+===========================  =================  =================
+
+The trial fails revision B. Hold is met with 60 ps in both modes at both corners, and the cell count is well inside its limit, but setup at the slow corner misses by 1.043 ns and 25 nets are still over 0.8 ns. The worst of them are TCM data inputs. repair_design split several of the nets that run down a column of four banks (``u_tcm/net34567`` and its neighbours) with ``sg13g2_buf_1`` cells (``fanout47459`` to ``fanout47461``), judged by placement estimates that do not see the detour around the banks. After routing, A_DIN[19] of bank 5 sees 1.846 ns, and ``u_tcm/net34533``, the net that the base revision's routed repair had buffered at its far pins, 1.738 ns. This is the failure of run r09 again, in a smaller form.
+
+Next steps:
+
+- keep repair_design away from the TCM data-input nets and give each far macro input a buffer of its own at the centre of its pins, as ``flow/route_repair.tcl`` does;
+- extract the routed result and repair again, which the base revision found worth 0.9 ns of setup in one round (run r17).
+
+Not run: ``signoff run signoff/lsc_revb.toml`` on the result (timing, electrical, frozen and the two faults). Whether the ``[frozen]`` table's clock tree and placement hold, and which names its failure prints, is therefore not known. The 149 resized cells that moved will need listing under ``except``, or the placement key must be dropped. That the fault with 1.2 ns of transition goes uncaught follows from the sdc check's bar of 1.2 ns and was not seen in a run.

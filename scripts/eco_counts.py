@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+
+import argparse
+import collections
+import json
+import os
+import re
+import subprocess
+import sys
+
+LIMIT = 0.08                      # cells added or resized, share of the base layout's cells
+FILL_OR_DECAP = re.compile(r"^sg13g2_(fill|decap)_")
+
+
+class CannotRun(Exception):
+    pass
+
+
+def cells(path):
+    import odb
+    if not os.path.exists(path):
+        raise CannotRun(f"database {path} not found")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    chip = db.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise CannotRun(f"{path} holds no block")
+    found = {}
+    for inst in chip.getBlock().getInsts():
+        master = inst.getMaster().getName()
+        if not FILL_OR_DECAP.match(master):
+            found[inst.getName()] = (master, tuple(inst.getLocation()), inst.getOrient())
+    if not found:
+        raise CannotRun(f"{path} holds no cells")
+    return found
+
+
+def run(args):
+    base = cells(args.base)
+    eco = cells(args.eco)
+    added = [name for name in eco if name not in base]
+    removed = [name for name in base if name not in eco]
+    kept = [name for name in eco if name in base]
+    resized = [name for name in kept if eco[name][0] != base[name][0]]
+    moved = [name for name in kept if eco[name][1:] != base[name][1:]]
+    moved_resized = [name for name in moved if eco[name][0] != base[name][0]]
+    share = (len(added) + len(resized)) / len(base)
+
+    print(f"Base: {args.base}, {len(base)} cells (fill left out)")
+    print(f"ECO: {args.eco}, {len(eco)} cells")
+    print(f"Added {len(added)}, resized {len(resized)}, moved {len(moved)} (of them resized {len(moved_resized)}), "
+          f"removed {len(removed)}")
+    for master, count in collections.Counter(eco[name][0] for name in added).most_common(8):
+        print(f"  added {count:5d} {master}")
+    for name in removed[:10]:
+        print(f"  removed {name} ({base[name][0]})")
+    print(f"FIGURE eco_cells_base {len(base)}")
+    print(f"FIGURE eco_cells_added {len(added)}")
+    print(f"FIGURE eco_cells_resized {len(resized)}")
+    print(f"FIGURE eco_cells_moved {len(moved)}")
+    print(f"FIGURE eco_cells_removed {len(removed)}")
+    print(f"FIGURE eco_changed_pct {100 * share:.2f}")
+    detail = f"{len(added) + len(resized)} cells added or resized, {share:.2%} of {len(base)}, limit {args.limit:.0%}"
+    if share > args.limit:
+        print(f"FAIL {detail}")
+        return 1
+    print(f"PASS {detail}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Count the cells that an ECO added, resized, moved and removed against the base layout. "
+                    "Exit 0 within the limit, 1 over it, 2 when the count cannot run.")
+    parser.add_argument("--base", required=True, help="base revision's final .odb")
+    parser.add_argument("--eco", required=True, help="ECO's final .odb")
+    parser.add_argument("--limit", type=float, default=LIMIT, help="share of the base cells that may be added or resized")
+    args = parser.parse_args(json.loads(os.environ["LSC_ECO_ARGS"]) if "LSC_ECO_ARGS" in os.environ else None)
+
+    # The odb module exists only inside openroad, so the script runs itself there.
+    try:
+        import odb  # noqa: F401
+    except ImportError:
+        env = dict(os.environ, LSC_ECO_ARGS=json.dumps(sys.argv[1:]))
+        try:
+            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-python", "-exit", os.path.abspath(__file__)],
+                                    env=env, timeout=1800)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            print(f"eco_counts: cannot run openroad: {error}")
+            sys.exit(2)
+        sys.exit(result.returncode if result.returncode in (0, 1) else 2)
+
+    try:
+        code = run(args)
+    except CannotRun as error:
+        print(f"eco_counts: cannot run: {error}")
+        code = 2
+    except Exception as error:
+        print(f"eco_counts: crashed: {type(error).__name__}: {error}")
+        code = 2
+    sys.stdout.flush()
+    os._exit(code)
+
+
+if __name__ == "__main__":
+    main()

@@ -36,4 +36,6 @@ r18    9d0e500     flops moved, feeds (t18)      grt        \         \         
 r18    9d0e500     feeds only, density 0.60      grt        \         \         \        0         \      \            \
 r18    9d0e500     feeds only, density 0.50      grt        \         \         \        0         \      \            \
 r18    556aadd     t18a, tree fixes              cts        stopped   \         \        \         \      \            \
+r20    556aadd     tree fixes, density 0.50      grt        -0.79     -145.3    \        0         \      \            \
+r19    85ae3b4     make signoff, empty build     grt        -0.62     -21.35    \        0         \      \            \
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

@@ -79,10 +79,9 @@ model-trace: $(BENCH_BINARY)
 	  name=$${run%%:*}; \
 	  case " $(TRACE_RUNS) " in *" $$name "*) ;; *) continue ;; esac; \
 	  args=$$(echo $${run#*:} | sed 's/+/ +/g'); \
-	  rm -f $(TRACE_DIR)/$$name.trace; \
-	  $(BENCH_BINARY) +verilator+seed+1 $$args +period_ns=$(PERIOD_NS) +trace=$(TRACE_DIR)/$$name.trace \
-	    > $(TRACE_DIR)/$$name.log 2>&1; \
+	  $(BENCH_BINARY) +verilator+seed+1 $$args +period_ns=$(PERIOD_NS) +trace > $(TRACE_DIR)/$$name.log 2>&1; \
 	  grep -qx 'BENCH PASS' $(TRACE_DIR)/$$name.log || { echo "$$name: bench run did not pass"; status=1; }; \
+	  sed -n 's/^TRACE //p' $(TRACE_DIR)/$$name.log > $(TRACE_DIR)/$$name.trace; \
 	  $(PYTHON) model/lsc_model.py replay $(TRACE_DIR)/$$name.trace || status=1; \
 	done; \
 	exit $$status

@@ -539,6 +539,10 @@ def replay(path):
     counts = run.counts
     print(f"{path}: {counts['records']} records, {counts['loads']} loads ({counts['judged']} judged), "
           f"{counts['commits']} commits, {counts['rollbacks']} rollbacks")
+    # A trace without records means the bench wrote none, which proves nothing.
+    if counts['records'] == 0:
+        print("trace replay: FAIL, no records in the trace")
+        return False
     print("trace replay: PASS")
     return True
 

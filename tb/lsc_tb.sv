@@ -100,7 +100,7 @@ module lsc_tb;
   int    cycle = 0;
   int    errors = 0;
   bit    monitor_on = 1'b0;
-  int    trace_file = 0;             // +trace=FILE: records, loads and outcomes for the Python model
+  bit    trace_on = 1'b0;            // +trace: TRACE lines of records, loads and outcomes for the Python model
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -960,12 +960,12 @@ module lsc_tb;
 
     for (int x = 0; x < 2; x++)
       if (ld_rvalid[x]) begin
-        if (trace_file != 0)
-          $fwrite(trace_file, "V %0d %0d %08x %0d\n", cycle, x, ld_rdata[x], ld_rerr[x]);
+        if (trace_on)
+          $display("TRACE V %0d %0d %08x %0d", cycle, x, ld_rdata[x], ld_rerr[x]);
         load_answered(x);
       end
-    if (trace_file != 0 && (sm_commit || sm_mismatch || sm_protocol))
-      $fwrite(trace_file, "S %0d %0d %0d %0d\n", cycle, sm_commit, sm_mismatch, sm_protocol);
+    if (trace_on && (sm_commit || sm_mismatch || sm_protocol))
+      $display("TRACE S %0d %0d %0d %0d", cycle, sm_commit, sm_mismatch, sm_protocol);
 
     // A commit and a rollback in one cycle leave the retry count at 1, so the commit goes first.
     if (sm_commit)
@@ -1117,8 +1117,8 @@ module lsc_tb;
     // Loads are ordered ahead of stores of the same cycle.
     for (int x = 0; x < 2; x++)
       if (load_fire[x]) begin
-        if (trace_file != 0)
-          $fwrite(trace_file, "L %0d %0d %03x\n", cycle, x, ld_addr[x]);
+        if (trace_on)
+          $display("TRACE L %0d %0d %03x", cycle, x, ld_addr[x]);
         load_issued(x, ld_addr[x]);
         load_log[x].push_back(cycle);
         void'(load_queue[x].pop_front());
@@ -1132,8 +1132,8 @@ module lsc_tb;
     for (int pass = 0; pass < 2; pass++)
       for (int x = 0; x < 2; x++)
         if (record_fire[x] && (pass == 0) == closing[x]) begin
-          if (trace_file != 0)
-            $fwrite(trace_file, "R %0d %0d %014x\n", cycle, x, rec_data[x]);
+          if (trace_on)
+            $display("TRACE R %0d %0d %014x", cycle, x, rec_data[x]);
           record_accepted(x, rec_data[x], record_flag[x][0]);
           record_log[x].push_back(cycle);
           void'(record_queue[x].pop_front());
@@ -1253,8 +1253,8 @@ module lsc_tb;
   endtask
 
   task automatic reg_written(logic [7:0] index, logic [31:0] value);
-    if (trace_file != 0)
-      $fwrite(trace_file, "W %0d %02x %08x\n", cycle, index, value);
+    if (trace_on)
+      $display("TRACE W %0d %02x %08x", cycle, index, value);
     case (index)
       REG_REGION:        region = value[6:0];
       REG_CANON_LEN:     canon_len = value[7:0];
@@ -1503,8 +1503,8 @@ module lsc_tb;
     rst_n = 1'b0;
     reset_start = cycle;
     in_reset = 1'b1;
-    if (trace_file != 0)
-      $fwrite(trace_file, "X %0d\n", cycle);
+    if (trace_on)
+      $display("TRACE X %0d", cycle);
     model_reset();
     repeat (length) @(negedge clk);
     #(clk_period_ns / 4.0);
@@ -3734,14 +3734,7 @@ module lsc_tb;
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    begin
-      string trace_name;
-      if ($value$plusargs("trace=%s", trace_name)) begin
-        trace_file = $fopen(trace_name, "w");
-        if (trace_file == 0)
-          fail($sformatf("cannot write the trace %s", trace_name));
-      end
-    end
+    trace_on = $test$plusargs("trace");
     $display("INFO test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period_ns);
 
     both_resets(6, 4);
@@ -3759,8 +3752,6 @@ module lsc_tb;
 
     stop_loads();
     wait_quiet(20);
-    if (trace_file != 0)
-      $fclose(trace_file);
     if (errors == 0)
       $display("BENCH PASS");
     else

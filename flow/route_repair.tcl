@@ -151,16 +151,38 @@ set_dont_touch [get_cells -quiet [lmap inst $locked { $inst getName }]]
 # incremental global route is open, and stopped there on the layout of run r13
 # (RSZ-0074, GRT-0703), so the repair runs on placement estimates alone and
 # the block is routed globally again after it.
-repair_design -slew_margin 20 -cap_margin 20
 
 # MENDING ROUND
 # The antenna diodes of the first round load nets that repair_design had
 # already sized. In run r17 they took 11 loads of a TCM fanout net to 1.352 ns
 # at the slow corner, against 1.2 ns. A second round reads the first round's
-# layout and extraction, diodes included, and repairs only slew and
-# capacitance, so it reroutes only the nets that this changes. The macro pin
-# buffers below are placed in both rounds where they are needed.
+# layout and extraction, diodes included, and repairs slew and capacitance on
+# the nets that are over their limits there, and on no other net. A second
+# round that repaired every net with a margin rerouted 4,210 nets on the
+# layout of run r17 and took setup from +0.013 to -0.072 ns.
 set full_repair [expr { ![info exists ::env(LSC_REPAIR_DESIGN_ONLY)] }]
+if { $full_repair } {
+  repair_design -slew_margin 20 -cap_margin 20
+} else {
+  with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
+  set mend_nets {}
+  foreach line [split $violators "\n"] {
+    if { [regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line found pin_name] } {
+      set pin [get_pins -quiet $pin_name]
+      if { $pin ne "" } {
+        lappend mend_nets [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+  }
+  set mend_nets [lsort -unique $mend_nets]
+  utl::info FLW 948 "[llength $mend_nets] nets over their slew or capacitance limit."
+  set_dont_touch [get_nets -hierarchical *]
+  foreach net_name $mend_nets {
+    unset_dont_touch [get_nets $net_name]
+  }
+  repair_design -slew_margin 20 -cap_margin 20
+  unset_dont_touch [get_nets -hierarchical *]
+}
 
 # MACRO INPUT SLEW
 # The repair sees only the slow corner, but the macros' Liberty limit on their

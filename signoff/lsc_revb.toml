@@ -1,5 +1,5 @@
 include = ["signoff/lsc.limits.toml", "signoff/lsc.power.toml"]
-name = "lsc-revb"
+name = "lsc_revb"
 design = "design.json"
 
 [files]

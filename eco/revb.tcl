@@ -87,6 +87,12 @@ foreach library [[ord::get_db] getLibs] {
 }
 set_dont_use [get_lib_cells $register_masters]
 
+# The repeaters drive wires that are routed around the macro columns, which
+# the placement estimate does not see. On run r17's layout repair_design split
+# TCM data-input nets with sg13g2_buf_1 cells that read up to 1.846 ns once
+# routed, so the weakest buffer is left out.
+set_dont_use [get_lib_cells sg13g2_buf_1]
+
 # REPAIR
 # The slew margin of 10% (0.72 ns) covers the difference between the
 # placement estimate of a changed net and its extraction after routing.

@@ -66,4 +66,14 @@ File                View
 ``lsc.limits.toml`` the specification's limits
 ==================  ============================================================
 
-Revision B's views are not written yet, because its ECO has not been run.
+``make views-revb`` writes the same set for revision B into ``build/lsc/views_revb/``, from the ECO's layout (variant ``base_revb``). Its SDC files append ``constraints/revb.sdc`` to each mode, and its folder holds both ``lsc.limits.toml`` and ``lsc_revb.toml``.
+
+Revision B
+----------
+
+Revision B is the next stepping's version of the block, for the automotive mission profile. It is the base layout after a hold and transition ECO (``make eco``), with two tighter targets: 60 ps of hold uncertainty at the slow and fast corners in both modes, and 0.8 ns of maximum transition on core nets. Everything else is the base revision's.
+
+- Frozen: the outline, the pins and their order, the macros, the power grid (TopMetal1 and its vias) and the clock tree. No logic changes.
+- Changed: cell sizes, and added buffers and hold cells, at most 8% of the base layout's instances (``make eco-counts``). Their nets are routed again, and antenna diodes may be added.
+- The timing models of revision B differ from the base revision's in the cells' delays only. The clock latency to the registers and the pin positions are the base revision's, so a chip that was closed on the base views needs no floorplan or clock change for revision B.
+- Chip integration times revision B with 60 ps of hold uncertainty on the block's ports as well, and takes the revision B views, not the base ones, for that stepping.

@@ -62,9 +62,12 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 15 minutes on 4 threads): signoff on lock, design, bench, coverage and mutants, the four-state check and its self-test, the flow through global placement, the flow gate on the floorplan, `signoff run --early` on the placed database, and the floorplan check with its self-tests |
+| `make ci` | the test command (about 15 minutes on 4 threads): signoff on lock, design, bench, coverage and mutants, the four-state check and its self-test, the model replay, the queue proof and the mutant copies with their self-tests, the flow through global placement, the flow gate on the floorplan, `signoff run --early` on the placed database, and the floorplan check with its self-tests |
 | `make signoff` | the whole rebuild from an empty `build/` to GDS, the routed repair, the hand-off views, the project's own checks with their self-tests, and `signoff run signoff/lsc.toml --record`, which writes `runs/signoff.csv`; fails on an own check that is not listed in `signoff/pending` |
 | `make bench` | every testbench run with Verilator |
+| `make model-trace` | every bench run without error injection writes a trace, and the Python reference model replays it and stops at the first outcome that differs (`make model-trace-selftest` must catch an altered trace) |
+| `make formal` | SBY proof (abc pdr) of the closed-interval queue of both lanes (`make formal-selftest` must fail on a copy without the hold of interval k+2) |
+| `make bench-mutants` | the bench on RTL copies with one control mutant each (`tests/cases/mutant_*.sed`), each of which must fail |
 | `make xsim` | four-state simulation in Icarus: no control output unknown after reset |
 | `make scan-sim` | scan shift through all eight chains of the final netlist |
 | `make checks` | clock-tree slew at every clock-tree pin for each mode and corner, TopMetal2 spacing, utilization, hold-buffer share, pin sides, revision B figures |
@@ -77,7 +80,17 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 
 ## Hand-off views
 
-`make views` writes `lsc.gds`, `lsc.lef`, `lsc_slow.lib` and `lsc_fast.lib` (one corner per session), `lsc.v`, `lsc.spef`, `lsc_func.sdc`, `lsc_shift.sdc` and `lsc.limits.toml` (see Integration notes, Hand-off views). Revision B's views do not exist yet.
+Each revision's views go into a folder of its own (see Integration notes, Hand-off views):
+
+| File | Base revision (`make views`, `build/lsc/views/`) | Revision B (`make views-revb`, `build/lsc/views_revb/`) |
+|---|---|---|
+| layout | `lsc.gds` | `lsc.gds` |
+| abstract | `lsc.lef` | `lsc.lef` |
+| timing models, one corner per session | `lsc_slow.lib`, `lsc_fast.lib` | `lsc_slow.lib`, `lsc_fast.lib` |
+| netlist | `lsc.v` | `lsc.v` |
+| parasitics | `lsc.spef` | `lsc.spef` |
+| constraints by mode | `lsc_func.sdc`, `lsc_shift.sdc` | the same with `constraints/revb.sdc` appended |
+| limits | `lsc.limits.toml` | `lsc.limits.toml`, `lsc_revb.toml` |
 
 ## Documents
 
@@ -95,5 +108,5 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 - The clock tree of `clk` has a skew of 0.673 ns at the slow corner in run r17 (0.411 ns in r13), and the reg_clk root buffer drove 16 leaf buffers after the tree builder in run r15, which the routed repair mends with a copy of the root. Neither was traced to its cause in the tree stage.
 - Revision B has not been started, and placement density leaves it little room (98.3% in the densest 50 um bin, run r17).
 - The size is about twice the 31,000 instances of the requirements even at the smallest accepted depth (run r01); the size check passes against its locked limit of 62,000.
-- The else arm at the closing of a third interval (`rtl/lsc_lane.sv`, 2'b11 arm of the marker and decision queue) is not reached, and control mutant 109 of an earlier draw survived there. Reasoning from the RTL says neither can be reached from the ports, because that queue holds exactly one closed interval whenever a marker and a commit meet; no proof was run.
+- The else arm at the closing of a third interval (`rtl/lsc_lane.sv`, 2'b11 arm of the marker and decision queue) is proved unreachable. `make formal` (abc pdr, 14 s, RTL of commit 9d0e500) shows from reset, with every other input free, that in both lanes a marker and a commit meet only with one closed interval, that the queue never holds more than two, and that its second end equals the write pointer while it holds two. Control mutant 109 of an earlier draw survived there. An RTL copy of it fails 9 of 12 bench runs where it acts on the first end of the queue, and where it acts on the second end the proved invariants show that it changes no output. No netlist equivalence check was run for that mutant.
 - `equiv` and `rtl` compare with `scan_en` and `test_mode` at 0 only; scan is covered by `make scan-sim`. The SRAM macros are black boxes to LVS.

@@ -2,49 +2,52 @@
 
 Santolina-LSC is the lockstep checker partition of a safety microcontroller. Two cores with different instruction sets run each control task, and this block compares their stores, block-ID signatures and state frames interval by interval before one copy is written into the shared 8 KB data TCM. On a mismatch both cores are rolled back to the last verified point. The block, `lsc`, is implemented flat in IHP SG13G2 at 133 MHz at the slow corner, with 14 SRAM macros.
 
-![Final layout, run r17](runs/r17_macro_inputs/final.png)
+![Final layout, run r19: the 14 SRAM macros in blue, standard cells in grey, Metal5 and TopMetal1 straps](runs/r19_clean/final.png)
 
-The design is **not signed off**. Run r15 rebuilt the RTL of commit 6efe5ec with the flow of commit f288d20 from an empty `build/` through scan insertion, the clock trees, routing and GDS, and `make signoff` ran as one command to its verdict: `SIGNOFF OPEN`, with 26 checks passing and slack and electrical open. The routed repair then joined `make signoff` (`make repair`, commit ba80a74), and run r17 took r15's layout through it and through every later step of `make signoff` by hand. Setup and hold are met at every corner in both modes (setup +13 ps at the slow corner), and DRC, LVS, antennas, routing, clocks, the power grid, IR drop, equivalence, crossings and the gate-level bench pass. Electrical stays open: 11 pins of one TCM fanout net over the 1.2 ns slew limit, two TCM data inputs slightly over their own limit at the typical and fast corners, and 2 TCM data outputs over 64 fF. The run's verdict was `SIGNOFF FAIL` only because `signoff/pending` still listed the slack miss of run r16; that row is gone. Each remaining miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**, and no release has been made. Run r19 rebuilt the design from an empty `build/` with `make signoff` (started at commit 85ae3b4; its routed repair and bench are those of commit 4348522, see `runs/r19_clean/record.rst`) and ended in `SIGNOFF OPEN`: 26 checks pass, DRC, LVS, antennas, IR drop, equivalence, crossings, the gate-level bench, coverage, mutants and the goals among them, and two stay open. Setup misses by 44 ps at one endpoint of lane A's coalescing buffer and hold by 15 ps at two endpoints of a log macro's read address, and two TCM data outputs carry 67 and 69 fF against 64 fF. Each miss stands in `signoff/pending` with its figure and cause. Revision B (the hold and transition ECO) exists as a script, `make eco`, with its own sign-off configuration, but it has not met its targets on any layout yet and its sign-off has not been run.
 
 ## Targets and results
 
-Figures are from run r17 (RTL of commit 6efe5ec, the layout of run r15 repaired as `make repair` of commit ba80a74 does, see `runs/r17_macro_inputs/record.rst`), as judged by `signoff run signoff/lsc.toml` on the repaired layout, unless a project script is named.
+Base revision: figures are from run r19, as judged by `signoff run signoff/lsc.toml` on the repaired layout, unless a project script is named. Revision B: figures are from `make eco` and `make eco-figures` on r19's layout, unless marked as from the trial on run r17's layout; `signoff run signoff/lsc_revb.toml` was not run.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Record rate, both cores loading every cycle | 100% | 100% | bench `test=workload` |
-| Load latency without contention | 5 cycles | 5 | bench `test=workload` |
-| Decision latency after the later marker | 6 cycles | 5 | bench `test=workload` |
-| Commit overhead over n full-word stores | n + 6 | n + 5 | bench `test=workload` |
-| Setup at 7.518 ns, func | 0 | slow +0.013 ns, typical +1.793, fast +2.349 | signoff `slack` |
-| Setup at 40 ns, shift | 0 | slow +1.997 ns, typical +4.271, fast +5.489 | signoff `slack` |
-| Hold, func, 40 ps uncertainty | 0 | slow +0.182 ns, typical +0.117, fast +0.067 | signoff `slack` |
-| Hold, shift | 0 | slow +0.237 ns, typical +0.138, fast +0.072 | signoff `slack` |
-| Port budgets (cores 3.4/3.0 ns, safety manager 4.1 ns, register port 8 ns) | as stated | met; port skew 0.186 ns against 0.5 | signoff `slack`, `clocks`, `sdc` |
-| Maximum transition on core nets | 1.2 ns | 11 pins over at the slow corner (one TCM fanout net, 1.352 ns); 2 TCM data inputs over their own Liberty limit at the typical and 4 at the fast corner; 2 TCM data outputs over 64 fF | signoff `electrical` |
-| Clock slew (sign-off) | 150 ps | 100.4 ps, no pin over | signoff `clocks` |
-| Clock-tree slew at every tree pin, both modes and corners | 0.8 ns | 0.494 ns, no pin over | `make check-clock` |
-| Clock insertion and skew, clk | \ | slow 2.102 to 2.775 ns (skew 0.673), fast 0.953 to 1.464 ns (0.511) | `make check-clock` |
-| Utilization (cells and macros over core) | 56% | 57.17% | signoff `placement`, `make check-final` |
-| Outline | 1.6:1 | core 2,664.00 x 1,663.20 um (1.602:1), die 2,684.16 x 1,685.88 um | signoff `placement` |
-| Cell and macro area | \ | 1,388,638 um2 of cells (83,308 placed), 1,144,399 um2 of macros | signoff `placement` |
-| Pin sides | A west, B east, register port and fault outputs south | 316 signal ports on their edges | `make check-final` |
-| Layers | signals Metal1 to Metal5, no TopMetal2 | routing passes with Metal5 on top, 0 TopMetal2 shapes | signoff `routing`, `make check-tm2` |
-| Static IR drop per rail, fed at the assumed chip TopMetal2 crossings | 3% | VDD 0.08% (0.96 mV), VSS 0.07% (0.83 mV) at 110.6 mW | signoff `ir`, `power` |
-| Hold buffers | under 10% of cell area | 1,225 buffers, 1.44% | `make check-final` |
-| DRC (kit deck, no waiver) | 0 | 0 | signoff `drc` |
-| LVS, antennas, routing | clean | pass, pass, 0 router violations | signoff `lvs`, `antenna`, `routing` |
-| Scan | 7 equal clk chains and 1 reg_clk chain | 1,318 or 1,319 flops in each clk chain and 79, all eight shift correctly | `make scan-sim` |
-| No control output unknown after reset | none | none | `make xsim` |
-| Size | about 31,000 instances | 59,804 cells after synthesis (9,307 flops) at depth 40 | signoff `size` |
-| Coalescing buffer depth | 40 to 56 | 40 | run r01 |
-| Coverage | 90% lines and branches | lines 100%, branches 99.73% | signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 control | 100%, 100% | signoff `mutants` |
-| Revision B: nets over 0.8 ns, slow corner | \ | 83 of 82,624 | `make revb-figures` |
-| Revision B: endpoints with fast-corner hold slack under 20 ps | \ | none in func or shift | `make revb-figures` |
-| Revision B: placement density headroom | about 70% in every 50 um bin | 98.3% at most, 222 of 1,453 bins over 70% | `make revb-figures` |
+| Target | Limit (base / revision B) | Base revision, run r19 | Revision B | Source |
+|---|---|---|---|---|
+| Record rate, both cores loading every cycle | 100% | 100% | same RTL | bench `test=workload` |
+| Load latency without contention | 5 cycles | 5 | same RTL | bench `test=workload` |
+| Decision latency after the later marker | 6 cycles | 5 | same RTL | bench `test=workload` |
+| Commit overhead over n full-word stores | n + 6 | n + 5 | same RTL | bench `test=workload` |
+| Setup at 7.518 ns, func | 0 | slow **-0.044 ns** (1 endpoint), typical +1.901, fast +2.422 | slow **-0.267 ns**, fast +2.389 (trial on r17) | signoff `slack`; `make eco-figures` |
+| Setup at 40 ns, shift | 0 | slow +1.899 ns, typical +4.172, fast +5.437 | slow +2.119 ns, fast +5.564 (trial on r17) | signoff `slack`; `make eco-figures` |
+| Hold, func | 0, with 40 ps / 60 ps uncertainty | slow +0.209 ns, typical +0.116, fast **-0.015** (2 endpoints) | slow +0.162 ns, fast +0.034 (trial on r17) | signoff `slack`; `make eco-figures` |
+| Hold, shift | 0, with 40 ps / 60 ps uncertainty | slow +0.209 ns, typical +0.126, fast +0.069 | slow +0.246 ns, fast +0.043 (trial on r17) | signoff `slack`; `make eco-figures` |
+| Port budgets (cores 3.4/3.0 ns, safety manager 4.1 ns, register port 8 ns) | as stated | met; port skew 0.208 ns against 0.5 | not run | signoff `slack`, `clocks`, `sdc` |
+| Maximum transition on core nets | 1.2 ns / 0.8 ns | no pin over at any corner, macro inputs included | **30 nets over 0.8 ns**, worst 1.340 ns (trial on r17) | signoff `electrical`; `make eco-figures` |
+| Capacitance | Liberty limits | **2 TCM outputs over 64 fF** (69.2 and 67.1 fF) | not run | signoff `electrical` |
+| Clock slew (sign-off) | 150 ps | 77.6 ps, no pin over | frozen tree | signoff `clocks` |
+| Clock-tree slew at every tree pin, both modes and corners | 0.8 ns | 0.457 ns, no pin over | frozen tree | `make check-clock` |
+| Clock insertion and skew, clk | \ | slow 2.206 to 2.733 ns (skew 0.527), fast 1.027 to 1.416 ns (0.389) | frozen tree | `make check-clock` |
+| Clock insertion and skew, reg_clk | \ | slow 0.349 to 0.374 ns (skew 0.025) | frozen tree | `make check-clock` |
+| Utilization (cells and macros over core) | 56% | 57.27% | not measured | signoff `placement`, `make check-final` |
+| Outline | 1.6:1, die at most 4,618,000 um2 | core 2,665.92 x 1,666.98 um (1.599:1), die 2,686.08 x 1,689.66 um (4,538,562 um2) | frozen | signoff `placement`, `goals` |
+| Cell and macro area | \ | 1,400,479 um2 of cells (84,261 placed), 1,144,399 um2 of macros | not measured | signoff `placement` |
+| Pin sides | A west, B east, register port and fault outputs south | 316 signal ports on their edges | frozen | `make check-final` |
+| Layers | signals Metal1 to Metal5, no TopMetal2 | routing passes with Metal5 on top, 0 TopMetal2 shapes | not run | signoff `routing`, `make check-tm2` |
+| Static IR drop per rail, fed at the assumed chip TopMetal2 crossings | 3% | VDD 0.09% (1.09 mV), VSS 0.11% (1.38 mV) at 111.2 mW | not run | signoff `ir`, `power` |
+| Hold buffers | under 10% of cell area | 1,190 buffers, 1.39% | slow +0.162 ns, fast +0.034 (trial on r17)BUF | `make check-final` |
+| ECO size | at most 8% of instances added or resized | \ | 554 cells, 0.66% (trial on r17) | `make eco-counts` |
+| DRC (kit deck, no waiver) | 0 | 0 | not run | signoff `drc` |
+| LVS, antennas, routing | clean | pass, pass, 0 router violations | not run | signoff `lvs`, `antenna`, `routing` |
+| Scan | 7 equal clk chains and 1 reg_clk chain | 1,319 or 1,320 flops in each clk chain and 79, all eight shift correctly | not run | `make scan-sim` |
+| No control output unknown after reset | none | none | same RTL | `make xsim` |
+| Size | about 31,000 instances | 60,533 cells after synthesis at depth 40 | same RTL | signoff `size` |
+| Coalescing buffer depth | 40 to 56 | 40 | same RTL | run r01 |
+| Coverage | 90% lines and branches | lines 100%, branches 99.73% | same RTL | signoff `coverage` |
+| Mutants | 85% of 30, 70% of 20 control | 100%, 100% | same RTL | signoff `mutants` |
+| Revision B readiness: nets over 0.8 ns, slow corner | \ | 74 of 83,741 | \ | `make revb-figures` |
+| Revision B readiness: endpoints with fast-corner hold slack under 20 ps | \ | 5 in func (worst -0.025 ns), none in shift | \ | `make revb-figures` |
+| Revision B readiness: placement density headroom | about 70% in every 50 um bin | 98.7% at most, 254 of 1,449 bins over 70%, 193 of them in the coalescing buffers | \ | `make revb-figures` |
 
-The limits are the specification's, in `signoff/lsc.limits.toml`. Revision B (hold uncertainty 60 ps, maximum transition 0.8 ns) has not been started; its readiness figures are in the table.
+The limits are the specification's, in `signoff/lsc.limits.toml`. The latency goals name the figures that the bench prints (`bench_load_latency_cycles` and the others). Until run r17 the limits named `bench_max_load_latency_cycles` and the like, which the bench never printed; sign-off's report of r17 shows that it derives a maximum and a minimum from each printed figure (marked as not recorded) and judged the goals on those, so no goal passed without a figure.
 
 ## RTL freeze
 
@@ -63,7 +66,7 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (about 15 minutes on 4 threads): signoff on lock, design, bench, coverage and mutants, the four-state check and its self-test, the model replay, the queue proof and the mutant copies with their self-tests, the flow through global placement, the flow gate on the floorplan, `signoff run --early` on the placed database, and the floorplan check with its self-tests |
-| `make signoff` | the whole rebuild from an empty `build/` to GDS, the routed repair, the hand-off views, the project's own checks with their self-tests, and `signoff run signoff/lsc.toml --record`, which writes `runs/signoff.csv`; fails on an own check that is not listed in `signoff/pending` |
+| `make signoff` | the whole rebuild from an empty `build/` to GDS, the routed repair, the hand-off views, the project's own checks with their self-tests and `signoff run signoff/lsc.toml --record` (which writes `runs/signoff.csv`), then revision B: `make eco`, its views, its own checks and `signoff run signoff/lsc_revb.toml`; fails on an own check that is not listed in `signoff/pending` |
 | `make bench` | every testbench run with Verilator |
 | `make model-trace` | every bench run without error injection writes a trace, and the Python reference model replays it and stops at the first outcome that differs (`make model-trace-selftest` must catch an altered trace) |
 | `make formal` | SBY proof (abc pdr) of the closed-interval queue of both lanes (`make formal-selftest` must fail on a copy without the hold of interval k+2) |
@@ -73,6 +76,9 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 | `make checks` | clock-tree slew at every clock-tree pin for each mode and corner, TopMetal2 spacing, utilization, hold-buffer share, pin sides, revision B figures |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `repair` | flow stages into `build/lsc`, each from the previous stage's database; `repair` writes the variant `base_repair` and points `build/lsc/final.*` at it |
 | `make views` | hand-off views of the final layout into `build/lsc/views/` |
+| `make eco` | revision B: hold and transition repair on the base revision's routed layout with sign-off's extraction, one mode a session, changed nets routed again, GDS into the variant `base_revb` |
+| `make eco-counts`, `make eco-figures` | cells added, resized and moved against the base layout (fails over 8%, with a self-test), and revision B's setup, hold and transition at both corners in both modes |
+| `make views-revb` | revision B's hand-off views into `build/lsc/views_revb/` |
 | `make power-sources` | writes `signoff/lsc.power.toml`, the IR-drop feed points (generated, committed) |
 | `make model` | the Murphi models (outside CI) |
 
@@ -103,10 +109,12 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 
 ## Open
 
-- Slew and capacitance (`signoff/pending`, lsc:electrical), run r17: 11 pins of one TCM fanout net over 1.2 ns at the slow corner (worst 1.352 ns), the net being one that the routed repair added and that antenna diodes load further; TCM data input A_DIN[17] of banks 4 and 5 at 0.487 ns against 0.476 ns at the typical corner and 0.394 ns against 0.38 ns at the fast corner; 2 TCM data outputs over 64 fF (worst 67.6 fF), whose capture flops stand about 100 um from the pin.
-- `make signoff` ran from an empty `build/` to its verdict in run r15, at commit 23d7cd8, before the routed repair joined it. Runs r16 and r17 ran the repair and every later step of `make signoff` on r15's layout by hand; a whole `make signoff` from an empty `build/` at a commit with the repair has not been run, and the repair's figures come from that one layout.
-- The clock tree of `clk` has a skew of 0.673 ns at the slow corner in run r17 (0.411 ns in r13), and the reg_clk root buffer drove 16 leaf buffers after the tree builder in run r15, which the routed repair mends with a copy of the root. Neither was traced to its cause in the tree stage.
-- Revision B has not been started, and placement density leaves it little room (98.3% in the densest 50 um bin, run r17).
+- Setup and hold (`signoff/pending`, lsc:slack), run r19: setup -0.044 ns at `u_lane_a/u_coal_buf/class_has[8]` and hold -0.015 ns at two fast-corner endpoints of `u_lane_a/u_log_hi` B_ADDR. The routed repair's second round had no timing repair, and its reroute of 2,357 nets moved both. The mending round now also repairs setup and hold where they fail; it has not been part of a whole `make signoff`.
+- Capacitance (`signoff/pending`, lsc:electrical), run r19: two TCM data outputs at 69.2 and 67.1 fF against 64 fF. The repair buffers an output by its load before the reroute, and these nets were rerouted afterwards. Moving every capture flop beside its pin at placement overflowed global routing in 906 gcells (run r18) and was undone.
+- Clock tree: `clk` skew is 0.527 ns at the slow corner in run r19 (0.673 ns in r17), with no skew target of its own. The reg_clk root still drives 16 leaf buffers after the tree builder (its registers lie within 190 x 95 um, so no branch is longer than `CTS_BUF_DISTANCE`), and the routed repair mends it with a copy. Tree fixes that took the tree stage's skew to 0.268 ns and the root to 2 loads cost setup at global route together with a lower placement density (run r20), and are not in the flow.
+- Density headroom for revision B: 98.7% in the densest 50 um bin and 254 of 1,449 bins over 70% in run r19, mostly in the two coalescing buffers. A placement density of 0.50 kept the densest placed bin at 61.9% but cost setup at global route (runs r18 and r20).
+- Revision B (`signoff/pending`, lsc_revb and eco-figures): `make eco` runs on the routed base layout and stays far inside its 8% limit, and hold with 60 ps is met, but setup and the 0.8 ns transition are not met on any layout yet; `signoff run signoff/lsc_revb.toml` has not been run. The locked limits hold `timing.max_slew_ns` at 1.2 ns and sign-off refuses another value in an including configuration, so sign-off cannot judge revision B's 0.8 ns; `make eco-figures` counts the nets over 0.8 ns in its place (a `tool:` row in `signoff/pending`).
+- Run r19 is the whole `make signoff`, but its clone moved from commit 85ae3b4 to 4348522 while it routed, so its routed repair and bench came from the later commit, and its recipes did not yet run revision B.
 - The size is about twice the 31,000 instances of the requirements even at the smallest accepted depth (run r01); the size check passes against its locked limit of 62,000.
 - The else arm at the closing of a third interval (`rtl/lsc_lane.sv`, 2'b11 arm of the marker and decision queue) is proved unreachable. `make formal` (abc pdr, 14 s, RTL of commit 9d0e500) shows from reset, with every other input free, that in both lanes a marker and a commit meet only with one closed interval, that the queue never holds more than two, and that its second end equals the write pointer while it holds two. Control mutant 109 of an earlier draw survived there. An RTL copy of it fails 9 of 12 bench runs where it acts on the first end of the queue, and where it acts on the second end the proved invariants show that it changes no output. No netlist equivalence check was run for that mutant.
 - `equiv` and `rtl` compare with `scan_en` and `test_mode` at 0 only; scan is covered by `make scan-sim`. The SRAM macros are black boxes to LVS.

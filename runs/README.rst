@@ -38,4 +38,5 @@ r18    9d0e500     feeds only, density 0.50      grt        \         \         
 r18    556aadd     t18a, tree fixes              cts        stopped   \         \        \         \      \            \
 r20    556aadd     tree fixes, density 0.50      grt        -0.79     -145.3    \        0         \      \            \
 r19    85ae3b4     make signoff, empty build     grt        -0.62     -21.35    \        0         \      \            \
+r19    4348522     (same run, repaired)          final      -0.044    -0.044    -0.015   0         0      1,400,479    57.27%
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

@@ -157,7 +157,8 @@ set_dont_touch [get_cells -quiet [lmap inst $locked { $inst getName }]]
 # already sized. In run r17 they took 11 loads of a TCM fanout net to 1.352 ns
 # at the slow corner, against 1.2 ns. A second round reads the first round's
 # layout and extraction, diodes included, and repairs slew and capacitance on
-# the nets that are over their limits there, and on no other net. A second
+# the nets that are over their limits there, and on no other net, then setup
+# and hold where they fail, and the macro pins at their own limits. A second
 # round that repaired every net with a margin rerouted 4,210 nets on the
 # layout of run r17 and took setup from +0.013 to -0.072 ns.
 set full_repair [expr { ![info exists ::env(LSC_REPAIR_DESIGN_ONLY)] }]
@@ -190,7 +191,7 @@ if { $full_repair } {
 # fast). In run r17 a TCM data input that passed 0.45 ns here read 0.394 ns at
 # the fast corner at sign-off. Every macro input over the fast limit less 10%
 # at the slow corner gets a buffer of its own at the centre of its pins.
-set macro_slew_limit 0.34
+set macro_slew_limit [expr { $full_repair ? 0.34 : 0.38 }]
 set macro_loads [dict create]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -234,7 +235,7 @@ utl::info FLW 945 "Inserted $macro_buffers buffers at macro inputs over $macro_s
 # 235 um away in a corridor, and repair_design had left them. An output whose
 # extracted load is over 80% of the limit gets a buffer just outside the macro
 # edge in front of the pin, which then drives the wire.
-set macro_load_limit [expr { 0.8 * 0.064 }]
+set macro_load_limit [expr { $full_repair ? 0.8 * 0.064 : 0.064 }]
 set output_buffers 0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -251,25 +252,31 @@ foreach inst [$block getInsts] {
     if { $load <= $macro_load_limit } {
       continue
     }
-    set loads {}
-    foreach pin [$net getITerms] {
-      if { [$pin isInputSignal] } {
-        lappend loads "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-      }
+    # The loads are found through the timer, since the database's names of
+    # registers such as bank_capture[4][9] carry escaped brackets that
+    # get_pins does not find (the buffer was then silently left out in run r19).
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == input"]
+    if { [llength $loads] == 0 } {
+      utl::error FLW 949 "No loads found for $pin_name."
     }
     lassign [$iterm getAvgXY] found pin_x pin_y
     set box [$inst getBBox]
     set microns [expr { double([$block getDbUnitsPerMicron]) }]
     set front [expr { abs($pin_y - [$box yMin]) < abs([$box yMax] - $pin_y) ? [$box yMin] - 4 * $microns : [$box yMax] + 4 * $microns }]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $loads] -location [list [expr { $pin_x / $microns }] [expr { $front / $microns }]] \
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [expr { $pin_x / $microns }] [expr { $front / $microns }]] \
       -buffer_name macro_load_$output_buffers -net_name macro_load_net_$output_buffers
     incr output_buffers
   }
 }
 utl::info FLW 947 "Inserted $output_buffers buffers at macro outputs over [format %.1f [expr { 1000 * $macro_load_limit }]] fF."
+# The mending round repairs setup and hold only where they fail, so that it
+# moves as few cells as it can.
 if { $full_repair } {
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
   repair_timing -hold -hold_margin 0.03
+} else {
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 0
 }
 detailed_placement
 check_placement -verbose

@@ -107,3 +107,30 @@ Next steps:
 - extract the routed result and repair again, which the base revision found worth 0.9 ns of setup in one round (run r17).
 
 Not run: ``signoff run signoff/lsc_revb.toml`` on the result (timing, electrical, frozen and the two faults). Whether the ``[frozen]`` table's clock tree and placement hold, and which names its failure prints, is therefore not known. The 149 resized cells that moved will need listing under ``except``, or the placement key must be dropped. That the fault with 1.2 ns of transition goes uncaught follows from the sdc check's bar of 1.2 ns and was not seen in a run.
+
+Second trial, without ``sg13g2_buf_1``
+--------------------------------------
+
+``eco/revb.tcl`` of commit f382239 leaves ``sg13g2_buf_1`` out of the repair. ``make eco`` then ran whole on the same inputs (a clone of that commit, 4 threads, 80 minutes), followed by ``make eco-figures``:
+
+.. code-block:: text
+
+   [INFO FLW-0970] shift: 882 cells new or changed against the base layout.
+   [INFO FLW-0971] Rerouting 3503 nets.
+   antennas: 83 diodes, then 6 diodes, then 0
+   PASS 554 cells added or resized, 0.66% of 83322, limit 8%
+   FAIL revision B targets missed in func slow, shift slow
+
+===========================  =================  =================
+Figure                       r17 layout         after the ECO
+===========================  =================  =================
+setup, func, slow / fast     +0.013 / +2.349    -0.267 / +2.389 ns
+setup, shift, slow / fast    +1.997 / +5.489    +2.119 / +5.564 ns
+hold, func, slow / fast      +0.162 / +0.047    +0.162 / +0.034 ns
+hold, shift, slow / fast     +0.217 / +0.052    +0.246 / +0.043 ns
+nets over 0.8 ns, slow       212                30
+worst transition, slow       1.352 ns           1.340 ns
+worst transition, fast       0.604 ns           0.564 ns
+===========================  =================  =================
+
+Setup improved from -1.043 to -0.267 ns, and hold and the cell count stay inside their limits, but 30 nets are still over 0.8 ns and the ECO still misses revision B. The repair sees a changed net through the placement estimate only, so the routed result needs a second, extracted round, as the base revision's repair has.

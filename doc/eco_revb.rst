@@ -134,3 +134,8 @@ worst transition, fast       0.604 ns           0.564 ns
 ===========================  =================  =================
 
 Setup improved from -1.043 to -0.267 ns, and hold and the cell count stay inside their limits, but 30 nets are still over 0.8 ns and the ECO still misses revision B. The repair sees a changed net through the placement estimate only, so the routed result needs a second, extracted round, as the base revision's repair has.
+
+On run r19's layout
+-------------------
+
+``make eco`` ran whole on the base layout of run r19 and sign-off's extraction of it (run r21, 74 minutes at 4 threads), followed by ``make eco-figures``. It added 224 cells (159 buffers, 13 hold cells, 46 antenna diodes and others), resized 280 and moved 149 of those, 0.60% of 84,275 cells. Hold with 60 ps is met in both modes at both corners (+0.017 ns at the fast corner, from -0.035 ns before). Setup at the slow corner fell from -0.043 to -0.175 ns (TNS -1.526 ns), and the nets over 0.8 ns from 211 to 13 (worst 1.050 ns). Revision B is missed. Its sign-off, views and own checks were not run.

@@ -39,4 +39,6 @@ r18    556aadd     t18a, tree fixes              cts        stopped   \         
 r20    556aadd     tree fixes, density 0.50      grt        -0.79     -145.3    \        0         \      \            \
 r19    85ae3b4     make signoff, empty build     grt        -0.62     -21.35    \        0         \      \            \
 r19    4348522     (same run, repaired)          final      -0.044    -0.044    -0.015   0         0      1,400,479    57.27%
+r21    5cbe795     revision B ECO on r19         eco        -0.175    -1.526    +0.017   0         \      \            \
+r22    6ea08fa     mending rounds on r19         repair     -0.005    -0.005    +0.006   0         \      \            \
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

@@ -8,7 +8,7 @@ The design is **not signed off**, and no release has been made. Run r19 rebuilt 
 
 ## Targets and results
 
-Base revision: figures are from run r19, as judged by `signoff run signoff/lsc.toml` on the repaired layout, unless a project script is named. Revision B: figures are from `make eco` and `make eco-figures` on r19's layout, unless marked as from the trial on run r17's layout; `signoff run signoff/lsc_revb.toml` was not run.
+Base revision: figures are from run r19, as judged by `signoff run signoff/lsc.toml` on the repaired layout, unless a project script is named. Revision B: figures are from `make eco` and `make eco-figures` on r19's layout (run r21, `runs/r21_eco_r19/record.rst`), by the flow's own extraction; `signoff run signoff/lsc_revb.toml` was not run.
 
 | Target | Limit (base / revision B) | Base revision, run r19 | Revision B | Source |
 |---|---|---|---|---|
@@ -16,12 +16,12 @@ Base revision: figures are from run r19, as judged by `signoff run signoff/lsc.t
 | Load latency without contention | 5 cycles | 5 | same RTL | bench `test=workload` |
 | Decision latency after the later marker | 6 cycles | 5 | same RTL | bench `test=workload` |
 | Commit overhead over n full-word stores | n + 6 | n + 5 | same RTL | bench `test=workload` |
-| Setup at 7.518 ns, func | 0 | slow **-0.044 ns** (1 endpoint), typical +1.901, fast +2.422 | slow **-0.267 ns**, fast +2.389 (trial on r17) | signoff `slack`; `make eco-figures` |
-| Setup at 40 ns, shift | 0 | slow +1.899 ns, typical +4.172, fast +5.437 | slow +2.119 ns, fast +5.564 (trial on r17) | signoff `slack`; `make eco-figures` |
-| Hold, func | 0, with 40 ps / 60 ps uncertainty | slow +0.209 ns, typical +0.116, fast **-0.015** (2 endpoints) | slow +0.162 ns, fast +0.034 (trial on r17) | signoff `slack`; `make eco-figures` |
-| Hold, shift | 0, with 40 ps / 60 ps uncertainty | slow +0.209 ns, typical +0.126, fast +0.069 | slow +0.246 ns, fast +0.043 (trial on r17) | signoff `slack`; `make eco-figures` |
+| Setup at 7.518 ns, func | 0 | slow **-0.044 ns** (1 endpoint), typical +1.901, fast +2.422 | slow **-0.175 ns** (TNS -1.526), fast +2.430 | signoff `slack`; `make eco-figures` |
+| Setup at 40 ns, shift | 0 | slow +1.899 ns, typical +4.172, fast +5.437 | slow +2.074 ns, fast +5.601 | signoff `slack`; `make eco-figures` |
+| Hold, func | 0, with 40 ps / 60 ps uncertainty | slow +0.209 ns, typical +0.116, fast **-0.015** (2 endpoints) | slow +0.267 ns, fast +0.017 | signoff `slack`; `make eco-figures` |
+| Hold, shift | 0, with 40 ps / 60 ps uncertainty | slow +0.209 ns, typical +0.126, fast +0.069 | slow +0.267 ns, fast +0.041 | signoff `slack`; `make eco-figures` |
 | Port budgets (cores 3.4/3.0 ns, safety manager 4.1 ns, register port 8 ns) | as stated | met; port skew 0.208 ns against 0.5 | not run | signoff `slack`, `clocks`, `sdc` |
-| Maximum transition on core nets | 1.2 ns / 0.8 ns | no pin over at any corner, macro inputs included | **30 nets over 0.8 ns**, worst 1.340 ns (trial on r17) | signoff `electrical`; `make eco-figures` |
+| Maximum transition on core nets | 1.2 ns / 0.8 ns | no pin over at any corner, macro inputs included | **13 nets over 0.8 ns**, worst 1.050 ns (211 before the ECO) | signoff `electrical`; `make eco-figures` |
 | Capacitance | Liberty limits | **2 TCM outputs over 64 fF** (69.2 and 67.1 fF) | not run | signoff `electrical` |
 | Clock slew (sign-off) | 150 ps | 77.6 ps, no pin over | frozen tree | signoff `clocks` |
 | Clock-tree slew at every tree pin, both modes and corners | 0.8 ns | 0.457 ns, no pin over | frozen tree | `make check-clock` |
@@ -33,8 +33,8 @@ Base revision: figures are from run r19, as judged by `signoff run signoff/lsc.t
 | Pin sides | A west, B east, register port and fault outputs south | 316 signal ports on their edges | frozen | `make check-final` |
 | Layers | signals Metal1 to Metal5, no TopMetal2 | routing passes with Metal5 on top, 0 TopMetal2 shapes | not run | signoff `routing`, `make check-tm2` |
 | Static IR drop per rail, fed at the assumed chip TopMetal2 crossings | 3% | VDD 0.09% (1.09 mV), VSS 0.11% (1.38 mV) at 111.2 mW | not run | signoff `ir`, `power` |
-| Hold buffers | under 10% of cell area | 1,190 buffers, 1.39% | slow +0.162 ns, fast +0.034 (trial on r17)BUF | `make check-final` |
-| ECO size | at most 8% of instances added or resized | \ | 554 cells, 0.66% (trial on r17) | `make eco-counts` |
+| Hold buffers | under 10% of cell area | 1,190 buffers, 1.39% | slow +0.267 ns, fast +0.017BUF | `make check-final` |
+| ECO size | at most 8% of instances added or resized | \ | 504 cells, 0.60% (224 added, 46 of them antenna diodes, 280 resized, 149 moved) | `make eco-counts` |
 | DRC (kit deck, no waiver) | 0 | 0 | not run | signoff `drc` |
 | LVS, antennas, routing | clean | pass, pass, 0 router violations | not run | signoff `lvs`, `antenna`, `routing` |
 | Scan | 7 equal clk chains and 1 reg_clk chain | 1,319 or 1,320 flops in each clk chain and 79, all eight shift correctly | not run | `make scan-sim` |
@@ -109,11 +109,11 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 
 ## Open
 
-- Setup and hold (`signoff/pending`, lsc:slack), run r19: setup -0.044 ns at `u_lane_a/u_coal_buf/class_has[8]` and hold -0.015 ns at two fast-corner endpoints of `u_lane_a/u_log_hi` B_ADDR. The routed repair's second round had no timing repair, and its reroute of 2,357 nets moved both. The mending round now also repairs setup and hold where they fail; it has not been part of a whole `make signoff`.
-- Capacitance (`signoff/pending`, lsc:electrical), run r19: two TCM data outputs at 69.2 and 67.1 fF against 64 fF. The repair buffers an output by its load before the reroute, and these nets were rerouted afterwards. Moving every capture flop beside its pin at placement overflowed global routing in 906 gcells (run r18) and was undone.
+- Setup and hold (`signoff/pending`, lsc:slack), run r19: setup -0.044 ns at `u_lane_a/u_coal_buf/class_has[8]` and hold -0.015 ns at two fast-corner endpoints of `u_lane_a/u_log_hi` B_ADDR. The routed repair's second round had no timing repair, and its reroute of 2,357 nets moved both. The mending round now also repairs setup and hold where they fail; two such rounds run by hand on r19's layout (run r22) read setup -0.005 ns at the same endpoint, hold met and no slew or capacitance miss by the flow's own extraction, but no whole `make signoff` has run them.
+- Capacitance (`signoff/pending`, lsc:electrical), run r19: two TCM data outputs at 69.2 and 67.1 fF against 64 fF. The repair's buffer at a heavy macro output found no loads, because the capture registers' names carry escaped brackets, and it was left out with a warning only; the script now finds the loads through the timer (commit 6ea08fa, run r22). Moving every capture flop beside its pin at placement overflowed global routing in 906 gcells (run r18) and was undone.
 - Clock tree: `clk` skew is 0.527 ns at the slow corner in run r19 (0.673 ns in r17), with no skew target of its own. The reg_clk root still drives 16 leaf buffers after the tree builder (its registers lie within 190 x 95 um, so no branch is longer than `CTS_BUF_DISTANCE`), and the routed repair mends it with a copy. Tree fixes that took the tree stage's skew to 0.268 ns and the root to 2 loads cost setup at global route together with a lower placement density (run r20), and are not in the flow.
 - Density headroom for revision B: 98.7% in the densest 50 um bin and 254 of 1,449 bins over 70% in run r19, mostly in the two coalescing buffers. A placement density of 0.50 kept the densest placed bin at 61.9% but cost setup at global route (runs r18 and r20).
-- Revision B (`signoff/pending`, lsc_revb and eco-figures): `make eco` runs on the routed base layout and stays far inside its 8% limit, and hold with 60 ps is met, but setup and the 0.8 ns transition are not met on any layout yet; `signoff run signoff/lsc_revb.toml` has not been run. The locked limits hold `timing.max_slew_ns` at 1.2 ns and sign-off refuses another value in an including configuration, so sign-off cannot judge revision B's 0.8 ns; `make eco-figures` counts the nets over 0.8 ns in its place (a `tool:` row in `signoff/pending`).
+- Revision B (`signoff/pending`, lsc_revb and eco-figures): `make eco` on r19's layout (run r21) changes 0.60% of the cells and meets hold with 60 ps, but reads setup -0.175 ns and 13 nets over 0.8 ns, because the nets that it changes are judged by placement estimates and it has no mending round on its own extraction; `signoff run signoff/lsc_revb.toml` has not been run. The locked limits hold `timing.max_slew_ns` at 1.2 ns and sign-off refuses another value in an including configuration, so sign-off cannot judge revision B's 0.8 ns; `make eco-figures` counts the nets over 0.8 ns in its place (a `tool:` row in `signoff/pending`).
 - Run r19 is the whole `make signoff`, but its clone moved from commit 85ae3b4 to 4348522 while it routed, so its routed repair and bench came from the later commit, and its recipes did not yet run revision B.
 - The size is about twice the 31,000 instances of the requirements even at the smallest accepted depth (run r01); the size check passes against its locked limit of 62,000.
 - The else arm at the closing of a third interval (`rtl/lsc_lane.sv`, 2'b11 arm of the marker and decision queue) is proved unreachable. `make formal` (abc pdr, 14 s, RTL of commit 9d0e500) shows from reset, with every other input free, that in both lanes a marker and a commit meet only with one closed interval, that the queue never holds more than two, and that its second end equals the write pointer while it holds two. Control mutant 109 of an earlier draw survived there. An RTL copy of it fails 9 of 12 bench runs where it acts on the first end of the queue, and where it acts on the second end the proved invariants show that it changes no output. No netlist equivalence check was run for that mutant.

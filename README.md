@@ -114,6 +114,7 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 - Clock tree: `clk` skew is 0.527 ns at the slow corner in run r19 (0.673 ns in r17), with no skew target of its own. The reg_clk root still drives 16 leaf buffers after the tree builder (its registers lie within 190 x 95 um, so no branch is longer than `CTS_BUF_DISTANCE`), and the routed repair mends it with a copy. Tree fixes that took the tree stage's skew to 0.268 ns and the root to 2 loads cost setup at global route together with a lower placement density (run r20), and are not in the flow.
 - Density headroom for revision B: 98.7% in the densest 50 um bin and 254 of 1,449 bins over 70% in run r19, mostly in the two coalescing buffers. A placement density of 0.50 kept the densest placed bin at 61.9% but cost setup at global route (runs r18 and r20).
 - Revision B (`signoff/pending`, lsc_revb and eco-figures): `make eco` on r19's layout (run r21) changes 0.60% of the cells and meets hold with 60 ps, but reads setup -0.175 ns and 13 nets over 0.8 ns, because the nets that it changes are judged by placement estimates and it has no mending round on its own extraction; `signoff run signoff/lsc_revb.toml` has not been run. The locked limits hold `timing.max_slew_ns` at 1.2 ns and sign-off refuses another value in an including configuration, so sign-off cannot judge revision B's 0.8 ns; `make eco-figures` counts the nets over 0.8 ns in its place (a `tool:` row in `signoff/pending`).
+- Release 1.0 has not been made, and `signoff run --release` was not run on either configuration, because neither revision passes.
 - Run r19 is the whole `make signoff`, but its clone moved from commit 85ae3b4 to 4348522 while it routed, so its routed repair and bench came from the later commit, and its recipes did not yet run revision B.
 - The size is about twice the 31,000 instances of the requirements even at the smallest accepted depth (run r01); the size check passes against its locked limit of 62,000.
 - The else arm at the closing of a third interval (`rtl/lsc_lane.sv`, 2'b11 arm of the marker and decision queue) is proved unreachable. `make formal` (abc pdr, 14 s, RTL of commit 9d0e500) shows from reset, with every other input free, that in both lanes a marker and a commit meet only with one closed interval, that the queue never holds more than two, and that its second end equals the write pointer while it holds two. Control mutant 109 of an earlier draw survived there. An RTL copy of it fails 9 of 12 bench runs where it acts on the first end of the queue, and where it acts on the second end the proved invariants show that it changes no output. No netlist equivalence check was run for that mutant.

@@ -184,7 +184,7 @@ Rows stop 3 um short of every macro. The kit's NW.b1 asks for 1.8 um of p-well b
 
 Nets between two TCM channels cannot cross the bank between them, because the macros take every vertical track below Metal5, so they are routed around the column through a corridor. The placement estimate does not see this detour. In run r09 it took one such net at 68 fF where extraction found 227 fF, and the routed layout missed setup by 2.94 ns. Slew and capacitance are therefore repaired in the clock-tree stage on a global route of the whole block, then setup twice, with the changed nets legalized and routed again after each step. Hold is repaired afterwards on placement parasitics with a margin of 0.1 ns, because on the same tree the global-route estimate found 1,249 hold misses where sign-off found 32. After each setup repair, strings of three or more single-load rebuffer cells are taken out (run r12 had four, of 7 to 21 cells, one of them 1.6 ns on a log read path). For the hold repair the write clock pins of the six two-port macros carry a hold uncertainty of 0.25 ns in place of 40 ps, since their inputs missed hold by up to 0.127 ns at sign-off in run r12 after a repair with 0.1 ns of margin; in run r13 one such input missed by 16 ps. Slew and capacitance are repaired with a 20% margin, and again after hold repair. Sign-off takes the slow and fast corners' wires at 1.12 and 0.88 times the nominal extraction's capacitance, so the flow's wire estimates are scaled per corner in the same way (from commit f288d20, first routed in run r15, where TNS at the slow corner fell from -58.4 to -7.4 ns).
 
-The nets that a repair changes are only estimated until they are routed, so the last repair runs on the routed layout (``make repair``, part of ``make signoff``). The layout is extracted with the kit's rules and the capacitance is scaled per corner as above, which on the final layout of run r13 read exactly sign-off's setup slack and TNS. In functional mode the repair fixes slew, capacitance and fanout with a 20% margin, then setup with 0.1 ns and hold with 0.03 ns of margin. A clock buffer over the fanout limit of 8 first gets a copy beside it on the same input net, which takes half its loads, so every leaf keeps its depth. Clock drivers and macros stay in place, new and resized cells are legalized, and every net on a cell that is new, resized, moved or had pins swapped loses its wires and is routed again along a new global route. The repair sees the slow corner only, while the macros' input limit is tightest at the fast corner (0.5952 ns slow, 0.476 ns typical, 0.38 ns fast in the Liberty). Every macro input over 0.34 ns at the slow corner after that repair, the fast limit less 10%, therefore gets a buffer of its own at the centre of such pins on its net. A macro output whose extracted load is over 80% of its 64 fF limit gets a buffer just outside the macro edge in front of the pin, because a capture flop that placement left far away loads the pin with the whole wire (two TCM outputs at 67.6 fF in run r17). Antennas are then repaired for up to three rounds. The diodes load nets that repair_design has already sized, and in run r17 they took 11 loads of one TCM fanout net to 1.352 ns. A second round therefore reads the first round's layout and extraction, diodes included, and repairs slew and capacitance only on the nets that are over their limits there, then setup and hold only where they fail, with the macro pins held to their own limits, so that few nets are routed again. In run r19 a second round without timing repair rerouted 2,357 nets and left setup at -0.044 ns and hold at -0.015 ns at sign-off. One round took the final layout of run r13 from -0.654 to -0.260 ns at the slow corner, where its own estimate before routing had read +0.043 ns, and the final layout of run r15 from -0.917 ns to +0.013 ns by its own extraction (run r17). A second round that also repaired setup, tried in run r16, cost 0.06 ns of setup, so the second round does not touch timing.
+The nets that a repair changes are only estimated until they are routed, so the last repair runs on the routed layout (``make repair``, part of ``make signoff``). The layout is extracted with the kit's rules and the capacitance is scaled per corner as above, which on the final layout of run r13 read exactly sign-off's setup slack and TNS. In functional mode the repair fixes slew, capacitance and fanout with a 20% margin, then setup with 0.1 ns and hold with 0.03 ns of margin. A clock buffer over the fanout limit of 8 first gets a copy beside it on the same input net, which takes half its loads, so every leaf keeps its depth. Clock drivers and macros stay in place, new and resized cells are legalized, and every net on a cell that is new, resized, moved or had pins swapped loses its wires and is routed again along a new global route. The repair sees the slow corner only, while the macros' input limit is tightest at the fast corner (0.5952 ns slow, 0.476 ns typical, 0.38 ns fast in the Liberty). Every macro input over 0.34 ns at the slow corner after that repair, the fast limit less 10%, therefore gets a buffer of its own at the centre of such pins on its net. A macro output whose extracted load is over 80% of its 64 fF limit gets a buffer just outside the macro edge in front of the pin, because a capture flop that placement left far away loads the pin with the whole wire (two TCM outputs at 67.6 fF in run r17). Antennas are then repaired for up to three rounds. The diodes load nets that repair_design has already sized, and in run r17 they took 11 loads of one TCM fanout net to 1.352 ns. A second round therefore reads the first round's layout and extraction, diodes included, and repairs slew and capacitance only on the nets that are over their limits there, then setup at endpoints within 0.1 ns of failing and hold within 20 ps, with the macro pins held to their own limits, so that few nets are routed again. It sizes and buffers but swaps no pins: a changed net is timed on placement estimates until it is routed again, and in run r19 a pin swap read +0.050 ns at the worst endpoint and -0.043 ns once rerouted. Antenna diodes are not counted as loads of a clock buffer. In run r19 a second round without timing repair rerouted 2,357 nets and left setup at -0.044 ns and hold at -0.015 ns at sign-off. One round took the final layout of run r13 from -0.654 to -0.260 ns at the slow corner, where its own estimate before routing had read +0.043 ns, and the final layout of run r15 from -0.917 ns to +0.013 ns by its own extraction (run r17). A second round that repaired setup on every net, tried in run r16, cost 0.06 ns of setup, so the second round touches timing only near its limits.
 
 Signals use Metal1 to Metal5. The power grid is Metal1 rails, Metal5 straps that also cross the macros' Metal4 supply pins, and TopMetal1 straps, which carry the block's supply pins. No TopMetal2 is drawn, since it belongs to the chip.
 

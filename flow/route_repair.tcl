@@ -44,10 +44,12 @@ foreach net [$block getNets] {
   }
   set driver NULL
   set loads {}
+  # Antenna diodes are not loads: the first round's diodes on clock leaves
+  # made a ninth load and a copy of a leaf buffer in run r19.
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       set driver $iterm
-    } elseif { [$iterm isInputSignal] } {
+    } elseif { [$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] } {
       lappend loads $iterm
     }
   }
@@ -269,14 +271,20 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 947 "Inserted $output_buffers buffers at macro outputs over [format %.1f [expr { 1000 * $macro_load_limit }]] fF."
-# The mending round repairs setup and hold only where they fail, so that it
-# moves as few cells as it can.
+# The mending round repairs setup and hold near their limits, so that it
+# moves as few cells as it can. A net that it changes is timed on placement
+# estimates until it is routed again, which read short for long wires: in
+# run r19 the mending round's pin swap read +0.050 ns at u_lane_a/u_coal_buf/
+# class_has[8] and -0.043 ns once rerouted, with the nand3_1 ahead of it still
+# driving 60 fF. So the round keeps a margin, and sizes or buffers instead of
+# swapping pins. In run r19 one setup endpoint lay under 0.1 ns and five
+# fast-corner hold endpoints under 20 ps.
 if { $full_repair } {
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
   repair_timing -hold -hold_margin 0.03
 } else {
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0
+  repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+  repair_timing -hold -hold_margin 0.02
 }
 detailed_placement
 check_placement -verbose

@@ -53,9 +53,10 @@ final:
 # parasitics extracted from it, into a variant of its own (the name with
 # _repair), and the final links then point at its database and GDS. Each round
 # starts from the routed and extracted result of the one before. The second
-# round repairs only slew and capacitance, for the nets that the first round's
-# antenna diodes loaded: in run r16 a second round that also repaired setup
-# rerouted 2,150 nets and took setup from -0.0002 to -0.064 ns at sign-off.
+# round mends: slew and capacitance on the nets that the first round's antenna
+# diodes loaded, and setup and hold only at endpoints near their limits. In
+# run r16 a second round that repaired every net rerouted 2,150 nets and took
+# setup from -0.0002 to -0.064 ns at sign-off.
 LSC_REPAIR_VARIANT = $(FLOW_VARIANT)_repair
 LSC_REPAIR_RESULTS = $(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/$(LSC_REPAIR_VARIANT)
 LSC_REPAIR_LOGS = $(CURDIR)/$(LSC_BUILD)/logs/ihp-sg13g2/lsc/$(LSC_REPAIR_VARIANT)

@@ -72,3 +72,32 @@ proc eco_restore_names { renamed } {
     $object rename $name
   }
 }
+
+# Clock nets are dont_touch and registers keep their masters. A dont_touch
+# cell would also stop every buffer in front of its pins (RSZ-3006, at a clock
+# gate's enable and a macro's data input), so registers keep their size
+# through dont_use on every register master instead. The repeaters drive
+# wires that are routed around the macro columns, which the placement
+# estimate does not see. On run r17's layout repair_design split TCM
+# data-input nets with sg13g2_buf_1 cells that read up to 1.846 ns once
+# routed, so the weakest buffer is left out. The clock nets are returned.
+proc eco_freeze { block } {
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] eq "CLOCK" } {
+      $net setDoNotTouch 1
+      lappend clock_nets $net
+    }
+  }
+  set register_masters {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if { [$master isSequential] } {
+        lappend register_masters [$master getName]
+      }
+    }
+  }
+  set_dont_use [get_lib_cells $register_masters]
+  set_dont_use [get_lib_cells sg13g2_buf_1]
+  return $clock_nets
+}

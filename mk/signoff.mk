@@ -42,7 +42,7 @@ views-revb:
 # or make signoff fails. The base sign-off run writes its figures to
 # runs/signoff.csv, which is committed with the run's record.
 LSC_OWN_CHECKS = check-clock check-tm2 check-final revb-figures scan-sim xsim checks-selftest scan-sim-selftest xsim-selftest
-LSC_REVB_CHECKS = eco-counts eco-counts-selftest eco-figures check-clock check-tm2 check-final scan-sim
+LSC_REVB_CHECKS = revb-sdc revb-sdc-selftest eco-counts eco-counts-selftest eco-figures check-clock check-tm2 check-final scan-sim
 
 LSC_SIGNOFF_CHECK_ARGS = FLOW_VARIANT=base_repair \
   LSC_SCAN_NETLIST=$(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/base_repair/6_final.v \

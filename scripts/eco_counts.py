@@ -35,6 +35,22 @@ def cells(path):
     return found
 
 
+BEGIN = "# EXCEPT (written by scripts/eco_counts.py --write-except from the ECO's layout)"
+END = "# END EXCEPT"
+
+
+def write_except(path, names):
+    """Put the cells that the ECO moved or removed under [frozen] except, between the marker lines."""
+    text = open(path).read()
+    if text.count(BEGIN) != 1 or text.count(END) != 1 or text.index(BEGIN) > text.index(END):
+        raise CannotRun(f"{path}: no single pair of except markers")
+    head, rest = text.split(BEGIN, 1)
+    tail = rest.split(END, 1)[1]
+    lines = [BEGIN, "except = ["] + [f'  "{name}",' for name in names] + ["]", END]
+    open(path, "w").write(head + "\n".join(lines) + tail)
+    print(f"{len(names)} names written under [frozen] except in {path}")
+
+
 def run(args):
     base = cells(args.base)
     eco = cells(args.eco)
@@ -60,6 +76,8 @@ def run(args):
     print(f"FIGURE eco_cells_moved {len(moved)}")
     print(f"FIGURE eco_cells_removed {len(removed)}")
     print(f"FIGURE eco_changed_pct {100 * share:.2f}")
+    if args.write_except:
+        write_except(args.write_except, sorted(moved + removed))
     detail = f"{len(added) + len(resized)} cells added or resized, {share:.2%} of {len(base)}, limit {args.limit:.0%}"
     if share > args.limit:
         print(f"FAIL {detail}")
@@ -75,6 +93,8 @@ def main():
     parser.add_argument("--base", required=True, help="base revision's final .odb")
     parser.add_argument("--eco", required=True, help="ECO's final .odb")
     parser.add_argument("--limit", type=float, default=LIMIT, help="share of the base cells that may be added or resized")
+    parser.add_argument("--write-except", metavar="TOML",
+                        help="sign-off configuration whose [frozen] except list takes the moved and removed cells")
     args = parser.parse_args(json.loads(os.environ["LSC_ECO_ARGS"]) if "LSC_ECO_ARGS" in os.environ else None)
 
     # The odb module exists only inside openroad, so the script runs itself there.

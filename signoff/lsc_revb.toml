@@ -19,7 +19,10 @@ sdc = ["constraints/clocks_shift.sdc", "constraints/mode_shift.sdc", "constraint
 # REVISION B TARGETS
 # Hold uncertainty rises to 60 ps in every mode. The transition limit of 0.8 ns
 # on core nets is set in constraints/revb.sdc alone, because the locked limits
-# already give timing.max_slew_ns, which an including file cannot tighten.
+# already give timing.max_slew_ns, which an including file cannot tighten. The
+# electrical check applies the SDC's 0.8 ns. The sdc check binds the first
+# clock entry that matches, which is the locked one, so it holds the SDC to the
+# base revision's 40 ps: make revb-sdc checks revision B's own figures.
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
@@ -42,7 +45,11 @@ uncertainty_ns = [0.06, 0.225]
 start = "build/lsc/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 layers = ["TopMetal1", "TopVia1"]
-reason = "revision B resizes cells and adds buffers on the routed base layout, and nothing else"
+reason = "revision B resizes cells and adds buffers on the routed base layout, and nothing else; the cells under except are those that it resized and that legalisation then moved by a few sites"
+# EXCEPT (written by scripts/eco_counts.py --write-except from the ECO's layout)
+except = [
+]
+# END EXCEPT
 
 # FAULTS
 # Each copy keeps one base target in revision B's constraints.

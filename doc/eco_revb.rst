@@ -34,7 +34,8 @@ The ECO
 - Clock nets are dont_touch, and every register master is dont_use, so no clock sink changes its cell. Macros and pins cannot be changed by the resizer.
 - Every cell whose master and place are those of the base layout is LOCKED during detailed_placement, so only new and resized cells are legalized.
 - ``eco/route.tcl`` compares every cell with the base layout and takes the wires off each net on a cell that is new, resized, moved or has a new net on a pin. The block is routed globally again, detailed routing completes those nets while every other net keeps its wires, and antennas are repaired for up to three rounds. Fill is placed and the database and SDC are written as ``6_1_fill.odb`` and ``6_1_fill.sdc``.
-- The flow's final report and GDS are then made on the variant (``do-6_report do-gds``), and ``scripts/eco_counts.py`` counts the cells.
+- The routed result is extracted with ``flow/extract.tcl``, and ``eco/mend.tcl`` mends it on that extraction, again one mode per session. In ``func`` the nets whose pins read over 0.8 ns or over their capacitance limit are the only ones that repair_design may change, with a 20% margin. A net that still reads over the limit after that, a wire that routing took round the macro columns while repair_design sized its repeaters by the Steiner estimate, gets an ``sg13g2_buf_8`` halfway between its driver and the centre of its loads more than 100 um away, which then drives those loads. Setup is repaired at endpoints within 0.1 ns of failing, and hold, in both modes, within 20 ps. Cells that the round did not change are LOCKED while it legalizes, and ``eco/route.tcl`` routes again only the nets on cells that it changed.
+- The flow's final report and GDS are then made on the variant (``do-6_report do-gds``), and ``scripts/eco_counts.py`` counts the cells. It also writes the cells that the ECO moved or removed under ``[frozen] except`` in ``signoff/lsc_revb.toml``, between marker lines; at the commit whose ``make signoff`` made the layout, the committed list is the one that the run writes.
 
 Sign-off's extraction names some cells and nets with a plain ``/`` where the database escapes it. The base layout has 2,640 such nets (clock nets named after a clock gate in a hierarchy), and a first session found no parasitics for them (STA-1650). Each session therefore renames them as sign-off does while it reads the SPEF, and restores the names before it writes.
 
@@ -52,7 +53,7 @@ Sign-off
 
 Its ``[frozen]`` table starts from ``build/lsc/final.odb`` and keeps ports, pins and their order, the outline, the clock tree, the logic and the placement, and the TopMetal1 layer with its vias, which carry only the grid.
 
-Two faults show that revision B is judged by its own targets: a copy whose ``revb.sdc`` keeps 40 ps of hold uncertainty, and a copy that keeps 1.2 ns of transition. Each must fail the sdc check.
+Two faults are to show that revision B is judged by its own targets: a copy whose ``revb.sdc`` keeps 40 ps of hold uncertainty, and a copy that keeps 1.2 ns of transition. Each should fail the sdc check, and neither does. A run of ``signoff run signoff/lsc_revb.toml --only faults,sdc,electrical`` on revision B from run r21 (signoff 1.6d) read both as "no item of sdc went from pass to fail": the sign-off command binds the first clock entry that matches, and the locked entries, which come first, hold the uncertainty to 40 ps, while ``timing.max_slew_ns`` stays at the locked 1.2 ns. The same run's electrical check did judge the core nets against ``revb.sdc``'s 0.8 ns (28 pins over at the slow corner on that layout, worst 1.05 ns). The faults check therefore stands in the pending list with a reason that starts with ``tool:``, and ``make revb-sdc`` stands in for it: it reads each mode's SDC files in order and fails unless every clock has at least 60 ps of hold uncertainty and the design and clock paths at most 0.8 ns of transition. ``make revb-sdc-selftest`` applies the two faults' edits to copies of ``revb.sdc`` and expects a failure naming each.
 
 Trial on run r17's layout
 -------------------------

@@ -74,10 +74,11 @@ set clock_nets [eco_freeze $block]
 # and only in the functional session: the shift session would read the
 # extraction of nets that the first one has already split (one buffer was
 # put twice on such a net in a trial on run r21's layout).
-# The nets are chosen against the limit less 10% (0.72 ns), since the trial
-# on run r21's layout with the limit itself left a net at 0.796 ns.
+# The nets are chosen against the limit itself. Chosen against the limit less
+# 10% (0.72 ns) on run r21's layout, 72 nets changed in place of 17, setup
+# after the reroute fell from +0.082 to +0.021 ns, and one of the new
+# buffers' own wires read 0.809 ns (run r25).
 if { $mode eq "func" } {
-  set_max_transition 0.72 [current_design]
   with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
   set mend_nets {}
   foreach line [split $violators "\n"] {
@@ -152,8 +153,6 @@ if { $mode eq "func" } {
   foreach net $clock_nets {
     $net setDoNotTouch 1
   }
-  # Revision B's limit again (constraints/revb.sdc)
-  set_max_transition 0.8 [current_design]
 }
 
 # TIMING

@@ -3,16 +3,16 @@ lsc,bench_commit_overhead_cycles,5
 lsc,bench_decide_latency_cycles,5
 lsc,bench_load_latency_cycles,5
 lsc,bench_record_rate_pct,100
-lsc,cell_area_um2,1.40048e+06
+lsc,cell_area_um2,1.40041e+06
 lsc,core_area_um2,4.44404e+06
 lsc,die_area_um2,4.53856e+06
 lsc,excepted_endpoints,4250
 lsc,exceptions,10
-lsc,hold_slack_ns,-0.015349
+lsc,hold_slack_ns,0.012728
 lsc,max_delays_ns,7.5
 lsc,period_ns,7.518
-lsc,power_mw,111.232
-lsc,setup_slack_ns,-0.043517
+lsc,power_mw,111.189
+lsc,setup_slack_ns,0.08638
 lsc,synth_cells,60533
 lsc,timed_endpoints,41395
-lsc,wire_length_um,6.09648e+06
+lsc,wire_length_um,6.09383e+06

@@ -2,38 +2,38 @@
 
 Santolina-LSC is the lockstep checker partition of a safety microcontroller. Two cores with different instruction sets run each control task, and this block compares their stores, block-ID signatures and state frames interval by interval before one copy is written into the shared 8 KB data TCM. On a mismatch both cores are rolled back to the last verified point. The block, `lsc`, is implemented flat in IHP SG13G2 at 133 MHz at the slow corner, with 14 SRAM macros.
 
-![Final layout, run r19: the 14 SRAM macros in blue, standard cells in grey, Metal5 and TopMetal1 straps](runs/r19_clean/final.png)
+![Final layout, run r23: the 14 SRAM macros in blue, standard cells in grey, Metal5 and TopMetal1 straps](runs/r23_signoff/final.png)
 
 The design is **not signed off**, and no release has been made. Run r19 rebuilt the design from an empty `build/` with `make signoff` (started at commit 85ae3b4; its routed repair and bench are those of commit 4348522, see `runs/r19_clean/record.rst`) and ended in `SIGNOFF OPEN`: 26 checks pass, DRC, LVS, antennas, IR drop, equivalence, crossings, the gate-level bench, coverage, mutants and the goals among them, and two stay open. Setup misses by 44 ps at one endpoint of lane A's coalescing buffer and hold by 15 ps at two endpoints of a log macro's read address, and two TCM data outputs carry 67 and 69 fF against 64 fF. Each miss stands in `signoff/pending` with its figure and cause. Revision B (the hold and transition ECO) exists as a script, `make eco`, with its own sign-off configuration, but it has not met its targets on any layout yet and its sign-off has not been run.
 
 ## Targets and results
 
-Base revision: figures are from run r19, as judged by `signoff run signoff/lsc.toml` on the repaired layout, unless a project script is named. Revision B: figures are from `make eco` and `make eco-figures` on r19's layout (run r21, `runs/r21_eco_r19/record.rst`), by the flow's own extraction; `signoff run signoff/lsc_revb.toml` was not run.
+Base revision: figures are from run r23 (`runs/r23_signoff/record.rst`), as judged by `signoff run signoff/lsc.toml` on the repaired layout, unless a project script is named. Revision B: figures are from `make eco` and `make eco-figures` on r19's layout (run r21, `runs/r21_eco_r19/record.rst`), by the flow's own extraction; `signoff run signoff/lsc_revb.toml` was not run.
 
-| Target | Limit (base / revision B) | Base revision, run r19 | Revision B | Source |
+| Target | Limit (base / revision B) | Base revision, run r23 | Revision B | Source |
 |---|---|---|---|---|
 | Record rate, both cores loading every cycle | 100% | 100% | same RTL | bench `test=workload` |
 | Load latency without contention | 5 cycles | 5 | same RTL | bench `test=workload` |
 | Decision latency after the later marker | 6 cycles | 5 | same RTL | bench `test=workload` |
 | Commit overhead over n full-word stores | n + 6 | n + 5 | same RTL | bench `test=workload` |
-| Setup at 7.518 ns, func | 0 | slow **-0.044 ns** (1 endpoint), typical +1.901, fast +2.422 | slow **-0.175 ns** (TNS -1.526), fast +2.430 | signoff `slack`; `make eco-figures` |
-| Setup at 40 ns, shift | 0 | slow +1.899 ns, typical +4.172, fast +5.437 | slow +2.074 ns, fast +5.601 | signoff `slack`; `make eco-figures` |
-| Hold, func | 0, with 40 ps / 60 ps uncertainty | slow +0.209 ns, typical +0.116, fast **-0.015** (2 endpoints) | slow +0.267 ns, fast +0.017 | signoff `slack`; `make eco-figures` |
-| Hold, shift | 0, with 40 ps / 60 ps uncertainty | slow +0.209 ns, typical +0.126, fast +0.069 | slow +0.267 ns, fast +0.041 | signoff `slack`; `make eco-figures` |
-| Port budgets (cores 3.4/3.0 ns, safety manager 4.1 ns, register port 8 ns) | as stated | met; port skew 0.208 ns against 0.5 | not run | signoff `slack`, `clocks`, `sdc` |
+| Setup at 7.518 ns, func | 0 | slow +0.086 ns, typical +1.905, fast +2.410 (TNS 0 at each) | slow **-0.175 ns** (TNS -1.526), fast +2.430 | signoff `slack`; `make eco-figures` |
+| Setup at 40 ns, shift | 0 | slow +1.932 ns, typical +4.191, fast +5.447 | slow +2.074 ns, fast +5.601 | signoff `slack`; `make eco-figures` |
+| Hold, func | 0, with 40 ps / 60 ps uncertainty | slow +0.210 ns, typical +0.127, fast +0.013 | slow +0.267 ns, fast +0.017 | signoff `slack`; `make eco-figures` |
+| Hold, shift | 0, with 40 ps / 60 ps uncertainty | slow +0.210 ns, typical +0.127, fast +0.069 | slow +0.267 ns, fast +0.041 | signoff `slack`; `make eco-figures` |
+| Port budgets (cores 3.4/3.0 ns, safety manager 4.1 ns, register port 8 ns) | as stated | met; port skew 0.209 ns against 0.5 | not run | signoff `slack`, `clocks`, `sdc` |
 | Maximum transition on core nets | 1.2 ns / 0.8 ns | no pin over at any corner, macro inputs included | **13 nets over 0.8 ns**, worst 1.050 ns (211 before the ECO) | signoff `electrical`; `make eco-figures` |
-| Capacitance | Liberty limits | **2 TCM outputs over 64 fF** (69.2 and 67.1 fF) | not run | signoff `electrical` |
-| Clock slew (sign-off) | 150 ps | 77.6 ps, no pin over | frozen tree | signoff `clocks` |
-| Clock-tree slew at every tree pin, both modes and corners | 0.8 ns | 0.457 ns, no pin over | frozen tree | `make check-clock` |
-| Clock insertion and skew, clk | \ | slow 2.206 to 2.733 ns (skew 0.527), fast 1.027 to 1.416 ns (0.389) | frozen tree | `make check-clock` |
+| Capacitance | Liberty limits | no pin over at any corner | not run | signoff `electrical` |
+| Clock slew (sign-off) | 150 ps | 77.5 ps, no pin over | frozen tree | signoff `clocks` |
+| Clock-tree slew at every tree pin, both modes and corners | 0.8 ns | 0.450 ns, no pin over | frozen tree | `make check-clock` |
+| Clock insertion and skew, clk | \ | slow 2.217 to 2.730 ns (skew 0.513), fast 1.027 to 1.412 ns (0.385) | frozen tree | `make check-clock` |
 | Clock insertion and skew, reg_clk | \ | slow 0.349 to 0.374 ns (skew 0.025) | frozen tree | `make check-clock` |
-| Utilization (cells and macros over core) | 56% | 57.27% | not measured | signoff `placement`, `make check-final` |
+| Utilization (cells and macros over core) | 56% | 57.26% | not measured | signoff `placement`, `make check-final` |
 | Outline | 1.6:1, die at most 4,618,000 um2 | core 2,665.92 x 1,666.98 um (1.599:1), die 2,686.08 x 1,689.66 um (4,538,562 um2) | frozen | signoff `placement`, `goals` |
-| Cell and macro area | \ | 1,400,479 um2 of cells (84,261 placed), 1,144,399 um2 of macros | not measured | signoff `placement` |
+| Cell and macro area | \ | 1,400,407 um2 of cells (84,267 placed), 1,144,399 um2 of macros | not measured | signoff `placement` |
 | Pin sides | A west, B east, register port and fault outputs south | 316 signal ports on their edges | frozen | `make check-final` |
 | Layers | signals Metal1 to Metal5, no TopMetal2 | routing passes with Metal5 on top, 0 TopMetal2 shapes | not run | signoff `routing`, `make check-tm2` |
-| Static IR drop per rail, fed at the assumed chip TopMetal2 crossings | 3% | VDD 0.09% (1.09 mV), VSS 0.11% (1.38 mV) at 111.2 mW | not run | signoff `ir`, `power` |
-| Hold buffers | under 10% of cell area | 1,190 buffers, 1.39% | slow +0.267 ns, fast +0.017BUF | `make check-final` |
+| Static IR drop per rail, fed at the assumed chip TopMetal2 crossings | 3% | 0.11% (1.37 mV) on the worse rail at 111.2 mW | not run | signoff `ir`, `power` |
+| Hold buffers | under 10% of cell area | 1,193 buffers, 1.39% | slow +0.267 ns, fast +0.017BUF | `make check-final` |
 | ECO size | at most 8% of instances added or resized | \ | 504 cells, 0.60% (224 added, 46 of them antenna diodes, 280 resized, 149 moved) | `make eco-counts` |
 | DRC (kit deck, no waiver) | 0 | 0 | not run | signoff `drc` |
 | LVS, antennas, routing | clean | pass, pass, 0 router violations | not run | signoff `lvs`, `antenna`, `routing` |
@@ -43,9 +43,9 @@ Base revision: figures are from run r19, as judged by `signoff run signoff/lsc.t
 | Coalescing buffer depth | 40 to 56 | 40 | same RTL | run r01 |
 | Coverage | 90% lines and branches | lines 100%, branches 99.73% | same RTL | signoff `coverage` |
 | Mutants | 85% of 30, 70% of 20 control | 100%, 100% | same RTL | signoff `mutants` |
-| Revision B readiness: nets over 0.8 ns, slow corner | \ | 74 of 83,741 | \ | `make revb-figures` |
-| Revision B readiness: endpoints with fast-corner hold slack under 20 ps | \ | 5 in func (worst -0.025 ns), none in shift | \ | `make revb-figures` |
-| Revision B readiness: placement density headroom | about 70% in every 50 um bin | 98.7% at most, 254 of 1,449 bins over 70%, 193 of them in the coalescing buffers | \ | `make revb-figures` |
+| Revision B readiness: nets over 0.8 ns, slow corner | \ | 73 | \ | `make revb-figures` |
+| Revision B readiness: endpoints with fast-corner hold slack under 20 ps | \ | 2 in func (worst +0.007 ns), none in shift | \ | `make revb-figures` |
+| Revision B readiness: placement density headroom | about 70% in every 50 um bin | 98.7% at most, 255 of 1,449 bins over 70%, 194 of them in the coalescing buffers | \ | `make revb-figures` |
 
 The limits are the specification's, in `signoff/lsc.limits.toml`. The latency goals name the figures that the bench prints (`bench_load_latency_cycles` and the others). Until run r17 the limits named `bench_max_load_latency_cycles` and the like, which the bench never printed; sign-off's report of r17 shows that it derives a maximum and a minimum from each printed figure (marked as not recorded) and judged the goals on those, so no goal passed without a figure.
 

@@ -48,6 +48,160 @@ layers = ["TopMetal1", "TopVia1"]
 reason = "revision B resizes cells and adds buffers on the routed base layout, and nothing else; the cells under except are those that it resized and that legalisation then moved by a few sites"
 # EXCEPT (written by scripts/eco_counts.py --write-except from the ECO's layout)
 except = [
+  "fanout47795",
+  "fanout47796",
+  "output10932",
+  "output10936",
+  "output10937",
+  "output10995",
+  "place37168",
+  "place40714",
+  "place40738",
+  "place41778",
+  "place41779",
+  "place41784",
+  "place42786",
+  "place42787",
+  "u_commit/_5135_",
+  "u_commit/_5166_",
+  "u_compare/_3601_",
+  "u_compare/_3662_",
+  "u_compare/place40260",
+  "u_compare/place40279",
+  "u_compare/place41870",
+  "u_compare/place42706",
+  "u_compare/place42708",
+  "u_compare/place42714",
+  "u_compare/place42723",
+  "u_compare/place42728",
+  "u_compare/place42753",
+  "u_compare/place42755",
+  "u_compare/place42766",
+  "u_compare/place42781",
+  "u_compare/place42790",
+  "u_compare/place42792",
+  "u_compare/place42801",
+  "u_compare/place43083",
+  "u_lane_a/_5132_",
+  "u_lane_a/_7320_",
+  "u_lane_a/place42804",
+  "u_lane_a/place42814",
+  "u_lane_a/u_coal_buf/_13422_",
+  "u_lane_a/u_coal_buf/_14549_",
+  "u_lane_a/u_coal_buf/_14729_",
+  "u_lane_a/u_coal_buf/_15061_",
+  "u_lane_a/u_coal_buf/_15116_",
+  "u_lane_a/u_coal_buf/_15275_",
+  "u_lane_a/u_coal_buf/_15362_",
+  "u_lane_a/u_coal_buf/_15409_",
+  "u_lane_a/u_coal_buf/_15492_",
+  "u_lane_a/u_coal_buf/_15545_",
+  "u_lane_a/u_coal_buf/_15651_",
+  "u_lane_a/u_coal_buf/_15696_",
+  "u_lane_a/u_coal_buf/_15703_",
+  "u_lane_a/u_coal_buf/_15705_",
+  "u_lane_a/u_coal_buf/_15724_",
+  "u_lane_a/u_coal_buf/_15728_",
+  "u_lane_a/u_coal_buf/_17703_",
+  "u_lane_a/u_coal_buf/_17801_",
+  "u_lane_a/u_coal_buf/_18025_",
+  "u_lane_a/u_coal_buf/_18056_",
+  "u_lane_a/u_coal_buf/_18081_",
+  "u_lane_a/u_coal_buf/_18461_",
+  "u_lane_a/u_coal_buf/_18511_",
+  "u_lane_a/u_coal_buf/_18587_",
+  "u_lane_a/u_coal_buf/_18897_",
+  "u_lane_a/u_coal_buf/_18934_",
+  "u_lane_a/u_coal_buf/_19606_",
+  "u_lane_a/u_coal_buf/_19634_",
+  "u_lane_a/u_coal_buf/_19649_",
+  "u_lane_a/u_coal_buf/_20106_",
+  "u_lane_a/u_coal_buf/_20142_",
+  "u_lane_a/u_coal_buf/_20459_",
+  "u_lane_a/u_coal_buf/_20539_",
+  "u_lane_a/u_coal_buf/_20544_",
+  "u_lane_a/u_coal_buf/_20571_",
+  "u_lane_a/u_coal_buf/_20824_",
+  "u_lane_a/u_coal_buf/_20899_",
+  "u_lane_a/u_coal_buf/_20934_",
+  "u_lane_a/u_coal_buf/_20986_",
+  "u_lane_a/u_coal_buf/_21497_",
+  "u_lane_a/u_coal_buf/_21593_",
+  "u_lane_a/u_coal_buf/_22064_",
+  "u_lane_a/u_coal_buf/_22500_",
+  "u_lane_a/u_coal_buf/_23594_",
+  "u_lane_a/u_coal_buf/_23750_",
+  "u_lane_a/u_coal_buf/_24009_",
+  "u_lane_a/u_coal_buf/place34747",
+  "u_lane_a/u_coal_buf/place35746",
+  "u_lane_a/u_coal_buf/place36714",
+  "u_lane_a/u_coal_buf/place36739",
+  "u_lane_a/u_coal_buf/place37087",
+  "u_lane_a/u_coal_buf/place42226",
+  "u_lane_a/u_coal_buf/place42246",
+  "u_lane_a/u_coal_buf/place42271",
+  "u_lane_a/u_coal_buf/place42274",
+  "u_lane_a/u_coal_buf/place42279",
+  "u_lane_a/u_coal_buf/place42280",
+  "u_lane_a/u_coal_buf/place42294",
+  "u_lane_a/u_coal_buf/place42317",
+  "u_lane_a/u_coal_buf/place42321",
+  "u_lane_a/u_coal_buf/place42409",
+  "u_lane_a/u_coal_buf/place42428",
+  "u_lane_a/u_log_lo/place38176",
+  "u_lane_b/_4878_",
+  "u_lane_b/_6522_",
+  "u_lane_b/_8068_",
+  "u_lane_b/place38012",
+  "u_lane_b/place39277",
+  "u_lane_b/place40718",
+  "u_lane_b/place40777",
+  "u_lane_b/place41608",
+  "u_lane_b/place41805",
+  "u_lane_b/u_coal_buf/_14616_",
+  "u_lane_b/u_coal_buf/_14943_",
+  "u_lane_b/u_coal_buf/_15052_",
+  "u_lane_b/u_coal_buf/_15296_",
+  "u_lane_b/u_coal_buf/_15334_",
+  "u_lane_b/u_coal_buf/_15424_",
+  "u_lane_b/u_coal_buf/_15628_",
+  "u_lane_b/u_coal_buf/_16710_",
+  "u_lane_b/u_coal_buf/_17591_",
+  "u_lane_b/u_coal_buf/_18031_",
+  "u_lane_b/u_coal_buf/_18085_",
+  "u_lane_b/u_coal_buf/_18227_",
+  "u_lane_b/u_coal_buf/_18839_",
+  "u_lane_b/u_coal_buf/_19604_",
+  "u_lane_b/u_coal_buf/_20445_",
+  "u_lane_b/u_coal_buf/_20719_",
+  "u_lane_b/u_coal_buf/_20791_",
+  "u_lane_b/u_coal_buf/_21282_",
+  "u_lane_b/u_coal_buf/_22560_",
+  "u_lane_b/u_coal_buf/_23551_",
+  "u_lane_b/u_coal_buf/_23697_",
+  "u_lane_b/u_coal_buf/_23706_",
+  "u_lane_b/u_coal_buf/_23752_",
+  "u_lane_b/u_coal_buf/_26178_",
+  "u_lane_b/u_coal_buf/place36507",
+  "u_lane_b/u_coal_buf/place36546",
+  "u_lane_b/u_coal_buf/place36553",
+  "u_lane_b/u_coal_buf/place36585",
+  "u_lane_b/u_coal_buf/place38590",
+  "u_lane_b/u_coal_buf/place38651",
+  "u_lane_b/u_coal_buf/place38655",
+  "u_lane_b/u_coal_buf/place38779",
+  "u_lane_b/u_coal_buf/place41094",
+  "u_lane_b/u_coal_buf/place41108",
+  "u_lane_b/u_coal_buf/place41112",
+  "u_lane_b/u_coal_buf/place41114",
+  "u_lane_b/u_coal_buf/place41122",
+  "u_lane_b/u_log_lo/place37875",
+  "u_lane_b/u_log_lo/place37881",
+  "u_regs/_1626_",
+  "u_regs/_1810_",
+  "u_regs/_2022_",
+  "u_tcm/place34546",
+  "u_tcm/place40680",
 ]
 # END EXCEPT
 

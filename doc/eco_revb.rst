@@ -140,3 +140,43 @@ On run r19's layout
 -------------------
 
 ``make eco`` ran whole on the base layout of run r19 and sign-off's extraction of it (run r21, 74 minutes at 4 threads), followed by ``make eco-figures``. It added 224 cells (159 buffers, 13 hold cells, 46 antenna diodes and others), resized 280 and moved 149 of those, 0.60% of 84,275 cells. Hold with 60 ps is met in both modes at both corners (+0.017 ns at the fast corner, from -0.035 ns before). Setup at the slow corner fell from -0.043 to -0.175 ns (TNS -1.526 ns), and the nets over 0.8 ns from 211 to 13 (worst 1.050 ns). Revision B is missed. Its sign-off, views and own checks were not run.
+
+On run r23's layout, inside make signoff
+----------------------------------------
+
+Run r23 is the whole ``make signoff`` (``runs/r23_signoff/record.rst``). Its ECO ran on the base layout that sign-off had just passed, with sign-off's extraction of it, and included the mending round (commit 876b434, 8 threads, 57 minutes from the first session to the GDS).
+
+.. code-block:: text
+
+   func    [INFO RSZ-0039] Resized 285 instances.   [INFO RSZ-0038] Inserted 166 buffers in 311 nets.
+           [INFO RSZ-0032] Inserted 6 hold buffers.   [INFO FLW-0970] func: 832 cells new or changed
+   shift   [INFO RSZ-0038] Inserted 3 buffers in 132 nets.   [INFO FLW-0970] shift: 839 cells new or changed
+   route   [INFO FLW-0971] Rerouting 1740 nets.   antennas: 24 nets, then 2, then 0
+   mend    before: worst slack max -0.092   min +0.019   tns max -0.571   12 nets over the limit
+           [INFO FLW-0974] func: 12 nets over their slew or capacitance limit.
+           [INFO FLW-0976] func: 3 nets over the slew limit after repair_design, 3 buffers halfway along them.
+           [INFO RSZ-0094] Found 8 endpoints with setup violations.   [INFO RSZ-0032] Inserted 2 hold buffers.
+           [INFO FLW-0975] func: 35 cells changed by the mending round, 919 against the base layout.
+           [INFO FLW-0971] Rerouting 64 nets.   antennas: 1 net, 1 net, then 0 in the third round
+   counts  Added 239, resized 293, moved 154 (of them resized 154), removed 0
+           added: 74 sg13g2_buf_8, 55 sg13g2_buf_16, 53 sg13g2_antennanp, 41 sg13g2_buf_4, 8 sg13g2_dlygate4sd3_1, 8 sg13g2_buf_2
+           PASS 532 cells added or resized, 0.63% of 84281, limit 8%
+
+``make eco-figures``: before, r23's base layout with sign-off's extraction; after, the ECO's layout with ``flow/extract.tcl``. Hold is with 60 ps of uncertainty in both columns.
+
+===========================  ======================  ======================
+Figure                       r23 base layout         after the ECO
+===========================  ======================  ======================
+setup, func, slow / fast     +0.086 / +2.410 ns      +0.115 / +2.423 ns
+setup, shift, slow / fast    +1.932 / +5.447 ns      +2.095 / +5.607 ns
+hold, func, slow / fast      +0.190 / -0.007 ns      +0.264 / +0.033 ns
+hold, shift, slow / fast     +0.190 / +0.049 ns      +0.264 / +0.037 ns
+nets over 0.8 ns, slow       207                     0 of 83,932
+worst transition, slow       1.108 ns                0.796 ns
+worst transition, fast       0.646 ns                0.490 ns
+hold buffers                 1,193, 1.39%            1,201, 1.39%
+utilization                  57.26%                  57.41%
+===========================  ======================  ======================
+
+Revision B's own figures are met by the flow's extraction: every mode at both corners, no net over 0.8 ns (the worst, ``u_lane_a/frame_read_data[4]`` to a scan input, at 0.796 ns), 0.63% of the cells added or resized, and the clock tree's worst pin at 0.432 ns (``make check-clock``). ``make eco-counts`` wrote the 154 moved cells, every one of them resized, under ``[frozen] except``. The changes fall where the base layout's long nets were: ``runs/r23_signoff/eco_changes.png`` (drawn by ``scripts/eco_counts.py --map``, which ``make eco-counts`` now runs) shows the macros in grey, added cells in red and resized cells in blue.
+

@@ -61,7 +61,7 @@ eco:
 eco-counts:
 	@mkdir -p $(LSC_ECO_REPORTS)
 	set -o pipefail; python3 scripts/eco_counts.py --base $(LSC_ECO_BASE_DB) --eco $(LSC_ECO_RESULTS)/6_final.odb \
-	  --limit $(LSC_ECO_LIMIT) --write-except $(LSC_ECO_EXCEPT) | tee $(LSC_ECO_REPORTS)/eco_counts.rpt
+	  --limit $(LSC_ECO_LIMIT) --write-except $(LSC_ECO_EXCEPT) --map $(LSC_ECO_REPORTS)/eco_changes.png | tee $(LSC_ECO_REPORTS)/eco_counts.rpt
 
 # The case adds 9% of the base layout's cell count as new buffers.
 eco-counts-selftest:

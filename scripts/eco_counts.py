@@ -5,8 +5,10 @@ import collections
 import json
 import os
 import re
+import struct
 import subprocess
 import sys
+import zlib
 
 LIMIT = 0.08                      # cells added or resized, share of the base layout's cells
 FILL_OR_DECAP = re.compile(r"^sg13g2_(fill|decap)_")
@@ -51,6 +53,47 @@ def write_except(path, names):
     print(f"{len(names)} names written under [frozen] except in {path}")
 
 
+def write_map(path, die, macros, cells):
+    """The die at 2 um a pixel, north up: macros grey, added cells red, resized cells blue, each a 5-pixel square."""
+    scale = 2.0
+    width, height = int(die[0] / scale) + 1, int(die[1] / scale) + 1
+    pixels = [bytearray(b"\x10\x10\x10" * width) for _ in range(height)]
+
+    def paint(x0, y0, x1, y1, colour):
+        for y in range(max(0, int(y0)), min(height, int(y1) + 1)):
+            row = pixels[height - 1 - y]
+            for x in range(max(0, int(x0)), min(width, int(x1) + 1)):
+                row[3 * x:3 * x + 3] = bytes(colour)
+    for x0, y0, x1, y1 in macros:
+        paint(x0 / scale, y0 / scale, x1 / scale, y1 / scale, (90, 90, 110))
+    for x, y, colour in cells:
+        paint(x / scale - 2, y / scale - 2, x / scale + 2, y / scale + 2, colour)
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+    with open(path, "wb") as image:
+        image.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+                    + chunk(b"IDAT", zlib.compress(b"".join(b"\x00" + bytes(row) for row in pixels)))
+                    + chunk(b"IEND", b""))
+    print(f"Map of {len(cells)} changed cells written to {path}")
+
+
+def layout_frame(path):
+    """Die size and macro boxes in um."""
+    import odb
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    unit = block.getDbUnitsPerMicron()
+    box = block.getDieArea()
+    macros = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            bbox = inst.getBBox()
+            macros.append((bbox.xMin() / unit, bbox.yMin() / unit, bbox.xMax() / unit, bbox.yMax() / unit))
+    return (box.xMax() / unit, box.yMax() / unit), macros, unit
+
+
 def run(args):
     base = cells(args.base)
     eco = cells(args.eco)
@@ -76,6 +119,11 @@ def run(args):
     print(f"FIGURE eco_cells_moved {len(moved)}")
     print(f"FIGURE eco_cells_removed {len(removed)}")
     print(f"FIGURE eco_changed_pct {100 * share:.2f}")
+    if args.map:
+        die, macros, unit = layout_frame(args.eco)
+        marks = [(eco[name][1][0] / unit, eco[name][1][1] / unit, (230, 40, 40)) for name in added]
+        marks += [(eco[name][1][0] / unit, eco[name][1][1] / unit, (60, 140, 255)) for name in resized]
+        write_map(args.map, die, macros, marks)
     if args.write_except:
         write_except(args.write_except, sorted(moved + removed))
     detail = f"{len(added) + len(resized)} cells added or resized, {share:.2%} of {len(base)}, limit {args.limit:.0%}"
@@ -93,6 +141,7 @@ def main():
     parser.add_argument("--base", required=True, help="base revision's final .odb")
     parser.add_argument("--eco", required=True, help="ECO's final .odb")
     parser.add_argument("--limit", type=float, default=LIMIT, help="share of the base cells that may be added or resized")
+    parser.add_argument("--map", metavar="PNG", help="picture of the die with the added and resized cells")
     parser.add_argument("--write-except", metavar="TOML",
                         help="sign-off configuration whose [frozen] except list takes the moved and removed cells")
     args = parser.parse_args(json.loads(os.environ["LSC_ECO_ARGS"]) if "LSC_ECO_ARGS" in os.environ else None)

@@ -180,3 +180,20 @@ utilization                  57.26%                  57.41%
 
 Revision B's own figures are met by the flow's extraction: every mode at both corners, no net over 0.8 ns (the worst, ``u_lane_a/frame_read_data[4]`` to a scan input, at 0.796 ns), 0.63% of the cells added or resized, and the clock tree's worst pin at 0.432 ns (``make check-clock``). ``make eco-counts`` wrote the 154 moved cells, every one of them resized, under ``[frozen] except``. The changes fall where the base layout's long nets were: ``runs/r23_signoff/eco_changes.png`` (drawn by ``scripts/eco_counts.py --map``, which ``make eco-counts`` now runs) shows the macros in grey, added cells in red and resized cells in blue.
 
+
+Sign-off of both revisions on run r23's layouts: the base revision from ``signoff run signoff/lsc.toml`` inside r23 (40 ps of hold uncertainty, 1.2 ns transition), revision B from ``signoff run signoff/lsc_revb.toml --release`` at commit 180cec8 (60 ps, 0.8 ns):
+
+============================  ==============================  ==============================
+Sign-off figure               base revision                   revision B
+============================  ==============================  ==============================
+setup, func, slow/typ/fast    +0.086 / +1.905 / +2.410 ns     +0.115 / +1.902 / +2.406 ns
+setup, shift, slow/typ/fast   +1.932 / +4.191 / +5.447 ns     +2.096 / +4.312 / +5.515 ns
+hold, func, slow/typ/fast     +0.210 / +0.127 / +0.013 ns     +0.191 / +0.109 / +0.036 ns
+hold, shift, slow/typ/fast    +0.210 / +0.127 / +0.069 ns     +0.191 / +0.108 / +0.041 ns
+worst transition, slow        1.108 ns (u_tcm/_2961_/B)       0.796 ns (u_lane_a/frame_read_data[4] SCD)
+electrical                    pass (limit 1.2 ns)             pass (limit 0.8 ns from revb.sdc)
+frozen                        not configured                  pass, 154 moved cells excepted
+verdict                       SIGNOFF PASS                    SIGNOFF OPEN, open: faults
+============================  ==============================  ==============================
+
+Revision B's hold margin at the fast corner grows from -7 ps (the base layout judged with 60 ps) to +36 ps, at the cost of 8 delay cells, and its setup margin grows by 29 ps because the mending round repaired setup within 0.1 ns. Its worst transition has 3.6 ps of margin. The plain run of the same configuration with ``--record`` at 180cec8 read ``SIGNOFF OPEN lsc_revb: 30 passed; open: faults``; the release run also failed its record check, since ``runs/signoff.csv`` had no revision B row at that commit. The faults check fails for the reason above (sign-off binds the locked clock entries), and ``make revb-sdc`` passes in its place.

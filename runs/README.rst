@@ -43,6 +43,7 @@ r21    5cbe795     revision B ECO on r19         eco        -0.175    -1.526    
 r22    6ea08fa     mending rounds on r19         repair     -0.005    -0.005    +0.006   0         \      \            \
 r23    6f1f38c     make signoff, empty build     grt        -0.615    -21.35    -0.379   0         \      \            \
 r23    a84a4a1     (same run, repaired)          final      +0.086    0.00      +0.013   0         0      1,400,407    57.26%
+r23    876b434     (same run, revision B ECO)    final      +0.115    0.00      +0.036   0         0      1,406,960    57.41%
 r24    6f1f38c     mending round with margins    repair     +0.095    0.00      +0.046   0         \      \            \
 r25    70159f9     ECO mending round on r21      eco        +0.082    0.00      +0.038   0         \      \            \
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

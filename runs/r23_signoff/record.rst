@@ -59,3 +59,12 @@ Own checks
 All passed with their self-tests: ``check-clock`` (0 tree pins over 0.8 ns, worst 0.450 ns slow and 0.405 ns fast at ``clkbuf_leaf_655_clk_regs/A``; ``clk`` insertion 2.217 to 2.730 ns, skew 0.513 ns slow, 1.027 to 1.412 ns, 0.385 ns fast; ``reg_clk`` 0.349 to 0.374 ns, 0.025 ns), ``check-tm2``, ``check-final`` (utilization 57.26%, 1,193 hold buffers, 1.39% of cell area, 316 signal ports on their edges), ``scan-sim`` (all eight chains), ``xsim`` (four-state). ``revb-figures``: 73 nets over 0.8 ns at the slow corner, 2 func endpoints under 20 ps of fast-corner hold slack (worst +0.007 ns at ``u_lane_a/u_frame/u_macro/A_ADDR[3]``), none in shift; densest 50 um bin 98.7%, 255 of 1,449 bins over 70% (194 of them in the two coalescing buffers; ``density_map.png``).
 
 ``final.png``: the final layout, macros in blue, standard cells in grey, Metal5 and TopMetal1 straps.
+
+Revision B
+----------
+
+``make eco`` followed inside the same ``make signoff`` (14:38 to 15:50, 8 threads), then ``make views-revb`` and revision B's own checks, all of which passed: ``eco-counts`` (532 cells added or resized, 0.63% of 84,281; 154 moved, all of them resized) with its self-test, ``eco-figures`` ("PASS revision B targets met in every mode at both corners": setup +0.115 ns slow, hold with 60 ps +0.033 ns fast, no net over 0.8 ns, worst 0.796 ns), ``check-clock`` (worst tree pin 0.432 ns), ``check-tm2``, ``check-final`` (57.41%, 1,201 hold buffers, 1.39%) and ``scan-sim``. The ECO's steps and figures are in the ECO record (Revision B: hold and transition ECO, section "On run r23's layout, inside make signoff"), and ``eco_changes.png`` shows where its cells fell (macros grey, added cells red, resized cells blue; drawn by ``scripts/eco_counts.py --map``).
+
+Revision B's sign-off inside the run read ``signoff/pending`` at its start, while it still held the rows ``lsc_revb:slack`` and ``eco-figures`` of the r21 trial (they were taken out at commit f70bab4 two minutes later). Its slack check failed on that row alone ("nothing fails under the pending row lsc_revb:slack: remove the row", 39 of 40 items passed), electrical and frozen passed, and the run was stopped during its DRC, so ``make signoff`` ended with exit status 2 after 296.9 minutes. Revision B's sign-off of record was then run at commit 180cec8 on the same layout (``runs/release_1.0/record.rst``).
+
+``make revb-sdc`` and ``make revb-sdc-selftest`` were not in this run's recipe (read at 6f1f38c); both were run by hand at 180cec8 and passed.

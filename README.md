@@ -4,11 +4,15 @@ Santolina-LSC is the lockstep checker partition of a safety microcontroller. Two
 
 ![Final layout, run r23: the 14 SRAM macros in blue, standard cells in grey, Metal5 and TopMetal1 straps](runs/r23_signoff/final.png)
 
-The design is **not signed off**, and no release has been made. Run r19 rebuilt the design from an empty `build/` with `make signoff` (started at commit 85ae3b4; its routed repair and bench are those of commit 4348522, see `runs/r19_clean/record.rst`) and ended in `SIGNOFF OPEN`: 26 checks pass, DRC, LVS, antennas, IR drop, equivalence, crossings, the gate-level bench, coverage, mutants and the goals among them, and two stay open. Setup misses by 44 ps at one endpoint of lane A's coalescing buffer and hold by 15 ps at two endpoints of a log macro's read address, and two TCM data outputs carry 67 and 69 fF against 64 fF. Each miss stands in `signoff/pending` with its figure and cause. Revision B (the hold and transition ECO) exists as a script, `make eco`, with its own sign-off configuration, but it has not met its targets on any layout yet and its sign-off has not been run.
+**Release 1.0, commit 180cec8.** The base revision of `lsc` is signed off. Run r23, the whole `make signoff` from an empty `build/` (started at commit 6f1f38c, see `runs/r23_signoff/record.rst`), ended in `SIGNOFF PASS lsc` with 28 checks passed, and `signoff run signoff/lsc.toml --release` at commit 180cec8 on r23's layout read `SIGNOFF PASS lsc: 30 passed` (lock and record included; `runs/release_1.0/record.rst`).
+
+Revision B, the hold and transition ECO that `make eco` made inside the same run on r23's signed-off layout, meets its own targets: setup +0.115 ns, hold +0.036 ns with 60 ps of uncertainty, no core pin over 0.8 ns, 0.63% of the cells added or resized, clock tree, macros, pins and grid frozen. It is **not signed off**. `signoff run signoff/lsc_revb.toml --release` at commit 180cec8 read `SIGNOFF FAIL: 30 passed; failed: faults, record`. The faults check stays open on a pending row whose reason starts with `tool:`: sign-off cannot hold revision B's SDC to its own hold uncertainty and transition, because the locked clock entries bind first, and `make revb-sdc` stands in. The record check failed because `runs/signoff.csv` had no revision B row at that commit. The same configuration without `--release`, run alone with `--record` at commit 180cec8, read `SIGNOFF OPEN lsc_revb: 30 passed; open: faults`, and its figures are in `runs/signoff.csv`.
+
+The release commit is 180cec8; later commits add only run records, `runs/signoff.csv` rows and this README.
 
 ## Targets and results
 
-Base revision: figures are from run r23 (`runs/r23_signoff/record.rst`), as judged by `signoff run signoff/lsc.toml` on the repaired layout, unless a project script is named. Revision B: figures are from `make eco` and `make eco-figures` on r19's layout (run r21, `runs/r21_eco_r19/record.rst`), by the flow's own extraction; `signoff run signoff/lsc_revb.toml` was not run.
+Base revision: figures are from run r23 (`runs/r23_signoff/record.rst`), as judged by `signoff run signoff/lsc.toml` on the repaired layout, unless a project script is named. Revision B: figures are from the ECO that run r23's `make signoff` made on its base layout, as judged by `signoff run signoff/lsc_revb.toml` at commit 180cec8 on that layout (`runs/release_1.0/record.rst`), unless a project script is named; `make eco-figures` reads the flow's own extraction.
 
 | Target | Limit (base / revision B) | Base revision, run r23 | Revision B | Source |
 |---|---|---|---|---|
@@ -16,28 +20,28 @@ Base revision: figures are from run r23 (`runs/r23_signoff/record.rst`), as judg
 | Load latency without contention | 5 cycles | 5 | same RTL | bench `test=workload` |
 | Decision latency after the later marker | 6 cycles | 5 | same RTL | bench `test=workload` |
 | Commit overhead over n full-word stores | n + 6 | n + 5 | same RTL | bench `test=workload` |
-| Setup at 7.518 ns, func | 0 | slow +0.086 ns, typical +1.905, fast +2.410 (TNS 0 at each) | slow **-0.175 ns** (TNS -1.526), fast +2.430 | signoff `slack`; `make eco-figures` |
-| Setup at 40 ns, shift | 0 | slow +1.932 ns, typical +4.191, fast +5.447 | slow +2.074 ns, fast +5.601 | signoff `slack`; `make eco-figures` |
-| Hold, func | 0, with 40 ps / 60 ps uncertainty | slow +0.210 ns, typical +0.127, fast +0.013 | slow +0.267 ns, fast +0.017 | signoff `slack`; `make eco-figures` |
-| Hold, shift | 0, with 40 ps / 60 ps uncertainty | slow +0.210 ns, typical +0.127, fast +0.069 | slow +0.267 ns, fast +0.041 | signoff `slack`; `make eco-figures` |
-| Port budgets (cores 3.4/3.0 ns, safety manager 4.1 ns, register port 8 ns) | as stated | met; port skew 0.209 ns against 0.5 | not run | signoff `slack`, `clocks`, `sdc` |
-| Maximum transition on core nets | 1.2 ns / 0.8 ns | no pin over at any corner, macro inputs included | **13 nets over 0.8 ns**, worst 1.050 ns (211 before the ECO) | signoff `electrical`; `make eco-figures` |
-| Capacitance | Liberty limits | no pin over at any corner | not run | signoff `electrical` |
-| Clock slew (sign-off) | 150 ps | 77.5 ps, no pin over | frozen tree | signoff `clocks` |
-| Clock-tree slew at every tree pin, both modes and corners | 0.8 ns | 0.450 ns, no pin over | frozen tree | `make check-clock` |
+| Setup at 7.518 ns, func | 0 | slow +0.086 ns, typical +1.905, fast +2.410 (TNS 0 at each) | slow +0.115 ns, typical +1.902, fast +2.406 | signoff `slack`; `make eco-figures` |
+| Setup at 40 ns, shift | 0 | slow +1.932 ns, typical +4.191, fast +5.447 | slow +2.096 ns, fast +5.515 | signoff `slack`; `make eco-figures` |
+| Hold, func | 0, with 40 ps / 60 ps uncertainty | slow +0.210 ns, typical +0.127, fast +0.013 | slow +0.191 ns, typical +0.109, fast +0.036 | signoff `slack`; `make eco-figures` |
+| Hold, shift | 0, with 40 ps / 60 ps uncertainty | slow +0.210 ns, typical +0.127, fast +0.069 | slow +0.191 ns, typical +0.108, fast +0.041 | signoff `slack`; `make eco-figures` |
+| Port budgets (cores 3.4/3.0 ns, safety manager 4.1 ns, register port 8 ns) | as stated | met; port skew 0.209 ns against 0.5 | met; port skew 0.215 ns | signoff `slack`, `clocks`, `sdc` |
+| Maximum transition on core nets | 1.2 ns / 0.8 ns | no pin over at any corner, macro inputs included | no pin over 0.8 ns (sign-off `electrical` applies `revb.sdc`); worst net 0.796 ns by `make eco-figures` (207 over before the ECO) | signoff `electrical`; `make eco-figures` |
+| Capacitance | Liberty limits | no pin over at any corner | no pin over | signoff `electrical` |
+| Clock slew (sign-off) | 150 ps | 77.5 ps, no pin over | 76.3 ps; tree frozen | signoff `clocks` |
+| Clock-tree slew at every tree pin, both modes and corners | 0.8 ns | 0.450 ns, no pin over | 0.432 ns, no pin over; tree frozen | `make check-clock` |
 | Clock insertion and skew, clk | \ | slow 2.217 to 2.730 ns (skew 0.513), fast 1.027 to 1.412 ns (0.385) | frozen tree | `make check-clock` |
 | Clock insertion and skew, reg_clk | \ | slow 0.349 to 0.374 ns (skew 0.025) | frozen tree | `make check-clock` |
-| Utilization (cells and macros over core) | 56% | 57.26% | not measured | signoff `placement`, `make check-final` |
-| Outline | 1.6:1, die at most 4,618,000 um2 | core 2,665.92 x 1,666.98 um (1.599:1), die 2,686.08 x 1,689.66 um (4,538,562 um2) | frozen | signoff `placement`, `goals` |
-| Cell and macro area | \ | 1,400,407 um2 of cells (84,267 placed), 1,144,399 um2 of macros | not measured | signoff `placement` |
-| Pin sides | A west, B east, register port and fault outputs south | 316 signal ports on their edges | frozen | `make check-final` |
-| Layers | signals Metal1 to Metal5, no TopMetal2 | routing passes with Metal5 on top, 0 TopMetal2 shapes | not run | signoff `routing`, `make check-tm2` |
-| Static IR drop per rail, fed at the assumed chip TopMetal2 crossings | 3% | 0.11% (1.37 mV) on the worse rail at 111.2 mW | not run | signoff `ir`, `power` |
-| Hold buffers | under 10% of cell area | 1,193 buffers, 1.39% | slow +0.267 ns, fast +0.017BUF | `make check-final` |
-| ECO size | at most 8% of instances added or resized | \ | 504 cells, 0.60% (224 added, 46 of them antenna diodes, 280 resized, 149 moved) | `make eco-counts` |
-| DRC (kit deck, no waiver) | 0 | 0 | not run | signoff `drc` |
-| LVS, antennas, routing | clean | pass, pass, 0 router violations | not run | signoff `lvs`, `antenna`, `routing` |
-| Scan | 7 equal clk chains and 1 reg_clk chain | 1,319 or 1,320 flops in each clk chain and 79, all eight shift correctly | not run | `make scan-sim` |
+| Utilization (cells and macros over core) | 56% | 57.26% | 57.41% | signoff `placement`, `make check-final` |
+| Outline | 1.6:1, die at most 4,618,000 um2 | core 2,665.92 x 1,666.98 um (1.599:1), die 2,686.08 x 1,689.66 um (4,538,562 um2) | frozen (sign-off `frozen`) | signoff `placement`, `goals` |
+| Cell and macro area | \ | 1,400,407 um2 of cells (84,267 placed), 1,144,399 um2 of macros | 1,406,960 um2 of cells (84,506 placed) | signoff `placement` |
+| Pin sides | A west, B east, register port and fault outputs south | 316 signal ports on their edges | frozen (sign-off `frozen`) | `make check-final` |
+| Layers | signals Metal1 to Metal5, no TopMetal2 | routing passes with Metal5 on top, 0 TopMetal2 shapes | routing passes, 0 TopMetal2 shapes | signoff `routing`, `make check-tm2` |
+| Static IR drop per rail, fed at the assumed chip TopMetal2 crossings | 3% | 0.11% (1.37 mV) on the worse rail at 111.2 mW | 0.11% (1.35 mV) at 111.3 mW | signoff `ir`, `power` |
+| Hold buffers | under 10% of cell area | 1,193 buffers, 1.39% | 1,201 buffers, 1.39% | `make check-final` |
+| ECO size | at most 8% of instances added or resized | \ | 532 cells, 0.63% of 84,281 (239 added, 53 of them antenna diodes, 293 resized, 154 moved, all of them resized) | `make eco-counts` |
+| DRC (kit deck, no waiver) | 0 | 0 | 0 | signoff `drc` |
+| LVS, antennas, routing | clean | pass, pass, 0 router violations | pass, pass, pass | signoff `lvs`, `antenna`, `routing` |
+| Scan | 7 equal clk chains and 1 reg_clk chain | 1,319 or 1,320 flops in each clk chain and 79, all eight shift correctly | all eight chains shift correctly | `make scan-sim` |
 | No control output unknown after reset | none | none | same RTL | `make xsim` |
 | Size | about 31,000 instances | 60,533 cells after synthesis at depth 40 | same RTL | signoff `size` |
 | Coalescing buffer depth | 40 to 56 | 40 | same RTL | run r01 |
@@ -65,7 +69,7 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 15 minutes on 4 threads): signoff on lock, design, bench, coverage and mutants, the four-state check and its self-test, the model replay, the queue proof and the mutant copies with their self-tests, the flow through global placement, the flow gate on the floorplan, `signoff run --early` on the placed database, and the floorplan check with its self-tests |
+| `make ci` | the test command (about 17 minutes on 4 threads): revision B's constraint check and its self-test, signoff on lock, design, bench, coverage and mutants, the four-state check and its self-test, the model replay, the queue proof and the mutant copies with their self-tests, the flow through global placement, the flow gate on the floorplan, `signoff run --early` on the placed database, and the floorplan check with its self-tests |
 | `make signoff` | the whole rebuild from an empty `build/` to GDS, the routed repair, the hand-off views, the project's own checks with their self-tests and `signoff run signoff/lsc.toml --record` (which writes `runs/signoff.csv`), then revision B: `make eco`, its views, its own checks and `signoff run signoff/lsc_revb.toml`; fails on an own check that is not listed in `signoff/pending` |
 | `make bench` | every testbench run with Verilator |
 | `make model-trace` | every bench run without error injection writes a trace, and the Python reference model replays it and stops at the first outcome that differs (`make model-trace-selftest` must catch an altered trace) |
@@ -76,8 +80,9 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 | `make checks` | clock-tree slew at every clock-tree pin for each mode and corner, TopMetal2 spacing, utilization, hold-buffer share, pin sides, revision B figures |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `repair` | flow stages into `build/lsc`, each from the previous stage's database; `repair` writes the variant `base_repair` and points `build/lsc/final.*` at it |
 | `make views` | hand-off views of the final layout into `build/lsc/views/` |
-| `make eco` | revision B: hold and transition repair on the base revision's routed layout with sign-off's extraction, one mode a session, changed nets routed again, GDS into the variant `base_revb` |
-| `make eco-counts`, `make eco-figures` | cells added, resized and moved against the base layout (fails over 8%, with a self-test), and revision B's setup, hold and transition at both corners in both modes |
+| `make eco` | revision B: hold and transition repair on the base revision's routed layout with sign-off's extraction, one mode a session, changed nets routed again, then a mending round on the flow's extraction of that result (`eco/mend.tcl`), GDS into the variant `base_revb` |
+| `make eco-counts`, `make eco-figures` | cells added, resized and moved against the base layout (fails over 8%, with a self-test; writes the moved cells under `[frozen] except` in `signoff/lsc_revb.toml` and a picture of the changed cells), and revision B's setup, hold and transition at both corners in both modes |
+| `make revb-sdc` | revision B's constraints in each mode: every clock at 60 ps of hold uncertainty or more, the design and clock paths at 0.8 ns of transition or less (`make revb-sdc-selftest` must fail on the two faults' copies); stands in for the sdc check that sign-off cannot tighten |
 | `make views-revb` | revision B's hand-off views into `build/lsc/views_revb/` |
 | `make power-sources` | writes `signoff/lsc.power.toml`, the IR-drop feed points (generated, committed) |
 | `make model` | the Murphi models (outside CI) |
@@ -109,13 +114,12 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 
 ## Open
 
-- Setup and hold (`signoff/pending`, lsc:slack), run r19: setup -0.044 ns at `u_lane_a/u_coal_buf/class_has[8]` and hold -0.015 ns at two fast-corner endpoints of `u_lane_a/u_log_hi` B_ADDR. The routed repair's second round had no timing repair, and its reroute of 2,357 nets moved both. The mending round now also repairs setup and hold where they fail; two such rounds run by hand on r19's layout (run r22) read setup -0.005 ns at the same endpoint, hold met and no slew or capacitance miss by the flow's own extraction, but no whole `make signoff` has run them.
-- Capacitance (`signoff/pending`, lsc:electrical), run r19: two TCM data outputs at 69.2 and 67.1 fF against 64 fF. The repair's buffer at a heavy macro output found no loads, because the capture registers' names carry escaped brackets, and it was left out with a warning only; the script now finds the loads through the timer (commit 6ea08fa, run r22). Moving every capture flop beside its pin at placement overflowed global routing in 906 gcells (run r18) and was undone.
-- Clock tree: `clk` skew is 0.527 ns at the slow corner in run r19 (0.673 ns in r17), with no skew target of its own. The reg_clk root still drives 16 leaf buffers after the tree builder (its registers lie within 190 x 95 um, so no branch is longer than `CTS_BUF_DISTANCE`), and the routed repair mends it with a copy. Tree fixes that took the tree stage's skew to 0.268 ns and the root to 2 loads cost setup at global route together with a lower placement density (run r20), and are not in the flow.
-- Density headroom for revision B: 98.7% in the densest 50 um bin and 254 of 1,449 bins over 70% in run r19, mostly in the two coalescing buffers. A placement density of 0.50 kept the densest placed bin at 61.9% but cost setup at global route (runs r18 and r20).
-- Revision B (`signoff/pending`, lsc_revb and eco-figures): `make eco` on r19's layout (run r21) changes 0.60% of the cells and meets hold with 60 ps, but reads setup -0.175 ns and 13 nets over 0.8 ns, because the nets that it changes are judged by placement estimates and it has no mending round on its own extraction; `signoff run signoff/lsc_revb.toml` has not been run. The locked limits hold `timing.max_slew_ns` at 1.2 ns and sign-off refuses another value in an including configuration, so sign-off cannot judge revision B's 0.8 ns; `make eco-figures` counts the nets over 0.8 ns in its place (a `tool:` row in `signoff/pending`).
-- Release 1.0 has not been made, and `signoff run --release` was not run on either configuration, because neither revision passes.
-- Run r19 is the whole `make signoff`, but its clone moved from commit 85ae3b4 to 4348522 while it routed, so its routed repair and bench came from the later commit, and its recipes did not yet run revision B.
+- Revision B is not signed off (`signoff/pending`, lsc_revb:faults, a `tool:` row): its two faults, a copy of `constraints/revb.sdc` with the base revision's 40 ps of hold uncertainty and one with 1.2 ns of transition, both pass sign-off's sdc check, because the locked clock entries bind before revision B's own and the locked `timing.max_slew_ns` of 1.2 ns cannot be set again in an including configuration. Sign-off's electrical check does apply `revb.sdc`'s 0.8 ns, and its slack check the SDC's 60 ps. `make revb-sdc` checks revision B's constraints in its place, and `make revb-sdc-selftest` shows it failing on both faults' copies. This check was added after run r23 started, so `make signoff` in r23 did not run it; it was run by hand at commit 180cec8 and passed.
+- Run r23's own `signoff run signoff/lsc_revb.toml` inside `make signoff` read the pending list before the rows of the earlier revision B trial had been taken out of it, failed its slack check on the stale row `lsc_revb:slack` ("nothing fails under the pending row"), and was stopped; revision B's sign-off of record is the run at commit 180cec8 on r23's layout.
+- Density headroom for revision B (`signoff/pending`, revb-density): 98.7% in the densest 50 um bin and 255 of 1,449 bins over 70% in run r23, mostly in the two coalescing buffers. The ECO still fitted its 239 cells, but the plan's headroom of about 70% in every bin is not met. A placement density of 0.50 kept the densest placed bin at 61.9% but cost setup at global route (runs r18 and r20).
+- Clock tree: `clk` skew is 0.513 ns at the slow corner in run r23 (0.673 ns in r17), with no skew target of its own. The reg_clk root still drives 16 leaf buffers after the tree builder (its registers lie within 190 x 95 um, so no branch is longer than `CTS_BUF_DISTANCE`), and the routed repair mends it with a copy. Tree fixes that took the tree stage's skew to 0.268 ns and the root to 2 loads cost setup at global route together with a lower placement density (run r20), and are not in the flow.
+- Run r23's clone moved from commit 6f1f38c to 876b434 during the repair and to a84a4a1 and f70bab4 before the two sign-off runs, as `runs/r23_signoff/record.rst` lists; none of those commits changed anything that an earlier stage had read. The worst net of revision B reads 0.796 ns against 0.8 ns by the flow's extraction, with little margin.
 - The size is about twice the 31,000 instances of the requirements even at the smallest accepted depth (run r01); the size check passes against its locked limit of 62,000.
 - The else arm at the closing of a third interval (`rtl/lsc_lane.sv`, 2'b11 arm of the marker and decision queue) is proved unreachable. `make formal` (abc pdr, 14 s, RTL of commit 9d0e500) shows from reset, with every other input free, that in both lanes a marker and a commit meet only with one closed interval, that the queue never holds more than two, and that its second end equals the write pointer while it holds two. Control mutant 109 of an earlier draw survived there. An RTL copy of it fails 9 of 12 bench runs where it acts on the first end of the queue, and where it acts on the second end the proved invariants show that it changes no output. No netlist equivalence check was run for that mutant.
+- No formal equivalence was closed for the RTL change of commit 9d0e500 (see RTL freeze).
 - `equiv` and `rtl` compare with `scan_en` and `test_mode` at 0 only; scan is covered by `make scan-sim`. The SRAM macros are black boxes to LVS.

@@ -39,7 +39,7 @@ views-revb:
 # sign-off command. Revision B follows on that layout and sign-off's
 # extraction of it: the ECO, its views, its own checks and its sign-off. An
 # own check that fails must stand in signoff/pending under its target name,
-# or make signoff fails. The base sign-off run writes its figures to
+# or make signoff fails. Both sign-off runs write their figures to
 # runs/signoff.csv, which is committed with the run's record.
 LSC_OWN_CHECKS = check-clock check-tm2 check-final revb-figures scan-sim xsim checks-selftest scan-sim-selftest xsim-selftest
 LSC_REVB_CHECKS = revb-sdc revb-sdc-selftest eco-counts eco-counts-selftest eco-figures check-clock check-tm2 check-final scan-sim
@@ -63,7 +63,7 @@ signoff:
 	  for check in $(LSC_REVB_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(LSC_REVB_CHECK_ARGS) || failed="$$failed $$check"; \
 	  done; \
-	  signoff run signoff/lsc_revb.toml -j $(NUM_CORES) || status=1; \
+	  signoff run signoff/lsc_revb.toml --record -j $(NUM_CORES) || status=1; \
 	else \
 	  echo "revision B: the ECO did not complete"; status=1; \
 	fi; \

@@ -31,7 +31,7 @@ early: gpl
 check-floorplan-gpl: gpl
 	$(LSC_CHECK) --db build/lsc/gpl.odb --only utilization,aspect,pins,macros,scan,layers
 
-ci: revb-sdc revb-sdc-selftest function xsim xsim-selftest model-trace model-trace-selftest formal formal-selftest bench-mutants gpl flow-gate early check-floorplan-gpl check-floorplan-selftest flow-gate-selftest
+ci: revb-sdc revb-sdc-selftest function xsim xsim-selftest model-trace model-trace-selftest formal formal-selftest formal-commit-equiv formal-commit-equiv-selftest bench-mutants gpl flow-gate early check-floorplan-gpl check-floorplan-selftest flow-gate-selftest
 
 # FLOW GATE
 # Supplies and macros on the floorplan database, where the grid is complete.

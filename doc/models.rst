@@ -360,3 +360,38 @@ The proof starts from ``rst_n`` low in the first cycle and leaves every other in
 Control mutant 109 of an earlier mutant draw held the case match of the 2'b11 arm at 1 in lane A and survived. In the netlist the match feeds one selection for ``closed_end[0]`` and one for ``closed_end[1]``. Taken on ``closed_end[0]``, the arm runs in idle cycles and moves the rollback point, and an RTL copy with that change (``tests/cases/mutant_queue_idle.sed``, ``make bench-mutants``) fails 9 of the 12 bench runs and the model replay. Taken on ``closed_end[1]``, it only writes the write pointer into ``closed_end[1]``. That entry is read only when ``closed_count`` is 2, where the proof shows that it already equals the write pointer, and it is rewritten when the second interval closes, so that mutant changes no output. The proof was not run as an equivalence check of the two netlists.
 
 ``make bench-mutants`` builds the bench on a copy of the RTL for each ``tests/cases/mutant_*.sed``, which must change exactly one line, and fails unless some run fails on it. On the RTL of commit 9d0e500, ``mutant_queue_idle`` fails 9 of the 12 runs and ``mutant_stuck_hold`` (control mutant 104 of the same draw, in which lane B takes a stuck store as an error while a stall rule holds it) fails the limits run. The model replay of the limits run fails on both copies as well.
+
+Commit engine equivalence
+-------------------------
+
+Commit 9d0e500 changed the commit engine for timing (run r15's worst setup path). The log chosen for a second-copy read and the entry's index are now registered as the engine enters ``REREAD_ISSUE``, one cycle before the read, where the earlier engine selected both from the queue head in the read cycle. ``make formal-commit-equiv`` proves that the two engines give the same outputs in every cycle from reset. The earlier engine is kept as ``formal/lsc_commit_prev.sv`` (written by ``make formal-commit-prev`` from the parent of 9d0e500, with only its module name changed), so the proof reads no version history.
+
+The miter ``formal/lsc_commit_equiv.sv`` drives both engines from the same inputs and asserts that every output and every flop that both engines have are equal. Equality alone is not inductive, so five groups of properties of the new engine are proved as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - property
+   * - reread
+     - in ``REREAD_ISSUE`` the registered log and index equal what the head entry gives
+   * - occupancy
+     - the queue and the reads in flight hold at most four entries
+   * - order
+     - the entries follow the commit pointer in log order
+   * - interval
+     - the interval ends are in log order up to the decided end
+   * - head
+     - the head entry stays while it is merged or read again
+
+Each group is a task of its own (k-induction, depth 8, smtbmc with Yices, ``formal/lsc_commit_equiv.sby``) that assumes the other groups in the previous cycle, and the output comparison assumes all five. This is sound by induction over the cycles. Proved as one task, the groups did not finish within 25 minutes, and ``abc pdr`` on the comparison alone stopped undecided at 1,500 s (frames 12 to 14). The depth of 8 lets the base case reach the first second-copy read, six cycles after reset.
+
+The proof rests on three assumptions, and the first two are argued from the RTL but not proved:
+
+- When ``decide_agree`` is high, ``decide_end_pointer`` is not behind the previous decided end, measured from the commit pointer. The compare sends lane A's marker pointer, and that lane's write pointer restarts at the last decided end and only counts up.
+- ``decide_agree`` comes only while fewer than four agreed intervals wait for ``interval_retired``, because the lane's stall rule holds a new interval while four closed intervals wait.
+- The flops without a reset (entry and interval arrays, the read pipeline stages, ``merge_word``) power up equal in both engines, since both stand for one chip.
+
+Without the first two, ``abc pdr`` found a trace at step 24 in which a rollback dropped the head entry while it was being written and a later push landed on the head slot as the engine entered ``REREAD_ISSUE``, which is the case that the change relies on never happening. Whether the lanes and the compare can make that trace is not proved here.
+
+``make formal-commit-equiv`` passed all six tasks in 52 s, and ``make formal-commit-equiv-selftest`` runs the proof on a copy whose engine rereads from the log that gave the bad copy (``tests/cases/commit_equiv_log_choice.sed``), where the reread task fails at step 6 (72 s). Both ran on the RTL of commit 9d0e500, unchanged since. The SMT export takes an array whose read address depends on its own read data (``interval_end``, through ``finish_now``) for a logic loop, so the script maps the arrays to flops before the proof.

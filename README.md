@@ -2,19 +2,20 @@
 
 Santolina-LSC is the lockstep checker partition of a safety microcontroller. Two cores with different instruction sets run each control task, and this block compares their stores, block-ID signatures and state frames interval by interval before one copy is written into the shared 8 KB data TCM. On a mismatch both cores are rolled back to the last verified point. The block, `lsc`, is implemented flat in IHP SG13G2 at 133 MHz at the slow corner, with 14 SRAM macros.
 
-![Final layout, run r23: the 14 SRAM macros in blue, standard cells in grey, Metal5 and TopMetal1 straps](runs/r23_signoff/final.png)
+![Final layout, run r26: the 14 SRAM macros in blue, standard cells in grey, Metal5 and TopMetal1 straps](runs/r26_signoff/final.png)
 
-**Release 1.0, commit 180cec8.** The base revision of `lsc` is signed off. Run r23, the whole `make signoff` from an empty `build/` (started at commit 6f1f38c, see `runs/r23_signoff/record.rst`), ended in `SIGNOFF PASS lsc` with 28 checks passed, and `signoff run signoff/lsc.toml --release` at commit 180cec8 on r23's layout read `SIGNOFF PASS lsc: 30 passed` (lock and record included; `runs/release_1.0/record.rst`).
+**Release 1.0, commit 0ab707a.** Run r26 is the whole `make signoff NUM_CORES=8` from an empty `build/` at that commit (332 minutes, `runs/r26_signoff/record.rst`). It built and signed off the base revision, made revision B by `make eco` on that database, and signed off revision B, with both revisions' own checks and views. It ended with exit status 0, and its layouts are bit for bit those of run r23.
 
-Revision B, the hold and transition ECO that `make eco` made inside the same run on r23's signed-off layout, meets its own targets: setup +0.115 ns, hold +0.036 ns with 60 ps of uncertainty, no core pin over 0.8 ns, 0.63% of the cells added or resized, clock tree, macros, pins and grid frozen. It is **not signed off**. `signoff run signoff/lsc_revb.toml --release` at commit 180cec8 read `SIGNOFF FAIL: 30 passed; failed: faults, record`. The faults check stays open on a pending row whose reason starts with `tool:`: sign-off cannot hold revision B's SDC to its own hold uncertainty and transition, because the locked clock entries bind first, and `make revb-sdc` stands in. The record check failed because `runs/signoff.csv` had no revision B row at that commit. The same configuration without `--release`, run alone with `--record` at commit 180cec8, read `SIGNOFF OPEN lsc_revb: 30 passed; open: faults`, and its figures are in `runs/signoff.csv`.
+- The base revision of `lsc` is signed off: `SIGNOFF PASS lsc: 29 passed` inside r26, and `signoff run signoff/lsc.toml --release` at 0ab707a read `SIGNOFF PASS lsc: 30 passed` (lock and record included; `runs/release_1.0/record.rst`).
+- Revision B, the hold and transition ECO, meets its own targets: setup +0.115 ns, hold +0.036 ns with 60 ps of uncertainty, no core pin over 0.8 ns, 0.63% of the cells added or resized, and clock tree, macros, pins and grid frozen. It is **not signed off**. Inside r26, `signoff run signoff/lsc_revb.toml` read `SIGNOFF OPEN lsc_revb: 30 passed; open: faults`, and `--release` at 0ab707a read `SIGNOFF FAIL lsc_revb: 31 passed; failed: faults`. The faults check stays open on a pending row whose reason starts with `tool:`. Sign-off cannot hold revision B's SDC to its own hold uncertainty and transition, because the locked clock entries bind first, and `make revb-sdc` stands in.
 
-The release commit is 180cec8; later commits add only run records, `runs/signoff.csv` rows and this README.
+Later commits add run records, this README's figures and the commit engine's equivalence proof, and change nothing that `make signoff` reads.
 
 ## Targets and results
 
-Base revision: figures are from run r23 (`runs/r23_signoff/record.rst`), as judged by `signoff run signoff/lsc.toml` on the repaired layout, unless a project script is named. Revision B: figures are from the ECO that run r23's `make signoff` made on its base layout, as judged by `signoff run signoff/lsc_revb.toml` at commit 180cec8 on that layout (`runs/release_1.0/record.rst`), unless a project script is named; `make eco-figures` reads the flow's own extraction.
+Base revision: figures are from run r26 (`runs/r26_signoff/record.rst`), as judged by `signoff run signoff/lsc.toml` on the repaired layout, unless a project script is named. Run r23 gave the same layout and figures. Revision B: figures are from the ECO that run r26's `make signoff` made on its base layout, as judged by `signoff run signoff/lsc_revb.toml` inside r26, unless a project script is named; `make eco-figures` reads the flow's own extraction.
 
-| Target | Limit (base / revision B) | Base revision, run r23 | Revision B | Source |
+| Target | Limit (base / revision B) | Base revision, run r26 | Revision B, run r26 | Source |
 |---|---|---|---|---|
 | Record rate, both cores loading every cycle | 100% | 100% | same RTL | bench `test=workload` |
 | Load latency without contention | 5 cycles | 5 | same RTL | bench `test=workload` |
@@ -115,11 +116,10 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 
 ## Open
 
-- Revision B is not signed off (`signoff/pending`, lsc_revb:faults, a `tool:` row): its two faults, a copy of `constraints/revb.sdc` with the base revision's 40 ps of hold uncertainty and one with 1.2 ns of transition, both pass sign-off's sdc check, because the locked clock entries bind before revision B's own and the locked `timing.max_slew_ns` of 1.2 ns cannot be set again in an including configuration. Sign-off's electrical check does apply `revb.sdc`'s 0.8 ns, and its slack check the SDC's 60 ps. `make revb-sdc` checks revision B's constraints in its place, and `make revb-sdc-selftest` shows it failing on both faults' copies. This check was added after run r23 started, so `make signoff` in r23 did not run it; it was run by hand at commit 180cec8 and passed.
-- Run r23's own `signoff run signoff/lsc_revb.toml` inside `make signoff` read the pending list before the rows of the earlier revision B trial had been taken out of it, failed its slack check on the stale row `lsc_revb:slack` ("nothing fails under the pending row"), and was stopped; revision B's sign-off of record is the run at commit 180cec8 on r23's layout.
-- Density headroom for revision B (`signoff/pending`, revb-density): 98.7% in the densest 50 um bin and 255 of 1,449 bins over 70% in run r23, mostly in the two coalescing buffers. The ECO still fitted its 239 cells, but the plan's headroom of about 70% in every bin is not met. A placement density of 0.50 kept the densest placed bin at 61.9% but cost setup at global route (runs r18 and r20).
-- Clock tree: `clk` skew is 0.513 ns at the slow corner in run r23 (0.673 ns in r17), with no skew target of its own. The reg_clk root still drives 16 leaf buffers after the tree builder (its registers lie within 190 x 95 um, so no branch is longer than `CTS_BUF_DISTANCE`), and the routed repair mends it with a copy. Tree fixes that took the tree stage's skew to 0.268 ns and the root to 2 loads cost setup at global route together with a lower placement density (run r20), and are not in the flow.
-- Run r23's clone moved from commit 6f1f38c to 876b434 during the repair and to a84a4a1 and f70bab4 before the two sign-off runs, as `runs/r23_signoff/record.rst` lists; none of those commits changed anything that an earlier stage had read. The worst net of revision B reads 0.796 ns against 0.8 ns by the flow's extraction, with little margin.
+- Revision B is not signed off (`signoff/pending`, lsc_revb:faults, a `tool:` row): its two faults, a copy of `constraints/revb.sdc` with the base revision's 40 ps of hold uncertainty and one with 1.2 ns of transition, both pass sign-off's sdc check, because the locked clock entries bind before revision B's own and the locked `timing.max_slew_ns` of 1.2 ns cannot be set again in an including configuration. Sign-off's electrical check does apply `revb.sdc`'s 0.8 ns, and its slack check the SDC's 60 ps. `make revb-sdc` checks revision B's constraints in its place, and `make revb-sdc-selftest` shows it failing on both faults' copies. It runs among revision B's own checks in `make signoff` and passed in run r26.
+- Density headroom for revision B (`signoff/pending`, revb-density): 98.7% in the densest 50 um bin and 255 of 1,449 bins over 70% in runs r23 and r26, mostly in the two coalescing buffers. The ECO still fitted its 239 cells, but the plan's headroom of about 70% in every bin is not met. A placement density of 0.50 kept the densest placed bin at 61.9% but cost setup at global route (runs r18 and r20).
+- Clock tree: `clk` skew is 0.513 ns at the slow corner in runs r23 and r26 (0.673 ns in r17), with no skew target of its own. The reg_clk root still drives 16 leaf buffers after the tree builder (its registers lie within 190 x 95 um, so no branch is longer than `CTS_BUF_DISTANCE`), and the routed repair mends it with a copy. Tree fixes that took the tree stage's skew to 0.268 ns and the root to 2 loads cost setup at global route together with a lower placement density (run r20), and are not in the flow.
+- The worst net of revision B reads 0.796 ns against 0.8 ns by the flow's extraction, with little margin.
 - The size is about twice the 31,000 instances of the requirements even at the smallest accepted depth (run r01); the size check passes against its locked limit of 62,000.
 - The else arm at the closing of a third interval (`rtl/lsc_lane.sv`, 2'b11 arm of the marker and decision queue) is proved unreachable. `make formal` (abc pdr, 14 s, RTL of commit 9d0e500) shows from reset, with every other input free, that in both lanes a marker and a commit meet only with one closed interval, that the queue never holds more than two, and that its second end equals the write pointer while it holds two. Control mutant 109 of an earlier draw survived there. An RTL copy of it fails 9 of 12 bench runs where it acts on the first end of the queue, and where it acts on the second end the proved invariants show that it changes no output. No netlist equivalence check was run for that mutant.
 - The equivalence proof of the RTL change of commit 9d0e500 assumes that an agreed decision never moves the decided end back and comes only while fewer than four agreed intervals wait. Both are argued from the lane and compare RTL, not proved.

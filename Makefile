@@ -23,15 +23,17 @@ gpl: floorplan
 	$(LSC_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	ln -sf results/ihp-sg13g2/lsc/base/3_3_place_gp.odb build/lsc/gpl.odb
 
+# Both revisions' constraints are held to their limits on the placed database.
 early: gpl
 	$(SIGNOFF) --early build/lsc/gpl.odb
+	signoff run signoff/lsc_revb.toml --early build/lsc/gpl.odb
 
 # Keep-outs are judged after detailed placement, because global placement
 # still leaves cells overlapping the macro halos.
 check-floorplan-gpl: gpl
 	$(LSC_CHECK) --db build/lsc/gpl.odb --only utilization,aspect,pins,macros,scan,layers
 
-ci: revb-sdc revb-sdc-selftest function xsim xsim-selftest model-trace model-trace-selftest formal formal-selftest formal-commit-equiv formal-commit-equiv-selftest bench-mutants gpl flow-gate early check-floorplan-gpl check-floorplan-selftest flow-gate-selftest
+ci: revb-limits-check revb-limits-selftest function xsim xsim-selftest model-trace model-trace-selftest formal formal-selftest formal-commit-equiv formal-commit-equiv-selftest bench-mutants gpl flow-gate early check-floorplan-gpl check-floorplan-selftest flow-gate-selftest
 
 # FLOW GATE
 # Supplies and macros on the floorplan database, where the grid is complete.

@@ -1,4 +1,4 @@
-.PHONY: eco eco-counts eco-counts-selftest eco-figures revb-sdc revb-sdc-selftest
+.PHONY: eco eco-counts eco-counts-selftest eco-figures revb-limits revb-limits-check revb-limits-selftest
 
 # REVISION B
 # The hold and transition ECO starts from the base revision's final layout and
@@ -93,30 +93,44 @@ eco-figures:
 	  --slow $(LSC_ECO_REPORTS)/revb_slow.spef --fast $(LSC_ECO_REPORTS)/revb_fast.spef \
 	  | tee $(LSC_ECO_REPORTS)/figures_after.rpt
 
-# REVISION B CONSTRAINTS
-# Sign-off holds revision B's SDC only to the base revision's hold uncertainty
-# and transition, because the locked clock entries bind first, so this check
-# stands in: every clock of each mode at 60 ps of hold uncertainty or more, and
-# the design and clock paths at 0.8 ns of transition or less.
-LSC_REVB_SDC = constraints/revb.sdc
-LSC_REVB_MODE_FILES = func=constraints/clocks_func.sdc,constraints/mode_func.sdc,constraints/lsc.sdc,constraints/scan.sdc,$(LSC_REVB_SDC) \
-  shift=constraints/clocks_shift.sdc,constraints/mode_shift.sdc,constraints/lsc.sdc,constraints/scan.sdc,$(LSC_REVB_SDC)
+# REVISION B LIMITS
+# signoff/lsc_revb.limits.toml is generated from the base revision's limits
+# with the two revision B targets, 60 ps of hold uncertainty on every clock and
+# 0.8 ns of transition, and committed. revb-limits writes it; revb-limits-check
+# writes it again into the build folder and fails on any difference from the
+# committed file.
+LSC_REVB_LIMITS_BASE = signoff/lsc.limits.toml
+LSC_REVB_LIMITS = signoff/lsc_revb.limits.toml
+LSC_REVB_LIMITS_DIR = $(LSC_BUILD)/revb_limits
 
-revb-sdc:
-	python3 scripts/revb_sdc.py $(addprefix --mode ,$(LSC_REVB_MODE_FILES)) --hold 0.06 --max-transition 0.8
+revb-limits:
+	python3 scripts/revb_limits.py $(LSC_REVB_LIMITS_BASE) $(LSC_REVB_LIMITS)
 
-# The two cases are the faults of signoff/lsc_revb.toml: the base hold
-# uncertainty, and the base transition. Each must fail with its own line.
-revb-sdc-selftest:
-	@mkdir -p $(LSC_BUILD)/revb_sdc_case
-	@sed 's/-hold 0.06/-hold 0.04/' constraints/revb.sdc > $(LSC_BUILD)/revb_sdc_case/hold.sdc
-	@sed 's/^set_max_transition 0.8 /set_max_transition 1.2 /' constraints/revb.sdc > $(LSC_BUILD)/revb_sdc_case/slew.sdc
-	@for case in hold:"hold uncertainty 0.04 ns" slew:"maximum transition on the design 1.2 ns"; do \
-	  name=$${case%%:*}; expect=$${case#*:}; \
-	  $(MAKE) --no-print-directory revb-sdc LSC_REVB_SDC=$(LSC_BUILD)/revb_sdc_case/$$name.sdc > $(LSC_BUILD)/revb_sdc_case/$$name.log 2>&1; \
-	  if grep -q "^FAIL .*$$expect" $(LSC_BUILD)/revb_sdc_case/$$name.log && grep -q "^FAIL revision B constraints" $(LSC_BUILD)/revb_sdc_case/$$name.log; then \
-	    echo "revb-sdc-selftest: $$name caught"; \
-	  else \
-	    cat $(LSC_BUILD)/revb_sdc_case/$$name.log; echo "revb-sdc-selftest: $$name not caught"; exit 1; \
-	  fi; \
-	done
+revb-limits-check:
+	@mkdir -p $(LSC_REVB_LIMITS_DIR)
+	python3 scripts/revb_limits.py $(LSC_REVB_LIMITS_BASE) $(LSC_REVB_LIMITS_DIR)/lsc_revb.limits.toml
+	@if cmp -s $(LSC_REVB_LIMITS_DIR)/lsc_revb.limits.toml $(LSC_REVB_LIMITS); then \
+	  echo "PASS revb-limits-check: $(LSC_REVB_LIMITS) is what make revb-limits writes"; \
+	else \
+	  diff $(LSC_REVB_LIMITS) $(LSC_REVB_LIMITS_DIR)/lsc_revb.limits.toml; \
+	  echo "FAIL revb-limits-check: $(LSC_REVB_LIMITS) differs from what make revb-limits writes"; exit 1; \
+	fi
+
+# Two bad inputs: base limits with another clock period, against which the
+# committed file must differ, and base limits whose hold uncertainty is
+# already 0.06 ns, which the generator must refuse.
+revb-limits-selftest:
+	@mkdir -p $(LSC_REVB_LIMITS_DIR)/case
+	@sed 's/^period_ns = 7.518$$/period_ns = 7.6/' $(LSC_REVB_LIMITS_BASE) > $(LSC_REVB_LIMITS_DIR)/case/period.toml
+	@sed 's/^uncertainty_ns = \[0.04,/uncertainty_ns = [0.06,/' $(LSC_REVB_LIMITS_BASE) > $(LSC_REVB_LIMITS_DIR)/case/hold.toml
+	@! cmp -s $(LSC_REVB_LIMITS_BASE) $(LSC_REVB_LIMITS_DIR)/case/period.toml || { echo "revb-limits-selftest: the period case is not a change"; exit 1; }
+	@! cmp -s $(LSC_REVB_LIMITS_BASE) $(LSC_REVB_LIMITS_DIR)/case/hold.toml || { echo "revb-limits-selftest: the hold case is not a change"; exit 1; }
+	@if $(MAKE) --no-print-directory revb-limits-check LSC_REVB_LIMITS_BASE=$(LSC_REVB_LIMITS_DIR)/case/period.toml \
+	    LSC_REVB_LIMITS_DIR=$(LSC_REVB_LIMITS_DIR)/case/period > $(LSC_REVB_LIMITS_DIR)/case/period.log 2>&1; then \
+	  cat $(LSC_REVB_LIMITS_DIR)/case/period.log; echo "revb-limits-selftest: period case not caught"; exit 1; \
+	fi
+	@grep -q "^FAIL revb-limits-check" $(LSC_REVB_LIMITS_DIR)/case/period.log && echo "revb-limits-selftest: period case caught"
+	@if python3 scripts/revb_limits.py $(LSC_REVB_LIMITS_DIR)/case/hold.toml $(LSC_REVB_LIMITS_DIR)/case/hold_out.toml > $(LSC_REVB_LIMITS_DIR)/case/hold.log 2>&1; then \
+	  cat $(LSC_REVB_LIMITS_DIR)/case/hold.log; echo "revb-limits-selftest: hold case not caught"; exit 1; \
+	fi
+	@grep -q "^revb_limits: FAIL: clock clk: base hold uncertainty 0.06" $(LSC_REVB_LIMITS_DIR)/case/hold.log && echo "revb-limits-selftest: hold case caught"

@@ -13,7 +13,7 @@ views:
 	rm -rf $(LSC_VIEWS) && mkdir -p $(LSC_VIEWS)
 	cat constraints/clocks_func.sdc constraints/mode_func.sdc constraints/lsc.sdc constraints/scan.sdc $(LSC_VIEW_EXTRA_SDC) \
 	  | grep -v '^set_driving_cell' > $(LSC_VIEWS)/lsc_view.sdc
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  LSC_CORNER=$$corner LSC_DB=$(LSC_FINAL_DB) LSC_SPEF=$(LSC_FINAL_SPEF) LSC_VIEW_SDC=$(LSC_VIEWS)/lsc_view.sdc \
 	  LSC_VIEWS=$(LSC_VIEWS) openroad -exit -no_init scripts/write_views.tcl > $(LSC_VIEWS)/write_$$corner.log 2>&1 \
 	  || { tail -20 $(LSC_VIEWS)/write_$$corner.log; exit 1; }; \
@@ -28,10 +28,10 @@ views:
 	ls -l $(LSC_VIEWS)
 
 # Revision B's views come from the ECO's layout, with its own constraints
-# after the base ones and both limit files.
+# after the base ones, its own limits and its configuration.
 views-revb:
 	$(MAKE) --no-print-directory views FLOW_VARIANT=base_revb LSC_VIEWS=$(LSC_BUILD)/views_revb \
-	  LSC_VIEW_EXTRA_SDC=constraints/revb.sdc LSC_VIEW_LIMITS="signoff/lsc.limits.toml signoff/lsc_revb.toml"
+	  LSC_VIEW_EXTRA_SDC=constraints/revb.sdc LSC_VIEW_LIMITS="signoff/lsc_revb.limits.toml signoff/lsc_revb.toml"
 
 # WHOLE SIGN-OFF
 # The flow is rebuilt stage by stage into build/lsc and repaired on the routed
@@ -42,7 +42,7 @@ views-revb:
 # or make signoff fails. Both sign-off runs write their figures to
 # runs/signoff.csv, which is committed with the run's record.
 LSC_OWN_CHECKS = check-clock check-tm2 check-final revb-figures scan-sim xsim checks-selftest scan-sim-selftest xsim-selftest
-LSC_REVB_CHECKS = revb-sdc revb-sdc-selftest eco-counts eco-counts-selftest eco-figures check-clock check-tm2 check-final scan-sim
+LSC_REVB_CHECKS = revb-limits-check eco-counts eco-counts-selftest eco-figures check-clock check-tm2 check-final scan-sim
 
 LSC_SIGNOFF_CHECK_ARGS = FLOW_VARIANT=base_repair \
   LSC_SCAN_NETLIST=$(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/base_repair/6_final.v \

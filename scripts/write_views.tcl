@@ -6,6 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corner_libs [dict create \
   slow {lib/sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C} \
+  typ {lib/sg13g2_stdcell_typ_1p20V_25C.lib typ_1p20V_25C} \
   fast {lib/sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C}]
 lassign [dict get $corner_libs $corner] cell_lib sram_suffix
 

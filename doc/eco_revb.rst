@@ -49,11 +49,13 @@ ECO size
 Sign-off
 --------
 
-``signoff/lsc_revb.toml`` includes the locked limits and names revision B's SDC files for each mode. Its clock entries raise the hold uncertainty to 0.06 ns in both modes. The transition limit of 0.8 ns is only in ``revb.sdc``, because the locked limits already set ``timing.max_slew_ns`` to 1.2 ns and an including file cannot tighten it. The electrical check still applies the SDC's 0.8 ns, but the sdc check holds the SDC only to 1.2 ns.
+``signoff/lsc_revb.toml`` includes revision B's own limits, ``signoff/lsc_revb.limits.toml``, and names revision B's SDC files for each mode. That limits file is the project's own: ``make revb-limits`` (``scripts/revb_limits.py``) writes it from the specification's locked limits, ``signoff/lsc.limits.toml``, and changes exactly two things, the hold uncertainty of every clock entry to 0.06 ns and ``timing.max_slew_ns`` to 0.8 ns. Periods, setup uncertainty, port budgets, cells, IR drop, layers and every goal, the die area included, stay the base revision's. The generator parses its result again and stops if it differs from the base limits in anything else. ``make revb-limits-check`` writes the file again into the build folder and fails on any difference from the committed one; it runs in ``make ci`` and among revision B's own checks in ``make signoff``, and ``make revb-limits-selftest`` shows it failing on a base file with another clock period, and the generator refusing a base file whose hold uncertainty is already 0.06 ns. Since the configuration includes no locked limits file, sign-off's lock check notes that its limits are its own. ``constraints/revb.sdc`` sets both figures in each mode.
 
 Its ``[frozen]`` table starts from ``build/lsc/final.odb`` and keeps ports, pins and their order, the outline, the clock tree, the logic and the placement, and the TopMetal1 layer with its vias, which carry only the grid.
 
-Two faults are to show that revision B is judged by its own targets: a copy whose ``revb.sdc`` keeps 40 ps of hold uncertainty, and a copy that keeps 1.2 ns of transition. Each should fail the sdc check, and neither does. A run of ``signoff run signoff/lsc_revb.toml --only faults,sdc,electrical`` on revision B from run r21 (signoff 1.6d) read both as "no item of sdc went from pass to fail": the sign-off command binds the first clock entry that matches, and the locked entries, which come first, hold the uncertainty to 40 ps, while ``timing.max_slew_ns`` stays at the locked 1.2 ns. The same run's electrical check did judge the core nets against ``revb.sdc``'s 0.8 ns (28 pins over at the slow corner on that layout, worst 1.05 ns). The faults check therefore stands in the pending list with a reason that starts with ``tool:``, and ``make revb-sdc`` stands in for it: it reads each mode's SDC files in order and fails unless every clock has at least 60 ps of hold uncertainty and the design and clock paths at most 0.8 ns of transition. ``make revb-sdc-selftest`` applies the two faults' edits to copies of ``revb.sdc`` and expects a failure naming each.
+Two faults are to show that revision B is judged by its own targets: a copy whose ``revb.sdc`` keeps 40 ps of hold uncertainty, and a copy that keeps 1.2 ns of transition. Each must fail sign-off's sdc check.
+
+Until commit 94b389e, ``signoff/lsc_revb.toml`` included the base revision's limits and added its own clock entries after them. Sign-off holds a configuration to the limits that it includes, and binds the first clock entry that matches, so the base entries held revision B's SDC to 40 ps of hold uncertainty, and ``timing.max_slew_ns`` stayed at 1.2 ns, which an including file cannot set a second time. Both faults then passed the sdc check (runs r21, r23 and r26), the faults check stood open in the pending list, and an own SDC check (``make revb-sdc``) stood in for it. That was the configuration's fault, not the command's. Both the pending row and the stand-in check are gone since revision B has limits of its own.
 
 Trial on run r17's layout
 -------------------------

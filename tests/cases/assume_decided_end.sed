@@ -1,0 +1,1 @@
+s/assign decide_end_pointer = a_pointer\[decided_parity\];/assign decide_end_pointer = a_pointer[~decided_parity];/

@@ -1,4 +1,4 @@
-.PHONY: eco eco-counts eco-counts-selftest eco-figures revb-limits revb-limits-check revb-limits-selftest
+.PHONY: eco eco-links eco-counts eco-counts-selftest eco-figures revb-limits revb-limits-check revb-limits-selftest
 
 # REVISION B
 # The hold and transition ECO starts from the base revision's final layout and
@@ -48,10 +48,13 @@ eco:
 	  openroad -exit -no_init -threads $(NUM_CORES) eco/route.tcl 2>&1 | tee $(LSC_ECO_LOGS)/6_0_revb_mend_route.log
 	cp $(LSC_ECO_MEND)/6_1_fill.odb $(LSC_ECO_MEND)/6_1_fill.sdc $(LSC_ECO_RESULTS)/
 	$(LSC_ORFS) FLOW_VARIANT=$(LSC_ECO_VARIANT) do-6_report do-gds
+	$(MAKE) --no-print-directory eco-links
+	$(MAKE) --no-print-directory eco-counts
+
+eco-links:
 	mkdir -p $(LSC_ECO_LINKS)
 	ln -sf $(LSC_ECO_RESULTS)/6_final.odb $(LSC_ECO_LINKS)/final.odb
 	ln -sf $(LSC_ECO_RESULTS)/6_final.gds $(LSC_ECO_LINKS)/final.gds
-	$(MAKE) --no-print-directory eco-counts
 
 # ECO SIZE
 # Cells added or resized, against the base layout's cell count, fill left out.

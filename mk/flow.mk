@@ -13,37 +13,40 @@ LSC_LINKS = $(LSC_BUILD)$(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VARIANT)
 LSC_LINK = mkdir -p $(LSC_LINKS) && ln -sf
 LSC_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk
 
-.PHONY: synth floorplan place cts route final repair check-floorplan check-floorplan-selftest
+.PHONY: synth floorplan place cts route final repair final-links check-floorplan check-floorplan-selftest
 
 # STAGES
 # Each stage reruns from the database that the previous stage saved under
-# build/lsc, which is built first if it is missing.
+# build/lsc, which is built first if it is missing. Only a missing database is
+# built again here, never one that is merely older than its sources, since
+# file dates change whenever the checkout is laid anew; make signoff decides by
+# content which stages to build again (scripts/stage.sh).
 synth:
 	$(LSC_ORFS) synth
 	$(LSC_LINK) $(LSC_RESULTS)/1_2_yosys.v $(LSC_LINKS)/synth.v
 
 floorplan:
-	$(LSC_ORFS) $(LSC_RESULTS)/1_synth.odb
+	test -f $(LSC_RESULTS)/1_synth.odb || $(LSC_ORFS) $(LSC_RESULTS)/1_synth.odb
 	$(LSC_ORFS) do-floorplan
 	$(LSC_LINK) $(LSC_RESULTS)/2_floorplan.odb $(LSC_LINKS)/floorplan.odb
 
 place:
-	$(LSC_ORFS) $(LSC_RESULTS)/2_floorplan.odb $(LSC_RESULTS)/2_floorplan.sdc
+	test -f $(LSC_RESULTS)/2_floorplan.odb -a -f $(LSC_RESULTS)/2_floorplan.sdc || $(LSC_ORFS) $(LSC_RESULTS)/2_floorplan.odb $(LSC_RESULTS)/2_floorplan.sdc
 	$(LSC_ORFS) do-place
 	$(LSC_LINK) $(LSC_RESULTS)/3_place.odb $(LSC_LINKS)/placed.odb
 
 cts:
-	$(LSC_ORFS) $(LSC_RESULTS)/3_place.odb $(LSC_RESULTS)/3_place.sdc
+	test -f $(LSC_RESULTS)/3_place.odb -a -f $(LSC_RESULTS)/3_place.sdc || $(LSC_ORFS) $(LSC_RESULTS)/3_place.odb $(LSC_RESULTS)/3_place.sdc
 	$(LSC_ORFS) do-cts
 	$(LSC_LINK) $(LSC_RESULTS)/4_cts.odb $(LSC_LINKS)/cts.odb
 
 route:
-	$(LSC_ORFS) $(LSC_RESULTS)/4_cts.odb $(LSC_RESULTS)/4_cts.sdc
+	test -f $(LSC_RESULTS)/4_cts.odb -a -f $(LSC_RESULTS)/4_cts.sdc || $(LSC_ORFS) $(LSC_RESULTS)/4_cts.odb $(LSC_RESULTS)/4_cts.sdc
 	$(LSC_ORFS) do-route
 	$(LSC_LINK) $(LSC_RESULTS)/5_route.odb $(LSC_LINKS)/routed.odb
 
 final:
-	$(LSC_ORFS) $(LSC_RESULTS)/5_route.odb $(LSC_RESULTS)/5_route.sdc
+	test -f $(LSC_RESULTS)/5_route.odb -a -f $(LSC_RESULTS)/5_route.sdc || $(LSC_ORFS) $(LSC_RESULTS)/5_route.odb $(LSC_RESULTS)/5_route.sdc
 	$(LSC_ORFS) do-finish do-gds
 	$(LSC_LINK) $(LSC_RESULTS)/6_final.odb $(LSC_LINKS)/final.odb
 	$(LSC_LINK) $(LSC_RESULTS)/6_final.gds $(LSC_LINKS)/final.gds
@@ -78,6 +81,13 @@ repair:
 	done; \
 	cp $$db $(LSC_REPAIR_RESULTS)/6_1_fill.odb; cp $${db%.odb}.sdc $(LSC_REPAIR_RESULTS)/6_1_fill.sdc
 	$(LSC_ORFS) FLOW_VARIANT=$(LSC_REPAIR_VARIANT) do-6_report do-gds
+	$(LSC_LINK) $(LSC_REPAIR_RESULTS)/6_final.odb $(LSC_LINKS)/final.odb
+	$(LSC_LINK) $(LSC_REPAIR_RESULTS)/6_final.gds $(LSC_LINKS)/final.gds
+
+# The links that sign-off reads, made again after a make signoff that kept
+# some stages: the synthesis netlist, and the repaired final layout.
+final-links:
+	$(LSC_LINK) $(LSC_RESULTS)/1_2_yosys.v $(LSC_LINKS)/synth.v
 	$(LSC_LINK) $(LSC_REPAIR_RESULTS)/6_final.odb $(LSC_LINKS)/final.odb
 	$(LSC_LINK) $(LSC_REPAIR_RESULTS)/6_final.gds $(LSC_LINKS)/final.gds
 

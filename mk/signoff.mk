@@ -1,4 +1,4 @@
-.PHONY: views views-revb signoff power-sources
+.PHONY: views views-revb signoff signoff-flow power-sources
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode.
@@ -41,6 +41,15 @@ views-revb:
 # own check that fails must stand in signoff/pending under its target name,
 # or make signoff fails. Both sign-off runs write their figures to
 # runs/signoff.csv, which is committed with the run's record.
+#
+# Each stage of the flow, the views, sign-off's extraction for the ECO and the
+# ECO itself are stamped with the content of their inputs (scripts/stage.sh),
+# and a stage whose inputs are unchanged since it was built is kept. So a
+# make signoff that was stopped goes on from the stage that it had not
+# finished, in the same build folder at the same commit, whatever the files'
+# dates. The own checks and both sign-off runs run every time. The ECO reads
+# sign-off's extraction from a run of the parasitics check alone, so the base
+# revision's whole sign-off runs beside the ECO, with LSC_SIGNOFF_JOBS threads.
 LSC_OWN_CHECKS = check-clock check-tm2 check-final revb-figures scan-sim xsim checks-selftest scan-sim-selftest xsim-selftest
 LSC_REVB_CHECKS = revb-limits-check eco-counts eco-counts-selftest eco-figures check-clock check-tm2 check-final scan-sim
 
@@ -51,21 +60,67 @@ LSC_REVB_CHECK_ARGS = FLOW_VARIANT=base_revb \
   LSC_SCAN_NETLIST=$(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/base_revb/6_final.v \
   LSC_SCAN_CHAINS=$(CURDIR)/$(LSC_BUILD)/reports/ihp-sg13g2/lsc/base/scan_chains.rpt
 
-signoff:
-	$(MAKE) --no-print-directory synth floorplan place cts route final repair FLOW_VARIANT=base
-	$(MAKE) --no-print-directory views FLOW_VARIANT=base_repair
+LSC_SIGNOFF_JOBS ?= 6
+LSC_BASE_DIR = $(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/base
+LSC_REPAIRED_DIR = $(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/base_repair
+LSC_REVB_DIR = $(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/base_revb
+LSC_PARASITICS = build/signoff/lsc_parasitics
+LSC_FLOW_SOURCES = $(sort $(wildcard rtl/*.sv flow/* constraints/*.sdc)) design.json Makefile mk/flow.mk
+LSC_ECO_SOURCES = $(LSC_FLOW_SOURCES) $(sort $(wildcard eco/*)) mk/eco.mk scripts/eco_counts.py
+LSC_VIEW_SOURCES = $(sort $(wildcard constraints/*.sdc)) scripts/write_views.tcl mk/signoff.mk
+LSC_STAGE = LSC_STAMP_ENV="openroad $$(openroad -version 2>&1 | head -1); $$(yosys -V); $$(signoff --version); threads $(NUM_CORES)" \
+  bash scripts/stage.sh
+
+# The flow's stages of the base revision, in order, each kept while its inputs
+# are unchanged. Synthesis starts from no result of its own when it runs.
+signoff-flow:
+	$(LSC_STAGE) synth $(LSC_BASE_DIR)/1_synth.odb $(LSC_FLOW_SOURCES) -- \
+	  bash -c 'rm -f $(LSC_BASE_DIR)/1_* && $(MAKE) --no-print-directory synth FLOW_VARIANT=base'
+	$(LSC_STAGE) floorplan $(LSC_BASE_DIR)/2_floorplan.odb $(LSC_FLOW_SOURCES) $(LSC_BASE_DIR)/1_synth.odb -- \
+	  $(MAKE) --no-print-directory floorplan FLOW_VARIANT=base
+	$(LSC_STAGE) place $(LSC_BASE_DIR)/3_place.odb $(LSC_FLOW_SOURCES) $(LSC_BASE_DIR)/2_floorplan.odb -- \
+	  $(MAKE) --no-print-directory place FLOW_VARIANT=base
+	$(LSC_STAGE) cts $(LSC_BASE_DIR)/4_cts.odb $(LSC_FLOW_SOURCES) $(LSC_BASE_DIR)/3_place.odb -- \
+	  $(MAKE) --no-print-directory cts FLOW_VARIANT=base
+	$(LSC_STAGE) route $(LSC_BASE_DIR)/5_route.odb $(LSC_FLOW_SOURCES) $(LSC_BASE_DIR)/4_cts.odb -- \
+	  $(MAKE) --no-print-directory route FLOW_VARIANT=base
+	$(LSC_STAGE) final $(LSC_BASE_DIR)/6_final.gds $(LSC_FLOW_SOURCES) $(LSC_BASE_DIR)/5_route.odb -- \
+	  $(MAKE) --no-print-directory final FLOW_VARIANT=base
+	$(LSC_STAGE) repair $(LSC_REPAIRED_DIR)/6_final.gds $(LSC_FLOW_SOURCES) $(LSC_BASE_DIR)/6_final.odb -- \
+	  $(MAKE) --no-print-directory repair FLOW_VARIANT=base
+	$(MAKE) --no-print-directory final-links FLOW_VARIANT=base
+
+signoff: signoff-flow
+	$(LSC_STAGE) views $(LSC_VIEWS)/lsc.limits.toml $(LSC_VIEW_SOURCES) signoff/lsc.limits.toml \
+	  $(LSC_REPAIRED_DIR)/6_final.odb $(LSC_REPAIRED_DIR)/6_final.spef $(LSC_REPAIRED_DIR)/6_final.gds -- \
+	  $(MAKE) --no-print-directory views FLOW_VARIANT=base_repair
 	@failed=""; \
 	for check in $(LSC_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(LSC_SIGNOFF_CHECK_ARGS) || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/lsc.toml --record -j $(NUM_CORES); status=$$?; \
-	if $(MAKE) --no-print-directory eco views-revb; then \
+	status=0; revb=1; \
+	$(LSC_STAGE) parasitics $(LSC_PARASITICS)/parasitics/fast_1p32V_m40C.spef \
+	  signoff/lsc.toml signoff/lsc.limits.toml $(LSC_REPAIRED_DIR)/6_final.odb -- \
+	  bash -c 'signoff run signoff/lsc.toml --only parasitics --out $(LSC_PARASITICS) -j $(NUM_CORES) || true' || revb=0; \
+	mkdir -p build/signoff; \
+	signoff run signoff/lsc.toml --record -j $(LSC_SIGNOFF_JOBS) > build/signoff/lsc_run.log 2>&1 & base=$$!; \
+	if [ $$revb = 1 ] && $(LSC_STAGE) eco $(LSC_REVB_DIR)/6_final.gds $(LSC_ECO_SOURCES) $(LSC_REPAIRED_DIR)/6_final.odb \
+	     $(LSC_PARASITICS)/parasitics/slow_1p08V_125C.spef $(LSC_PARASITICS)/parasitics/fast_1p32V_m40C.spef -- \
+	     $(MAKE) --no-print-directory eco LSC_ECO_BASE_SPEF=$(LSC_PARASITICS)/parasitics \
+	   && $(MAKE) --no-print-directory eco-links \
+	   && $(LSC_STAGE) views-revb $(LSC_BUILD)/views_revb/lsc_revb.toml $(LSC_VIEW_SOURCES) signoff/lsc_revb.limits.toml \
+	     signoff/lsc_revb.toml $(LSC_REVB_DIR)/6_final.odb $(LSC_REVB_DIR)/6_final.spef $(LSC_REVB_DIR)/6_final.gds -- \
+	     $(MAKE) --no-print-directory views-revb; then \
 	  for check in $(LSC_REVB_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(LSC_REVB_CHECK_ARGS) || failed="$$failed $$check"; \
 	  done; \
-	  signoff run signoff/lsc_revb.toml --record -j $(NUM_CORES) || status=1; \
 	else \
-	  echo "revision B: the ECO did not complete"; status=1; \
+	  echo "revision B: the ECO did not complete"; revb=0; status=1; \
+	fi; \
+	wait $$base || status=1; \
+	cat build/signoff/lsc_run.log; \
+	if [ $$revb = 1 ]; then \
+	  signoff run signoff/lsc_revb.toml --record -j $(NUM_CORES) || status=1; \
 	fi; \
 	for check in $$failed; do \
 	  if grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then \

@@ -1,5 +1,9 @@
 include = ["signoff/lsc.limits.toml", "signoff/lsc.power.toml"]
 design = "design.json"
+# The tools' time-outs are tripled: on the slower machines of this kind the
+# flow and the kit's decks ran about three times as long as on the others
+# (base DRC 2,399 s in run r26).
+patience = 3
 
 [files]
 synth = "build/lsc/synth.v"

@@ -28,7 +28,7 @@ clock-path transition   0.8 ns              0.8 ns
 The ECO
 -------
 
-``make eco`` runs after the base sign-off, because it reads the base revision's final layout (``build/lsc/final.odb``) and sign-off's extraction of it (``build/signoff/lsc/parasitics``, one SPEF per corner). It writes the variant ``base_revb`` and links its database and GDS as ``build/lsc/base_revb/final.odb`` and ``final.gds``.
+``make eco`` reads the base revision's final layout (``build/lsc/final.odb``) and sign-off's extraction of it, one SPEF per corner (``LSC_ECO_BASE_SPEF``, by default ``build/signoff/lsc/parasitics`` from the base sign-off). Since commit bac5c0e, ``make signoff`` runs sign-off's parasitics check alone first (``signoff run signoff/lsc.toml --only parasitics --out build/signoff/lsc_parasitics``) and gives the ECO that extraction, so that the base revision's whole sign-off runs beside the ECO. The extraction is sign-off's in both cases; that both give the same SPEF content has not been compared yet. It writes the variant ``base_revb`` and links its database and GDS as ``build/lsc/base_revb/final.odb`` and ``final.gds``.
 
 - ``eco/revb.tcl`` repairs one mode per session, first ``func`` and then ``shift`` from the database that ``func`` wrote. Each session loads the slow and fast corners, takes the fill out, reads the SPEF and the mode's SDC with ``revb.sdc``, and runs repair_design with a 10% margin on slew and capacitance. In ``func`` it then repairs setup with 0.1 ns of margin, and in both modes hold with 0.03 ns. Pin swaps, gate cloning and buffer removal are left out, so the ECO only resizes cells and adds buffers.
 - Clock nets are dont_touch, and every register master is dont_use, so no clock sink changes its cell. Macros and pins cannot be changed by the resizer.

@@ -65,10 +65,13 @@ LSC_BASE_DIR = $(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/base
 LSC_REPAIRED_DIR = $(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/base_repair
 LSC_REVB_DIR = $(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/base_revb
 LSC_PARASITICS = build/signoff/lsc_parasitics
-LSC_FLOW_SOURCES = $(sort $(wildcard rtl/*.sv flow/* constraints/*.sdc)) design.json Makefile mk/flow.mk
+LSC_FLOW_SOURCES = $(sort $(wildcard rtl/*.sv flow/* constraints/*.sdc)) design.json mk/flow.mk
 LSC_ECO_SOURCES = $(LSC_FLOW_SOURCES) $(sort $(wildcard eco/*)) mk/eco.mk scripts/eco_counts.py
 LSC_VIEW_SOURCES = $(sort $(wildcard constraints/*.sdc)) scripts/write_views.tcl mk/signoff.mk
-LSC_STAGE = LSC_STAMP_ENV="openroad $$(openroad -version 2>&1 | head -1); $$(yosys -V); $$(signoff --version); threads $(NUM_CORES)" \
+LSC_STAGE = LSC_STAMP_ENV="openroad $$(openroad -version 2>&1 | head -1); $$(yosys -V); threads $(NUM_CORES)" \
+  bash scripts/stage.sh
+# Sign-off's extraction depends on the sign-off command's version as well.
+LSC_STAGE_SIGNOFF = LSC_STAMP_ENV="openroad $$(openroad -version 2>&1 | head -1); $$(signoff --version); threads $(NUM_CORES)" \
   bash scripts/stage.sh
 
 # The flow's stages of the base revision, in order, each kept while its inputs
@@ -99,7 +102,7 @@ signoff: signoff-flow
 	  $(MAKE) --no-print-directory $$check $(LSC_SIGNOFF_CHECK_ARGS) || failed="$$failed $$check"; \
 	done; \
 	status=0; revb=1; \
-	$(LSC_STAGE) parasitics $(LSC_PARASITICS)/parasitics/fast_1p32V_m40C.spef \
+	$(LSC_STAGE_SIGNOFF) parasitics $(LSC_PARASITICS)/parasitics/fast_1p32V_m40C.spef \
 	  signoff/lsc.toml signoff/lsc.limits.toml $(LSC_REPAIRED_DIR)/6_final.odb -- \
 	  bash -c 'signoff run signoff/lsc.toml --only parasitics --out $(LSC_PARASITICS) -j $(NUM_CORES) || true' || revb=0; \
 	mkdir -p build/signoff; \

@@ -198,9 +198,9 @@ frozen                        not configured                  pass, 154 moved ce
 verdict                       SIGNOFF PASS                    SIGNOFF OPEN, open: faults
 ============================  ==============================  ==============================
 
-Revision B's hold margin at the fast corner grows from -7 ps (the base layout judged with 60 ps) to +36 ps, at the cost of 8 delay cells, and its setup margin grows by 29 ps because the mending round repaired setup within 0.1 ns. Its worst transition has 3.6 ps of margin. The plain run of the same configuration with ``--record`` at 180cec8 read ``SIGNOFF OPEN lsc_revb: 30 passed; open: faults``; the release run also failed its record check, since ``runs/signoff.csv`` had no revision B row at that commit. The faults check fails for the reason above (sign-off binds the locked clock entries), and ``make revb-sdc`` passes in its place.
+Revision B's hold margin at the fast corner grows from -7 ps (the base layout judged with 60 ps) to +36 ps, at the cost of 8 delay cells, and its setup margin grows by 29 ps because the mending round repaired setup within 0.1 ns. Its worst transition has 3.6 ps of margin. The plain run of the same configuration with ``--record`` at 180cec8 read ``SIGNOFF OPEN lsc_revb: 30 passed; open: faults``; the release run also failed its record check, since ``runs/signoff.csv`` had no revision B row at that commit. The faults check failed because the configuration then included the base revision's limits (section Sign-off above); ``make revb-sdc``, the stand-in check of that time, passed.
 
 At the release commit, run r26
 ------------------------------
 
-Run r26 is the whole ``make signoff`` at the release commit 0ab707a (``runs/r26_signoff/record.rst``). It read the same inputs as r23 at 8 threads, and its base layout and revision B's netlist and DEF are bit for bit r23's, so every count and figure above holds for it: 239 cells added, 293 resized, 154 moved, 0.63% of 84,281, ``eco_changes.png`` unchanged. Its ECO took 65 minutes. Inside the run, ``signoff run signoff/lsc_revb.toml --record`` read ``SIGNOFF OPEN lsc_revb: 30 passed; open: faults`` (frozen, slack, electrical, DRC, LVS and antenna passed), and ``--release`` at the same commit read ``SIGNOFF FAIL lsc_revb: 31 passed; failed: faults``. The base revision's sign-off in the same run read ``SIGNOFF PASS lsc: 29 passed``.
+Run r26 is the whole ``make signoff`` at the release commit 0ab707a (``runs/r26_signoff/record.rst``). It read the same inputs as r23 at 8 threads, and its base layout and revision B's netlist and DEF are bit for bit r23's, so every count and figure above holds for it: 239 cells added, 293 resized, 154 moved, 0.63% of 84,281, ``eco_changes.png`` unchanged. Its ECO took 65 minutes. Inside the run, ``signoff run signoff/lsc_revb.toml --record`` read ``SIGNOFF OPEN lsc_revb: 30 passed; open: faults`` (frozen, slack, electrical, DRC, LVS and antenna passed), and ``--release`` at the same commit read ``SIGNOFF FAIL lsc_revb: 31 passed; failed: faults``. The base revision's sign-off in the same run read ``SIGNOFF PASS lsc: 29 passed``. Revision B's own limits file came after this run (commit 94b389e), and no whole run of revision B's sign-off with it has finished yet.

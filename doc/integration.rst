@@ -78,3 +78,4 @@ Revision B is the next stepping's version of the block, for the automotive missi
 - Changed: cell sizes, and added buffers and hold cells, at most 8% of the base layout's instances (``make eco-counts``). Their nets are routed again, and antenna diodes may be added.
 - The timing models of revision B differ from the base revision's in the cells' delays only. The clock latency to the registers and the pin positions are the base revision's, so a chip that was closed on the base views needs no floorplan or clock change for revision B.
 - Chip integration times revision B with 60 ps of hold uncertainty on the block's ports as well, and takes the revision B views, not the base ones, for that stepping.
+- Revision B's limits are ``signoff/lsc_revb.limits.toml``: the specification's limits with the hold uncertainty of every clock at 60 ps and ``timing.max_slew_ns`` at 0.8 ns, and nothing else changed. It is generated (``make revb-limits``) and checked against its generator in every CI run, and revision B's sign-off configuration includes it in place of the base limits, so the sign-off command holds revision B's SDC to both figures.

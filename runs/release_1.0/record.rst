@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-The release commit is 0ab707a. Run r26 (``runs/r26_signoff/record.rst``) is the whole ``make signoff`` from an empty ``build/`` at that commit: it built the base revision, signed it off, made revision B by ``make eco`` on that database and signed it off. Both ``--release`` runs below were made at the same commit, in r26's clone (beside the specification's lock, so the lock check ran) and on r26's build, each with an ``--out`` folder of its own. Commits after 0ab707a add run records, this README's figures and the commit engine's equivalence proof (``make formal-commit-equiv``), and change nothing that ``make signoff`` reads.
+The release commit is 0ab707a. Run r26 (``runs/r26_signoff/record.rst``) is the whole ``make signoff`` from an empty ``build/`` at that commit: it built the base revision, signed it off, made revision B by ``make eco`` on that database and signed it off. Both ``--release`` runs below were made at the same commit, in r26's clone (beside the specification's lock, so the lock check ran) and on r26's build, each with an ``--out`` folder of its own. The commits after 0ab707a up to 1d6afa9 add run records, the README's figures and the commit engine's equivalence proof (``make formal-commit-equiv``), and change nothing that ``make signoff`` reads. Later commits do change it, starting with revision B's own limits at 94b389e.
 
 Base revision
 -------------

@@ -126,5 +126,5 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 - The worst net of revision B reads 0.796 ns against 0.8 ns by the flow's extraction, with little margin.
 - The size is about twice the 31,000 instances of the requirements even at the smallest accepted depth (run r01); the size check passes against its locked limit of 62,000.
 - The else arm at the closing of a third interval (`rtl/lsc_lane.sv`, 2'b11 arm of the marker and decision queue) is proved unreachable. `make formal` (abc pdr, 14 s, RTL of commit 9d0e500) shows from reset, with every other input free, that in both lanes a marker and a commit meet only with one closed interval, that the queue never holds more than two, and that its second end equals the write pointer while it holds two. Control mutant 109 of an earlier draw survived there. An RTL copy of it fails 9 of 12 bench runs where it acts on the first end of the queue, and where it acts on the second end the proved invariants show that it changes no output. No netlist equivalence check was run for that mutant.
-- The equivalence proof of the RTL change of commit 9d0e500 assumes that an agreed decision never moves the decided end back and comes only while fewer than four agreed intervals wait. Both are argued from the lane and compare RTL, and `make bench-assume` finds neither broken in the bench's twelve runs (1,027 agreed decisions; the self-test's two RTL copies are each caught in four runs), but neither is proved.
+- The equivalence proof of the RTL change of commit 9d0e500 assumes that an agreed decision never moves the decided end back and comes only while fewer than four agreed intervals wait. Both are argued from the lane and compare RTL, and `make bench-assume` finds neither broken in the bench's twelve runs and 330 more with other seeds (28,005 agreed decisions; the self-test's two RTL copies are each caught in four of the twelve runs), but neither is proved.
 - `equiv` and `rtl` compare with `scan_en` and `test_mode` at 0 only; scan is covered by `make scan-sim`. The SRAM macros are black boxes to LVS.

@@ -394,6 +394,6 @@ The proof rests on three assumptions, and the first two are argued from the RTL 
 
 Without the first two, ``abc pdr`` found a trace at step 24 in which a rollback dropped the head entry while it was being written and a later push landed on the head slot as the engine entered ``REREAD_ISSUE``, which is the case that the change relies on never happening. Whether the lanes and the compare can make that trace is not proved here.
 
-``make bench-assume`` checks the first two over the bench. It builds the bench again with a monitor bound into ``lsc_commit`` (``tb/assume/lsc_commit_assume.sv``), which follows the decided end and the agreed intervals not yet retired from the engine's pins as the miter does, and reports every agreed decision that breaks either assumption. Each of the twelve bench runs must pass and report none. On the RTL as frozen at commit 9d0e500 it passed: 1,027 agreed decisions in all, none breaking either assumption, and in six runs (``random1``, ``random2``, ``mismatch``, ``partial``, ``limits`` and ``model``) a decision came while three agreed intervals already waited, the most that the second assumption allows. It then runs each of the eleven tests again with the seeds 100 to 129: all 330 runs passed, with 26,978 agreed decisions, none breaking either assumption, and 151 runs with a decision while three agreed intervals waited. ``make bench-assume-selftest`` runs it on two RTL copies that break one assumption each: the lane's stall rule holding a new interval only at six waiting intervals in place of four (``tests/cases/assume_waiting.sed``), and the compare sending the other parity's marker pointer (``tests/cases/assume_decided_end.sed``). The monitor reported each in four of the twelve runs; the self-test leaves the seed sweep out. On the first copy the sweep, run once by hand, failed 125 of its 330 runs. ``make bench-assume`` is in ``make ci``; its self-test, whose two bench builds take about ten minutes, is not, and was run once when the monitor was written, on the same RTL. This covers the bench's runs only; the two assumptions are still not proved.
+``make bench-assume`` checks the first two over the bench. It builds the bench again with a monitor bound into ``lsc_commit`` (``tb/assume/lsc_commit_assume.sv``), which follows the decided end and the agreed intervals not yet retired from the engine's pins as the miter does, and reports every agreed decision that breaks either assumption. Each of the twelve bench runs must pass and report none. On the RTL as frozen at commit 9d0e500 it passed: 1,027 agreed decisions in all, none breaking either assumption, and in six runs (``random1``, ``random2``, ``mismatch``, ``partial``, ``limits`` and ``model``) a decision came while three agreed intervals already waited, the most that the second assumption allows. It then runs each of the eleven tests again with the seeds 100 to 129: all 330 runs passed, with 26,978 agreed decisions, none breaking either assumption, and 151 runs with a decision while three agreed intervals waited. ``make bench-assume-selftest`` runs it on two RTL copies that break one assumption each: the lane's stall rule holding a new interval only at six waiting intervals in place of four (``tests/cases/assume_waiting.sed``), and the compare sending the other parity's marker pointer (``tests/cases/assume_decided_end.sed``). The monitor reported each in four of the twelve runs; the self-test leaves the seed sweep out. On the first copy the sweep, run once in an earlier form of the self-test, failed 125 of its 330 runs. ``make bench-assume`` is in ``make ci``; its self-test, whose two bench builds take about ten minutes, is not, and was run once when the monitor was written, on the same RTL. This covers the bench's runs only; the two assumptions are still not proved.
 
 ``make formal-commit-equiv`` passed all six tasks in 52 s, and ``make formal-commit-equiv-selftest`` runs the proof on a copy whose engine rereads from the log that gave the bad copy (``tests/cases/commit_equiv_log_choice.sed``), where the reread task fails at step 6 (72 s). Both ran on the RTL of commit 9d0e500, unchanged since. The SMT export takes an array whose read address depends on its own read data (``interval_end``, through ``finish_now``) for a logic loop, so the script maps the arrays to flops before the proof.

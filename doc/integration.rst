@@ -52,20 +52,20 @@ Hand-off views
 
 ``make views`` writes the hand-off views of the final layout into ``build/lsc/views/``. The timing models are written one corner per session, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the chip level. They are written from the functional constraints without their driving cells. Every model reads ``lsc.spef``, the extraction with the platform rules as they stand, without sign-off's capacitance scaling of 1.12 at the slow corner and 0.88 at the fast one, so the wire delays inside the slow model are slightly short of sign-off's and those inside the fast model slightly long.
 
-==================  ============================================================
-File                View
-==================  ============================================================
-``lsc.gds``         layout, with the kit's SRAM macros merged
-``lsc.lef``         abstract of the block
-``lsc_slow.lib``    timing model, slow corner (1.08 V, 125 C)
-``lsc_typ.lib``     timing model, typical corner (1.20 V, 25 C)
-``lsc_fast.lib``    timing model, fast corner (1.32 V, -40 C)
-``lsc.v``           final netlist
-``lsc.spef``        parasitics extracted from the final layout (platform rules)
-``lsc_func.sdc``    constraints of functional mode
-``lsc_shift.sdc``   constraints of scan shift
-``lsc.limits.toml`` the specification's limits
-==================  ============================================================
+====================  ============================================================
+File                  View
+====================  ============================================================
+``lsc.gds``           layout, with the kit's SRAM macros merged
+``lsc.lef``           abstract of the block
+``lsc_slow.lib``      timing model, slow corner (1.08 V, 125 C)
+``lsc_typ.lib``       timing model, typical corner (1.20 V, 25 C)
+``lsc_fast.lib``      timing model, fast corner (1.32 V, -40 C)
+``lsc.v``             final netlist
+``lsc.spef``          parasitics extracted from the final layout (platform rules)
+``lsc_func.sdc``      constraints of functional mode
+``lsc_shift.sdc``     constraints of scan shift
+``lsc.limits.toml``   the specification's limits
+====================  ============================================================
 
 ``make views-revb`` writes the same set for revision B into ``build/lsc/views_revb/``, from the ECO's layout (variant ``base_revb``). Its SDC files append ``constraints/revb.sdc`` to each mode, and its folder holds revision B's own limits, ``lsc_revb.limits.toml`` (the specification's limits with 60 ps of hold uncertainty and 0.8 ns of transition, written by ``make revb-limits``), and its configuration, ``lsc_revb.toml``.
 

@@ -48,14 +48,14 @@ The forwarding lookup no longer leads (r12: -1.184 ns). The worst paths now end 
 
 Endpoint groups at the slow corner in func (from sign-off's ``sta.tsv``), worst first:
 
-==========================================================================  ==========  =========
-Endpoints, from start points                                                worst (ns)  endpoints
-==========================================================================  ==========  =========
-lane A ``class_has`` from ``lookup_address``, ``write_tag``, ``write_address``  -0.654      15
-``u_regs/count`` from lane A ``log_hi_capture``                             -0.462      28
-lane A ``forward_queue`` from ``lookup_oldest``                             -0.400      86
-lane B buffer R2 and P registers from ``u_commit/queue_head``               -0.386      127      
-==========================================================================  ==========  =========
+==============================================================================  ==========  =========
+Endpoints, from start points                                                    worst (ns)  endpoints
+==============================================================================  ==========  =========
+lane A ``class_has`` from ``lookup_address``, ``write_tag``, ``write_address``      -0.654      15
+``u_regs/count`` from lane A ``log_hi_capture``                                 -0.462      28
+lane A ``forward_queue`` from ``lookup_oldest``                                 -0.400      86
+lane B buffer R2 and P registers from ``u_commit/queue_head``                   -0.386      127
+==============================================================================  ==========  =========
 
 The one hold miss is lane A's frame macro A_DIN[6] at the fast corner (-0.016 ns), where the macro clock arrives 0.22 ns after its launching register's. The slow corner's slew misses are mostly at antenna diodes and placement buffers in the commit, compare and TCM logic; the worst is ``u_commit/place35702/A`` at 2.66 ns, and the worst load ``u_commit/_5881_/X`` at 414.6 fF against 300 fF. TCM data outputs over 64 fF fell from 96 to 15 (worst ``u_tcm/u_bank5/u_macro/A_DOUT[18]`` at 76.6 fF).
 

@@ -1,5 +1,5 @@
 r23: make signoff from an empty build, SIGNOFF PASS on the base revision
-=======================================================================
+========================================================================
 
 ``make signoff NUM_CORES=8`` ran on a fresh clone of commit 6f1f38c with no ``build/`` at the start, from 11:02 (UTC, 26 December 2026). The clone was fast-forwarded while the run went on: to commit 876b434 during the second repair round, which brought the ECO's mending round, the moved cells under ``[frozen] except`` and ``make revb-sdc`` (nothing that the base stages, the views or the base sign-off read), and to commit a84a4a1 while the own checks ran, which took the rows ``lsc:slack`` and ``lsc:electrical`` out of ``signoff/pending`` after the second round's own extraction read both met. The make recipe of ``signoff`` is read at the start, so revision B's own checks in this run are those of commit 6f1f38c, without ``make revb-sdc``.
 

@@ -1,5 +1,5 @@
 r25: the ECO's mending round, on run r21's layout
-================================================
+=================================================
 
 ``eco/mend.tcl`` was tried on revision B as ``make eco`` had left it on run r19's layout (run r21: setup -0.175 ns, 13 nets over 0.8 ns, by the flow's extraction). Each trial ran the mending sessions (func, then shift) on that layout and extraction, then ``eco/route.tcl`` for the nets on the cells that the round changed, ``flow/extract.tcl`` and ``eco/figures.py --check``, by hand with the commands of ``make eco`` (3 or 4 threads, about 30 minutes each) outside the flow's folders. Figures are the flow's extraction with revision B's constraints; hold is with 60 ps. None of the results went through the flow's final report, the GDS or sign-off. Counts are ``scripts/eco_counts.py`` against r19's base layout (84,275 cells).
 

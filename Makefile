@@ -33,7 +33,7 @@ early: gpl
 check-floorplan-gpl: gpl
 	$(LSC_CHECK) --db build/lsc/gpl.odb --only utilization,aspect,pins,macros,scan,layers
 
-ci: revb-limits-check revb-limits-selftest function xsim xsim-selftest model-trace model-trace-selftest formal formal-selftest formal-commit-equiv formal-commit-equiv-selftest bench-assume bench-mutants gpl flow-gate early check-floorplan-gpl check-floorplan-selftest flow-gate-selftest
+ci: revb-limits-check revb-limits-selftest function xsim xsim-selftest model-trace model-trace-selftest formal formal-selftest formal-commit-equiv formal-commit-equiv-selftest formal-commit-assume formal-commit-assume-selftest bench-assume bench-mutants gpl flow-gate early check-floorplan-gpl check-floorplan-selftest flow-gate-selftest
 
 # FLOW GATE
 # Supplies and macros on the floorplan database, where the grid is complete.

@@ -386,14 +386,145 @@ The miter ``formal/lsc_commit_equiv.sv`` drives both engines from the same input
 
 Each group is a task of its own (k-induction, depth 8, smtbmc with Yices, ``formal/lsc_commit_equiv.sby``) that assumes the other groups in the previous cycle, and the output comparison assumes all five. This is sound by induction over the cycles. Proved as one task, the groups did not finish within 25 minutes, and ``abc pdr`` on the comparison alone stopped undecided at 1,500 s (frames 12 to 14). The depth of 8 lets the base case reach the first second-copy read, six cycles after reset.
 
-The proof rests on three assumptions, and the first two are argued from the RTL but not proved:
+The proof rests on three assumptions. The first two are proved on the lanes and the compare by ``make formal-commit-assume`` (section Equivalence assumptions):
 
 - When ``decide_agree`` is high, ``decide_end_pointer`` is not behind the previous decided end, measured from the commit pointer. The compare sends lane A's marker pointer, and that lane's write pointer restarts at the last decided end and only counts up.
 - ``decide_agree`` comes only while fewer than four agreed intervals wait for ``interval_retired``, because the lane's stall rule holds a new interval while four closed intervals wait.
 - The flops without a reset (entry and interval arrays, the read pipeline stages, ``merge_word``) power up equal in both engines, since both stand for one chip.
 
-Without the first two, ``abc pdr`` found a trace at step 24 in which a rollback dropped the head entry while it was being written and a later push landed on the head slot as the engine entered ``REREAD_ISSUE``, which is the case that the change relies on never happening. Whether the lanes and the compare can make that trace is not proved here.
+Without the first two, ``abc pdr`` found a trace at step 24 in which a rollback dropped the head entry while it was being written and a later push landed on the head slot as the engine entered ``REREAD_ISSUE``, which is the case that the change relies on never happening. The lanes and the compare cannot make that trace, because they never break the first two assumptions.
 
-``make bench-assume`` checks the first two over the bench. It builds the bench again with a monitor bound into ``lsc_commit`` (``tb/assume/lsc_commit_assume.sv``), which follows the decided end and the agreed intervals not yet retired from the engine's pins as the miter does, and reports every agreed decision that breaks either assumption. Each of the twelve bench runs must pass and report none. On the RTL as frozen at commit 9d0e500 it passed: 1,027 agreed decisions in all, none breaking either assumption, and in six runs (``random1``, ``random2``, ``mismatch``, ``partial``, ``limits`` and ``model``) a decision came while three agreed intervals already waited, the most that the second assumption allows. It then runs each of the eleven tests again with the seeds 100 to 129: all 330 runs passed, with 26,978 agreed decisions, none breaking either assumption, and 151 runs with a decision while three agreed intervals waited. ``make bench-assume-selftest`` runs it on two RTL copies that break one assumption each: the lane's stall rule holding a new interval only at six waiting intervals in place of four (``tests/cases/assume_waiting.sed``), and the compare sending the other parity's marker pointer (``tests/cases/assume_decided_end.sed``). The monitor reported each in four of the twelve runs; the self-test leaves the seed sweep out. On the first copy the sweep, run once in an earlier form of the self-test, failed 125 of its 330 runs. ``make bench-assume`` is in ``make ci``; its self-test, whose two bench builds take about ten minutes, is not, and was run once when the monitor was written, on the same RTL. This covers the bench's runs only; the two assumptions are still not proved.
+``make bench-assume`` checks the first two over the bench. It builds the bench again with a monitor bound into ``lsc_commit`` (``tb/assume/lsc_commit_assume.sv``), which follows the decided end and the agreed intervals not yet retired from the engine's pins as the miter does, and reports every agreed decision that breaks either assumption. Each of the twelve bench runs must pass and report none. On the RTL as frozen at commit 9d0e500 it passed: 1,027 agreed decisions in all, none breaking either assumption, and in six runs (``random1``, ``random2``, ``mismatch``, ``partial``, ``limits`` and ``model``) a decision came while three agreed intervals already waited, the most that the second assumption allows. It then runs each of the eleven tests again with the seeds 100 to 129: all 330 runs passed, with 26,978 agreed decisions, none breaking either assumption, and 151 runs with a decision while three agreed intervals waited. ``make bench-assume-selftest`` runs it on two RTL copies that break one assumption each: the lane's stall rule holding a new interval only at six waiting intervals in place of four (``tests/cases/assume_waiting.sed``), and the compare sending the other parity's marker pointer (``tests/cases/assume_decided_end.sed``). The monitor reported each in four of the twelve runs; the self-test leaves the seed sweep out. On the first copy the sweep, run once in an earlier form of the self-test, failed 125 of its 330 runs. ``make bench-assume`` is in ``make ci``; its self-test, whose two bench builds take about ten minutes, is not, and was run once when the monitor was written, on the same RTL. This covers the bench's runs only, and the proof is given in the section Equivalence assumptions.
 
 ``make formal-commit-equiv`` passed all six tasks in 52 s, and ``make formal-commit-equiv-selftest`` runs the proof on a copy whose engine rereads from the log that gave the bad copy (``tests/cases/commit_equiv_log_choice.sed``), where the reread task fails at step 6 (72 s). Both ran on the RTL of commit 9d0e500, unchanged since. The SMT export takes an array whose read address depends on its own read data (``interval_end``, through ``finish_now``) for a logic loop, so the script maps the arrays to flops before the proof.
+
+Equivalence assumptions
+-----------------------
+
+``make formal-commit-assume`` proves the first two assumptions of the commit engine equivalence as properties of ``lsc``, with both lanes, the compare and the commit engine itself. We check them in every cycle in which ``decide_agree`` and the engine's ``rst_n`` are high, in the same form as the miter's assumptions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - statement
+   * - decided end
+     - ``9'(decide_end_pointer - commit_pointer) >= 9'(decided_end - commit_pointer)``
+   * - waiting intervals
+     - fewer than four agreed intervals wait for ``interval_retired``
+
+A checker bound into ``lsc_commit`` (``formal/lsc_commit_pins_check.sv``) follows the decided end and the agreed intervals not yet retired from the engine's pins, as the miter and the bench monitor do. The lane and compare groups below are in ``formal/lsc_commit_assume_check.sv``, bound into ``lsc``.
+
+Model
+~~~~~
+
+As in the queue proof, the model starts with ``rst_n`` low in the first cycle and leaves every other input free. The coalescing buffers, the TCM, the register file and port, the macro wrappers, the clock gate and the SECDED codes are cut out, with their outputs free. The data compare behind each decision (``agree`` in ``lsc_compare``) is cut as well, so an interval that reaches the decision may agree or mismatch whatever its logs, frames and summaries hold. A cut signal can take every value that the real one takes, so every behaviour of the RTL is still a behaviour of the model, and a property that holds on the model holds on the RTL.
+
+The commit engine is kept, because the first property is measured from its commit pointer and the second counts its ``interval_retired`` pulses. With a free ``interval_retired`` the second property fails at once, since a pulse without an agreed interval wraps the count.
+
+Helper groups
+~~~~~~~~~~~~~
+
+The properties depend on counters and pointers in the lanes, the compare and the engine that they do not mention, so they need helper invariants. ``abc pdr`` on the two properties alone stopped undecided at 900 s, and one k-induction over all the helpers below had not finished after 15 minutes. The helpers are therefore split into five groups, each proved in a task of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - top
+     - what it states
+   * - decision
+     - ``lsc``
+     - ``decision_commit`` and ``decision_rollback`` never meet. Both lanes have the same ``decided_count`` and ``retired_count``, and the agreed intervals not yet retired equal lane A's ``decided_count + decision_commit - retired_count``. The decisions in ``decide_stage1`` and ``decide_stage2`` are at most ``closed_both``, none is scheduled in the cycle of a rollback pulse, and a poisoned compare has ``poison_age`` at most 2 and no decision scheduled past it.
+   * - lane
+     - ``lsc``
+     - In each lane ``open_span`` equals ``closed_count``, which is at most 2 and equals the compare's closed count plus ``marker_valid`` plus ``decision_commit``. ``retire_span`` is at most 4, and ``first_record`` is set while ``retire_span`` is 4 or ``open_span`` is 2.
+   * - queue
+     - ``lsc_commit``
+     - ``agreed_end`` equals the decided end. At most four agreed intervals wait, and ``interval_count`` plus ``pulse_pending`` does not exceed them. With no interval queued the commit pointer is at ``agreed_end``, and otherwise ``at_head_end`` is exact, the last queued end is ``agreed_end`` and the ends are in log order from the commit pointer. ``MERGE_WAIT`` and ``MERGE_WRITE`` always hold an unfinished head interval.
+   * - pointer
+     - ``lsc``
+     - Lane A's write pointer is at most 256 entries ahead of the commit pointer. ``rollback_point`` equals the decided end, or ``closed_end[0]`` does in a cycle of ``decision_commit``. Seen from the commit pointer, ``rollback_point``, the closed ends and the write pointer are in that order, and the decided end is not past the write pointer.
+   * - summary
+     - ``lsc``
+     - With ``marker_valid``, ``marker_pointer`` equals lane A's newest closed end, and the compare's slots ``a_pointer`` hold lane A's closed ends after the one just decided.
+
+The queue group is close to the miter's interval group, but it takes the two properties as proved rather than assumed, and it leaves out the log entries. Its end distances are kept in flops of their own, as in the miter. With the lanes and the compare in the model this group was still undecided after 5 minutes, so it is proved on the engine alone.
+
+Each group task runs induction of depth 1 (smtbmc with Yices) and takes the other groups and the properties as they held in the cycle before. The property task takes every group in the same cycle. The queue group is proved on ``lsc_commit`` alone, with every input free except that the properties held in the cycle before, so it covers the engine inside ``lsc`` too. This is sound by induction over the cycles. In the first cycle in which anything fails, a failing group would contradict its own task, and with every group holding the property task leaves no room for a failing property.
+
+Two more tasks run from reset without the helpers. ``bounded`` checks the two properties for 18 cycles, and ``reach`` covers an agreement with three agreed intervals waiting and one whose end differs from a decided end that the engine has not yet reached, so that neither property holds only for want of decisions.
+
+Results
+~~~~~~~
+
+``make formal-commit-assume`` passed every task on the RTL of commit 9d0e500, unchanged since, in 2 min 58 s with two solver jobs at a time. The times below are the solver times of that run. Model building adds about 8 s to each task.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - top
+     - engine
+     - depth
+     - solver time
+     - result
+   * - property
+     - ``lsc``
+     - smtbmc, Yices, induction
+     - 1
+     - under 1 s
+     - PASS
+   * - decision
+     - ``lsc``
+     - smtbmc, Yices, induction
+     - 1
+     - under 1 s
+     - PASS
+   * - lane
+     - ``lsc``
+     - smtbmc, Yices, induction
+     - 1
+     - under 1 s
+     - PASS
+   * - queue
+     - ``lsc_commit``
+     - smtbmc, Yices, induction
+     - 1
+     - 101 s
+     - PASS
+   * - pointer
+     - ``lsc``
+     - smtbmc, Yices, induction
+     - 1
+     - 87 s
+     - PASS
+   * - summary
+     - ``lsc``
+     - smtbmc, Yices, induction
+     - 1
+     - under 1 s
+     - PASS
+   * - bounded
+     - ``lsc``
+     - smtbmc, Yices, BMC
+     - 18
+     - 73 s
+     - PASS
+   * - reach
+     - ``lsc``
+     - smtbmc, Yices, cover
+     - 18
+     - 3 s
+     - PASS (steps 13 and 9)
+
+The target fails unless the status of every task is ``PASS``, so a task that stops undecided or at the 1,500 s timeout fails it. Solver times varied between runs, and the queue task took up to 4 minutes. In one run the pointer group with the summary slots in it had not finished after 14 minutes, so those slots are a group of their own.
+
+``make formal-commit-assume-selftest`` runs the bounded task on the two RTL copies of ``make bench-assume-selftest`` and requires it to fail. On the copy whose stall rule waits for six intervals (``tests/cases/assume_waiting.sed``) the waiting-intervals property fails at step 17, where a fifth agreement comes while four agreed intervals wait. On the copy that sends the other parity's marker pointer (``tests/cases/assume_decided_end.sed``) the decided-end property fails at step 8: the first agreement sends the other slot of ``a_pointer``, which has no reset, and the second sends a smaller end while the commit pointer has not moved. Both copies were caught in 57 s. On the first copy the full target fails as well, with the bounded task failing and the lane task stopping undecided, because that copy lets the first record of an interval pass while four intervals wait.
+
+Both targets are in ``make ci``. Run again beside a detailed routing run at eight threads on a slower machine, ``make formal-commit-assume`` passed every task in 3 min 15 s (the queue task 181 s, the pointer task 129 s) and the self-test caught both copies, at steps 17 and 8, in 48 s.
+
+Some things are left out:
+
+* The proof covers the RTL and not the netlist. Asynchronous resets are modelled as in the other proofs, and the register port's clock domain is cut out with the register file.
+* The third assumption of the equivalence proof, equal power-up contents of the flops without a reset in both engines, is still argued and not proved.

@@ -64,3 +64,39 @@ formal-commit-equiv-selftest:
 	grep -q "^FAIL" $(FORMAL_DIR)/commit_equiv_selftest/run/lsc_commit_equiv_reread/status
 	grep "failed assertion" $(FORMAL_DIR)/commit_equiv_selftest/run.log
 	@echo "formal-commit-equiv-selftest: caught"
+
+# ASSUMPTIONS OF THE COMMIT ENGINE EQUIVALENCE
+# The two environment assumptions of formal-commit-equiv, proved on lsc with the lanes,
+# the compare and the commit engine. The engine's own group is proved on lsc_commit alone.
+
+.PHONY: formal-commit-assume formal-commit-assume-selftest
+
+COMMIT_ASSUME_TASKS = property decision lane queue pointer summary bounded reach
+COMMIT_ASSUME_CASES = assume_waiting assume_decided_end
+
+# Every task must pass. An undecided or timed-out task leaves another status and fails.
+formal-commit-assume:
+	rm -rf $(FORMAL_DIR)/commit_assume
+	mkdir -p $(FORMAL_DIR)/commit_assume
+	cd formal && sby -f -j 2 --prefix $(abspath $(FORMAL_DIR))/commit_assume/lsc_commit_assume lsc_commit_assume.sby \
+	  > $(abspath $(FORMAL_DIR))/commit_assume.log 2>&1 || true
+	grep -E "summary: (Elapsed clock|successful)|DONE" $(FORMAL_DIR)/commit_assume.log
+	for task in $(COMMIT_ASSUME_TASKS); do \
+	  grep -q "^PASS" $(FORMAL_DIR)/commit_assume/lsc_commit_assume_$$task/status || { echo "formal-commit-assume: $$task did not pass"; exit 1; }; \
+	done
+
+# Each case breaks one assumption in a copy of the RTL (the bench-assume cases), and the
+# bounded task must fail on it with a trace.
+formal-commit-assume-selftest:
+	rm -rf $(FORMAL_DIR)/commit_assume_selftest
+	for case in $(COMMIT_ASSUME_CASES); do \
+	  dir=$(FORMAL_DIR)/commit_assume_selftest/$$case; \
+	  mkdir -p $$dir; \
+	  cp -r rtl formal $$dir/; \
+	  sed -i -f tests/cases/$$case.sed $$dir/rtl/*.sv; \
+	  if diff -rq rtl $$dir/rtl > /dev/null; then echo "formal-commit-assume-selftest: $$case changed nothing"; exit 1; fi; \
+	  (cd $$dir/formal && sby -f -j 2 --prefix ../run/lsc_commit_assume lsc_commit_assume.sby bounded > ../run.log 2>&1) || true; \
+	  grep -q "^FAIL" $$dir/run/lsc_commit_assume_bounded/status || { echo "formal-commit-assume-selftest: $$case not caught"; exit 1; }; \
+	  grep "failed assertion" $$dir/run.log; \
+	  echo "formal-commit-assume-selftest: $$case caught"; \
+	done

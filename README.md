@@ -58,7 +58,7 @@ The limits are the specification's, in `signoff/lsc.limits.toml`. The latency go
 
 ## RTL freeze
 
-The RTL was frozen at commit 6793398. From there on an RTL change needs a reason from a report, a review finding or a failing test. The last three changes before the freeze each came from a placement report (runs r06 to r08, see `runs/`). One change has been made since, at commit 6efe5ec, with run r12 as its reason: setup at the slow corner missed by 1.184 ns on 306 forwarding-queue endpoints, about 30 cells from a buffer entry's tag through the forwarding lookup. The coalescing buffer now forms the forwarding byte classes in the match cycle and registers them (16 flops per lane). The change is meant to leave the forwarded bytes the same in every cycle. `make bench` and the sign-off bench, coverage and mutant checks pass on it, and a random co-simulation of the old and the new buffer over 200,000 cycles (64,869 forwarded lookups; a probe that is not kept in the repository) found no difference, where a copy without the merge of a coalesced entry's strobes gave 815. No formal equivalence was run between the two. A second change was made at commit 9d0e500, with run r15 as its reason: setup at the slow corner missed by 0.917 ns from the commit engine's queue head to the read enables of lane B's log macros (0.475 ns to lane A's), because the log chosen for a second-copy read was selected by the queue head in the same cycle and the path then ran through the compare's port arbitration and across the die. The commit engine now registers that log and the entry's index as it enters the reread state, one cycle before the read, so the read controls start at flops. The values registered are the ones that the old logic read in the next cycle, since the queue head and its entry cannot change in between. `make bench` passes, and a copy with the registered log choice inverted fails the `errors` run (a watchdog stop). `make formal-commit-equiv` proves the two commit engines equal at every output in every cycle from reset (SBY, k-induction, 52 s), under two assumptions on the compare's decisions that are argued from the RTL and checked over the bench by `make bench-assume` but not proved, and one on equal power-up contents (Protocol models, section Commit engine equivalence). Its self-test, a copy that rereads from the wrong log, fails. The RTL stands frozen at commit 9d0e500.
+The RTL was frozen at commit 6793398. From there on an RTL change needs a reason from a report, a review finding or a failing test. The last three changes before the freeze each came from a placement report (runs r06 to r08, see `runs/`). One change has been made since, at commit 6efe5ec, with run r12 as its reason: setup at the slow corner missed by 1.184 ns on 306 forwarding-queue endpoints, about 30 cells from a buffer entry's tag through the forwarding lookup. The coalescing buffer now forms the forwarding byte classes in the match cycle and registers them (16 flops per lane). The change is meant to leave the forwarded bytes the same in every cycle. `make bench` and the sign-off bench, coverage and mutant checks pass on it, and a random co-simulation of the old and the new buffer over 200,000 cycles (64,869 forwarded lookups; a probe that is not kept in the repository) found no difference, where a copy without the merge of a coalesced entry's strobes gave 815. No formal equivalence was run between the two. A second change was made at commit 9d0e500, with run r15 as its reason: setup at the slow corner missed by 0.917 ns from the commit engine's queue head to the read enables of lane B's log macros (0.475 ns to lane A's), because the log chosen for a second-copy read was selected by the queue head in the same cycle and the path then ran through the compare's port arbitration and across the die. The commit engine now registers that log and the entry's index as it enters the reread state, one cycle before the read, so the read controls start at flops. The values registered are the ones that the old logic read in the next cycle, since the queue head and its entry cannot change in between. `make bench` passes, and a copy with the registered log choice inverted fails the `errors` run (a watchdog stop). `make formal-commit-equiv` proves the two commit engines equal at every output in every cycle from reset (SBY, k-induction, 52 s), under two assumptions on the compare's decisions, which `make formal-commit-assume` proves on the lanes, the compare and the commit engine (SBY, induction with five helper groups) and `make bench-assume` also checks over the bench, and one on equal power-up contents, which is argued only (Protocol models, sections Commit engine equivalence and Equivalence assumptions). Its self-test, a copy that rereads from the wrong log, fails. The RTL stands frozen at commit 9d0e500.
 
 ## Timing levels
 
@@ -72,12 +72,13 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 18 minutes on 4 threads on the faster machines; on the slower ones a trial from a clean clone took 57 and 65 minutes beside a flow run at 8 threads): the check of revision B's generated limits and its self-test, signoff on lock, design, bench, coverage and mutants, the four-state check and its self-test, the model replay, the two proofs and the mutant copies with their self-tests, the bench with the proof's assumptions monitored, the flow through global placement, the flow gate on the floorplan, `signoff run --early` of both revisions' configurations on the placed database, and the floorplan check with its self-tests |
+| `make ci` | the test command (about 18 minutes on 4 threads on the faster machines; on the slower ones a trial from a clean clone took 57 and 65 minutes beside a flow run at 8 threads): the check of revision B's generated limits and its self-test, signoff on lock, design, bench, coverage and mutants, the four-state check and its self-test, the model replay, the three proofs and the mutant copies with their self-tests, the bench with the proof's assumptions monitored, the flow through global placement, the flow gate on the floorplan, `signoff run --early` of both revisions' configurations on the placed database, and the floorplan check with its self-tests |
 | `make signoff` | the whole rebuild from an empty `build/` to GDS, the routed repair, the hand-off views, the project's own checks with their self-tests and `signoff run signoff/lsc.toml --record` (which writes `runs/signoff.csv`), then revision B: `make eco`, its views, its own checks and `signoff run signoff/lsc_revb.toml --record`; fails on an own check that is not listed in `signoff/pending`. Each flow stage, the views, sign-off's extraction for the ECO and the ECO are stamped with the content of their inputs (`scripts/stage.sh`, stamps in `build/lsc/stamps`), so a `make signoff` that was stopped goes on from the first stage that it had not finished, whatever the files' dates; the own checks and both sign-off runs run every time. The base sign-off runs beside the ECO (`LSC_SIGNOFF_JOBS`, 6 threads) |
 | `make bench` | every testbench run with Verilator |
 | `make model-trace` | every bench run without error injection writes a trace, and the Python reference model replays it and stops at the first outcome that differs (`make model-trace-selftest` must catch an altered trace) |
 | `make formal` | SBY proof (abc pdr) of the closed-interval queue of both lanes (`make formal-selftest` must fail on a copy without the hold of interval k+2) |
 | `make formal-commit-equiv` | SBY proof (k-induction, six tasks) that the commit engine of commit 9d0e500 gives the same outputs as the one before it, kept in `formal/lsc_commit_prev.sv` (written by `make formal-commit-prev`); `make formal-commit-equiv-selftest` must fail on a copy that rereads from the wrong log |
+| `make formal-commit-assume` | SBY proof (induction with helper groups, eight tasks) that the lanes and the compare never break the two assumptions of the commit engine equivalence proof, on `lsc` with the commit engine in place (`make formal-commit-assume-selftest` must fail on the two RTL copies of `make bench-assume-selftest`) |
 | `make bench-assume` | the bench again with a monitor bound into the commit engine, which must report no agreed decision that breaks the two assumptions of the commit engine equivalence proof (`make bench-assume-selftest`, outside CI, must catch two RTL copies that break one each) |
 | `make bench-mutants` | the bench on RTL copies with one control mutant each (`tests/cases/mutant_*.sed`), each of which must fail |
 | `make xsim` | four-state simulation in Icarus: no control output unknown after reset |
@@ -126,5 +127,5 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 - The worst net of revision B reads 0.796 ns against 0.8 ns by the flow's extraction, with little margin.
 - The size is about twice the 31,000 instances of the requirements even at the smallest accepted depth (run r01); the size check passes against its locked limit of 62,000.
 - The else arm at the closing of a third interval (`rtl/lsc_lane.sv`, 2'b11 arm of the marker and decision queue) is proved unreachable. `make formal` (abc pdr, 14 s, RTL of commit 9d0e500) shows from reset, with every other input free, that in both lanes a marker and a commit meet only with one closed interval, that the queue never holds more than two, and that its second end equals the write pointer while it holds two. Control mutant 109 of an earlier draw survived there. An RTL copy of it fails 9 of 12 bench runs where it acts on the first end of the queue, and where it acts on the second end the proved invariants show that it changes no output. No netlist equivalence check was run for that mutant.
-- The equivalence proof of the RTL change of commit 9d0e500 assumes that an agreed decision never moves the decided end back and comes only while fewer than four agreed intervals wait. Both are argued from the lane and compare RTL, and `make bench-assume` finds neither broken in the bench's twelve runs and 330 more with other seeds (28,005 agreed decisions; the self-test's two RTL copies are each caught in four of the twelve runs), but neither is proved.
+- The equivalence proof of the RTL change of commit 9d0e500 still rests on equal power-up contents of the flops without a reset in both engines, which is argued and not proved. Its two assumptions on the compare's decisions are proved on the RTL by `make formal-commit-assume`, not on the netlist.
 - `equiv` and `rtl` compare with `scan_en` and `test_mode` at 0 only; scan is covered by `make scan-sim`. The SRAM macros are black boxes to LVS.

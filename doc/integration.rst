@@ -50,7 +50,7 @@ Test
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the final layout into ``build/lsc/views/``. The timing models are written one corner per session, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the chip level. They are written from the functional constraints without their driving cells. Every model reads ``lsc.spef``, the extraction with the platform rules as they stand, without sign-off's capacitance scaling of 1.12 at the slow corner and 0.88 at the fast one, so the wire delays inside the slow model are slightly short of sign-off's and those inside the fast model slightly long.
+``make views`` writes the hand-off views of the final layout into ``build/lsc/views/``. The timing models are written one corner per session, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the chip level. They are written from the functional constraints without their driving cells. The slow and fast models read sign-off's own extraction of the layout for their corner, whose capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one, so their wire delays are the ones that sign-off times. The typical model reads the flow's extraction at the platform rules. Each corner's SPEF is handed off beside its model.
 
 ====================  ============================================================
 File                  View
@@ -61,13 +61,15 @@ File                  View
 ``lsc_typ.lib``       timing model, typical corner (1.20 V, 25 C)
 ``lsc_fast.lib``      timing model, fast corner (1.32 V, -40 C)
 ``lsc.v``             final netlist
-``lsc.spef``          parasitics extracted from the final layout (platform rules)
+``lsc_slow.spef``     parasitics of the slow corner (sign-off's extraction)
+``lsc_typ.spef``      parasitics at the platform rules (the flow's extraction)
+``lsc_fast.spef``     parasitics of the fast corner (sign-off's extraction)
 ``lsc_func.sdc``      constraints of functional mode
 ``lsc_shift.sdc``     constraints of scan shift
 ``lsc.limits.toml``   the specification's limits
 ====================  ============================================================
 
-``make views-revb`` writes the same set for revision B into ``build/lsc/views_revb/``, from the ECO's layout (variant ``base_revb``). Its SDC files append ``constraints/revb.sdc`` to each mode, and its folder holds revision B's own limits, ``lsc_revb.limits.toml`` (the specification's limits with 60 ps of hold uncertainty and 0.8 ns of transition, written by ``make revb-limits``), and its configuration, ``lsc_revb.toml``.
+``make views-revb`` writes the same set for revision B into ``build/lsc/views_revb/``, from the ECO's layout (variant ``base_revb``) and the extraction of revision B's sign-off run. Its SDC files append ``constraints/revb.sdc`` to each mode, and its folder holds revision B's own limits, ``lsc_revb.limits.toml`` (the specification's limits with 60 ps of hold uncertainty and 0.8 ns of transition, written by ``make revb-limits``), and its configuration, ``lsc_revb.toml``.
 
 Revision B
 ----------

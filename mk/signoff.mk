@@ -1,25 +1,37 @@
 .PHONY: views views-revb signoff signoff-flow power-sources
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode.
-# The timing models are written from the functional SDC without its driving
-# cells, which would otherwise be counted into every arc of the model.
+# GDS, LEF, Liberty for each corner, netlist, SPEF for each corner and the SDC
+# of each mode. The slow and fast corners take sign-off's own extraction of the
+# layout (LSC_VIEW_PARASITICS), whose capacitance is scaled for the corner, and
+# the typical corner takes the flow's extraction at the platform rules. The
+# timing models are written from the functional SDC without its driving cells,
+# which would otherwise be counted into every arc of the model.
 LSC_VIEWS = $(LSC_BUILD)/views
 LSC_VIEW_EXTRA_SDC =
 LSC_VIEW_LIMITS = signoff/lsc.limits.toml
+LSC_VIEW_PARASITICS = build/signoff/lsc/parasitics
 
 views:
-	@test -f $(LSC_FINAL_DB) -a -f $(LSC_FINAL_SPEF) -a -f $(LSC_FINAL_GDS) || { echo "views: no final layout in $(LSC_RESULTS)"; exit 1; }
+	@for file in $(LSC_FINAL_DB) $(LSC_FINAL_SPEF) $(LSC_FINAL_GDS) \
+	    $(LSC_VIEW_PARASITICS)/slow_1p08V_125C.spef $(LSC_VIEW_PARASITICS)/fast_1p32V_m40C.spef; do \
+	  test -f $$file || { echo "views: $$file not found"; exit 1; }; \
+	done
 	rm -rf $(LSC_VIEWS) && mkdir -p $(LSC_VIEWS)
 	cat constraints/clocks_func.sdc constraints/mode_func.sdc constraints/lsc.sdc constraints/scan.sdc $(LSC_VIEW_EXTRA_SDC) \
 	  | grep -v '^set_driving_cell' > $(LSC_VIEWS)/lsc_view.sdc
 	for corner in slow typ fast; do \
-	  LSC_CORNER=$$corner LSC_DB=$(LSC_FINAL_DB) LSC_SPEF=$(LSC_FINAL_SPEF) LSC_VIEW_SDC=$(LSC_VIEWS)/lsc_view.sdc \
+	  case $$corner in \
+	    slow) spef=$(LSC_VIEW_PARASITICS)/slow_1p08V_125C.spef ;; \
+	    fast) spef=$(LSC_VIEW_PARASITICS)/fast_1p32V_m40C.spef ;; \
+	    *) spef=$(LSC_FINAL_SPEF) ;; \
+	  esac; \
+	  LSC_CORNER=$$corner LSC_DB=$(LSC_FINAL_DB) LSC_SPEF=$$spef LSC_VIEW_SDC=$(LSC_VIEWS)/lsc_view.sdc \
 	  LSC_VIEWS=$(LSC_VIEWS) openroad -exit -no_init scripts/write_views.tcl > $(LSC_VIEWS)/write_$$corner.log 2>&1 \
 	  || { tail -20 $(LSC_VIEWS)/write_$$corner.log; exit 1; }; \
+	  cp $$spef $(LSC_VIEWS)/lsc_$$corner.spef || exit 1; \
 	done
 	cp $(LSC_FINAL_GDS) $(LSC_VIEWS)/lsc.gds
-	cp $(LSC_FINAL_SPEF) $(LSC_VIEWS)/lsc.spef
 	for mode in func shift; do \
 	  cat constraints/clocks_$$mode.sdc constraints/mode_$$mode.sdc constraints/lsc.sdc constraints/scan.sdc $(LSC_VIEW_EXTRA_SDC) \
 	    > $(LSC_VIEWS)/lsc_$$mode.sdc; \
@@ -27,17 +39,20 @@ views:
 	cp $(LSC_VIEW_LIMITS) $(LSC_VIEWS)/
 	ls -l $(LSC_VIEWS)
 
-# Revision B's views come from the ECO's layout, with its own constraints
-# after the base ones, its own limits and its configuration.
+# Revision B's views come from the ECO's layout and revision B's sign-off
+# extraction, with its own constraints after the base ones, its own limits and
+# its configuration.
 views-revb:
 	$(MAKE) --no-print-directory views FLOW_VARIANT=base_revb LSC_VIEWS=$(LSC_BUILD)/views_revb \
+	  LSC_VIEW_PARASITICS=build/signoff/lsc_revb/parasitics \
 	  LSC_VIEW_EXTRA_SDC=constraints/revb.sdc LSC_VIEW_LIMITS="signoff/lsc_revb.limits.toml signoff/lsc_revb.toml"
 
 # WHOLE SIGN-OFF
 # The flow is rebuilt stage by stage into build/lsc and repaired on the routed
-# layout, then the project's own checks run on the repaired layout, then the
-# sign-off command. Revision B follows on that layout and sign-off's
-# extraction of it: the ECO, its views, its own checks and its sign-off. An
+# layout, then the project's own checks run on the repaired layout, and the
+# views are written from sign-off's extraction of it. Revision B follows on
+# that layout and extraction: the ECO, its own checks, its sign-off, and its
+# views from that sign-off's extraction. An
 # own check that fails must stand in signoff/pending under its target name,
 # or make signoff fails. Both sign-off runs write their figures to
 # runs/signoff.csv, which is committed with the run's record.
@@ -94,9 +109,6 @@ signoff-flow:
 	$(MAKE) --no-print-directory final-links FLOW_VARIANT=base
 
 signoff: signoff-flow
-	$(LSC_STAGE) views $(LSC_VIEWS)/lsc.limits.toml $(LSC_VIEW_SOURCES) signoff/lsc.limits.toml \
-	  $(LSC_REPAIRED_DIR)/6_final.odb $(LSC_REPAIRED_DIR)/6_final.spef $(LSC_REPAIRED_DIR)/6_final.gds -- \
-	  $(MAKE) --no-print-directory views FLOW_VARIANT=base_repair
 	@failed=""; \
 	for check in $(LSC_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(LSC_SIGNOFF_CHECK_ARGS) || failed="$$failed $$check"; \
@@ -105,15 +117,17 @@ signoff: signoff-flow
 	$(LSC_STAGE_SIGNOFF) parasitics $(LSC_PARASITICS)/parasitics/fast_1p32V_m40C.spef \
 	  signoff/lsc.toml signoff/lsc.limits.toml $(LSC_REPAIRED_DIR)/6_final.odb -- \
 	  bash -c 'signoff run signoff/lsc.toml --only parasitics --out $(LSC_PARASITICS) -j $(NUM_CORES) || true' || revb=0; \
+	$(LSC_STAGE) views $(LSC_VIEWS)/lsc.limits.toml $(LSC_VIEW_SOURCES) signoff/lsc.limits.toml \
+	  $(LSC_REPAIRED_DIR)/6_final.odb $(LSC_REPAIRED_DIR)/6_final.spef $(LSC_REPAIRED_DIR)/6_final.gds \
+	  $(LSC_PARASITICS)/parasitics/slow_1p08V_125C.spef $(LSC_PARASITICS)/parasitics/fast_1p32V_m40C.spef -- \
+	  $(MAKE) --no-print-directory views FLOW_VARIANT=base_repair LSC_VIEW_PARASITICS=$(LSC_PARASITICS)/parasitics \
+	  || { echo "views: not written"; status=1; }; \
 	mkdir -p build/signoff; \
 	signoff run signoff/lsc.toml --record -j $(LSC_SIGNOFF_JOBS) > build/signoff/lsc_run.log 2>&1 & base=$$!; \
 	if [ $$revb = 1 ] && $(LSC_STAGE) eco $(LSC_REVB_DIR)/6_final.gds $(LSC_ECO_SOURCES) $(LSC_REPAIRED_DIR)/6_final.odb \
 	     $(LSC_PARASITICS)/parasitics/slow_1p08V_125C.spef $(LSC_PARASITICS)/parasitics/fast_1p32V_m40C.spef -- \
 	     $(MAKE) --no-print-directory eco LSC_ECO_BASE_SPEF=$(LSC_PARASITICS)/parasitics \
-	   && $(MAKE) --no-print-directory eco-links \
-	   && $(LSC_STAGE) views-revb $(LSC_BUILD)/views_revb/lsc_revb.toml $(LSC_VIEW_SOURCES) signoff/lsc_revb.limits.toml \
-	     signoff/lsc_revb.toml $(LSC_REVB_DIR)/6_final.odb $(LSC_REVB_DIR)/6_final.spef $(LSC_REVB_DIR)/6_final.gds -- \
-	     $(MAKE) --no-print-directory views-revb; then \
+	   && $(MAKE) --no-print-directory eco-links; then \
 	  for check in $(LSC_REVB_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(LSC_REVB_CHECK_ARGS) || failed="$$failed $$check"; \
 	  done; \
@@ -124,6 +138,11 @@ signoff: signoff-flow
 	cat build/signoff/lsc_run.log; \
 	if [ $$revb = 1 ]; then \
 	  signoff run signoff/lsc_revb.toml --record -j $(NUM_CORES) || status=1; \
+	  $(LSC_STAGE) views-revb $(LSC_BUILD)/views_revb/lsc_revb.toml $(LSC_VIEW_SOURCES) signoff/lsc_revb.limits.toml \
+	    signoff/lsc_revb.toml $(LSC_REVB_DIR)/6_final.odb $(LSC_REVB_DIR)/6_final.spef $(LSC_REVB_DIR)/6_final.gds \
+	    build/signoff/lsc_revb/parasitics/slow_1p08V_125C.spef build/signoff/lsc_revb/parasitics/fast_1p32V_m40C.spef -- \
+	    $(MAKE) --no-print-directory views-revb \
+	    || { echo "views-revb: not written"; status=1; }; \
 	fi; \
 	for check in $$failed; do \
 	  if grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then \

@@ -73,7 +73,7 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (about 18 minutes on 4 threads on the faster machines; on the slower ones a trial from a clean clone took 57 and 65 minutes beside a flow run at 8 threads): the check of revision B's generated limits and its self-test, signoff on lock, design, bench, coverage and mutants, the four-state check and its self-test, the model replay, the three proofs and the mutant copies with their self-tests, the bench with the proof's assumptions monitored, the flow through global placement, the flow gate on the floorplan, `signoff run --early` of both revisions' configurations on the placed database, and the floorplan check with its self-tests |
-| `make signoff` | the whole rebuild from an empty `build/` to GDS, the routed repair, the hand-off views, the project's own checks with their self-tests and `signoff run signoff/lsc.toml --record` (which writes `runs/signoff.csv`), then revision B: `make eco`, its views, its own checks and `signoff run signoff/lsc_revb.toml --record`; fails on an own check that is not listed in `signoff/pending`. Each flow stage, the views, sign-off's extraction for the ECO and the ECO are stamped with the content of their inputs (`scripts/stage.sh`, stamps in `build/lsc/stamps`), so a `make signoff` that was stopped goes on from the first stage that it had not finished, whatever the files' dates; the own checks and both sign-off runs run every time. The base sign-off runs beside the ECO (`LSC_SIGNOFF_JOBS`, 6 threads) |
+| `make signoff` | the whole rebuild from an empty `build/` to GDS, the routed repair, the project's own checks with their self-tests, sign-off's extraction alone (`--only parasitics`), the hand-off views, `signoff run signoff/lsc.toml --record` (which writes `runs/signoff.csv`), then revision B: `make eco`, its own checks, `signoff run signoff/lsc_revb.toml --record` and its views; fails on an own check that is not listed in `signoff/pending`. Each flow stage, the views, sign-off's extraction for the ECO and the ECO are stamped with the content of their inputs (`scripts/stage.sh`, stamps in `build/lsc/stamps`), so a `make signoff` that was stopped goes on from the first stage that it had not finished, whatever the files' dates; the own checks and both sign-off runs run every time. The base sign-off runs beside the ECO (`LSC_SIGNOFF_JOBS`, 6 threads) |
 | `make bench` | every testbench run with Verilator |
 | `make model-trace` | every bench run without error injection writes a trace, and the Python reference model replays it and stops at the first outcome that differs (`make model-trace-selftest` must catch an altered trace) |
 | `make formal` | SBY proof (abc pdr) of the closed-interval queue of both lanes (`make formal-selftest` must fail on a copy without the hold of interval k+2) |
@@ -85,11 +85,11 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 | `make scan-sim` | scan shift through all eight chains of the final netlist |
 | `make checks` | clock-tree slew at every clock-tree pin for each mode and corner, TopMetal2 spacing, utilization, hold-buffer share, pin sides, revision B figures |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `repair` | flow stages into `build/lsc`, each from the previous stage's database; `repair` writes the variant `base_repair` and points `build/lsc/final.*` at it |
-| `make views` | hand-off views of the final layout into `build/lsc/views/` |
+| `make views` | hand-off views of the final layout into `build/lsc/views/`, with the slow and fast corners from sign-off's extraction in `build/signoff/lsc/parasitics` (`LSC_VIEW_PARASITICS`) |
 | `make eco` | revision B: hold and transition repair on the base revision's routed layout with sign-off's extraction, one mode a session, changed nets routed again, then a mending round on the flow's extraction of that result (`eco/mend.tcl`), GDS into the variant `base_revb` |
 | `make eco-counts`, `make eco-figures` | cells added, resized and moved against the base layout (fails over 8%, with a self-test; writes the moved cells under `[frozen] except` in `signoff/lsc_revb.toml` and a picture of the changed cells), and revision B's setup, hold and transition at both corners in both modes |
 | `make revb-limits` | writes `signoff/lsc_revb.limits.toml`, revision B's limits: the specification's limits with 60 ps of hold uncertainty on every clock and 0.8 ns of transition, and nothing else changed (generated, committed); `make revb-limits-check` writes it again and fails on any difference from the committed file, and `make revb-limits-selftest` must see that check fail on a changed base file and the generator refuse a base file already at 60 ps |
-| `make views-revb` | revision B's hand-off views into `build/lsc/views_revb/` |
+| `make views-revb` | revision B's hand-off views into `build/lsc/views_revb/`, with sign-off's extraction from `build/signoff/lsc_revb/parasitics` |
 | `make power-sources` | writes `signoff/lsc.power.toml`, the IR-drop feed points (generated, committed) |
 | `make model` | the Murphi models (outside CI) |
 
@@ -105,7 +105,7 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 | abstract | `lsc.lef` | `lsc.lef` |
 | timing models, one corner per session | `lsc_slow.lib`, `lsc_typ.lib`, `lsc_fast.lib` | `lsc_slow.lib`, `lsc_typ.lib`, `lsc_fast.lib` |
 | netlist | `lsc.v` | `lsc.v` |
-| parasitics | `lsc.spef` | `lsc.spef` |
+| parasitics for each corner | `lsc_slow.spef`, `lsc_fast.spef` (sign-off's extraction), `lsc_typ.spef` (the flow's) | the same, from revision B's sign-off run |
 | constraints by mode | `lsc_func.sdc`, `lsc_shift.sdc` | the same with `constraints/revb.sdc` appended |
 | limits | `lsc.limits.toml` | `lsc_revb.limits.toml`, `lsc_revb.toml` |
 
@@ -121,7 +121,6 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 ## Open
 
 - Revision B is not signed off: no whole `signoff run signoff/lsc_revb.toml` has run with its own limits file, and its two faults have run only as the sdc check of `--early` copies on the global placement database. Release 1.0 signs off the base revision only, and release 1.1 is not named. A whole `make signoff` takes about 16 hours on the slower machines, longer than the machine is held for one sitting, so there it has to run in parts: `make signoff` now keeps the stages whose inputs are unchanged, and run r28 stands in `/var/cache/santolina-r28/repo` at commit 9faddbb with synthesis, floorplan, placement and clock tree stamped.
-- The hand-off timing models all read one SPEF at the platform rules' scaling, not sign-off's 1.12 (slow) and 0.88 (fast), so the fast model's wire delays are slightly long for hold at the chip level (Integration notes, Hand-off views).
 - Density headroom for revision B (`signoff/pending`, revb-density): 98.7% in the densest 50 um bin and 255 of 1,449 bins over 70% in runs r23 and r26, mostly in the two coalescing buffers. The ECO still fitted its 239 cells, but the plan's headroom of about 70% in every bin is not met. A placement density of 0.50 kept the densest placed bin at 61.9% but cost setup at global route (runs r18 and r20).
 - Clock tree: `clk` skew is 0.513 ns at the slow corner in runs r23 and r26 (0.673 ns in r17), with no skew target of its own. The reg_clk root still drives 16 leaf buffers after the tree builder (its registers lie within 190 x 95 um, so no branch is longer than `CTS_BUF_DISTANCE`), and the routed repair mends it with a copy. Tree fixes that took the tree stage's skew to 0.268 ns and the root to 2 loads cost setup at global route together with a lower placement density (run r20), and are not in the flow.
 - The worst net of revision B reads 0.796 ns against 0.8 ns by the flow's extraction, with little margin.

@@ -49,8 +49,8 @@ views-revb:
 
 # WHOLE SIGN-OFF
 # The flow is rebuilt stage by stage into build/lsc and repaired on the routed
-# layout, then the project's own checks run on the repaired layout, and the
-# views are written from sign-off's extraction of it. Revision B follows on
+# layout, the views are written from sign-off's extraction of it, and the
+# project's own checks run on the repaired layout. Revision B follows on
 # that layout and extraction: the ECO, its own checks, its sign-off, and its
 # views from that sign-off's extraction. An
 # own check that fails must stand in signoff/pending under its target name,
@@ -64,7 +64,9 @@ views-revb:
 # finished, in the same build folder at the same commit, whatever the files'
 # dates. The own checks and both sign-off runs run every time. The ECO reads
 # sign-off's extraction from a run of the parasitics check alone, so the base
-# revision's whole sign-off runs beside the ECO, with LSC_SIGNOFF_JOBS threads.
+# revision's whole sign-off (LSC_SIGNOFF_JOBS threads) and its own checks
+# (logs in build/signoff/own_checks) run beside the ECO. Revision B's checks
+# wait for the base ones, since both use the same simulation folders.
 LSC_OWN_CHECKS = check-clock check-tm2 check-final revb-figures scan-sim xsim checks-selftest scan-sim-selftest xsim-selftest
 LSC_REVB_CHECKS = revb-limits-check eco-counts eco-counts-selftest eco-figures check-clock check-tm2 check-final scan-sim
 
@@ -109,11 +111,7 @@ signoff-flow:
 	$(MAKE) --no-print-directory final-links FLOW_VARIANT=base
 
 signoff: signoff-flow
-	@failed=""; \
-	for check in $(LSC_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(LSC_SIGNOFF_CHECK_ARGS) || failed="$$failed $$check"; \
-	done; \
-	status=0; revb=1; \
+	@status=0; revb=1; failed=""; \
 	$(LSC_STAGE_SIGNOFF) parasitics $(LSC_PARASITICS)/parasitics/fast_1p32V_m40C.spef \
 	  signoff/lsc.toml signoff/lsc.limits.toml $(LSC_REPAIRED_DIR)/6_final.odb -- \
 	  bash -c 'signoff run signoff/lsc.toml --only parasitics --out $(LSC_PARASITICS) -j $(NUM_CORES) || true' || revb=0; \
@@ -122,18 +120,27 @@ signoff: signoff-flow
 	  $(LSC_PARASITICS)/parasitics/slow_1p08V_125C.spef $(LSC_PARASITICS)/parasitics/fast_1p32V_m40C.spef -- \
 	  $(MAKE) --no-print-directory views FLOW_VARIANT=base_repair LSC_VIEW_PARASITICS=$(LSC_PARASITICS)/parasitics \
 	  || { echo "views: not written"; status=1; }; \
+	mkdir -p build/signoff/own_checks; \
+	for check in $(LSC_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(LSC_SIGNOFF_CHECK_ARGS) > build/signoff/own_checks/$$check.log 2>&1 \
+	    && echo "own check $$check: passed" || echo "own check $$check: failed"; \
+	done > build/signoff/own_checks/summary.txt & own=$$!; \
 	mkdir -p build/signoff; \
 	signoff run signoff/lsc.toml --record -j $(LSC_SIGNOFF_JOBS) > build/signoff/lsc_run.log 2>&1 & base=$$!; \
 	if [ $$revb = 1 ] && $(LSC_STAGE) eco $(LSC_REVB_DIR)/6_final.gds $(LSC_ECO_SOURCES) $(LSC_REPAIRED_DIR)/6_final.odb \
 	     $(LSC_PARASITICS)/parasitics/slow_1p08V_125C.spef $(LSC_PARASITICS)/parasitics/fast_1p32V_m40C.spef -- \
 	     $(MAKE) --no-print-directory eco LSC_ECO_BASE_SPEF=$(LSC_PARASITICS)/parasitics \
 	   && $(MAKE) --no-print-directory eco-links; then \
+	  wait $$own; \
 	  for check in $(LSC_REVB_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(LSC_REVB_CHECK_ARGS) || failed="$$failed $$check"; \
 	  done; \
 	else \
 	  echo "revision B: the ECO did not complete"; revb=0; status=1; \
 	fi; \
+	wait $$own 2>/dev/null; \
+	cat build/signoff/own_checks/summary.txt; \
+	failed="$$(sed -n 's/^own check \(.*\): failed$$/\1/p' build/signoff/own_checks/summary.txt) $$failed"; \
 	wait $$base || status=1; \
 	cat build/signoff/lsc_run.log; \
 	if [ $$revb = 1 ]; then \

@@ -73,7 +73,7 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (about 18 minutes on 4 threads on the faster machines; on the slower ones a trial from a clean clone took 57 and 65 minutes beside a flow run at 8 threads): the check of revision B's generated limits and its self-test, signoff on lock, design, bench, coverage and mutants, the four-state check and its self-test, the model replay, the three proofs and the mutant copies with their self-tests, the bench with the proof's assumptions monitored, the flow through global placement, the flow gate on the floorplan, `signoff run --early` of both revisions' configurations on the placed database, and the floorplan check with its self-tests |
-| `make signoff` | the whole rebuild from an empty `build/` to GDS, the routed repair, the project's own checks with their self-tests, sign-off's extraction alone (`--only parasitics`), the hand-off views, `signoff run signoff/lsc.toml --record` (which writes `runs/signoff.csv`), then revision B: `make eco`, its own checks, `signoff run signoff/lsc_revb.toml --record` and its views; fails on an own check that is not listed in `signoff/pending`. Each flow stage, the views, sign-off's extraction for the ECO and the ECO are stamped with the content of their inputs (`scripts/stage.sh`, stamps in `build/lsc/stamps`), so a `make signoff` that was stopped goes on from the first stage that it had not finished, whatever the files' dates; the own checks and both sign-off runs run every time. The base sign-off runs beside the ECO (`LSC_SIGNOFF_JOBS`, 6 threads) |
+| `make signoff` | the whole rebuild from an empty `build/` to GDS, the routed repair, sign-off's extraction alone (`--only parasitics`), the hand-off views, the project's own checks with their self-tests and `signoff run signoff/lsc.toml --record` (which writes `runs/signoff.csv`), then revision B: `make eco`, its own checks, `signoff run signoff/lsc_revb.toml --record` and its views; fails on an own check that is not listed in `signoff/pending`. Each flow stage, the views, sign-off's extraction for the ECO and the ECO are stamped with the content of their inputs (`scripts/stage.sh`, stamps in `build/lsc/stamps`), so a `make signoff` that was stopped goes on from the first stage that it had not finished, whatever the files' dates; the own checks and both sign-off runs run every time. The base sign-off (`LSC_SIGNOFF_JOBS`, 6 threads) and the own checks (logs in `build/signoff/own_checks`) run beside the ECO |
 | `make bench` | every testbench run with Verilator |
 | `make model-trace` | every bench run without error injection writes a trace, and the Python reference model replays it and stops at the first outcome that differs (`make model-trace-selftest` must catch an altered trace) |
 | `make formal` | SBY proof (abc pdr) of the closed-interval queue of both lanes (`make formal-selftest` must fail on a copy without the hold of interval k+2) |

@@ -80,8 +80,27 @@ Base revision's checks
 
 Sign-off's extraction alone (``signoff run signoff/lsc.toml --only parasitics``) took 143 s and wrote ``parasitics/slow_1p08V_125C.spef`` and ``parasitics/fast_1p32V_m40C.spef`` under its own folder, the same extraction with ``*C_UNIT 1.12 PF`` and ``0.88 PF``. The views took about 4 minutes. All nine own checks passed beside the ECO, with r26's figures: ``check-clock`` (worst tree pin 0.450 ns slow, 0.405 ns fast, at ``clkbuf_leaf_655_clk_regs/A``), ``check-final`` (57.26%, 1,193 hold buffers, 1.39%, 316 signal ports), ``revb-figures`` (densest bin 98.7%, 255 of 1,449 bins over 70%, 2 func endpoints under 20 ps of fast hold), ``check-tm2``, ``scan-sim``, ``xsim`` and the three self-tests.
 
-The base sign-off (``signoff run signoff/lsc.toml --record -j 6``, beside the ECO) had passed 27 checks after 1,510 s, lock among them (2 of 2), with slack 39 of 39, when this record was written; its DRC was still running.
+Base revision's sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lsc.toml --record -j 6``, beside the ECO and the own checks: **SIGNOFF PASS lsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record**, with the lock compared (``PASS lock 2 of 2``). DRC took 3,372 s with 0 violations. It wrote to ``runs/signoff.csv`` the rows already committed, so ``git status`` in the clone stayed clean. Every figure is r26's:
+
+=====================  ==================  ==================  ==================
+Setup WNS (TNS)        slow                typical             fast
+=====================  ==================  ==================  ==================
+func                   +0.0864 (0)         +1.905 (0)          +2.410 (0)
+shift                  +1.932 (0)          +4.191 (0)          +5.447 (0)
+=====================  ==================  ==================  ==================
+
+=====================  ==================  ==================  ==================
+Hold WNS (TNS)         slow                typical             fast
+=====================  ==================  ==================  ==================
+func                   +0.210 (0)          +0.127 (0)          +0.0127 (0)
+shift                  +0.210 (0)          +0.127 (0)          +0.0686 (0)
+=====================  ==================  ==================  ==================
+
+Clock skew 0.522 ns and latency 2.296 ns, clock slew 77.5 ps at the typical corner, port skew 0.209 ns, IR drop 0.11% (1.37 mV) at 111.2 mW, utilization 57.26%, cell area 1,400,407 um2, wire 6,093,825 um. The base revision's ``--release`` run (``--out build/signoff/lsc_release``, 4 threads) was started on the same layout once this run had passed.
 
 Before the restart, the extraction and views of commit 2e4238a were tried on the unrepaired final layout of this run (``base/6_final.odb``), in a scratch clone: the extraction alone took 238 s at 4 threads, and the fast model's first clock-to-output arc read 1.327 ns at the smallest load with sign-off's fast extraction, against 1.368 ns with the flow's extraction at the platform rules.
 
-Not reached when this record was written: the end of the base sign-off, the ECO (running), revision B's checks, its sign-off and views, and both ``--release`` runs. So revision B's sign-off with its own limits file, and both faults of ``signoff/lsc_revb.toml`` on a routed layout, have not run.
+Not reached when this record was written: the end of the ECO (in its mending round at 18:51), revision B's checks, its sign-off and views, and the end of both ``--release`` runs. So revision B's sign-off with its own limits file, and both faults of ``signoff/lsc_revb.toml`` on a routed layout, have not run.

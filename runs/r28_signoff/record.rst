@@ -99,8 +99,8 @@ func                   +0.210 (0)          +0.127 (0)          +0.0127 (0)
 shift                  +0.210 (0)          +0.127 (0)          +0.0686 (0)
 =====================  ==================  ==================  ==================
 
-Clock skew 0.522 ns and latency 2.296 ns, clock slew 77.5 ps at the typical corner, port skew 0.209 ns, IR drop 0.11% (1.37 mV) at 111.2 mW, utilization 57.26%, cell area 1,400,407 um2, wire 6,093,825 um. The base revision's ``--release`` run (``--out build/signoff/lsc_release``, 4 threads) was started on the same layout once this run had passed.
+Clock skew 0.522 ns and latency 2.296 ns, clock slew 77.5 ps at the typical corner, port skew 0.209 ns, IR drop 0.11% (1.37 mV) at 111.2 mW, utilization 57.26%, cell area 1,400,407 um2, wire 6,093,825 um. The base revision's release run, ``signoff run signoff/lsc.toml --release -j 4 --out build/signoff/lsc_release``, was started on the same layout once this run had passed, beside the ECO, and read **SIGNOFF PASS lsc: 30 passed; not applicable: frozen, rebuilt, levels, faults** after 33 minutes (record 19 of 19, DRC 0 in 1,979 s, "the kit's extra rules were not run: this is a release of over 10,000 cells").
 
 Before the restart, the extraction and views of commit 2e4238a were tried on the unrepaired final layout of this run (``base/6_final.odb``), in a scratch clone: the extraction alone took 238 s at 4 threads, and the fast model's first clock-to-output arc read 1.327 ns at the smallest load with sign-off's fast extraction, against 1.368 ns with the flow's extraction at the platform rules.
 
-Not reached when this record was written: the end of the ECO (in its mending round at 18:51), revision B's checks, its sign-off and views, and the end of both ``--release`` runs. So revision B's sign-off with its own limits file, and both faults of ``signoff/lsc_revb.toml`` on a routed layout, have not run.
+Not reached when this record was written: the end of the ECO (in its mending round at 18:51), revision B's checks, its sign-off and views, and revision B's ``--release`` run. So revision B's sign-off with its own limits file, and both faults of ``signoff/lsc_revb.toml`` on a routed layout, have not run.

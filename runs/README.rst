@@ -51,4 +51,5 @@ r26    0ab707a     (same run, revision B ECO)    final      +0.115    0.00      
 r27    94b389e     make signoff, stopped at cts  \          \         \         \        \         \      \            \
 r28    9faddbb     make signoff, slower machine  grt        -0.615    -21.35    -0.379   0         \      \            \
 r28    4492f61     (same run, continued)         final      +0.086    0.00      +0.013   0         0      1,400,407    57.26%
+r28    4492f61     (same run, revision B ECO)    final      +0.115    0.00      +0.036   0         0      1,406,960    57.41%
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

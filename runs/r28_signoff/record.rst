@@ -1,7 +1,7 @@
 r27 and r28: make signoff after revision B's own limits, on a slower machine
 =============================================================================
 
-Both runs were ``make signoff NUM_CORES=8`` on a fresh clone with an empty ``build/``, beside the specification's lock, on 27 December 2026 (UTC). Neither finished: the machine of these runs ran the flow between three and four times slower than the one of runs r23 and r26 (15 cores of an AMD EPYC of family 23, 48 GB), and a whole ``make signoff`` would take about 16 hours on it, against 332 minutes for r26.
+Both runs were ``make signoff NUM_CORES=8`` on a fresh clone with an empty ``build/``, beside the specification's lock, on 27 December 2026 (UTC). The machine of these runs (15 cores of an AMD EPYC of family 23, 48 GB) ran the flow two to four times slower than the one of runs r23 and r26, so a whole ``make signoff`` takes longer than the machine is held for one sitting (332 minutes for r26). r27 was stopped and discarded. r28 ran in three parts in one clone, each going on from the stages that the one before had stamped, and built both revisions' layouts with r26's figures. Both revisions read SIGNOFF PASS on them, in the base revision's sign-off inside the run and in both ``--release`` runs; revision B's own sign-off inside the run had not finished when this record was written.
 
 r27, commit 94b389e
 -------------------
@@ -103,4 +103,38 @@ Clock skew 0.522 ns and latency 2.296 ns, clock slew 77.5 ps at the typical corn
 
 Before the restart, the extraction and views of commit 2e4238a were tried on the unrepaired final layout of this run (``base/6_final.odb``), in a scratch clone: the extraction alone took 238 s at 4 threads, and the fast model's first clock-to-output arc read 1.327 ns at the smallest load with sign-off's fast extraction, against 1.368 ns with the flow's extraction at the platform rules.
 
-Not reached when this record was written: the end of the ECO (in its mending round at 18:51), revision B's checks, its sign-off and views, and revision B's ``--release`` run. So revision B's sign-off with its own limits file, and both faults of ``signoff/lsc_revb.toml`` on a routed layout, have not run.
+Revision B
+~~~~~~~~~~
+
+The ECO ran from 17:43 to 19:31 inside the run and was stamped. It made r26's changes: 239 cells added, 293 resized, 154 moved, 0.63% of 84,281 (``make eco-counts``, limit 8%), and ``eco_changes.png`` has the same MD5 sum as r26's (``f55d05fd8ff60b9dd6db395dbbc5ab7a``). ``eco-figures``: "PASS revision B targets met in every mode at both corners" (setup +0.115 ns slow, hold +0.033 ns fast with 60 ps, worst slew 0.796 ns). ``check-final``: 57.41%, 1,201 hold buffers. MD5 sums:
+
+.. code-block:: text
+
+   cd3a24ffae97275ce05d87efb508868c  results/ihp-sg13g2/lsc/base_revb/6_final.v
+   95fd45cf36a1058f84aa04f9539ad811  results/ihp-sg13g2/lsc/base_revb/6_final.def
+   83bcf9fa2ad903123a23b643d6302abe  results/ihp-sg13g2/lsc/base_revb/6_final.odb
+   01e8ded24e5c00b233d617193fcabc90  results/ihp-sg13g2/lsc/base_revb/6_final.gds
+   dfa10049131950e06c264f49aef7233e  results/ihp-sg13g2/lsc/base_revb/6_final.spef
+
+Revision B's release run, ``signoff run signoff/lsc_revb.toml --release -j 4 --out build/signoff/lsc_revb_release``, was started at 19:31, once ``make eco-counts`` had written the ``[frozen] except`` list (the same 154 names as committed, so ``git status`` stayed clean). It ran beside the run's own revision B sign-off on the same layout and read **SIGNOFF PASS lsc_revb: 32 passed; not applicable: rebuilt, levels** after 66 minutes. The lock check noted "this configuration includes no locked \*.limits.toml, so its limits are its own". Faults passed 2 of 2 in 1,596 s, each fault a copy of the project with one sed:
+
+.. code-block:: text
+
+   revb_hold_uncertainty_40ps   FAIL sdc 21 of 23: uncertainty/func, uncertainty/shift
+                                "clk hold, reg_clk hold: 0.04 ns (above 0 and at least 0.06)"
+   revb_max_transition_1p2ns    FAIL sdc 21 of 23: limits/func, limits/shift
+                                "set_max_transition: 1.2 (at most 0.8)"
+   clean copy                   PASS sdc 23 of 23
+
+=====================  ==================  ==================  ==================
+Revision B             slow                typical             fast
+=====================  ==================  ==================  ==================
+setup func             +0.115 (0)          +1.902 (0)          +2.406 (0)
+setup shift            +2.096 (0)          +4.312 (0)          +5.515 (0)
+hold func (60 ps)      +0.191 (0)          +0.109 (0)          +0.036 (0)
+hold shift (60 ps)     +0.191 (0)          +0.109 (0)          +0.041 (0)
+=====================  ==================  ==================  ==================
+
+Clock skew 0.505 ns, IR drop 0.11%, utilization 57.41%, 111.3 mW, DRC 0 (2,029 s).
+
+Not finished when this record was written: revision B's own sign-off inside the run (``--record``; 28 checks passed, DRC with the kit's extra decks still running at 20:40) and revision B's views, which follow it. The run therefore has no exit status yet. A ``make signoff NUM_CORES=8`` in the same clone keeps every stamped stage, the ECO included, and runs the own checks and both sign-off runs again.

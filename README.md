@@ -4,6 +4,12 @@ Santolina-LSC is the lockstep checker partition of a safety microcontroller. Two
 
 ![Final layout, run r26: the 14 SRAM macros in blue, standard cells in grey, Metal5 and TopMetal1 straps](runs/r26_signoff/final.png)
 
+**Release 1.1, commit 4492f61.** Run r28 is `make signoff NUM_CORES=8` from an empty `build/` in one clone, begun at commit 9faddbb and, once the routed repair was stamped, continued at 4492f61, whose changes leave every flow stage's and the ECO's inputs as they were (`runs/r28_signoff/record.rst`). Its layouts repeat r26's figures at every step, and `density_map.png` and `eco_changes.png` are bit for bit r26's. Both revisions read SIGNOFF PASS on its layouts:
+
+- Base revision: `SIGNOFF PASS lsc: 29 passed` inside the run (lock compared), and `signoff run signoff/lsc.toml --release` read `SIGNOFF PASS lsc: 30 passed`.
+- Revision B, with its own limits file: `signoff run signoff/lsc_revb.toml --release` read `SIGNOFF PASS lsc_revb: 32 passed; not applicable: rebuilt, levels`, faults included (2 of 2: the hold fault fails sdc `uncertainty/func` and `uncertainty/shift`, the slew fault `limits/func` and `limits/shift`). Setup +0.115 ns, hold +0.036 ns with 60 ps of uncertainty.
+- Not finished when this was written: revision B's own `signoff run signoff/lsc_revb.toml --record` inside `make signoff` (it had passed 28 checks, DRC still running) and its views, so the run has not ended with an exit status yet.
+
 **Release 1.0, commit 0ab707a.** Run r26 is the whole `make signoff NUM_CORES=8` from an empty `build/` at that commit (332 minutes, `runs/r26_signoff/record.rst`). It built and signed off the base revision, made revision B by `make eco` on that database, and signed off revision B, with both revisions' own checks and views. It ended with exit status 0, and its layouts are bit for bit those of run r23.
 
 - The base revision of `lsc` is signed off: `SIGNOFF PASS lsc: 29 passed` inside r26, and `signoff run signoff/lsc.toml --release` at 0ab707a read `SIGNOFF PASS lsc: 30 passed` (lock and record included; `runs/release_1.0/record.rst`).
@@ -120,7 +126,7 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 
 ## Open
 
-- Revision B is not signed off: no whole `signoff run signoff/lsc_revb.toml` has run with its own limits file, and its two faults have run only as the sdc check of `--early` copies on the global placement database. Release 1.0 signs off the base revision only, and release 1.1 is not named. A whole `make signoff` takes about 16 hours on the slower machines, longer than the machine is held for one sitting, so there it has to run in parts: `make signoff` now keeps the stages whose inputs are unchanged, and run r28 stands in `/var/cache/santolina-r28/repo` at commit 4492f61 with every flow stage to the routed repair stamped.
+- Revision B's sign-off of record inside `make signoff` (`--record`, which writes its rows of `runs/signoff.csv`) and its views from that run's extraction had not finished in run r28 when release 1.1 was named; its `--release` run on the same layout passed. A whole `make signoff` takes about 9 hours on the slower machines, longer than the machine is held for one sitting, so there it runs in parts: `make signoff` keeps every stamped stage, and r28's clone keeps the flow, the extraction, the views and the ECO.
 - Density headroom for revision B (`signoff/pending`, revb-density): 98.7% in the densest 50 um bin and 255 of 1,449 bins over 70% in runs r23 and r26, mostly in the two coalescing buffers. The ECO still fitted its 239 cells, but the plan's headroom of about 70% in every bin is not met. A placement density of 0.50 kept the densest placed bin at 61.9% but cost setup at global route (runs r18 and r20).
 - Clock tree: `clk` skew is 0.513 ns at the slow corner in runs r23 and r26 (0.673 ns in r17), with no skew target of its own. The reg_clk root still drives 16 leaf buffers after the tree builder (its registers lie within 190 x 95 um, so no branch is longer than `CTS_BUF_DISTANCE`), and the routed repair mends it with a copy. Tree fixes that took the tree stage's skew to 0.268 ns and the root to 2 loads cost setup at global route together with a lower placement density (run r20), and are not in the flow.
 - The worst net of revision B reads 0.796 ns against 0.8 ns by the flow's extraction, with little margin.

@@ -208,4 +208,4 @@ Run r26 is the whole ``make signoff`` at the release commit 0ab707a (``runs/r26_
 With its own limits, run r28
 ----------------------------
 
-Run r28 rebuilt both layouts with ``make signoff`` on a slower machine, in parts, and continued at commit 4492f61 (``runs/r28_signoff/record.rst``). The ECO's inputs are those of r26, and so are its counts (239 added, 293 resized, 154 moved), its figures (setup +0.115 ns, hold +0.033 ns at 60 ps, worst transition 0.796 ns) and ``eco_changes.png``, bit for bit. Its ECO took 108 minutes. With ``signoff/lsc_revb.limits.toml`` in place of the base limits, ``signoff run signoff/lsc_revb.toml --release`` on that layout read ``SIGNOFF PASS lsc_revb: 32 passed``. The faults check passed 2 of 2, so the sign-off command now holds revision B's SDC to 60 ps of hold uncertainty and 0.8 ns of transition. The copy with 40 ps failed sdc ``uncertainty/func`` and ``uncertainty/shift``, the copy with 1.2 ns failed ``limits/func`` and ``limits/shift``, and the clean copy passed sdc 23 of 23.
+Run r28 rebuilt both layouts with ``make signoff`` on a slower machine, in parts, and continued at commit 4492f61 (``runs/r28_signoff/record.rst``). The ECO's inputs are those of r26, and so are its counts (239 added, 293 resized, 154 moved), its figures (setup +0.115 ns, hold +0.033 ns at 60 ps, worst transition 0.796 ns) and ``eco_changes.png``, bit for bit. Its ECO took 108 minutes. With ``signoff/lsc_revb.limits.toml`` in place of the base limits, ``signoff run signoff/lsc_revb.toml --release`` on that layout read ``SIGNOFF PASS lsc_revb: 32 passed``, and the ``--record`` run inside ``make signoff`` read ``SIGNOFF PASS lsc_revb: 31 passed``. The faults check passed 2 of 2, so the sign-off command now holds revision B's SDC to 60 ps of hold uncertainty and 0.8 ns of transition. The copy with 40 ps failed sdc ``uncertainty/func`` and ``uncertainty/shift``, the copy with 1.2 ns failed ``limits/func`` and ``limits/shift``, and the clean copy passed sdc 23 of 23.

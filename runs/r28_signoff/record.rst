@@ -1,7 +1,7 @@
 r27 and r28: make signoff after revision B's own limits, on a slower machine
 =============================================================================
 
-Both runs were ``make signoff NUM_CORES=8`` on a fresh clone with an empty ``build/``, beside the specification's lock, on 27 December 2026 (UTC). The machine of these runs (15 cores of an AMD EPYC of family 23, 48 GB) ran the flow two to four times slower than the one of runs r23 and r26, so a whole ``make signoff`` takes longer than the machine is held for one sitting (332 minutes for r26). r27 was stopped and discarded. r28 ran in three parts in one clone, each going on from the stages that the one before had stamped, and built both revisions' layouts with r26's figures. Both revisions read SIGNOFF PASS on them, in the base revision's sign-off inside the run and in both ``--release`` runs; revision B's own sign-off inside the run had not finished when this record was written.
+Both runs were ``make signoff NUM_CORES=8`` on a fresh clone with an empty ``build/``, beside the specification's lock, on 27 December 2026 (UTC). The machine of these runs (15 cores of an AMD EPYC of family 23, 48 GB) ran the flow two to four times slower than the one of runs r23 and r26, so a whole ``make signoff`` takes longer than the machine is held for one sitting (332 minutes for r26). r27 was stopped and discarded. r28 ran in three parts in one clone, each going on from the stages that the one before had stamped, and built both revisions' layouts with r26's figures. Both revisions read SIGNOFF PASS on them, in both sign-off runs inside ``make signoff`` and in both ``--release`` runs.
 
 r27, commit 94b389e
 -------------------
@@ -137,4 +137,4 @@ hold shift (60 ps)     +0.191 (0)          +0.109 (0)          +0.041 (0)
 
 Clock skew 0.505 ns, IR drop 0.11%, utilization 57.41%, 111.3 mW, DRC 0 (2,029 s).
 
-Not finished when this record was written: revision B's own sign-off inside the run (``--record``; 28 checks passed, DRC with the kit's extra decks still running at 20:40) and revision B's views, which follow it. The run therefore has no exit status yet. A ``make signoff NUM_CORES=8`` in the same clone keeps every stamped stage, the ECO included, and runs the own checks and both sign-off runs again.
+Inside the run, revision B's checks passed (``revb-limits-check``, ``eco-counts`` and its self-test, ``eco-figures``, ``check-clock``, ``check-tm2``, ``check-final``, ``scan-sim``), and ``signoff run signoff/lsc_revb.toml --record -j 8`` read **SIGNOFF PASS lsc_revb: 31 passed; not applicable: rebuilt, levels, record** (lock 1 of 1 with the note on its own limits, faults 2 of 2 in 931 s, DRC with the kit's extra decks 0 in 4,008 s). Revision B's views were then written from that run's extraction, and ``make signoff`` ended at 21:06 with no failed step and no own check listed as failed. Both sign-off runs wrote the rows of ``runs/signoff.csv`` that were already committed, so ``git status`` in the clone stayed clean to the end.

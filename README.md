@@ -8,7 +8,7 @@ Santolina-LSC is the lockstep checker partition of a safety microcontroller. Two
 
 - Base revision: `SIGNOFF PASS lsc: 29 passed` inside the run (lock compared), and `signoff run signoff/lsc.toml --release` read `SIGNOFF PASS lsc: 30 passed`.
 - Revision B, with its own limits file: `signoff run signoff/lsc_revb.toml --release` read `SIGNOFF PASS lsc_revb: 32 passed; not applicable: rebuilt, levels`, faults included (2 of 2: the hold fault fails sdc `uncertainty/func` and `uncertainty/shift`, the slew fault `limits/func` and `limits/shift`). Setup +0.115 ns, hold +0.036 ns with 60 ps of uncertainty.
-- Not finished when this was written: revision B's own `signoff run signoff/lsc_revb.toml --record` inside `make signoff` (it had passed 28 checks, DRC still running) and its views, so the run has not ended with an exit status yet.
+- Inside the run, `signoff run signoff/lsc_revb.toml --record` read `SIGNOFF PASS lsc_revb: 31 passed; not applicable: rebuilt, levels, record`, with faults 2 of 2. Revision B's views followed, and `make signoff` ended at 21:06 with no failed step; both sign-off runs wrote the rows of `runs/signoff.csv` already committed.
 
 **Release 1.0, commit 0ab707a.** Run r26 is the whole `make signoff NUM_CORES=8` from an empty `build/` at that commit (332 minutes, `runs/r26_signoff/record.rst`). It built and signed off the base revision, made revision B by `make eco` on that database, and signed off revision B, with both revisions' own checks and views. It ended with exit status 0, and its layouts are bit for bit those of run r23.
 
@@ -126,7 +126,7 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 
 ## Open
 
-- Revision B's sign-off of record inside `make signoff` (`--record`, which writes its rows of `runs/signoff.csv`) and its views from that run's extraction had not finished in run r28 when release 1.1 was named; its `--release` run on the same layout passed. A whole `make signoff` takes about 9 hours on the slower machines, longer than the machine is held for one sitting, so there it runs in parts: `make signoff` keeps every stamped stage, and r28's clone keeps the flow, the extraction, the views and the ECO.
+- A whole `make signoff` takes about 9 hours on the slower machines, longer than the machine is held for one sitting, so there it runs in parts: `make signoff` keeps every stamped stage (run r28 ran in three parts).
 - Density headroom for revision B (`signoff/pending`, revb-density): 98.7% in the densest 50 um bin and 255 of 1,449 bins over 70% in runs r23 and r26, mostly in the two coalescing buffers. The ECO still fitted its 239 cells, but the plan's headroom of about 70% in every bin is not met. A placement density of 0.50 kept the densest placed bin at 61.9% but cost setup at global route (runs r18 and r20).
 - Clock tree: `clk` skew is 0.513 ns at the slow corner in runs r23 and r26 (0.673 ns in r17), with no skew target of its own. The reg_clk root still drives 16 leaf buffers after the tree builder (its registers lie within 190 x 95 um, so no branch is longer than `CTS_BUF_DISTANCE`), and the routed repair mends it with a copy. Tree fixes that took the tree stage's skew to 0.268 ns and the root to 2 loads cost setup at global route together with a lower placement density (run r20), and are not in the flow.
 - The worst net of revision B reads 0.796 ns against 0.8 ns by the flow's extraction, with little margin.

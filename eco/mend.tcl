@@ -74,11 +74,15 @@ set clock_nets [eco_freeze $block]
 # and only in the functional session: the shift session would read the
 # extraction of nets that the first one has already split (one buffer was
 # put twice on such a net in a trial on run r21's layout).
-# The nets are chosen against the limit itself. Chosen against the limit less
-# 10% (0.72 ns) on run r21's layout, 72 nets changed in place of 17, setup
-# after the reroute fell from +0.082 to +0.021 ns, and one of the new
-# buffers' own wires read 0.809 ns (run r25).
+# The nets are chosen against the ECO's own target of 0.76 ns, below the
+# 0.8 ns limit, and repaired to 30% under it. On run r28's layout a net that
+# this round left alone ended at 0.796 ns, and the nets that it changed read
+# up to 1.41 times their estimate once routed (run r29), so 0.76 x 0.7 x 1.41
+# stays under 0.76 ns. Chosen against 0.72 ns on run r21's layout, 72 nets
+# changed in place of 17 and setup after the reroute fell from +0.082 to
+# +0.021 ns (run r25).
 if { $mode eq "func" } {
+  set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
   with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
   set mend_nets {}
   foreach line [split $violators "\n"] {
@@ -95,7 +99,7 @@ if { $mode eq "func" } {
   foreach net_name $mend_nets {
     unset_dont_touch [get_nets $net_name]
   }
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 30 -cap_margin 20
 
   # LONG WIRES
   # repair_design sizes its repeaters by the net's Steiner estimate, and left

@@ -67,12 +67,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
-# Pins go on at 3_2 from the floorplan's bands; chains are stitched on the
-# placement without pins, before the timing-driven run.
+# Pins go on at 3_2 from the floorplan's bands; chains are stitched and the
+# entry clock gates split on the placement without pins, before the
+# timing-driven run.
 export PRE_IO_PLACEMENT_TCL = $(LSC_ROOT)/flow/io_pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LSC_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LSC_ROOT)/flow/place_skip_io.tcl
 # Each TCM channel gets its own buffer on the write data before repair_design
 # sizes the nets.
 export PRE_RESIZE_TCL = $(LSC_ROOT)/flow/macro_pins.tcl
@@ -96,9 +97,13 @@ export SLEW_MARGIN = 20
 export LAYER_PARASITICS_FILE = $(LSC_ROOT)/flow/layer_rc.tcl
 
 # CLOCK TREE
-# Liberty's fanout limit of 8 binds the tree too.
+# Liberty's fanout limit of 8 binds the tree too. With a buffer every 100 um
+# of branch, run r28 had 16 or 17 sg13g2_buf_16 between the root and every
+# register (insertion 2.2 to 2.7 ns at the slow corner), although no stage of
+# the tree read more than 0.07 ns of slew. At 300 um a trial on r28's
+# placement took the depth to 7 or 8 and the insertion to about 1.8 ns.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 # Macro clock pins leave their net before the tree is built and join leaves of
 # the register tree after it.

@@ -167,6 +167,166 @@ foreach net_name [dict keys $tree_nets] {
 }
 utl::info FLW 942 "Moved $far_moved registers to a closer clock leaf."
 
+# LEAVES FAR FROM THEIR BRANCH
+# The last branch net of the register tree can span a macro column. In run
+# r15 one branch buffer in a TCM channel fed five leaves up to 630 um away in
+# the channels of other banks, whose capture registers were the latest of clk
+# by 0.2 ns. A leaf whose input arrives more than 60 ps after the median leaf
+# moves to the nearest branch buffer of the same depth with room, if that one
+# is well closer and its own output is no more than 40 ps later.
+set ::clock_tree_built 1
+read_sdc $::env(LSC_SDC)
+estimate_parasitics -placement
+
+proc lsc_tree_depth { net } {
+  set depth 0
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return $depth
+    }
+    set input NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        set input $iterm
+      }
+    }
+    if { $input eq "NULL" } {
+      return $depth
+    }
+    incr depth
+    set net [$input getNet]
+  }
+}
+
+proc lsc_center { inst } {
+  set box [$inst getBBox]
+  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+
+set leaf_inputs [dict create]
+set branch_nets [dict create]
+foreach leaf_name [dict keys $all_leaves] {
+  set leaf [[$block findNet $leaf_name] getFirstOutput]
+  if { $leaf eq "NULL" || [dict exists $macro_leaves $leaf_name] } {
+    continue
+  }
+  set buffer [$leaf getInst]
+  set input [$buffer findITerm A]
+  if { $input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL" } {
+    continue
+  }
+  set arrival [get_property [sta::find_pin "[$buffer getName]/A"] arrival_max_rise]
+  if { $arrival eq "" } {
+    continue
+  }
+  dict set leaf_inputs [$buffer getName] $arrival
+  dict set branch_nets [[$input getNet] getName] 1
+}
+set arrivals [lsort -real [dict values $leaf_inputs]]
+set leaf_median [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
+
+set branch_info [dict create]
+foreach net_name [dict keys $branch_nets] {
+  set net [$block findNet $net_name]
+  set driver [[$net getFirstOutput] getInst]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  set output [get_property [sta::find_pin "[$driver getName]/X"] arrival_max_rise]
+  dict set branch_info $net_name [list [lsc_tree_depth $net] $loads $output {*}[lsc_center $driver]]
+}
+
+set leaves_moved 0
+dict for {buffer_name arrival} $leaf_inputs {
+  if { $arrival - $leaf_median <= 0.06 } {
+    continue
+  }
+  set buffer [$block findInst $buffer_name]
+  set input [$buffer findITerm A]
+  set old_net [$input getNet]
+  lassign [dict get $branch_info [$old_net getName]] depth - old_output old_x old_y
+  lassign [lsc_center $buffer] x y
+  set old_distance [expr { abs($x - $old_x) + abs($y - $old_y) }]
+  set best_net NULL
+  dict for {net_name info} $branch_info {
+    lassign $info other_depth loads output driver_x driver_y
+    if { $net_name eq [$old_net getName] || $other_depth != $depth || $loads >= $fanout_limit || $output > $old_output + 0.04 } {
+      continue
+    }
+    set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+    if { $distance < 0.6 * $old_distance && ($best_net eq "NULL" || $distance < $best_distance) } {
+      set best_net $net_name
+      set best_distance $distance
+    }
+  }
+  if { $best_net eq "NULL" } {
+    continue
+  }
+  # The timing commands keep the arrivals current for the gate balance below.
+  # A plain odb connect left stale arrivals on a moved leaf in a trial.
+  disconnect_pin [get_nets [$old_net getName]] [get_pins "$buffer_name/A"]
+  connect_pin [get_nets $best_net] [get_pins "$buffer_name/A"]
+  dict set branch_info $best_net [lreplace [dict get $branch_info $best_net] 1 1 [expr { [lindex [dict get $branch_info $best_net] 1] + 1 }]]
+  dict set branch_info [$old_net getName] [lreplace [dict get $branch_info [$old_net getName]] 1 1 [expr { [lindex [dict get $branch_info [$old_net getName]] 1] - 1 }]]
+  incr leaves_moved
+  utl::info FLW 956 [format "%s arrived %.3f ns after the median leaf, moved from %s (%.1f um) to %s (%.1f um)." \
+    $buffer_name [expr { $arrival - $leaf_median }] [$old_net getName] [expr { $old_distance / $microns }] \
+    $best_net [expr { $best_distance / $microns }]]
+}
+utl::info FLW 957 "Moved $leaves_moved leaves to a closer branch."
+
+# CLOCK DRIVERS OVER THE FANOUT LIMIT
+# The tree builder places no buffer on an H-tree branch shorter than
+# CTS_BUF_DISTANCE, so the tree of reg_clk, whose 79 registers lie within
+# 190 x 95 um, came out of it in run r15 with the root driving all 16 leaf
+# buffers. A tree driver over the fanout limit gets one buffer for each group
+# of up to eight loads, the groups taken in order along the wider side of its
+# loads' box, so every leaf gains the same one stage.
+# The pins moved above leave their nets stale for insert_buffer (EST-0104)
+# until the placement estimate is taken again.
+estimate_parasitics -placement
+set fanout_split 0
+foreach net [sta::find_all_clk_nets] {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] } {
+    continue
+  }
+  set loads {}
+  foreach load [$net getITerms] {
+    if { [$load isInputSignal] } {
+      set box [[$load getInst] getBBox]
+      lappend loads [list "[[$load getInst] getName]/[[$load getMTerm] getName]" \
+        [expr { ([$box xMin] + [$box xMax]) / 2 / $microns }] [expr { ([$box yMin] + [$box yMax]) / 2 / $microns }]]
+    }
+  }
+  if { [llength $loads] <= $fanout_limit } {
+    continue
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set loads [lsort -real -index $axis $loads]
+  set groups [expr { ([llength $loads] + $fanout_limit - 1) / $fanout_limit }]
+  set size [expr { ([llength $loads] + $groups - 1) / $groups }]
+  set master [[[$driver getInst] getMaster] getName]
+  for { set first 0 } { $first < [llength $loads] } { incr first $size } {
+    set group [lrange $loads $first [expr { $first + $size - 1 }]]
+    set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] }]
+    set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] }]
+    insert_buffer -buffer_cell $master -net [get_nets [$net getName]] \
+      -load_pins [get_pins [lmap load $group { lindex $load 0 }]] -location [list $x $y] \
+      -buffer_name clkbuf_fanout_$fanout_split -net_name clknet_fanout_$fanout_split
+    incr fanout_split
+  }
+  utl::info FLW 952 "[[$driver getInst] getName] drove [llength $loads] loads, now $groups buffers of up to $size."
+}
+
+
 # MACRO CLOCK BALANCE ON GLOBAL ROUTES
 # Placement wires still cross the macros, so the arrivals are measured once
 # more on a global route of the whole block. A macro clock pin that arrives more

@@ -3,16 +3,21 @@ LSC_FINAL_SPEF = $(LSC_RESULTS)/6_final.spef
 LSC_FINAL_GDS = $(LSC_RESULTS)/6_final.gds
 LSC_KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
 
+# The tree stage is read from the base run's link, also when the checks run on
+# the repaired variant, which has no tree stage of its own.
+LSC_CTS_DB = $(LSC_BUILD)/cts.odb
+
 # An earlier stage can be judged by naming its database, with LSC_FINAL_SPEF
 # left empty so that wires are estimated (for example LSC_FINAL_DB=.../5_1_grt.odb).
 
-.PHONY: checks check-clock check-tm2 check-final revb-figures
-.PHONY: checks-selftest check-clock-selftest check-tm2-selftest check-final-selftest
+.PHONY: checks check-clock check-tm2 check-final revb-figures check-tree-fanout
+.PHONY: checks-selftest check-clock-selftest check-clock-skew-selftest check-tm2-selftest check-final-selftest
+.PHONY: revb-figures-selftest check-tree-fanout-selftest
 
 # CHECKS ON THE FINAL LAYOUT
 # Targets that sign-off does not measure. Each one fails when its input is
 # missing, and each has a selftest on a bad input below.
-checks: check-clock check-tm2 check-final revb-figures
+checks: check-clock check-tm2 check-final revb-figures check-tree-fanout
 
 check-clock:
 	@mkdir -p $(LSC_REPORTS)
@@ -31,9 +36,15 @@ revb-figures:
 	set -o pipefail; python3 scripts/revb_figures.py --db $(LSC_FINAL_DB) $(if $(LSC_FINAL_SPEF),--spef $(LSC_FINAL_SPEF)) \
 	  --map $(LSC_REPORTS)/density_map.png | tee $(LSC_REPORTS)/revb_figures.rpt
 
+check-tree-fanout:
+	@mkdir -p $(LSC_REPORTS)
+	set -o pipefail; python3 scripts/tree_fanout.py --db $(LSC_CTS_DB) --final-db $(LSC_FINAL_DB) \
+	  | tee $(LSC_REPORTS)/tree_fanout.rpt
+
 # SELFTESTS
 # Each check must fail, for the stated reason, on an input that breaks its rule.
-checks-selftest: check-clock-selftest check-tm2-selftest check-final-selftest check-floorplan-selftest
+checks-selftest: check-clock-selftest check-clock-skew-selftest check-tm2-selftest check-final-selftest \
+  check-floorplan-selftest revb-figures-selftest check-tree-fanout-selftest
 
 # A limit of 50 ps is below any clock-tree pin of the final layout.
 check-clock-selftest:
@@ -44,6 +55,17 @@ check-clock-selftest:
 	  grep "^FAIL" $(LSC_BUILD)/check_clock_selftest.log; echo "check-clock-selftest: caught"; \
 	else \
 	  tail -20 $(LSC_BUILD)/check_clock_selftest.log; echo "check-clock-selftest: exit $$status, slew over the limit not caught"; exit 1; \
+	fi
+
+# A skew limit of 10 ps is below the clk register skew of any routed tree.
+check-clock-skew-selftest:
+	@mkdir -p $(LSC_BUILD)
+	@python3 scripts/clock_tree_report.py --db $(LSC_FINAL_DB) $(if $(LSC_FINAL_SPEF),--spef $(LSC_FINAL_SPEF)) --skew-limit 0.01 \
+	  > $(LSC_BUILD)/check_clock_skew_selftest.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL func slow: clk register skew .* over 0.010 ns" $(LSC_BUILD)/check_clock_skew_selftest.log; then \
+	  grep "^FAIL" $(LSC_BUILD)/check_clock_skew_selftest.log; echo "check-clock-skew-selftest: caught"; \
+	else \
+	  tail -20 $(LSC_BUILD)/check_clock_skew_selftest.log; echo "check-clock-skew-selftest: exit $$status, skew over the limit not caught"; exit 1; \
 	fi
 
 # The planted GDS holds one pair of wide TopMetal2 lines 3 um apart over 100 um,
@@ -68,4 +90,26 @@ check-final-selftest:
 	  grep "^FAIL" $(LSC_BUILD)/check_final_selftest.log; echo "check-final-selftest: caught"; \
 	else \
 	  cat $(LSC_BUILD)/check_final_selftest.log; echo "check-final-selftest: exit $$status, not both limits caught"; exit 1; \
+	fi
+
+# A bin limit of 1% is below the densest bin of any placed layout.
+revb-figures-selftest:
+	@mkdir -p $(LSC_BUILD)
+	@python3 scripts/revb_figures.py --db $(LSC_FINAL_DB) $(if $(LSC_FINAL_SPEF),--spef $(LSC_FINAL_SPEF)) --bin-limit 1 \
+	  > $(LSC_BUILD)/revb_figures_selftest.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL densest 50 um bin .*% over 1% (.* bins over 1%)" $(LSC_BUILD)/revb_figures_selftest.log; then \
+	  grep "^FAIL" $(LSC_BUILD)/revb_figures_selftest.log; echo "revb-figures-selftest: caught"; \
+	else \
+	  tail -20 $(LSC_BUILD)/revb_figures_selftest.log; echo "revb-figures-selftest: exit $$status, bin over the limit not caught"; exit 1; \
+	fi
+
+# A limit of one load is below the fanout of the clock roots.
+check-tree-fanout-selftest:
+	@mkdir -p $(LSC_BUILD)
+	@python3 scripts/tree_fanout.py --db $(LSC_CTS_DB) --limit 1 \
+	  > $(LSC_BUILD)/check_tree_fanout_selftest.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL .*clock-tree drivers over a fanout of 1," $(LSC_BUILD)/check_tree_fanout_selftest.log; then \
+	  grep "^FAIL" $(LSC_BUILD)/check_tree_fanout_selftest.log; echo "check-tree-fanout-selftest: caught"; \
+	else \
+	  tail -20 $(LSC_BUILD)/check_tree_fanout_selftest.log; echo "check-tree-fanout-selftest: exit $$status, fanout over the limit not caught"; exit 1; \
 	fi

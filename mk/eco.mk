@@ -19,6 +19,8 @@ LSC_ECO_BASE_DB ?= $(LSC_BUILD)/final.odb
 LSC_ECO_BASE_SPEF ?= build/signoff/lsc/parasitics
 LSC_ECO_MODES = func shift
 LSC_ECO_LIMIT = 0.08
+# The mending round's own transition target, below revision B's 0.8 ns.
+LSC_ECO_SLEW_TARGET = 0.76
 
 eco:
 	@for file in $(LSC_ECO_BASE_DB) $(LSC_ECO_BASE_SPEF)/slow_1p08V_125C.spef $(LSC_ECO_BASE_SPEF)/fast_1p32V_m40C.spef; do \
@@ -39,7 +41,7 @@ eco:
 	mkdir -p $(LSC_ECO_MEND)
 	set -o pipefail; db=$(LSC_ECO_WORK)/6_1_fill.odb; \
 	for mode in $(LSC_ECO_MODES); do \
-	  LSC_ROOT=$(CURDIR) ECO_MODE=$$mode ECO_DB=$$db ECO_SPEF=$(LSC_ECO_WORK)/routed \
+	  LSC_ROOT=$(CURDIR) ECO_MODE=$$mode ECO_DB=$$db ECO_SPEF=$(LSC_ECO_WORK)/routed ECO_SLEW_TARGET=$(LSC_ECO_SLEW_TARGET) \
 	  ECO_BASE_CELLS=$(LSC_ECO_WORK)/base_cells.txt ECO_MEND_CELLS=$(LSC_ECO_MEND)/mend_cells.txt ECO_OUT=$(LSC_ECO_MEND) \
 	    openroad -exit -no_init -threads $(NUM_CORES) eco/mend.tcl 2>&1 | tee $(LSC_ECO_LOGS)/6_0_revb_mend_$$mode.log || exit 1; \
 	  db=$(LSC_ECO_MEND)/mend_$$mode.odb; \

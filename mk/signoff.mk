@@ -67,7 +67,7 @@ views-revb:
 # revision's whole sign-off (LSC_SIGNOFF_JOBS threads) and its own checks
 # (logs in build/signoff/own_checks) run beside the ECO. Revision B's checks
 # wait for the base ones, since both use the same simulation folders.
-LSC_OWN_CHECKS = check-clock check-tm2 check-final revb-figures scan-sim xsim checks-selftest scan-sim-selftest xsim-selftest
+LSC_OWN_CHECKS = check-clock check-tm2 check-final revb-figures check-tree-fanout scan-sim xsim checks-selftest scan-sim-selftest xsim-selftest
 LSC_REVB_CHECKS = revb-limits-check eco-counts eco-counts-selftest eco-figures check-clock check-tm2 check-final scan-sim
 
 LSC_SIGNOFF_CHECK_ARGS = FLOW_VARIANT=base_repair \

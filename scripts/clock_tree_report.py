@@ -22,6 +22,7 @@ CORNERS = {
 }
 SET_RC = os.path.join(os.path.dirname(PLATFORM_LIB), "setRC.tcl")
 MACRO_CLOCK_PINS = 20
+SKEW_MODE, SKEW_CORNER, SKEW_CLOCK = "func", "slow", "clk"
 WRITE_CLOCK = re.compile(r"u_lane_[ab]/u_(log_lo|log_hi|frame)/u_macro/A_CLK$")
 TIMEOUT = 1800
 
@@ -74,6 +75,7 @@ def judge(mode, corner, pins, limit):
     print(f"{'clock':10} {'registers':>9} {'insertion min/mean/max (ns)':>28} {'skew, max - min (ns)':>21}")
     clocks = sorted({clock for pin in pins for clock in pin["clocks"] if clock != "-"})
     register_arrivals = {}
+    skews = {}
     for clock in clocks:
         arrivals = [p["arrival"] for p in pins if p["kind"] == "register" and clock in p["clocks"]
                     and not math.isnan(p["arrival"])]
@@ -81,8 +83,9 @@ def judge(mode, corner, pins, limit):
             problems.append(f"{mode} {corner}: no register clock pins timed on {clock}")
             continue
         register_arrivals[clock] = arrivals
+        skews[clock] = max(arrivals) - min(arrivals)
         print(f"{clock:10} {len(arrivals):9d} {min(arrivals):9.3f} {statistics.mean(arrivals):8.3f} "
-              f"{max(arrivals):9.3f} {max(arrivals) - min(arrivals):21.3f}")
+              f"{max(arrivals):9.3f} {skews[clock]:21.3f}")
 
     macros = sorted((p for p in pins if p["kind"] == "macro"), key=lambda p: p["name"])
     print(f"\n{'macro clock pin':44} {'use':6} {'latency (ns)':>12} {'to register mean':>17}")
@@ -105,7 +108,7 @@ def judge(mode, corner, pins, limit):
     if over:
         problems.append(f"{mode} {corner}: {len(over)} clock-tree pins over {limit:.3f} ns, "
                         f"worst {worst['slew']:.3f} ns")
-    return problems, worst["slew"]
+    return problems, worst["slew"], skews
 
 
 def run(args):
@@ -120,6 +123,7 @@ def run(args):
                 jobs.append((mode, corner, *start(args, mode, sdcs, corner, folder)))
         problems = []
         worst = 0.0
+        skew = None
         for mode, corner, process, out, log in jobs:
             try:
                 code = process.wait(timeout=TIMEOUT)
@@ -128,22 +132,36 @@ def run(args):
                 raise CannotRun(f"{mode} {corner}: openroad timed out after {TIMEOUT} s")
             if code != 0 or not os.path.exists(out):
                 raise CannotRun(f"{mode} {corner}: openroad failed ({code}):\n" + open(log).read()[-2000:])
-            found, slew = judge(mode, corner, read_pins(out), args.limit)
+            found, slew, skews = judge(mode, corner, read_pins(out), args.limit)
             problems += found
             worst = max(worst, slew)
+            if (mode, corner) == (SKEW_MODE, SKEW_CORNER):
+                skew = skews.get(SKEW_CLOCK)
+
     print("\nparasitics: " + (args.spef if args.spef else "estimated, no SPEF given"))
+    if skew is None:
+        problems.append(f"{SKEW_MODE} {SKEW_CORNER}: no {SKEW_CLOCK} register skew to judge")
+    else:
+        print(f"{SKEW_CLOCK} register skew in {SKEW_MODE} at the {SKEW_CORNER} corner: {skew:.3f} ns, "
+              f"limit {args.skew_limit:.3f} ns")
+        if skew > args.skew_limit:
+            problems.append(f"{SKEW_MODE} {SKEW_CORNER}: {SKEW_CLOCK} register skew {skew:.3f} ns "
+                            f"over {args.skew_limit:.3f} ns")
     print(f"\nFIGURE clock_slew_max_ns {worst:.3f}")
     return problems
 
 
 def main():
     parser = argparse.ArgumentParser(description="Clock tree figures and the slew limit at every clock-tree pin, "
-                                                 "for each mode and corner, on the routed layout.")
+                                                 "for each mode and corner, and the clk register skew in func "
+                                                 "at the slow corner, on the routed layout.")
     parser.add_argument("--db", required=True, help="final .odb")
     parser.add_argument("--spef", default="", help="extracted parasitics of that layout; without it wires "
                                                    "are estimated from the global routes or the placement")
     parser.add_argument("--config", default=os.path.join(ROOT, "signoff", "lsc.toml"), help="modes and their SDC files")
     parser.add_argument("--limit", type=float, default=0.8, help="slew limit in ns")
+    parser.add_argument("--skew-limit", type=float, default=0.30, help="clk register skew limit in ns, "
+                                                                       "func at the slow corner")
     args = parser.parse_args()
     try:
         problems = run(args)

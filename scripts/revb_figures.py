@@ -117,7 +117,7 @@ def run(args):
             unit = max(owners[(x, y)].items(), key=lambda item: item[1])[0]
             units[unit] = units.get(unit, 0) + 1
     if units:
-        print("Bins over the limit by the unit with most cell area in them: "
+        print(f"Bins over {DENSITY_LIMIT:.0%} by the unit with most cell area in them: "
               + ", ".join(f"{unit} {count}" for unit, count in sorted(units.items(), key=lambda item: -item[1])))
     if args.map:
         write_map(args.map, bins)
@@ -126,6 +126,13 @@ def run(args):
     for mode in found:
         print(f"FIGURE revb_hold_endpoints_{mode} {len(results['hold_' + mode])}")
     print(f"FIGURE revb_max_bin_density_pct {100 * densest[0]:.1f}")
+
+    over_limit = sum(1 for density, _, _ in bins if 100 * density > args.bin_limit)
+    if over_limit:
+        print(f"FAIL densest {BIN:.0f} um bin {100 * densest[0]:.1f}% over {args.bin_limit:g}% "
+              f"({over_limit} bins over {args.bin_limit:g}%)")
+    print("revb_figures: " + ("FAIL" if over_limit else "PASS"))
+    return 1 if over_limit else 0
 
 
 def write_map(path, bins):
@@ -160,19 +167,20 @@ def write_map(path, bins):
 
 def main():
     parser = argparse.ArgumentParser(description="Revision B readiness figures from the routed database: nets over "
-                                                 "0.8 ns, endpoints with fast hold slack under 20 ps, bin density.")
+                                                 "0.8 ns, endpoints with fast hold slack under 20 ps, bin density, "
+                                                 "which fails over the bin limit.")
     parser.add_argument("--db", required=True, help="routed or final .odb")
     parser.add_argument("--spef", default="", help="extracted parasitics of that layout; without it wires "
                                                    "are estimated from the global routes or the placement")
     parser.add_argument("--map", default="", help="write the bin density map to this PNG")
     parser.add_argument("--config", default=os.path.join(ROOT, "signoff", "lsc.toml"), help="modes and their SDC files")
+    parser.add_argument("--bin-limit", type=float, default=75, help="placement density limit of every bin, in %%")
     args = parser.parse_args()
     try:
-        run(args)
+        return run(args)
     except (CannotRun, OSError, ValueError, KeyError, StopIteration) as error:
         print(f"revb_figures: cannot run: {error}")
         return 2
-    return 0
 
 
 if __name__ == "__main__":

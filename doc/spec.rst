@@ -112,6 +112,8 @@ A partial store is merged by a read and a write of its bank. An entry that is un
 
 Each lane registers this start block from its load slots' next state, once against the interval that the commit engine drains now and once against the one after it, and the commit engine selects one with a flop of its own drain step. The block is thus the same in every cycle as a test of the slots themselves, but no path runs from one lane through the write decision and the bank arbiter into the other lane in one cycle (run r07).
 
+The register file's counters take their events and clears through one register stage. The uncorrectable event of the commit engine's read decoder, which the placer puts beside lane B's log, reached the counters west of the TCM column across the column and then through the saturating increment in one cycle, and missed setup at global route by 0.62 ns in run r28 and by up to 1.47 ns in the trials of run r29. A counter therefore shows an event one cycle later, and because the clear takes the same stage, a clear still wins over an event of its own cycle.
+
 Load path
 ---------
 
@@ -147,7 +149,11 @@ The tree builder also hangs a few registers directly on branch nets. In run r09 
 
 The tree is built to a transition of 0.8 ns or less at the slow corner. The base constraints set this with ``set_max_transition -clock_path``, and it is measured at every clock-tree pin of the final layout, because revision B freezes the tree and limits core nets to 0.8 ns.
 
-The tree of ``clk`` has no skew target of its own in this flow. Skew costs setup where the capturing register is clocked early and hold where it is clocked late, and the plan fills every cycle with logic and wire (0.5 ns per mm) up to the 0.225 ns uncertainty, with a written remainder only on the SRAM read (about 1.3 ns). Run r17 met setup by 13 ps after repair at a skew of 0.673 ns at the slow corner, and half of that, about 0.30 ns, was the aim of the tree changes tried in runs r18 and r20 (registers on branch nets and late leaves moved to closer drivers, drivers over the fanout limit split, buffers in front of early entry clock gates). They took the stage's skew from 0.594 to 0.268 ns on r15's placement, but setup at the stage's end from -0.205 to -0.738 ns, and they are not part of the flow (see those records).
+The coalescing buffers have one clock gate per entry in the RTL. The placer keeps each bit of the 40 entries together, because the forwarding select of bit j reads bit j of every entry, so the 57 registers behind one gate spread over about 900 x 370 um. Left whole, every gate output got a tree of its own from the tree builder, about 33 ``sg13g2_buf_16`` each and 2,640 in all, which made up 17% of the area in the densest bins of run r28. The flow therefore splits each gate that drives more than the fanout limit on the first global placement, before the timing-driven one (``flow/gate_split.tcl``). Its registers are halved along the longer side of their box until every group holds at most eight, and each group gets a copy of the gate, with the gate's clock, enable and test enable, and one ``sg13g2_buf_4`` between the copy and the registers. Every copy still gates the same entry. The buffers are marked dont_touch, because the timing-driven placement takes every buffer out before it starts. The tree builder leaves the gate and buffer nets alone, and it clusters the 640 gates eight to a leaf within 150 um, as it clusters registers.
+
+The tree places a buffer every 300 um of branch (``CTS_BUF_DISTANCE``). With one every 100 um, run r28 had 16 or 17 ``sg13g2_buf_16`` between the root and every register and an insertion delay of 2.2 to 2.7 ns at the slow corner, while no stage read more than 0.07 ns of slew. After the tree is built, the clock-tree hook moves a leaf whose input arrives more than 60 ps after the median leaf to the nearest branch of the same depth with room, when that branch is well closer. In r28 one branch buffer east of the TCM column fed leaves on its west side 431 to 802 um away, 0.47 ns per stage against 0.12 ns elsewhere. The hook also splits every tree driver over the fanout limit into buffers of up to eight loads each. The H-tree of ``reg_clk`` spans only 171 x 106 um, so none of its branches is long enough for a buffer and its root drove all 16 leaves, which the routed repair mended only with a copy.
+
+The register skew of ``clk`` is held to 0.30 ns at the slow corner in func, as measured by ``make check-clock`` on the final layout. Skew costs setup where the capturing register is clocked early and hold where it is clocked late, and the budgets fill every cycle with logic and wire up to the 0.225 ns of uncertainty, with a written remainder only on the SRAM read (about 1.3 ns). With a buffer every 300 um the insertion delay is about 1.8 ns. Sign-off's derate of 5% alone can set two branches of that length 0.09 ns apart, and two tree stages of difference in build, one level and one long leaf wire, add about 0.2 ns. That gives 0.30 ns, 4% of the period. ``make check-clock`` fails above it. The macro clock pins are listed with their latencies and not counted, since the read clocks may be early by design. At the end of the tree stage no driver of a clock tree drives more than the fanout limit of 8, and the final layout holds no copy of a clock buffer made by the routed repair (``make check-tree-fanout``).
 
 The register request crosses into ``clk`` through a two-flop synchronizer. Address, write enable and write data are held stable until the acknowledge and cross as qualified data. The acknowledge returns through a two-flop synchronizer, and the read data is held stable while it is high. Every crossing and asynchronous input is bounded by ``set_max_delay`` of 7.5 ns, one core clock period.
 
@@ -179,6 +185,8 @@ The macros sit where their data flows:
 The channel width was first derived from the pins that it serves, as below, and gave 60 um. Global routing of run r05 overflowed by one track at the mouths of the middle TCM channel and of lane B's channel, because each bank input has three sources (both lanes and the commit engine) and every capture flop output also leaves the channel. The floor is now 70 um. A face-to-face pair of banks has 2 x (8 address + 39 data in + 39 data out + 3 controls + clock) = 180 used signal pins, and the tied pins need a tie cell each. Along the 596 um channel Metal3 and Metal5 give 60 / 0.42 = 142 tracks each, 284 in all, against 180 signals entering from the two ends. The 78 capture flops and about 100 arbiter multiplexers of a pair take about 7,000 um2, 20% of the 35,800 um2 channel. The two-port channels are sized the same way.
 
 The TCM write data goes to all eight banks, so each data bit was one net down the whole column, and in run r17 the far pins of banks 4 to 7 read 0.487 ns against the macro's 0.476 ns at the typical corner. Before the placement repair, each input net that reaches macro pins in more than one channel gets one buffer in each channel, at the centre of that channel's pins, and the resizer buffers the trunk between them (184 buffers in trial r18). Global placement leaves most capture flops away from their pins (median 91 um in the final layout of run r15). Moving all of them beside their pins after global placement was tried in trial r18 and undone: it added 6% of wire length, mostly in scan and clock nets of the moved flops, and global routing overflowed in 906 gcells around the TCM column.
+
+Placement leaves room for revision B: no 50 um bin is over 75% on the final base layout (cell area without fill and decap over the free area of the bin, ``make revb-figures``, which fails above it), and the aim is about 70%. The ECO of run r28 added or grew at most 185 um2 of cells in one bin, 7.4% of it. A bin at 75% keeps 625 um2 free, over three times that, so the ECO's cells go in beside their nets without pushing frozen cells aside. At placement every bin stayed under about 70% in run r28, and the tree stage then filled the coalescing buffers up to 98.7%, almost all of it with the trees of the entry clock gates (see Clocks). Every scan flop of the kit has a reset, so a register without one ties RESET_B high, and the floorplan gave each such pin a tie cell of its own (8,407 ``sg13g2_tiehi`` and 2,266 ``sg13g2_tielo``, 77,460 um2). After the placement repair each tie cell type's loads are grouped by location, up to eight to a group, and each group keeps one tie cell at its centre.
 
 Rows stop 3 um short of every macro. The kit's NW.b1 asks for 1.8 um of p-well between n-wells of different nets, and a row's n-well reaches 0.39 um past the row while a macro's reaches 0.23 um past its outline. The first keep-out of 2 um left three such gaps of 1.6 um in run r09.
 

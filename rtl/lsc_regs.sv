@@ -208,7 +208,23 @@ module lsc_regs (
   assign count_clear[4] = write && access_addr == ADDR_COMMIT;
   assign count_clear[5] = write && access_addr == ADDR_ROLLBACK;
 
-  // A clearing write wins over an event in the same cycle.
+  // Events and clears are registered once before the counters, since the
+  // uncorrectable event of the commit engine's read decoder crosses the TCM
+  // column. Both take the same stage, so a clear still wins over an event of
+  // its own cycle.
+  logic [COUNTERS-1:0] count_event_stage;
+  logic [COUNTERS-1:0] count_clear_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_event_stage <= '0;
+      count_clear_stage <= '0;
+    end else begin
+      count_event_stage <= count_event;
+      count_clear_stage <= count_clear;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < COUNTERS; index++) begin
@@ -216,9 +232,9 @@ module lsc_regs (
       end
     end else begin
       for (int index = 0; index < COUNTERS; index++) begin
-        if (count_clear[index]) begin
+        if (count_clear_stage[index]) begin
           count[index] <= 16'd0;
-        end else if (count_event[index] && count[index] != 16'hFFFF) begin
+        end else if (count_event_stage[index] && count[index] != 16'hFFFF) begin
           count[index] <= count[index] + 16'd1;
         end
       end

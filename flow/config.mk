@@ -104,6 +104,13 @@ export LAYER_PARASITICS_FILE = $(LSC_ROOT)/flow/layer_rc.tcl
 # placement took the depth to 7 or 8 and the insertion to about 1.8 ns.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
+# A leaf drives at most eight registers within about 50 um, for which
+# sg13g2_buf_16 is oversized. On the placement of trial t4 (run r29),
+# sg13g2_buf_8 leaves took the tree's area from 71,900 to 54,200 um2 and its
+# skew before the hook's fixes from 0.518 to 0.455 ns. The stock arguments are
+# given in full, since CTS_ARGS replaces them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_buffer sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 # Macro clock pins leave their net before the tree is built and join leaves of
 # the register tree after it.

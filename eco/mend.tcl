@@ -121,6 +121,15 @@ if { $mode eq "func" } {
   }
   set microns [expr { double([$block getDbUnitsPerMicron]) }]
   set wire_buffers 0
+  set halo [expr { round(15 * $microns) }]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+        [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
+    }
+  }
   foreach net_name [lsort -unique $long_nets] {
     set net [get_nets $net_name]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -143,8 +152,24 @@ if { $mode eq "func" } {
     if { [llength $far] == 0 } {
       continue
     }
-    set x [expr { ($driver_x + $x / [llength $far]) / 2 / $microns }]
-    set y [expr { ($driver_y + $y / [llength $far]) / 2 / $microns }]
+    set x [expr { ($driver_x + $x / [llength $far]) / 2 }]
+    set y [expr { ($driver_y + $y / [llength $far]) / 2 }]
+
+    # A halfway point on or between macros is no place for the buffer: on run
+    # r28's layout one such point fell in the 10 um gap between lane A's log
+    # halves, the legalizer moved the buffer 148 um onto its load, and the net
+    # went from 0.796 to 0.946 ns (run r29). The buffer then goes beside the
+    # driver and drives the whole wire.
+    foreach macro $macro_boxes {
+      lassign $macro left bottom right top
+      if { $x > $left && $x < $right && $y > $bottom && $y < $top } {
+        set x $driver_x
+        set y $driver_y
+        break
+      }
+    }
+    set x [expr { $x / $microns }]
+    set y [expr { $y / $microns }]
     # The net may have risen over the limit through repair_design's sizing,
     # and then was not among those set free above.
     unset_dont_touch $net

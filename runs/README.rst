@@ -52,4 +52,7 @@ r27    94b389e     make signoff, stopped at cts  \          \         \         
 r28    9faddbb     make signoff, slower machine  grt        -0.615    -21.35    -0.379   0         \      \            \
 r28    4492f61     (same run, continued)         final      +0.086    0.00      +0.013   0         0      1,400,407    57.26%
 r28    4492f61     (same run, revision B ECO)    final      +0.115    0.00      +0.036   0         0      1,406,960    57.41%
+r29    \           t1 gates split at the tree    grt        -0.97     -26.2     -0.19    0         \      \            \
+r29    \           t2 as t1, ties, own place     grt        -1.13     -77.4     -0.25    0         \      \            \
+r29    \           t4 gates split when placed    grt        -1.55     -48.1     -0.31    0         \      \            \
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

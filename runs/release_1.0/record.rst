@@ -80,3 +80,16 @@ A run without ``--release`` started at the same time was killed by the kernel fo
    SIGNOFF OPEN lsc_revb (not signed off): 30 passed; open: faults; not applicable: rebuilt, levels, record
 
 Revision B is therefore not signed off. Its one open check is the faults check, which sign-off cannot pass for this configuration (the pending row ``lsc_revb:faults``, whose reason starts with ``tool:``); ``make revb-sdc`` passes in its place and fails on both faults' copies.
+
+Verdicts as the README gave them
+--------------------------------
+
+Run r26 is the whole ``make signoff NUM_CORES=8`` from an empty ``build/`` at that commit (332 minutes, ``runs/r26_signoff/record.rst``). It built and signed off the base revision, made revision B by ``make eco`` on that database, and signed off revision B, with both revisions' own checks and views. It ended with exit status 0, and its layouts are bit for bit those of run r23.
+
+- The base revision of ``lsc`` is signed off: ``SIGNOFF PASS lsc: 29 passed`` inside r26, and ``signoff run signoff/lsc.toml --release`` at 0ab707a read ``SIGNOFF PASS lsc: 30 passed`` (lock and record included; ``runs/release_1.0/record.rst``).
+- Revision B, the hold and transition ECO, meets its own targets: setup +0.115 ns, hold +0.036 ns with 60 ps of uncertainty, no core pin over 0.8 ns, 0.63% of the cells added or resized, and clock tree, macros, pins and grid frozen. It is **not signed off** in release 1.0: inside r26, ``signoff run signoff/lsc_revb.toml`` read ``SIGNOFF OPEN lsc_revb: 30 passed; open: faults``, and ``--release`` at 0ab707a read ``SIGNOFF FAIL lsc_revb: 31 passed; failed: faults``, because its configuration then included the base revision's limits, which held its SDC to 40 ps of hold uncertainty and 1.2 ns of transition.
+
+RTL changes after the freeze
+----------------------------
+
+The RTL was frozen at commit 6793398. From there on an RTL change needs a reason from a report, a review finding or a failing test. The last three changes before the freeze each came from a placement report (runs r06 to r08, see ``runs/``). One change has been made since, at commit 6efe5ec, with run r12 as its reason: setup at the slow corner missed by 1.184 ns on 306 forwarding-queue endpoints, about 30 cells from a buffer entry's tag through the forwarding lookup. The coalescing buffer now forms the forwarding byte classes in the match cycle and registers them (16 flops per lane). The change is meant to leave the forwarded bytes the same in every cycle. ``make bench`` and the sign-off bench, coverage and mutant checks pass on it, and a random co-simulation of the old and the new buffer over 200,000 cycles (64,869 forwarded lookups; a probe that is not kept in the repository) found no difference, where a copy without the merge of a coalesced entry's strobes gave 815. No formal equivalence was run between the two. A second change was made at commit 9d0e500, with run r15 as its reason: setup at the slow corner missed by 0.917 ns from the commit engine's queue head to the read enables of lane B's log macros (0.475 ns to lane A's), because the log chosen for a second-copy read was selected by the queue head in the same cycle and the path then ran through the compare's port arbitration and across the die. The commit engine now registers that log and the entry's index as it enters the reread state, one cycle before the read, so the read controls start at flops. The values registered are the ones that the old logic read in the next cycle, since the queue head and its entry cannot change in between. ``make bench`` passes, and a copy with the registered log choice inverted fails the ``errors`` run (a watchdog stop). ``make formal-commit-equiv`` proves the two commit engines equal at every output in every cycle from reset (SBY, k-induction, 52 s), under two assumptions on the compare's decisions, which ``make formal-commit-assume`` proves on the lanes, the compare and the commit engine (SBY, induction with five helper groups) and ``make bench-assume`` also checks over the bench, and one on equal power-up contents, which is argued only (Protocol models, sections Commit engine equivalence and Equivalence assumptions). Its self-test, a copy that rereads from the wrong log, fails. The RTL stands frozen at commit 9d0e500.

@@ -54,8 +54,11 @@ export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
 # flow/floorplan.py sizes the core from synthesis; LSC_CELL_AREA = NUMBER
-# (um2, after scan, tree and repair) stands in for the report.
-export LSC_CELL_AREA ?= synth
+# (um2, after scan, tree and repair) stands in for the report. The outline is
+# held at release 1.1's, whose synthesis gave 1,344,051 um2 by that estimate:
+# the counters' event stage (commit 1c2ca62) moved the estimate to 1,343,215
+# um2 and the die one site narrower, and chip integration has the outline.
+export LSC_CELL_AREA ?= 1344051
 export PRE_FLOORPLAN_TCL = $(LSC_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LSC_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(LSC_ROOT)/flow/macro_place.tcl

@@ -55,4 +55,6 @@ r28    4492f61     (same run, revision B ECO)    final      +0.115    0.00      
 r29    \           t1 gates split at the tree    grt        -0.97     -26.2     -0.19    0         \      \            \
 r29    \           t2 as t1, ties, own place     grt        -1.13     -77.4     -0.25    0         \      \            \
 r29    \           t4 gates split when placed    grt        -1.55     -48.1     -0.31    0         \      \            \
+r30    8e5579c     make signoff, die one site    cts        -0.589    -22.4     \        \         \      1,201,026    \
+r30    8e5579c     (same run, stopped at grt)    grt        -0.44     -46.42    -0.14    0         \      \            \
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

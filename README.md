@@ -13,7 +13,7 @@ Santolina-LSC is the lockstep checker partition of a safety microcontroller. Two
 
 Each release's record holds its history and the sign-off lines: `runs/release_1.0/record.rst`, `runs/release_1.1/record.rst`, and the run records `runs/r26_signoff/record.rst` and `runs/r28_signoff/record.rst`. Release 1.1's layouts are bit for bit release 1.0's. The RTL has been frozen since commit 6793398, with three changes for timing since: 6efe5ec and 9d0e500, which the release 1.0 record describes, and 1c2ca62, which registers the counters' events once (Santolina-LSC specification, Commit).
 
-Commits 88924cd to 65312ab change the placement and the clock tree for revision B's density headroom, the `clk` skew and the `reg_clk` root, add a register stage in front of the event counters, and give revision B's mending round a transition target of its own (`runs/r29_tree_density/record.rst`). Run r30, the whole `make signoff` at commit 8e5579c, has not finished, so the figures below are still release 1.1's.
+Commits 88924cd to 62f9954 change the placement and the clock tree for revision B's density headroom, the `clk` skew and the `reg_clk` root, add a register stage in front of the event counters, give revision B's mending round a transition target of its own, and hold the outline at release 1.1's (`runs/r29_tree_density/record.rst`, `runs/r30_place_tree/record.rst`). Run r31, the whole `make signoff` at commit 62f9954, has not finished, so the figures below are still release 1.1's. At the tree stage of run r30 the densest bin read 76.9% and the clock-tree buffers took 31,761 um2, against 98.7% and 173,841 um2 in release 1.1.
 
 ## Targets and results
 
@@ -118,7 +118,7 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 
 ## Open
 
-- Release 1.2: the whole `make signoff` at commit 8e5579c (run r30) has not finished.
+- Release 1.2: the whole `make signoff` at commit 62f9954 (run r31) has not finished.
 - Density headroom for revision B (`signoff/pending`, revb-figures): 98.7% in the densest 50 um bin in release 1.1, against 75% (`make revb-figures` fails above it). The trees of the entry clock gates made up most of it; at 88924cd the gates are split by location, and on r28's placement the tree stage's densest bin fell to 85.0% (run r29).
 - `clk` register skew (`signoff/pending`, check-clock): 0.513 ns at the slow corner in release 1.1, against 0.30 ns (`make check-clock` fails above it).
 - The `reg_clk` root drove 16 leaf buffers after the tree stage in release 1.1 and was mended by a copy in the routed repair (`signoff/pending`, check-tree-fanout). The tree stage splits it from commit 88924cd.

@@ -34,7 +34,7 @@ The ECO
 - Clock nets are dont_touch, and every register master is dont_use, so no clock sink changes its cell. Macros and pins cannot be changed by the resizer.
 - Every cell whose master and place are those of the base layout is LOCKED during detailed_placement, so only new and resized cells are legalized.
 - ``eco/route.tcl`` compares every cell with the base layout and takes the wires off each net on a cell that is new, resized, moved or has a new net on a pin. The block is routed globally again, detailed routing completes those nets while every other net keeps its wires, and antennas are repaired for up to three rounds. Fill is placed and the database and SDC are written as ``6_1_fill.odb`` and ``6_1_fill.sdc``.
-- The routed result is extracted with ``flow/extract.tcl``, and ``eco/mend.tcl`` mends it on that extraction, again one mode per session. In ``func`` the nets whose pins read over 0.8 ns or over their capacitance limit are the only ones that repair_design may change, with a 20% margin. A net that still reads over the limit after that, a wire that routing took round the macro columns while repair_design sized its repeaters by the Steiner estimate, gets an ``sg13g2_buf_8`` halfway between its driver and the centre of its loads more than 100 um away, which then drives those loads. Setup is repaired at endpoints within 0.1 ns of failing, and hold, in both modes, within 20 ps. Cells that the round did not change are LOCKED while it legalizes, and ``eco/route.tcl`` routes again only the nets on cells that it changed.
+- The routed result is extracted with ``flow/extract.tcl``, and ``eco/mend.tcl`` mends it on that extraction, again one mode per session. In ``func`` the nets whose pins read over the round's own transition target of 0.76 ns or over their capacitance limit are the only ones that repair_design may change, with 30% of slew margin. A net that still reads over the target after that, a wire that routing took round the macro columns while repair_design sized its repeaters by the Steiner estimate, gets an ``sg13g2_buf_8`` halfway between its driver and the centre of its loads more than 100 um away, which then drives those loads. When that halfway point lies on a macro or within 15 um of one, the buffer goes beside the driver instead and drives the whole wire. Setup is repaired at endpoints within 0.1 ns of failing, and hold, in both modes, within 20 ps. Cells that the round did not change are LOCKED while it legalizes, and ``eco/route.tcl`` routes again only the nets on cells that it changed.
 - The flow's final report and GDS are then made on the variant (``do-6_report do-gds``), and ``scripts/eco_counts.py`` counts the cells. It also writes the cells that the ECO moved or removed under ``[frozen] except`` in ``signoff/lsc_revb.toml``, between marker lines; at the commit whose ``make signoff`` made the layout, the committed list is the one that the run writes.
 
 Sign-off's extraction names some cells and nets with a plain ``/`` where the database escapes it. The base layout has 2,640 such nets (clock nets named after a clock gate in a hierarchy), and a first session found no parasitics for them (STA-1650). Each session therefore renames them as sign-off does while it reads the SPEF, and restores the names before it writes.
@@ -209,3 +209,9 @@ With its own limits, run r28
 ----------------------------
 
 Run r28 rebuilt both layouts with ``make signoff`` on a slower machine, in parts, and continued at commit 4492f61 (``runs/r28_signoff/record.rst``). The ECO's inputs are those of r26, and so are its counts (239 added, 293 resized, 154 moved), its figures (setup +0.115 ns, hold +0.033 ns at 60 ps, worst transition 0.796 ns) and ``eco_changes.png``, bit for bit. Its ECO took 108 minutes. With ``signoff/lsc_revb.limits.toml`` in place of the base limits, ``signoff run signoff/lsc_revb.toml --release`` on that layout read ``SIGNOFF PASS lsc_revb: 32 passed``, and the ``--record`` run inside ``make signoff`` read ``SIGNOFF PASS lsc_revb: 31 passed``. The faults check passed 2 of 2, so the sign-off command now holds revision B's SDC to 60 ps of hold uncertainty and 0.8 ns of transition. The copy with 40 ps failed sdc ``uncertainty/func`` and ``uncertainty/shift``, the copy with 1.2 ns failed ``limits/func`` and ``limits/shift``, and the clean copy passed sdc 23 of 23.
+
+Transition target of the mending round
+--------------------------------------
+
+Sign-off's extraction and the flow's read the same slew on every net of revision B's final layout of run r28, to within 0.03 ps, since sign-off scales the kit's nominal extraction by 1.12 at the slow corner as the flow does. The margin below 0.8 ns is for the nets that the round changes and for their neighbours: a net that the round changed read up to 1.41 times its estimate once routed (127 ps more), and nets next to rerouted ones moved as well. The round therefore chooses nets over 0.76 ns and repairs them to 30% below it, since 0.76 x 0.7 x 1.41 stays under 0.76 ns. Replayed on r28's first ECO round, the round changed 86 cells in place of 35, and revision B's worst net read 0.775 ns in place of 0.796 ns, with one net between 0.76 and 0.8 ns in place of 18 and setup at +0.106 ns in place of +0.115 ns (run r29's record, which also gives the replay that failed before wire buffers on macros moved beside their driver).
+

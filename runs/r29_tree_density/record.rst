@@ -133,3 +133,25 @@ Changes taken into the flow
 Not done: no trial was routed in detail or extracted, so no trial has a final skew or density figure. The trials ran at four threads, and the release run at eight, which places differently.
 
 Pictures: ``density_t1_cts.png`` and ``density_t4_cts.png`` are the 50 um bin maps of t1's and t4's tree-stage databases (``scripts/revb_figures.py --map``, blue under 50%, green to 70%, yellow to red above), beside r28's final map in ``runs/r26_signoff/density_map.png``, which r28 repeated bit for bit.
+
+Revision B's mending round with a target of its own
+---------------------------------------------------
+
+The mending round was replayed on r28's routed first ECO round (``eco/6_1_fill.odb`` and its flow extraction), then routed, extracted and measured with ``eco/figures.py --check`` and ``scripts/eco_counts.py`` as ``make eco`` does, in folders outside r28's build:
+
+=====================================  ==============  ==============  ==============
+Figure                                 r28             0.76 ns, 30%    the same, 65312ab
+=====================================  ==============  ==============  ==============
+nets chosen (FLW-0974)                 12              33              33
+halfway wire buffers (FLW-0976)        3               5               5, 4 beside the driver
+cells changed by the round             35              86              86
+nets routed again (FLW-0971)           64              163             163
+setup, func slow                       +0.115 ns       +0.116 ns       +0.106 ns
+nets over 0.8 ns, slow                 0               1               0
+nets from 0.76 to 0.8 ns, slow         18              1               1
+worst slew, slow                       0.796 ns        0.946 ns        0.775 ns
+cells added and resized                532 (0.63%)     562 (0.67%)     557 (0.66%)
+``eco/figures.py --check``             PASS            FAIL            PASS
+=====================================  ==============  ==============  ==============
+
+With the target alone (commit 88924cd), the round aimed a halfway buffer for ``a_frame_read_data[3]`` into the 10 um gap between lane A's log halves, the legalizer moved it 148 um onto its load, and the net rose to 0.946 ns. From commit 65312ab a halfway point inside a macro's box grown by 15 um puts the buffer beside the driver, which then drives the whole wire (0.30 to 0.54 ns on those nets). The one net left between 0.76 and 0.8 ns, ``u_tcm/net40642``, read 0.758 ns in the extraction that the round starts from, so the round did not choose it, and the reroute of its neighbours raised it to 0.775 ns. The setup loss of 10 ps is on ``u_tcm/u_bank7/u_macro/A_DIN[13]``, through small load increases after the reroute.

@@ -122,7 +122,7 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 - Density headroom for revision B (`signoff/pending`, revb-figures): 98.7% in the densest 50 um bin in release 1.1, against 75% (`make revb-figures` fails above it). The trees of the entry clock gates made up most of it; at 88924cd the gates are split by location, and on r28's placement the tree stage's densest bin fell to 85.0% (run r29).
 - `clk` register skew (`signoff/pending`, check-clock): 0.513 ns at the slow corner in release 1.1, against 0.30 ns (`make check-clock` fails above it).
 - The `reg_clk` root drove 16 leaf buffers after the tree stage in release 1.1 and was mended by a copy in the routed repair (`signoff/pending`, check-tree-fanout). The tree stage splits it from commit 88924cd.
-- Revision B's worst net read 0.796 ns against 0.8 ns in release 1.1. The mending round now repairs to its own target of 0.76 ns. Replayed on r28's layout, the first form of that change (88924cd) pushed one net to 0.946 ns through a wire buffer that the legalizer moved off a macro gap; commit 65312ab puts such buffers beside their driver, and it has not been replayed yet.
+- Revision B's worst net read 0.796 ns against 0.8 ns in release 1.1. The mending round now repairs to its own target of 0.76 ns (Revision B: hold and transition ECO, Transition target of the mending round). Replayed on r28's first ECO round it left the worst net at 0.775 ns and one net between 0.76 and 0.8 ns, which the round had not chosen (run r29); a whole `make signoff` has not run it yet.
 - A whole `make signoff` takes about 9 hours on the slower machines and 5.5 on the faster ones, so on the slower ones it runs in parts: `make signoff` keeps every stamped stage.
 - The size is about twice the 31,000 instances of the requirements even at the smallest accepted depth (run r01); the size check passes against its locked limit of 62,000.
 - The else arm at the closing of a third interval (`rtl/lsc_lane.sv`, 2'b11 arm of the marker and decision queue) is proved unreachable by `make formal`; control mutant 109 of an earlier draw survived there, and no netlist equivalence check was run for it.

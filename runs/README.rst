@@ -57,4 +57,6 @@ r29    \           t2 as t1, ties, own place     grt        -1.13     -77.4     
 r29    \           t4 gates split when placed    grt        -1.55     -48.1     -0.31    0         \      \            \
 r30    8e5579c     make signoff, die one site    cts        -0.589    -22.4     \        \         \      1,201,026    \
 r30    8e5579c     (same run, stopped at grt)    grt        -0.44     -46.42    -0.14    0         \      \            \
+r31    62f9954     make signoff, release 1.2     cts        -0.464    -8.4      \        \         \      1,204,203    \
+r31    62f9954     (same run, continued)         grt        -0.65     -44.57    \        0         \      \            \
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

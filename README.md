@@ -118,7 +118,7 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 
 ## Open
 
-- Release 1.2: the whole `make signoff` at commit 62f9954 (run r31) has not finished.
+- Release 1.2: the whole `make signoff` at commit 62f9954 (run r31) has not finished. At its tree stage the densest bin read 75.8% (3 bins over 75%) and the `clk` skew estimate 0.529 ns, set by TCM capture leaves fed from outside the column and by early gated entry registers; global route read -0.65 ns of setup, TNS -44.57 ns, with no overflow (`runs/r31_signoff/record.rst`).
 - Density headroom for revision B (`signoff/pending`, revb-figures): 98.7% in the densest 50 um bin in release 1.1, against 75% (`make revb-figures` fails above it). The trees of the entry clock gates made up most of it; at 88924cd the gates are split by location, and on r28's placement the tree stage's densest bin fell to 85.0% (run r29).
 - `clk` register skew (`signoff/pending`, check-clock): 0.513 ns at the slow corner in release 1.1, against 0.30 ns (`make check-clock` fails above it).
 - The `reg_clk` root drove 16 leaf buffers after the tree stage in release 1.1 and was mended by a copy in the routed repair (`signoff/pending`, check-tree-fanout). The tree stage splits it from commit 88924cd.

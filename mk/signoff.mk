@@ -70,8 +70,8 @@ views-revb:
 LSC_OWN_CHECKS = check-clock check-tm2 check-final revb-figures check-tree-fanout scan-sim xsim checks-selftest scan-sim-selftest xsim-selftest
 LSC_REVB_CHECKS = revb-limits-check eco-counts eco-counts-selftest eco-figures check-clock check-tm2 check-final scan-sim
 
-LSC_SIGNOFF_CHECK_ARGS = FLOW_VARIANT=base_repair \
-  LSC_SCAN_NETLIST=$(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/base_repair/6_final.v \
+LSC_SIGNOFF_CHECK_ARGS = FLOW_VARIANT=base_close \
+  LSC_SCAN_NETLIST=$(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/base_close/6_final.v \
   LSC_SCAN_CHAINS=$(CURDIR)/$(LSC_BUILD)/reports/ihp-sg13g2/lsc/base/scan_chains.rpt
 LSC_REVB_CHECK_ARGS = FLOW_VARIANT=base_revb \
   LSC_SCAN_NETLIST=$(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/base_revb/6_final.v \
@@ -80,9 +80,12 @@ LSC_REVB_CHECK_ARGS = FLOW_VARIANT=base_revb \
 LSC_SIGNOFF_JOBS ?= 6
 LSC_BASE_DIR = $(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/base
 LSC_REPAIRED_DIR = $(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/base_repair
+LSC_CLOSED_DIR = $(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/base_close
 LSC_REVB_DIR = $(CURDIR)/$(LSC_BUILD)/results/ihp-sg13g2/lsc/base_revb
 LSC_PARASITICS = build/signoff/lsc_parasitics
-LSC_FLOW_SOURCES = $(sort $(wildcard rtl/*.sv flow/* constraints/*.sdc)) design.json mk/flow.mk
+# The closing round's script is read by its own stage alone.
+LSC_FLOW_SOURCES = $(filter-out flow/route_close.tcl,$(sort $(wildcard rtl/*.sv flow/* constraints/*.sdc))) design.json mk/flow.mk
+LSC_CLOSE_SOURCES = flow/route_close.tcl flow/extract.tcl flow/layer_rc.tcl $(sort $(wildcard constraints/*.sdc)) mk/close.mk
 LSC_ECO_SOURCES = $(LSC_FLOW_SOURCES) $(sort $(wildcard eco/*)) mk/eco.mk scripts/eco_counts.py
 LSC_VIEW_SOURCES = $(sort $(wildcard constraints/*.sdc)) scripts/write_views.tcl mk/signoff.mk
 LSC_STAGE = LSC_STAMP_ENV="openroad $$(openroad -version 2>&1 | head -1); $$(yosys -V); threads $(NUM_CORES)" \
@@ -108,17 +111,19 @@ signoff-flow:
 	  $(MAKE) --no-print-directory final FLOW_VARIANT=base
 	$(LSC_STAGE) repair $(LSC_REPAIRED_DIR)/6_final.gds $(LSC_FLOW_SOURCES) $(LSC_BASE_DIR)/6_final.odb -- \
 	  $(MAKE) --no-print-directory repair FLOW_VARIANT=base
-	$(MAKE) --no-print-directory final-links FLOW_VARIANT=base
+	$(LSC_STAGE) close $(LSC_CLOSED_DIR)/6_final.gds $(LSC_CLOSE_SOURCES) $(LSC_REPAIRED_DIR)/6_final.odb -- \
+	  $(MAKE) --no-print-directory close FLOW_VARIANT=base
+	$(MAKE) --no-print-directory final-links close-links FLOW_VARIANT=base
 
 signoff: signoff-flow
 	@status=0; revb=1; failed=""; \
 	$(LSC_STAGE_SIGNOFF) parasitics $(LSC_PARASITICS)/parasitics/fast_1p32V_m40C.spef \
-	  signoff/lsc.toml signoff/lsc.limits.toml $(LSC_REPAIRED_DIR)/6_final.odb -- \
+	  signoff/lsc.toml signoff/lsc.limits.toml $(LSC_CLOSED_DIR)/6_final.odb -- \
 	  bash -c 'signoff run signoff/lsc.toml --only parasitics --out $(LSC_PARASITICS) -j $(NUM_CORES) || true' || revb=0; \
 	$(LSC_STAGE) views $(LSC_VIEWS)/lsc.limits.toml $(LSC_VIEW_SOURCES) signoff/lsc.limits.toml \
-	  $(LSC_REPAIRED_DIR)/6_final.odb $(LSC_REPAIRED_DIR)/6_final.spef $(LSC_REPAIRED_DIR)/6_final.gds \
+	  $(LSC_CLOSED_DIR)/6_final.odb $(LSC_CLOSED_DIR)/6_final.spef $(LSC_CLOSED_DIR)/6_final.gds \
 	  $(LSC_PARASITICS)/parasitics/slow_1p08V_125C.spef $(LSC_PARASITICS)/parasitics/fast_1p32V_m40C.spef -- \
-	  $(MAKE) --no-print-directory views FLOW_VARIANT=base_repair LSC_VIEW_PARASITICS=$(LSC_PARASITICS)/parasitics \
+	  $(MAKE) --no-print-directory views FLOW_VARIANT=base_close LSC_VIEW_PARASITICS=$(LSC_PARASITICS)/parasitics \
 	  || { echo "views: not written"; status=1; }; \
 	mkdir -p build/signoff/own_checks; \
 	for check in $(LSC_OWN_CHECKS); do \
@@ -127,7 +132,7 @@ signoff: signoff-flow
 	done > build/signoff/own_checks/summary.txt & own=$$!; \
 	mkdir -p build/signoff; \
 	signoff run signoff/lsc.toml --record -j $(LSC_SIGNOFF_JOBS) > build/signoff/lsc_run.log 2>&1 & base=$$!; \
-	if [ $$revb = 1 ] && $(LSC_STAGE) eco $(LSC_REVB_DIR)/6_final.gds $(LSC_ECO_SOURCES) $(LSC_REPAIRED_DIR)/6_final.odb \
+	if [ $$revb = 1 ] && $(LSC_STAGE) eco $(LSC_REVB_DIR)/6_final.gds $(LSC_ECO_SOURCES) $(LSC_CLOSED_DIR)/6_final.odb \
 	     $(LSC_PARASITICS)/parasitics/slow_1p08V_125C.spef $(LSC_PARASITICS)/parasitics/fast_1p32V_m40C.spef -- \
 	     $(MAKE) --no-print-directory eco LSC_ECO_BASE_SPEF=$(LSC_PARASITICS)/parasitics \
 	   && $(MAKE) --no-print-directory eco-links; then \

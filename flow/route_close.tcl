@@ -110,18 +110,41 @@ repair_design -slew_margin 20 -cap_margin 20
 # wires that routing takes around the macro columns: on run r31's repaired
 # layout u_compare/net43055 carried 0.61 pF from a buf_4 and read 1.95 ns at
 # its load. Tie nets to macro inputs were over as well, where the routed
-# repair had put one buffer before 28 pins along a macro edge. The loads of a
-# net that is still over the limit are taken in order of x, in groups of at
-# most eight within 100 um. Loads in one group get a buffer halfway between
-# the driver and their centre, as in revision B's mending round, or beside the
-# driver where halfway falls on or between macros; loads in several groups get
-# a buffer at the centre of each group.
+# repair had put one buffer before 28 pins along a macro edge. A net is taken
+# here when a pin reads over 1.1 ns, or a macro input over 0.38 ns at the slow
+# corner, the fast corner's limit of the macros (0.38 ns at the fast corner
+# against 0.5952 at the slow one, as in flow/route_repair.tcl). The first
+# form of this round took nets over the limits themselves, and after the
+# reroute a bank input still read 0.65 ns and a register input 1.20 ns.
+# The loads are taken in order of x, in groups of at most eight within
+# 100 um. A group with a macro input, and every group of a net with several,
+# gets a buffer at its centre. The loads of a net with one group of cell
+# inputs get a buffer halfway between the driver and their centre, as in
+# revision B's mending round, or beside the driver where halfway falls on or
+# between macros.
+set_max_transition 1.1 [current_design]
 with_output_to_variable violators { report_check_types -max_slew -violators }
+set_max_transition 1.2 [current_design]
 set long_nets {}
 foreach line [split $violators "\n"] {
   if { [regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line found pin_name] } {
     set pin [get_pins -quiet $pin_name]
     if { $pin ne "" } {
+      lappend long_nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if { [get_property $pin slew_max] > 0.38 } {
       lappend long_nets [get_full_name [get_nets -of_objects $pin]]
     }
   }
@@ -175,7 +198,13 @@ foreach net_name [lsort -unique $long_nets] {
     lappend group $load
   }
   lappend groups $group
-  if { [llength $groups] == 1 } {
+  set macro_loads 0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if { [[[[sta::sta_to_db_pin $load] getInst] getMaster] isBlock] } {
+      incr macro_loads
+    }
+  }
+  if { [llength $groups] == 1 && $macro_loads == 0 } {
     lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
     lassign [close_centre $group] x y
     set x [expr { ($driver_x + $x) / 2 }]
@@ -200,7 +229,7 @@ foreach net_name [lsort -unique $long_nets] {
     incr wire_buffers
   }
 }
-utl::info FLW 991 "[llength [lsort -unique $long_nets]] nets over the slew limit after repair_design, $wire_buffers buffers on them."
+utl::info FLW 991 "[llength [lsort -unique $long_nets]] nets with long wires after repair_design, $wire_buffers buffers on them."
 unset_dont_touch [get_nets -hierarchical *]
 
 # Setup is repaired by sizing alone. In trials on run r31's layout the

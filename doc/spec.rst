@@ -155,6 +155,8 @@ The tree places a buffer every 300 um of branch (``CTS_BUF_DISTANCE``). With one
 
 The register skew of ``clk`` is held to 0.30 ns at the slow corner in func, as measured by ``make check-clock`` on the final layout. Skew costs setup where the capturing register is clocked early and hold where it is clocked late, and the budgets fill every cycle with logic and wire up to the 0.225 ns of uncertainty, with a written remainder only on the SRAM read (about 1.3 ns). With a buffer every 300 um the insertion delay is about 1.8 ns. Sign-off's derate of 5% alone can set two branches of that length 0.09 ns apart, and two tree stages of difference in build, one level and one long leaf wire, add about 0.2 ns. That gives 0.30 ns, 4% of the period. ``make check-clock`` fails above it. The macro clock pins are listed with their latencies and not counted, since the read clocks may be early by design. At the end of the tree stage no driver of a clock tree drives more than the fanout limit of 8, and the final layout holds no copy of a clock buffer made by the routed repair (``make check-tree-fanout``).
 
+A register that is still within 50 ps of failing setup after the routed repair can be clocked later, by ``sg13g2_buf_1`` cells of its own between its leaf and its clock pin (``flow/route_close.tcl``). This is done only where the paths that the register launches keep 0.2 ns of setup slack beyond the delay added and its data inputs keep 0.1 ns of hold, and hold is repaired after it in both modes. The registers that need it are those fed from lane B across the TCM column whose leaves are among the earliest of the tree. In run r31 they were ``u_regs/both_applied[1:0]``, ``u_regs/inject_arm`` and ``u_lane_b/log_inject``, clocked at about 1.64 ns while their launching registers in lane B were clocked at 1.82 ns. These buffers belong to the clock tree, so revision B keeps them frozen.
+
 The register request crosses into ``clk`` through a two-flop synchronizer. Address, write enable and write data are held stable until the acknowledge and cross as qualified data. The acknowledge returns through a two-flop synchronizer, and the read data is held stable while it is high. Every crossing and asynchronous input is bounded by ``set_max_delay`` of 7.5 ns, one core clock period.
 
 Resets and test

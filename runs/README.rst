@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Setup slack is at the slow corner (1.08 V, 125 C) with the period of 7.518 ns, and hold slack is the worst over the corners, from the report named in the run's record. Area is standard-cell area without fill, in um2. Rows at placement, cts and grt come from the flow's own reports, rows at final from the sign-off run. The DRC of the repaired r09 layout was not reached, because that sign-off run was stopped.
+Each row is one run of the flow on the full design. Setup slack is at the slow corner (1.08 V, 125 C) with the period of 7.518 ns, and hold slack is the worst over the corners, from the report named in the run's record. Area is standard-cell area without fill, in um2. Rows at placement, cts and grt come from the flow's own reports, rows at final from the sign-off run, except the rows of r31 before its sign-off, which come from the flow's own extraction of each layout (its record gives the report lines). The DRC of the repaired r09 layout was not reached, because that sign-off run was stopped.
 
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========
 Run    Commit      Change                        Stage      WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Cell area    Util
@@ -59,4 +59,8 @@ r30    8e5579c     make signoff, die one site    cts        -0.589    -22.4     
 r30    8e5579c     (same run, stopped at grt)    grt        -0.44     -46.42    -0.14    0         \      \            \
 r31    62f9954     make signoff, release 1.2     cts        -0.464    -8.4      \        \         \      1,204,203    \
 r31    62f9954     (same run, continued)         grt        -0.65     -44.57    \        0         \      \            \
+r31    62f9954     (same run, continued)         final      -0.531    -6.889    -0.060   0         \      \            \
+r31    62f9954     routed repair, round 1        final      -0.391    -29.27    +0.030   0         \      \            \
+r31    62f9954     routed repair (make repair)   final      -0.235    -0.835    +0.011   0         \      \            \
+r31    e05d41b     closing round, first form     final      +0.074    0.00      +0.038   0         \      \            \
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

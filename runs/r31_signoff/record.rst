@@ -1,9 +1,19 @@
-r31: make signoff at 62f9954, release 1.2's run
-===============================================
+r31: make signoff for release 1.2
+=================================
 
-``make signoff NUM_CORES=8`` was started at 01:39 (UTC, 28 December 2026) from an empty ``build/`` in ``/var/cache/santolina-r31/repo``, a clone of commit 62f9954 beside the specification's lock. That commit holds every flow change of runs r29 and r30 and release 1.1's outline. The run goes on in later parts from the stages that it has stamped. This record holds what it had done when this part was written up, during detailed routing.
+Run r31 is ``make signoff NUM_CORES=8`` in ``/var/cache/santolina-r31/repo``, a clone beside the specification's lock, started from an empty ``build/`` at commit 62f9954 on 28 December 2026. That commit holds every flow change of runs r29 and r30 and release 1.1's outline. The run went on in three parts, each kept by the stamps of the stages before it:
 
-The floorplan is release 1.1's (``floorplan: die 2686.08 x 1689.66 um, cell area 1344051 um2 (estimate)``). Global placement took 18 minutes, the tree stage 46 and global route 10, with a CI trial and an ECO replay beside it.
+- 01:39 to 03:15 at 62f9954: synthesis to global route; stopped by the end of a session during detailed routing.
+- 04:01 to 07:00 at 62f9954: global and detailed routing again, the final report and the routed repair. The make was stopped once the repair stage was stamped.
+- 07:35 to 08:20 at e05d41b: the closing round, a new stage after the repair (``flow/route_close.tcl``, ``mk/close.mk`` and the stage in ``mk/signoff.mk``). Its routed result still had two pins over their slew limit, so the make was stopped during the stage's GDS step.
+- from 08:31 at 288e630: the closing round again, with its choice of long wires changed, then sign-off's extraction, the views, the own checks and the base revision's sign-off beside the ECO.
+
+Neither commit changes an input of an earlier stage (``git diff --stat 62f9954 288e630 -- rtl flow constraints design.json mk/flow.mk`` lists only the new script, which the earlier stages' inputs leave out), and every earlier stage was kept with its stamp.
+
+Tree stage and global route
+---------------------------
+
+The floorplan is release 1.1's (``floorplan: die 2686.08 x 1689.66 um, cell area 1344051 um2 (estimate)``). Global placement took 18 minutes, the tree stage 46 and global route 10.
 
 .. code-block:: text
 
@@ -30,4 +40,54 @@ global route overflow               0               0               0
 
 The skew estimate of the tree stage is set at the late end by TCM capture flops whose leaves in the bank channels are fed from branch buffers outside the column, 473 to 714 um away (up to +0.33 ns), and at the early end by gated entry registers (down to -0.20 ns). The leaf move found no closer branch of the same depth for those channel leaves. ``density_cts.png`` is the bin map of the tree stage's database.
 
-Not yet run: detailed route, the routed repair, the views, the own checks, both sign-off runs, the ECO and both ``--release`` runs.
+Detailed routing and the routed repair
+--------------------------------------
+
+In the second part global route gave the same database again, and detailed routing took 82 minutes: 15 passes, 36,713 violations after the first, 0 after the antenna repair's passes (114 diodes, then 3 and 1), 6,150,257 um of wire. The final report read ``wns max -0.23``, ``tns max -0.60`` on its own estimate. The flow's extraction of the final layout and the two rounds of the routed repair read:
+
+.. code-block:: text
+
+   extraction of the final layout   worst slack max -0.531   min -0.060   tns max -6.889
+   round 1 == after repair          worst slack max -0.391   min +0.030   tns max -29.267
+   round 2 == after repair          worst slack max -0.235   min +0.011   tns max -0.835
+
+Round 1 repaired slew on 157 nets, put 83 buffers at macro inputs and 42 at macro outputs, and then strung 22 ``sg13g2_buf_1`` in a row on one path of lane B's coalescing buffer (``u_lane_b/u_coal_buf/rebuffer47722`` to ``rebuffer47701``, each with one load, 2.3 ns in all). The valid and write_pending registers behind it read -0.39 ns, and TNS grew from -6.9 to -29.3 ns. Round 2 took six buffers out, put 12 in and sized 20 cells, which left four endpoints:
+
+.. code-block:: text
+
+   u_regs/both_applied[1]$_DFFE_PN0P_/D    8.65    8.89   -0.24 (VIOLATED)
+   u_regs/both_applied[0]$_DFFE_PN0P_/D    8.65    8.86   -0.21 (VIOLATED)
+   u_regs/inject_arm$_DFFE_PN0P_/D         8.62    8.83   -0.20 (VIOLATED)
+   u_lane_b/log_inject$_DFF_PN0_/D         8.65    8.83   -0.18 (VIOLATED)
+
+The path to ``u_regs/both_applied[1]`` starts at lane B's match address copy (``u_lane_b/u_coal_buf/match_address[0][53]``), runs through the buffer's hit logic and lane B's injection select, crosses the TCM column and ends in the register file. Its launch clock arrives at 1.820 ns and its capture clock at 1.635 ns, so the tree costs it 0.185 ns. Round 2 also left 24 pins over their slew limit by the flow's extraction, which sign-off reads the same way. The worst was ``u_compare/_3318_/A1`` at 1.95 ns against 1.2: its net ``u_compare/net43055`` carries 0.61 pF from a ``sg13g2_buf_4`` to two loads, routed around the TCM column, where repair_design's Steiner estimate saw a short wire. The others were three long TCM nets (1.26 to 1.37 ns) and tie nets to macro inputs, where round 1 had put one buffer in front of 28 pins along a bank's edge (``u_tcm/u_bank7/u_macro/A_DIN[47:44]`` at 0.65 ns, ``u_lane_a/u_log_hi/u_macro/B_BIST_BM[7:4]`` at 0.63 ns, against 0.6).
+
+Closing round
+-------------
+
+The closing round (``flow/route_close.tcl``) works on the repaired layout and its extraction. Three trials on copies of that layout, in folders of their own, came before it:
+
+- Runs of rebuffer cells were taken out with remove_buffers before the repair. On round 1's layout that took out 33 buffers in two runs, and after rerouting 72 nets setup read -0.199 ns with three endpoints left, the register file's three above. On round 2's layout the resizer then stopped on signal 11 three times, in ``grt::GlobalRouter::getPinGridPositions`` from its buffer removal and its buffering and in ``grt::GlobalRouter::addDirtyNet`` from its sizing. The round therefore takes no buffers out, and repairs setup by sizing alone.
+- A buffer halfway along each net over the slew limit, as in revision B's mending round, took the tie nets to macro inputs from 0.63 to 1.04 ns, because their loads spread along a macro edge. The loads of such a net are now taken in groups of at most eight within 100 um, and a net with several groups gets a buffer at the centre of each.
+- With both, the round read setup +0.021 ns and hold +0.049 ns on estimates, with no pin over its slew limit.
+
+In the third part (e05d41b) the round found six nets over their limits and put 10 buffers on the five that repair_design left. Sizing took 16 cells up and left the four endpoints, and the later clocks then met them:
+
+.. code-block:: text
+
+   clknet_leaf_147_clk_regs: u_regs/both_applied[1], setup -0.216 to 0.130 ns, launched paths 3.033 to 2.654 ns.
+   clknet_leaf_146_clk_regs: u_regs/both_applied[0] u_regs/inject_arm, setup -0.192 to 0.100 ns, launched paths 2.712 to 2.617 ns.
+   clknet_leaf_144_clk_regs: u_lane_b/log_inject, setup -0.168 to 0.098 ns, launched paths 2.929 to 2.636 ns.
+   clknet_leaf_635_clk_regs: u_lane_b/u_coal_buf/valid[12], setup 0.021 to 0.122 ns, launched paths 1.806 to 1.699 ns.
+   clknet_leaf_639_clk_regs: u_lane_b/u_coal_buf/write_pending[12], setup 0.027 to 0.125 ns, launched paths 0.647 to 0.542 ns.
+   [INFO FLW-0990] Inserted 12 clock buffers at registers short of setup.
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   [INFO FLW-0985] Rerouting 589 nets after closing.
+   == after closing
+   worst slack max 0.074
+   worst slack min 0.038
+   tns max 0.000
+   u_tcm/u_bank4/u_macro/A_DIN[21]         0.60    0.65   -0.06 (VIOLATED)
+   u_regs/_2619_/B                         1.20    1.20   -0.00 (VIOLATED)
+
+Setup and hold were met, but a bank input and a register input were over their slew limits. The bank input had had a buffer halfway along its wire, which left the far half too long, and the register input had not been over its limit before the reroute. From 288e630 the round takes a net when a pin reads over 1.1 ns or a macro input over 0.38 ns at the slow corner (the macros' fast-corner limit, as the routed repair uses it), and a group of loads with a macro input gets its buffer at the group's centre. On the repaired layout and estimates it then took 13 nets with 20 buffers and read setup +0.076 ns and hold +0.049 ns, with the same later clocks.

@@ -71,7 +71,7 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (about 18 minutes on 4 threads on the faster machines; on the slower ones a trial from a clean clone took 57 and 65 minutes beside a flow run at 8 threads): the check of revision B's generated limits and its self-test, signoff on lock, design, bench, coverage and mutants, the four-state check and its self-test, the model replay, the three proofs and the mutant copies with their self-tests, the bench with the proof's assumptions monitored, the flow through global placement, the flow gate on the floorplan, `signoff run --early` of both revisions' configurations on the placed database, and the floorplan check with its self-tests |
-| `make signoff` | the whole rebuild from an empty `build/` to GDS, the routed repair, sign-off's extraction alone (`--only parasitics`), the hand-off views, the project's own checks with their self-tests and `signoff run signoff/lsc.toml --record` (which writes `runs/signoff.csv`), then revision B: `make eco`, its own checks, `signoff run signoff/lsc_revb.toml --record` and its views; fails on an own check that is not listed in `signoff/pending`. Each flow stage, the views, sign-off's extraction for the ECO and the ECO are stamped with the content of their inputs (`scripts/stage.sh`, stamps in `build/lsc/stamps`), so a `make signoff` that was stopped goes on from the first stage that it had not finished, whatever the files' dates; the own checks and both sign-off runs run every time. The base sign-off (`LSC_SIGNOFF_JOBS`, 6 threads) and the own checks (logs in `build/signoff/own_checks`) run beside the ECO |
+| `make signoff` | the whole rebuild from an empty `build/` to GDS, the routed repair and its closing round, sign-off's extraction alone (`--only parasitics`), the hand-off views, the project's own checks with their self-tests and `signoff run signoff/lsc.toml --record` (which writes `runs/signoff.csv`), then revision B: `make eco`, its own checks, `signoff run signoff/lsc_revb.toml --record` and its views; fails on an own check that is not listed in `signoff/pending`. Each flow stage, the views, sign-off's extraction for the ECO and the ECO are stamped with the content of their inputs (`scripts/stage.sh`, stamps in `build/lsc/stamps`), so a `make signoff` that was stopped goes on from the first stage that it had not finished, whatever the files' dates; the own checks and both sign-off runs run every time. The base sign-off (`LSC_SIGNOFF_JOBS`, 6 threads) and the own checks (logs in `build/signoff/own_checks`) run beside the ECO |
 | `make bench` | every testbench run with Verilator |
 | `make model-trace` | every bench run without error injection writes a trace, and the Python reference model replays it and stops at the first outcome that differs (`make model-trace-selftest` must catch an altered trace) |
 | `make formal` | SBY proof (abc pdr) of the closed-interval queue of both lanes (`make formal-selftest` must fail on a copy without the hold of interval k+2) |
@@ -82,7 +82,7 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 | `make xsim` | four-state simulation in Icarus: no control output unknown after reset |
 | `make scan-sim` | scan shift through all eight chains of the final netlist |
 | `make checks` | clock-tree slew at every clock-tree pin for each mode and corner and the `clk` register skew (fails over 0.30 ns), TopMetal2 spacing, utilization, hold-buffer share, pin sides, revision B figures (fails over 75% in a 50 um bin), and the fanout of every clock-tree driver at the end of the tree stage with the routed repair's copies of clock buffers (`make check-tree-fanout`) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `repair` | flow stages into `build/lsc`, each from the previous stage's database; `repair` writes the variant `base_repair` and points `build/lsc/final.*` at it |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `repair`, `close` | flow stages into `build/lsc`, each from the previous stage's database; `repair` writes the variant `base_repair`, `close` (slew on long wires, setup by sizing and later clocks at registers short of setup, hold in both modes) writes `base_close`, and each points `build/lsc/final.*` at its result |
 | `make views` | hand-off views of the final layout into `build/lsc/views/`, with the slow and fast corners from sign-off's extraction in `build/signoff/lsc/parasitics` (`LSC_VIEW_PARASITICS`) |
 | `make eco` | revision B: hold and transition repair on the base revision's routed layout with sign-off's extraction, one mode a session, changed nets routed again, then a mending round on the flow's extraction of that result (`eco/mend.tcl`), GDS into the variant `base_revb` |
 | `make eco-counts`, `make eco-figures` | cells added, resized and moved against the base layout (fails over 8%, with a self-test; writes the moved cells under `[frozen] except` in `signoff/lsc_revb.toml` and a picture of the changed cells), and revision B's setup, hold and transition at both corners in both modes |

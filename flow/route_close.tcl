@@ -385,9 +385,23 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Fill as in flow/config.mk, without decap cells
+# Fill as in flow/config.mk, without decap cells. global_connect skips every
+# dont_touch cell (ODB-0383): on run r31's layout the 640 buffers of the split
+# entry clock gates and the 12 clock buffers above were left with their
+# supply pins on no net, which sign-off's grid and IR drop checks failed. The
+# mark is taken off for the connection and put back after it.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 # RESULT
 # The database is written before the extraction, which drops the router's

@@ -63,4 +63,5 @@ r31    62f9954     (same run, continued)         final      -0.531    -6.889    
 r31    62f9954     routed repair, round 1        final      -0.391    -29.27    +0.030   0         \      \            \
 r31    62f9954     routed repair (make repair)   final      -0.235    -0.835    +0.011   0         \      \            \
 r31    e05d41b     closing round, first form     final      +0.074    0.00      +0.038   0         \      \            \
+r31    288e630     closing round (make close)    final      +0.079    0.00      +0.037   0         \      1,213,365    53.05%
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

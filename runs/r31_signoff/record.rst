@@ -91,3 +91,58 @@ In the third part (e05d41b) the round found six nets over their limits and put 1
    u_regs/_2619_/B                         1.20    1.20   -0.00 (VIOLATED)
 
 Setup and hold were met, but a bank input and a register input were over their slew limits. The bank input had had a buffer halfway along its wire, which left the far half too long, and the register input had not been over its limit before the reroute. From 288e630 the round takes a net when a pin reads over 1.1 ns or a macro input over 0.38 ns at the slow corner (the macros' fast-corner limit, as the routed repair uses it), and a group of loads with a macro input gets its buffer at the group's centre. On the repaired layout and estimates it then took 13 nets with 20 buffers and read setup +0.076 ns and hold +0.049 ns, with the same later clocks.
+
+From 288e630 the routed round read:
+
+.. code-block:: text
+
+   [INFO FLW-0991] 13 nets with long wires after repair_design, 20 buffers on them.
+   [INFO FLW-0990] Inserted 12 clock buffers at registers short of setup.
+   [INFO FLW-0985] Rerouting 958 nets after closing.
+   == after closing
+   worst slack max 0.079
+   worst slack min 0.037
+   tns max 0.000
+
+No pin was over its slew or capacitance limit, and the worst setup endpoints were lane B's entry flags (``u_lane_b/u_coal_buf/valid[23]`` +0.07 ns).
+
+Own checks on the closed layout
+-------------------------------
+
+``make signoff`` ran sign-off's extraction alone, the views, and the own checks on ``base_close``:
+
+=====================  ========  ==================================================================
+Check                  Result    Figures
+=====================  ========  ==================================================================
+check-tree-fanout      pass      no tree driver over 8 loads at the tree stage, no repair copy
+check-clock            fail      clk skew 0.650 ns (insertion 1.533 to 2.183 ns), worst tree pin
+                                 0.411 ns slow, 0 pins over 0.8 ns
+revb-figures           fail      densest bin 75.9%, 4 of 1,449 bins over 75%, 15 over 70%; 76
+                                 nets over 0.8 ns; 0 endpoints under 20 ps of fast hold
+check-final            fail      utilization 53.05%; 853 hold buffers, 1.14% of cell area
+check-tm2, scan-sim,   pass
+xsim, checks-selftest
+=====================  ========  ==================================================================
+
+The latest registers are the four that the closing round clocks later (``u_regs/both_applied[1]`` at 2.183 ns, ``u_regs/inject_arm`` and ``both_applied[0]`` at 2.080, ``u_lane_b/log_inject`` at 2.037) and TCM capture flops (``u_tcm/bank_capture[4][16]`` at 2.131 ns). The earliest are gated entry registers of lane B's buffer (``write_group[0].write_entry[6].stored_data[28]`` at 1.533 ns). Utilization fell below the specification's 56% +/- 2% because the outline is release 1.1's and the cell area is about 187,000 um2 smaller. ``check-final`` had no pending row in the run's checkout, so the run itself fails on it; the row is added with this record. ``density_map.png`` is ``make revb-figures``'s map and ``final.png`` the layout picture (``make picture-6_final FLOW_VARIANT=base_close``), both of this layout.
+
+Base revision's sign-off
+------------------------
+
+``signoff run signoff/lsc.toml --record -j 6`` ran beside the ECO. When this record was written every check up to ``rtl`` had reported, and DRC and the rest had not. Three failed:
+
+.. code-block:: text
+
+   FAIL  grid         6 of 7 items passed, 360 s
+         fail pins: 1304 supply pins are on no net of their kind (global_connect ties cells that were added late): u_lane_b/u_coal_buf/write_group[4].write_entry[7].u_gate/u_cell_copy7_buffer/VDD, ...
+   ERROR ir           0 of 1 items passed, 560 s
+         error run: the current of u_lane_b/u_coal_buf/write_group[4].write_entry[7].u_gate/u_cell_copy7_buffer, ... and 649 more cannot be counted, since their supply pins are on no supply net
+   FAIL  clocks       14 of 16 items passed, 1051 s
+         fail slew/func/typ_1p20V_25C: 288.74 ps (at most 150), u_lane_a/u_coal_buf/write_group[2].write_entry[7].stored_data[15]$_DFFE_PP_/CLK; 598 of 9329 pins over
+
+Slack (39 of 39), electrical (19 of 19), corners, routing, LVS, equiv, gatesim, coverage and mutants passed.
+
+- Grid and IR drop: ``global_connect`` skips every dont_touch cell (``ODB-0383 ... is marked do not touch and will be skipped in global connections``). The 640 buffers of the split entry clock gates (``flow/gate_split.tcl``) and the closing round's 12 clock buffers are dont_touch, so their 1,304 supply pins stayed on no net. Taking the mark off for one ``global_connect`` and putting it back connects all of them (0 left, read on a copy of the closed layout). The closing round now does that.
+- Clock slew: a split gate's buffer (``sg13g2_buf_4``) drives up to eight registers, but the split goes by count and not by distance, so a group can spread widely. ``u_cell_copy5_buffer`` of lane A's entry 7 in group 2 drives seven registers between x = 323 and 882 um and y = 176 and 524 um, and reads 288.7 ps at its farthest register at the typical corner (0.270 to 0.289 ns at every load). ``make check-clock`` holds the tree to 0.8 ns and passed; sign-off's limit is 150 ps. The fix belongs in ``flow/gate_split.tcl``: groups bounded by span as well as count, or a tree below each buffer.
+
+Not run at this commit: DRC and the rest of the base sign-off, revision B's checks and sign-off, and both ``--release`` runs. The ECO ran on this layout, which both fixes change.

@@ -13,7 +13,7 @@ Santolina-LSC is the lockstep checker partition of a safety microcontroller. Two
 
 Each release's record holds its history and the sign-off lines: `runs/release_1.0/record.rst`, `runs/release_1.1/record.rst`, and the run records `runs/r26_signoff/record.rst` and `runs/r28_signoff/record.rst`. Release 1.1's layouts are bit for bit release 1.0's. The RTL has been frozen since commit 6793398, with three changes for timing since: 6efe5ec and 9d0e500, which the release 1.0 record describes, and 1c2ca62, which registers the counters' events once (Santolina-LSC specification, Commit).
 
-Commits 88924cd to 62f9954 change the placement and the clock tree for revision B's density headroom, the `clk` skew and the `reg_clk` root, add a register stage in front of the event counters, give revision B's mending round a transition target of its own, and hold the outline at release 1.1's (`runs/r29_tree_density/record.rst`, `runs/r30_place_tree/record.rst`). Run r31, the whole `make signoff` at commit 62f9954, has not finished, so the figures below are still release 1.1's. At the tree stage of run r30 the densest bin read 76.9% and the clock-tree buffers took 31,761 um2, against 98.7% and 173,841 um2 in release 1.1.
+Commits 88924cd to 62f9954 change the placement and the clock tree for revision B's density headroom, the `clk` skew and the `reg_clk` root, add a register stage in front of the event counters, give revision B's mending round a transition target of its own, and hold the outline at release 1.1's (`runs/r29_tree_density/record.rst`, `runs/r30_place_tree/record.rst`). Commits e05d41b and 288e630 add a closing round after the routed repair. Run r31, release 1.2's `make signoff`, has not produced a release yet (`runs/r31_signoff/record.rst`), so the figures below are still release 1.1's. On r31's closed layout the flow's extraction reads setup +0.079 ns and hold +0.037 ns, the densest bin 75.9% (98.7% in release 1.1), and the `reg_clk` root is within the fanout limit; its base sign-off failed grid, IR drop and clock slew, whose causes are in the open list.
 
 ## Targets and results
 
@@ -118,11 +118,11 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 
 ## Open
 
-- Release 1.2: the whole `make signoff` at commit 62f9954 (run r31) has not finished. At its tree stage the densest bin read 75.8% (3 bins over 75%) and the `clk` skew estimate 0.529 ns, set by TCM capture leaves fed from outside the column and by early gated entry registers; global route read -0.65 ns of setup, TNS -44.57 ns, with no overflow (`runs/r31_signoff/record.rst`).
-- Density headroom for revision B (`signoff/pending`, revb-figures): 98.7% in the densest 50 um bin in release 1.1, against 75% (`make revb-figures` fails above it). The trees of the entry clock gates made up most of it; at 88924cd the gates are split by location, and on r28's placement the tree stage's densest bin fell to 85.0% (run r29).
-- `clk` register skew (`signoff/pending`, check-clock): 0.513 ns at the slow corner in release 1.1, against 0.30 ns (`make check-clock` fails above it).
-- The `reg_clk` root drove 16 leaf buffers after the tree stage in release 1.1 and was mended by a copy in the routed repair (`signoff/pending`, check-tree-fanout). The tree stage splits it from commit 88924cd.
-- Revision B's worst net read 0.796 ns against 0.8 ns in release 1.1. The mending round now repairs to its own target of 0.76 ns (Revision B: hold and transition ECO, Transition target of the mending round). Replayed on r28's first ECO round it left the worst net at 0.775 ns and one net between 0.76 and 0.8 ns, which the round had not chosen (run r29); a whole `make signoff` has not run it yet.
+- Release 1.2 is not made. Run r31's base sign-off (at 288e630) failed three checks. Grid and IR drop: `global_connect` skips dont_touch cells, so the 640 buffers of the split entry clock gates and the closing round's 12 clock buffers had no supply; the closing round connects them from the commit after 288e630, and the close stage must run again. Clock slew: the split gates' groups go by count and not by distance, so one `sg13g2_buf_4` drives registers up to 560 um apart and reads 288.7 ps at the typical corner against sign-off's 150 ps (598 pins over); this needs a change in `flow/gate_split.tcl` and a rebuild from placement.
+- Density headroom for revision B (`signoff/pending`, revb-figures): 75.9% in the densest 50 um bin of r31's closed layout, 4 bins over 75%, against 75% (98.7% in release 1.1).
+- `clk` register skew (`signoff/pending`, check-clock): 0.650 ns on r31's closed layout, 0.598 ns without the four registers that the closing round clocks later on purpose, against 0.30 ns (0.513 ns in release 1.1).
+- Utilization (`signoff/pending`, check-final): 53.05% on r31's closed layout against 56% +/- 2%, since the outline is held at release 1.1's and the tree and tie cells shrank by about 187,000 um2.
+- Revision B's mending round repairs to its own target of 0.76 ns (Revision B: hold and transition ECO, Transition target of the mending round). Replayed on r28's first ECO round it left the worst net at 0.775 ns (run r29); no whole run on a new base has signed off with it yet.
 - A whole `make signoff` takes about 9 hours on the slower machines and 5.5 on the faster ones, so on the slower ones it runs in parts: `make signoff` keeps every stamped stage.
 - The size is about twice the 31,000 instances of the requirements even at the smallest accepted depth (run r01); the size check passes against its locked limit of 62,000.
 - The else arm at the closing of a third interval (`rtl/lsc_lane.sv`, 2'b11 arm of the marker and decision queue) is proved unreachable by `make formal`; control mutant 109 of an earlier draw survived there, and no netlist equivalence check was run for it.

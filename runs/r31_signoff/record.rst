@@ -145,4 +145,4 @@ Slack (39 of 39), electrical (19 of 19), corners, routing, LVS, equiv, gatesim, 
 - Grid and IR drop: ``global_connect`` skips every dont_touch cell (``ODB-0383 ... is marked do not touch and will be skipped in global connections``). The 640 buffers of the split entry clock gates (``flow/gate_split.tcl``) and the closing round's 12 clock buffers are dont_touch, so their 1,304 supply pins stayed on no net. Taking the mark off for one ``global_connect`` and putting it back connects all of them (0 left, read on a copy of the closed layout). The closing round now does that.
 - Clock slew: a split gate's buffer (``sg13g2_buf_4``) drives up to eight registers, but the split goes by count and not by distance, so a group can spread widely. ``u_cell_copy5_buffer`` of lane A's entry 7 in group 2 drives seven registers between x = 323 and 882 um and y = 176 and 524 um, and reads 288.7 ps at its farthest register at the typical corner (0.270 to 0.289 ns at every load). ``make check-clock`` holds the tree to 0.8 ns and passed; sign-off's limit is 150 ps. The fix belongs in ``flow/gate_split.tcl``: groups bounded by span as well as count, or a tree below each buffer.
 
-Not run at this commit: DRC and the rest of the base sign-off, revision B's checks and sign-off, and both ``--release`` runs. The ECO ran on this layout, which both fixes change.
+The run then ended with ``SIGNOFF FAIL lsc (not signed off): 26 passed; failed: grid, ir, clocks; not applicable: frozen, rebuilt, levels, faults, record``, DRC included among the passes. The ECO ran on this layout: ``make eco-counts`` read 475 cells added or resized, 0.65% of 72,797, and ``make eco-figures`` read ``FAIL revision B targets missed in func slow, shift slow``. Revision B's sign-off and both ``--release`` runs were not run, and the ECO must run again on the layout that both fixes change.

@@ -341,7 +341,8 @@ read_sdc $::env(LSC_SDC)
 # adjustment of flow/fastroute.tcl are repeated here.
 set_global_routing_layer_adjustment Metal2-Metal5 0.25
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -allow_congestion -congestion_iterations 30
+global_route -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $::env(REPORTS_DIR)/4_cts_congestion_tree.rpt
 estimate_parasitics -global_routing
 
 proc lsc_min_arrival { name } {
@@ -451,19 +452,26 @@ read_sdc $::env(LSC_SDC)
 # had read +0.137 ns. Slew, capacitance and setup are therefore repaired on a
 # global route here. The flow's own repair after global routing stops on
 # DRT-9419 once its pin access has run, and this hook never runs pin access.
-proc lsc_legalize_and_reroute { } {
+proc lsc_legalize_and_reroute { step } {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/4_cts_congestion_$step.rpt
   estimate_parasitics -global_routing
+  if { $::env(CTS_SNAPSHOTS) } {
+    orfs_write_db $::env(RESULTS_DIR)/4_1_$step.odb
+  }
 }
 
 # Setup repair can leave strings of single-load buffers on a path that it then
 # gave up on: in run r12 four strings of 7 to 21 rebuffer cells stood on the
 # log read path of lane A into the commit queue, and one of them added 1.6 ns
 # to its worst path (-0.784 ns). Strings of three or more are taken out after
-# each setup repair. remove_buffers with an empty list would take out every
-# buffer, the clock tree too, so it is called only with names.
+# each setup repair, unless their buffers stand on average 50 um or more apart:
+# those are repeaters of a long wire, and in run r34 taking out 22 buffers
+# before the second repair left lane B's load slots at -2.896 ns, against
+# -1.078 ns for the whole block before. remove_buffers with an empty list would
+# take out every buffer, the clock tree too, so it is called only with names.
 proc lsc_remove_buffer_strings { } {
   set block [ord::get_db_block]
   set is_rebuffer [dict create]
@@ -505,9 +513,25 @@ proc lsc_remove_buffer_strings { } {
     while { [dict exists $next [lindex $string end]] } {
       lappend string [dict get $next [lindex $string end]]
     }
-    if { [llength $string] >= 3 } {
-      lappend names {*}$string
+    if { [llength $string] < 3 } {
+      continue
     }
+    set span 0
+    set last {}
+    foreach name $string {
+      set box [[$block findInst $name] getBBox]
+      set point [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      if { $last ne {} } {
+        set span [expr { $span + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1]) }]
+      }
+      set last $point
+    }
+    set spacing [expr { $span / double([llength $string] - 1) / [$block getDbUnitsPerMicron] }]
+    if { $spacing >= 50 } {
+      utl::info FLW 958 [format "Keeping %d buffers from %s, %.0f um apart." [llength $string] [lindex $string 0] $spacing]
+      continue
+    }
+    lappend names {*}$string
   }
   utl::info FLW 950 "Taking out [llength $names] buffers in strings of three or more."
   if { [llength $names] > 0 } {
@@ -517,16 +541,16 @@ proc lsc_remove_buffer_strings { } {
 
 estimate_parasitics -global_routing
 repair_design_helper
-lsc_legalize_and_reroute
+lsc_legalize_and_reroute design
 repair_timing_helper -setup -setup_margin 0.2
 lsc_remove_buffer_strings
-lsc_legalize_and_reroute
+lsc_legalize_and_reroute setup1
 # Repair estimates the nets that it changes until they are routed again, and
 # on a trial with the tree of run r09 the worst slack fell from -0.18 to
 # -0.67 ns once they were, so setup is repaired a second time.
 repair_timing_helper -setup -setup_margin 0.2
 lsc_remove_buffer_strings
-lsc_legalize_and_reroute
+lsc_legalize_and_reroute setup2
 
 # HOLD
 # On the tree of run r09 the global-route estimate read 1,249 hold misses

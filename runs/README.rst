@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Setup slack is at the slow corner (1.08 V, 125 C) with the period of 7.518 ns, and hold slack is the worst over the corners, from the report named in the run's record. Area is standard-cell area without fill, in um2. Rows at placement, cts and grt come from the flow's own reports, rows at final from the sign-off run, except the rows of r31 before its sign-off, which come from the flow's own extraction of each layout (its record gives the report lines). The DRC of the repaired r09 layout was not reached, because that sign-off run was stopped.
+Each row is one run of the flow on the full design. Setup slack is at the slow corner (1.08 V, 125 C) with the period of 7.518 ns, and hold slack is the worst over the corners, from the report named in the run's record. Area is standard-cell area without fill, in um2. Rows at placement, cts and grt come from the flow's own reports, rows at final from the sign-off run, except the rows of r31 before its sign-off and of r35, which come from the flow's own extraction of each layout (its record gives the report lines). The DRC of the repaired r09 layout was not reached, because that sign-off run was stopped.
 
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========
 Run    Commit      Change                        Stage      WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Cell area    Util
@@ -71,4 +71,7 @@ r33    d31b40e     timing of the mends           placement  +0.01     0.00      
 r33    d31b40e     (same run, continued)         cts        -0.95     -23.63    \        \         \      1,349,287    56.1%
 r33    d31b40e     (same run, stopped)           grt        \         \         \        100       \      \            \
 r34    98707b4     lane channels 90 um           placement  +0.10     0.00      not run  0         \      1,300,496    55.0%
+r35    fbd850f     r34 placed, tree snapshots    cts        -0.75     -31.65    -1.54    \         \      1,338,880    55.9%
+r35    fbd850f     (same run, continued)         grt        -1.62     -110.99   -0.50    0         \      1,371,210    56.6%
+r35    fbd850f     (same run, continued)         final      -1.258    -35.60    -0.333   0         0      1,374,600    56.7%
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

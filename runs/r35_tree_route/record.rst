@@ -1,0 +1,60 @@
+r35: tree stage, route and routed repair of r34's placement
+============================================================
+
+Run r35 is ``CTS_SNAPSHOTS=1 make signoff-flow NUM_CORES=8`` in a clone of commit fbd850f, started on 29 December 2026 from a copy of run r34's ``build/``. Synthesis, floorplan and placement were kept by their stamps, so the placed database is r34's (+0.10 ns after detailed placement). The tree stage ran with fbd850f's hook, which writes a database and a congestion report after each of its global routes and keeps strings of rebuffer cells that stand 50 um or more apart. The tree stage took about 2 hours, global and detailed routing 71 minutes, and the routed repair was still running when this record was written.
+
+Tree stage
+----------
+
+The hook's repair on global routes behaved exactly as in r34. No string of rebuffer cells was 50 um apart, so the new rule kept none and 22 buffers were taken out, as in r34:
+
+.. code-block:: text
+
+   0* |  0 |    0 |   0 | 0 |   0 | +0.0% | -2.946 | -187.7 | -713.5 | 2112 | u_regs/count_event_stage\[2\]$_DFF_PN0_/D
+   final |  1 | 1242 | 277 | 0 | 256 | +0.4% | -1.078 |  -22.8 |  -27.8 |  180 | u_regs/count_event_stage\[2\]$_DFF_PN0_/D
+   [INFO FLW-0950] Taking out 22 buffers in strings of three or more.
+   [WARNING GRT-0115] Global routing finished with congestion.
+   0* |  0 |    0 |   0 | 0 |   0 | +0.0% | -3.141 |  -89.9 | -539.1 |  836 | u_lane_b/slot_address\[14\]$_DFFE_PP_/D
+   final |  0 |  166 |  61 | 0 |  42 | +0.1% | -2.860 |  -84.2 | -372.5 |  703 | u_lane_b/slot_address\[14\]$_DFFE_PP_/D
+   Took 4295 seconds: repair_timing ... -setup -setup_margin 0.2 -verbose
+
+The jump from -1.078 to -3.141 ns comes from the estimate, not from the layout. The database saved after the first repair (``4_1_setup1.odb``) was routed again in a session of its own, with a full global route and the flow's layer settings. It read -0.94 ns and TNS -54.75 ns, where the hook's incremental route of the same database read -3.141 ns. So the second repair spent 72 minutes on nets whose incremental routes detour around congestion that a full route does not have. On the full route the path to ``u_lane_b/slot_address[14]`` reads -0.38 ns. It runs from a copy of the commit queue's head pointer (``u_commit/_8185_``) through the bank arbiter in the TCM column to lane B's load slots, and its launching flop is clocked 0.25 to 0.28 ns after the capturing one.
+
+The full route after the tree had overflow 1 in two gcells only, at x = 1,102 to 1,109 um and y = 1,490 to 1,534 um. That is the west mouth of the channel between TCM banks 0 and 1. The nets there are lane A's frame and log read data, TCM read data and compare nets. The placer put the compare in the east corridor (median x = 1,920 um), so lane A's reads for the compare cross the TCM column through that channel.
+
+In a trial, ``remove_buffers`` after a full global route in the same session stopped on signal 11 in the global router's net removal (``grt::GlobalRouter::removeNet``). So the hook cannot simply replace its incremental routes with full ones.
+
+Route and final
+---------------
+
+The route stage's global route had no overflow. Detailed routing ended with no DRC violation and no antenna violation.
+
+.. code-block:: text
+
+   Metal2          616949        291786           47.29%             0 /  0 /  0
+   Metal3          786176        451815           57.47%             0 /  0 /  0
+   Total          2802898       1046262           37.33%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 9393019 um
+
+========================  ==========  ============  ====================
+Figure                    tree stage  global route  final, flow's RC
+========================  ==========  ============  ====================
+setup worst slack (ns)    -0.75       -1.62         -1.258
+setup TNS (ns)            -31.65      -110.99       -35.60
+hold worst slack (ns)     -1.54       -0.50         -0.333 (7 endpoints)
+standard-cell area (um2)  1,338,880   1,371,210     1,374,600
+utilization               55.9%       56.6%         56.7%
+========================  ==========  ============  ====================
+
+The tree stage's figures are on placement parasitics, after the hook's repairs. The final report also lists 123 pins over the 1.2 ns transition limit, the worst at 1.96 ns (``u_commit/_7710_/A2``). The routed repair (``make repair``) began from its own extraction at -1.748 ns, TNS -83.27 ns and hold -0.242 ns, with 404 failing setup endpoints (worst ``u_regs/count_event_stage[2]``).
+
+``final.png`` is the final layout.
+
+Next
+----
+
+- Repair setup on the route stage's full global route instead of the tree hook's incremental routes. The stage's own estimate there (-1.62 ns) is close to the full route of the trial, and the flow's repair after global routing is switched off only because of DRT-9419 in run r09.
+- Shorten the cross-die paths that stay: the commit queue's head pointer and interval count to both lanes' load slots and to the top banks' data, ``u_regs/canon_len_stored`` to both lanes' record and frame registers, and the lanes' log captures to the register file's event stage.
+- Keep the compare out of the east corridor, or give lane A's reads another way across the TCM column.
+
+Not run: the routed repair's end, the closing round, sign-off and the ECO.

@@ -74,4 +74,6 @@ r34    98707b4     lane channels 90 um           placement  +0.10     0.00      
 r35    fbd850f     r34 placed, tree snapshots    cts        -0.75     -31.65    -1.54    \         \      1,338,880    55.9%
 r35    fbd850f     (same run, continued)         grt        -1.62     -110.99   -0.50    0         \      1,371,210    56.6%
 r35    fbd850f     (same run, continued)         final      -1.258    -35.60    -0.333   0         0      1,374,600    56.7%
+r35    fbd850f     routed repair, round 1        final      -0.550    -2.009    +0.019   0         \      \            \
+r35    fbd850f     routed repair (make repair)   final      -0.947    -17.645   +0.024   0         \      \            \
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

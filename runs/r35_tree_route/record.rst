@@ -1,7 +1,7 @@
 r35: tree stage, route and routed repair of r34's placement
 ============================================================
 
-Run r35 is ``CTS_SNAPSHOTS=1 make signoff-flow NUM_CORES=8`` in a clone of commit fbd850f, started on 29 December 2026 from a copy of run r34's ``build/``. Synthesis, floorplan and placement were kept by their stamps, so the placed database is r34's (+0.10 ns after detailed placement). The tree stage ran with fbd850f's hook, which writes a database and a congestion report after each of its global routes and keeps strings of rebuffer cells that stand 50 um or more apart. The tree stage took about 2 hours, global and detailed routing 71 minutes, and the routed repair was still running when this record was written.
+Run r35 is ``CTS_SNAPSHOTS=1 make signoff-flow NUM_CORES=8`` in a clone of commit fbd850f, started on 29 December 2026 from a copy of run r34's ``build/``. Synthesis, floorplan and placement were kept by their stamps, so the placed database is r34's (+0.10 ns after detailed placement). The tree stage ran with fbd850f's hook, which writes a database and a congestion report after each of its global routes and keeps strings of rebuffer cells that stand 50 um or more apart. The tree stage took about 2 hours, global and detailed routing 71 minutes, and the routed repair about an hour.
 
 Tree stage
 ----------
@@ -46,7 +46,22 @@ standard-cell area (um2)  1,338,880   1,371,210     1,374,600
 utilization               55.9%       56.6%         56.7%
 ========================  ==========  ============  ====================
 
-The tree stage's figures are on placement parasitics, after the hook's repairs. The final report also lists 123 pins over the 1.2 ns transition limit, the worst at 1.96 ns (``u_commit/_7710_/A2``). The routed repair (``make repair``) began from its own extraction at -1.748 ns, TNS -83.27 ns and hold -0.242 ns, with 404 failing setup endpoints (worst ``u_regs/count_event_stage[2]``).
+The tree stage's figures are on placement parasitics, after the hook's repairs. The final report also lists 123 pins over the 1.2 ns transition limit, the worst at 1.96 ns (``u_commit/_7710_/A2``).
+
+Routed repair
+-------------
+
+``make repair`` extracts the final layout and runs two rounds of ``flow/route_repair.tcl``, each on the extraction of the layout before it. The figures are the flow's extraction at the start of each round and after the second:
+
+================================  ========  ========  ========
+Figure                            final     round 1   round 2
+================================  ========  ========  ========
+setup worst slack (ns)            -1.748    -0.550    -0.947
+setup TNS (ns)                    -83.27    -2.009    -17.645
+hold worst slack (ns)             -0.242    +0.019    +0.024
+================================  ========  ========  ========
+
+The first round repaired 404 setup endpoints, worst ``u_regs/count_event_stage[2]``, and its routed result read -0.550 ns. The second round mends slew and capacitance and repairs setup only near the limit. Its own estimate ended at -0.177 ns (worst ``u_lane_a/second[2]``), but once routed and extracted the layout read -0.947 ns, worse than after the first round. Run r16 saw the same kind of loss in a second round. The closing round was still running when this record was written.
 
 ``final.png`` is the final layout.
 
@@ -57,4 +72,4 @@ Next
 - Shorten the cross-die paths that stay: the commit queue's head pointer and interval count to both lanes' load slots and to the top banks' data, ``u_regs/canon_len_stored`` to both lanes' record and frame registers, and the lanes' log captures to the register file's event stage.
 - Keep the compare out of the east corridor, or give lane A's reads another way across the TCM column.
 
-Not run: the routed repair's end, the closing round, sign-off and the ECO.
+Not run to the end: the closing round. Not run: sign-off and the ECO.

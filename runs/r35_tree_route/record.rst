@@ -68,7 +68,7 @@ The first round repaired 404 setup endpoints, worst ``u_regs/count_event_stage[2
 Next
 ----
 
-- Repair setup on the route stage's full global route instead of the tree hook's incremental routes. The stage's own estimate there (-1.62 ns) is close to the full route of the trial, and the flow's repair after global routing is switched off only because of DRT-9419 in run r09.
+- Find which nets change between two global routes of nearly the same layout. A trial on the tree stage's database (``4_cts.odb``), in a session of its own, repaired slew, capacitance and setup on a full global route. Its estimate went from -0.94 ns (TNS -98.34 ns) to -0.49 ns (TNS -23.90 ns), but a fresh full route of the result, after detailed placement, read -1.17 ns (TNS -111.78 ns). Moving the repair from the tree hook's incremental routes to a full route therefore does not hold by itself.
 - Shorten the cross-die paths that stay: the commit queue's head pointer and interval count to both lanes' load slots and to the top banks' data, ``u_regs/canon_len_stored`` to both lanes' record and frame registers, and the lanes' log captures to the register file's event stage.
 - Keep the compare out of the east corridor, or give lane A's reads another way across the TCM column.
 

@@ -76,4 +76,5 @@ r35    fbd850f     (same run, continued)         grt        -1.62     -110.99   
 r35    fbd850f     (same run, continued)         final      -1.258    -35.60    -0.333   0         0      1,374,600    56.7%
 r35    fbd850f     routed repair, round 1        final      -0.550    -2.009    +0.019   0         \      \            \
 r35    fbd850f     routed repair (make repair)   final      -0.947    -17.645   +0.024   0         \      \            \
+r35    fbd850f     closing round (make close)    final      -0.062    -0.262    +0.031   0         \      1,384,650    56.9%
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

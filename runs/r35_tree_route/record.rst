@@ -1,7 +1,7 @@
 r35: tree stage, route and routed repair of r34's placement
 ============================================================
 
-Run r35 is ``CTS_SNAPSHOTS=1 make signoff-flow NUM_CORES=8`` in a clone of commit fbd850f, started on 29 December 2026 from a copy of run r34's ``build/``. Synthesis, floorplan and placement were kept by their stamps, so the placed database is r34's (+0.10 ns after detailed placement). The tree stage ran with fbd850f's hook, which writes a database and a congestion report after each of its global routes and keeps strings of rebuffer cells that stand 50 um or more apart. The tree stage took about 2 hours, global and detailed routing 71 minutes, and the routed repair about an hour.
+Run r35 is ``CTS_SNAPSHOTS=1 make signoff-flow NUM_CORES=8`` in a clone of commit fbd850f, started on 29 December 2026 from a copy of run r34's ``build/``. Synthesis, floorplan and placement were kept by their stamps, so the placed database is r34's (+0.10 ns after detailed placement). The tree stage ran with fbd850f's hook, which writes a database and a congestion report after each of its global routes and keeps strings of rebuffer cells that stand 50 um or more apart. The tree stage took about 2 hours, global and detailed routing 71 minutes, the routed repair about an hour and the closing round 38 minutes.
 
 Tree stage
 ----------
@@ -61,9 +61,24 @@ setup TNS (ns)                    -83.27    -2.009    -17.645
 hold worst slack (ns)             -0.242    +0.019    +0.024
 ================================  ========  ========  ========
 
-The first round repaired 404 setup endpoints, worst ``u_regs/count_event_stage[2]``, and its routed result read -0.550 ns. The second round mends slew and capacitance and repairs setup only near the limit. Its own estimate ended at -0.177 ns (worst ``u_lane_a/second[2]``), but once routed and extracted the layout read -0.947 ns, worse than after the first round. Run r16 saw the same kind of loss in a second round. The closing round was still running when this record was written.
+The first round repaired 404 setup endpoints, worst ``u_regs/count_event_stage[2]``, and its routed result read -0.550 ns. The second round mends slew and capacitance and repairs setup only near the limit. Its own estimate ended at -0.177 ns (worst ``u_lane_a/second[2]``), but once routed and extracted the layout read -0.947 ns, worse than after the first round. Run r16 saw the same kind of loss in a second round.
 
-``final.png`` is the final layout.
+Closing round
+-------------
+
+``make close`` (``flow/route_close.tcl``) ran on the repaired layout and took 38 minutes. Its own extraction after the round reads:
+
+.. code-block:: text
+
+   == after closing
+   worst slack max -0.062
+   worst slack min 0.031
+   tns max -0.262
+
+The flow's final report of the closed layout (``6_report``) reads setup +0.172 ns with TNS 0, hold -0.053 ns at 2 endpoints (TNS -0.074 ns), no pin over the transition limit, 1,384,650 um2 of standard cells and 56.9% utilization. The two extractions differ by 0.23 ns in setup, so the closed layout is near its limits but not shown to meet them. Sign-off was not run on it.
+
+
+``final.png`` is the final layout before the routed repair.
 
 Next
 ----
@@ -72,4 +87,4 @@ Next
 - Shorten the cross-die paths that stay: the commit queue's head pointer and interval count to both lanes' load slots and to the top banks' data, ``u_regs/canon_len_stored`` to both lanes' record and frame registers, and the lanes' log captures to the register file's event stage.
 - Keep the compare out of the east corridor, or give lane A's reads another way across the TCM column.
 
-Not run to the end: the closing round. Not run: sign-off and the ECO.
+Not run: sign-off, the hand-off views and the ECO.

@@ -171,6 +171,17 @@ proc close_centre { pins } {
   list [expr { $x / [llength $pins] }] [expr { $y / [llength $pins] }]
 }
 
+# The first free index of a cell name, since a later round keeps the cells
+# of the rounds before it
+proc close_first_free { prefix } {
+  set index 0
+  while { [[ord::get_db_block] findInst $prefix$index] ne "NULL" } {
+    incr index
+  }
+  return $index
+}
+
+set wire_index [close_first_free close_wire_]
 set wire_buffers 0
 foreach net_name [lsort -unique $long_nets] {
   set net [get_nets $net_name]
@@ -225,12 +236,97 @@ foreach net_name [lsort -unique $long_nets] {
   foreach place $places {
     lassign $place x y group
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group -location [list [expr { $x / $microns }] [expr { $y / $microns }]] \
-      -buffer_name close_wire_$wire_buffers -net_name close_wire_net_$wire_buffers
+      -buffer_name close_wire_$wire_index -net_name close_wire_net_$wire_index
+    incr wire_index
     incr wire_buffers
   }
 }
 utl::info FLW 991 "[llength [lsort -unique $long_nets]] nets with long wires after repair_design, $wire_buffers buffers on them."
 unset_dont_touch [get_nets -hierarchical *]
+
+# CLOCK NETS OVER THE TREE TARGET
+# Revision B freezes the tree, so every tree pin must stay at 0.8 ns or less
+# at the slow corner (set_max_transition -clock_path, which the timer's own
+# slew report leaves out). On run r35's closed layout the wire from a buffer
+# in a channel of the TCM column to a leaf buffer 360 um west of it carried
+# 0.45 pF and read 0.874 ns there (clkbuf_leaf_70_clk_regs/A). The loads of a
+# tree net that read over 0.7 ns get one sg13g2_buf_16 halfway along the wire
+# from the driver. The buffer goes to the point of an L-shaped path between
+# them that lies outside the macros and their halos and nearest the middle.
+set tree_loads [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { [get_property $pin slew_max] > 0.7 } {
+      dict lappend tree_loads [$net getName] $pin
+    }
+  }
+}
+
+proc close_outside_macros { x y boxes } {
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if { $x > $left && $x < $right && $y > $bottom && $y < $top } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set tree_index [close_first_free close_tree_]
+set step [expr { round(5 * $microns) }]
+dict for {net_name loads} $tree_loads {
+  set net [get_nets $net_name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  lassign [close_centre $loads] load_x load_y
+  set length [expr { abs($load_x - $driver_x) + abs($load_y - $driver_y) }]
+  set best {}
+  set best_distance 0
+  foreach corner [list [list $load_x $driver_y] [list $driver_x $load_y]] {
+    lassign $corner corner_x corner_y
+    set first [expr { abs($corner_x - $driver_x) + abs($corner_y - $driver_y) }]
+    for { set along 0 } { $along <= $length } { incr along $step } {
+      if { $along <= $first } {
+        set fraction [expr { $first > 0 ? double($along) / $first : 0.0 }]
+        set x [expr { $driver_x + ($corner_x - $driver_x) * $fraction }]
+        set y [expr { $driver_y + ($corner_y - $driver_y) * $fraction }]
+      } else {
+        set rest [expr { $length - $first }]
+        set fraction [expr { double($along - $first) / $rest }]
+        set x [expr { $corner_x + ($load_x - $corner_x) * $fraction }]
+        set y [expr { $corner_y + ($load_y - $corner_y) * $fraction }]
+      }
+      set distance [expr { abs($along - $length / 2.0) }]
+      if { [close_outside_macros $x $y $macro_boxes] && ($best eq "" || $distance < $best_distance) } {
+        set best [list $x $y $along]
+        set best_distance $distance
+      }
+    }
+  }
+  if { $best eq "" } {
+    utl::warn FLW 993 "$net_name: no point outside the macros between driver and loads, buffer beside the driver."
+    set best [list $driver_x $driver_y 0]
+  }
+  lassign $best x y along
+  set worst [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin slew_max }]]
+  set name close_tree_$tree_index
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location [list [expr { $x / $microns }] [expr { $y / $microns }]] \
+    -buffer_name $name -net_name ${name}_net
+  [[[sta::sta_to_db_inst [get_cells $name]] findITerm X] getNet] setSigType CLOCK
+  set_dont_touch [get_cells $name]
+  utl::info FLW 994 [format "%s: %d loads over 0.7 ns, up to %.3f ns, buffer %s at %.1f %.1f um, %.0f um along the wire from the driver." \
+    $net_name [llength $loads] $worst $name \
+    [expr { $x / $microns }] [expr { $y / $microns }] [expr { $along / $microns }]]
+  incr tree_index
+}
+utl::info FLW 995 "[dict size $tree_loads] tree nets with a pin over 0.7 ns."
 
 # Setup is repaired by sizing alone. In trials on run r31's layout the
 # resizer's buffering, its buffer removal and its sizing each stopped on
@@ -275,6 +371,7 @@ foreach path [sta::find_timing_paths -path_delay max -group_path_count 100 -endp
   dict lappend late_registers $leaf $register
 }
 
+set skew_index [close_first_free clock_skew_]
 set skew_buffers 0
 set skew_cells {}
 dict for {leaf registers} $late_registers {
@@ -305,12 +402,13 @@ dict for {leaf registers} $late_registers {
     set microns [expr { double([[ord::get_db_block] getDbUnitsPerMicron]) }]
     set x [expr { $x / [llength $registers] / $microns }]
     set y [expr { $y / [llength $registers] / $microns }]
-    set name clock_skew_$skew_buffers
+    set name clock_skew_$skew_index
     insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $clock_pins -location [list $x $y] \
       -buffer_name $name -net_name ${name}_net
     set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $clock_pins 0]] -filter "direction == output"]]
     [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
     lappend skew_cells $buffer
+    incr skew_index
     incr skew_buffers
   }
   utl::info FLW 989 [format "%s: %s, setup %.3f to %.3f ns, launched paths %.3f to %.3f ns." \

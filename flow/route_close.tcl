@@ -317,8 +317,13 @@ dict for {net_name loads} $tree_loads {
   lassign $best x y along
   set worst [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin slew_max }]]
   set name close_tree_$tree_index
+
+  # The resizer inserts no buffer before a load of a dont_touch cell.
+  set tree_cells [get_cells -of_objects [concat $loads $driver]]
+  unset_dont_touch $tree_cells
   insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location [list [expr { $x / $microns }] [expr { $y / $microns }]] \
     -buffer_name $name -net_name ${name}_net
+  set_dont_touch $tree_cells
   [[[sta::sta_to_db_inst [get_cells $name]] findITerm X] getNet] setSigType CLOCK
   set_dont_touch [get_cells $name]
   utl::info FLW 994 [format "%s: %d loads over 0.7 ns, up to %.3f ns, buffer %s at %.1f %.1f um, %.0f um along the wire from the driver." \
@@ -327,6 +332,115 @@ dict for {net_name loads} $tree_loads {
   incr tree_index
 }
 utl::info FLW 995 "[dict size $tree_loads] tree nets with a pin over 0.7 ns."
+
+# CLOCK SLEW AT THE REGISTERS
+# Sign-off holds the slew at register clock pins to 150 ps at the typical
+# corner. On run r35's closed layout 720 pins read over it, up to 403 ps, all
+# behind the sg13g2_buf_4 of a split entry clock gate whose eight registers
+# the placement had spread over up to 1,200 um. On that layout the typical
+# slew at these pins was 1.38 to 1.84 times lower than the slow one, so a net
+# is taken here when a register or macro clock pin reads over 0.2 ns at the
+# slow corner. Its driver becomes a sg13g2_buf_16, which left 7 pins over 150
+# ps in a trial on that layout. A net still over then gets a second
+# sg13g2_buf_16 beside the first one's input net, which takes the half of the
+# registers farther from the driver, split along the longer side of their box.
+proc close_clock_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isInputSignal]
+         && ([$master isBlock] || ([[$iterm getMTerm] getName] eq "CLK" && ![string match sg13g2_slgcp_* [$master getName]])) } {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc close_worst_sink { net } {
+  set worst 0.0
+  foreach iterm [close_clock_sinks $net] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  return $worst
+}
+
+set slow_sinks {}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" && [close_worst_sink $net] > 0.2 } {
+    lappend slow_sinks $net
+  }
+}
+
+set large_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set resized_drivers 0
+set split_nets 0
+set split_index [close_first_free close_clock_split_]
+foreach net $slow_sinks {
+  set driver [$net getFirstDriverInst]
+  if { $driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+    utl::warn FLW 996 "[$net getName]: clock pins over 0.2 ns behind a driver that is not a buffer."
+    continue
+  }
+  set held [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
+  if { [[$driver getMaster] getName] ne "sg13g2_buf_16" } {
+    $driver swapMaster $large_buffer
+    incr resized_drivers
+  }
+  $driver setDoNotTouch $held
+  set worst [close_worst_sink $net]
+  if { $worst <= 0.2 } {
+    continue
+  }
+
+  # Second buffer for the far half
+  set sinks {}
+  foreach iterm [close_clock_sinks $net] {
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  set halves [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
+  set driver_x [[$driver getBBox] xCenter]
+  set driver_y [[$driver getBBox] yCenter]
+  set far {}
+  set far_distance -1
+  foreach group $halves {
+    set x [expr { [tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group] }]
+    set y [expr { [tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group] }]
+    set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+    if { $distance > $far_distance } {
+      set far [list $x $y $group]
+      set far_distance $distance
+    }
+  }
+  lassign $far x y group
+  set name close_clock_split_$split_index
+  set buffer [odb::dbInst_create $block $large_buffer $name]
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  set split_net [odb::dbNet_create $block ${name}_net]
+  $split_net setSigType CLOCK
+  [$buffer findITerm X] connect $split_net
+  foreach sink $group {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  $buffer setLocation [expr { $x - [$large_buffer getWidth] / 2 }] [expr { $y - [$large_buffer getHeight] / 2 }]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  utl::info FLW 997 [format "%s: clock pins up to %.3f ns with a sg13g2_buf_16, %d of them moved to %s." \
+    [$net getName] $worst [llength $group] $name]
+  incr split_index
+  incr split_nets
+}
+utl::info FLW 998 "[llength $slow_sinks] clock nets with a pin over 0.2 ns, $resized_drivers drivers resized, $split_nets nets split."
 
 # Setup is repaired by sizing alone. In trials on run r31's layout the
 # resizer's buffering, its buffer removal and its sizing each stopped on

@@ -188,4 +188,4 @@ Bench runs are named by their plusargs (``test=NAME``).
      - medium
      - A marker accepted behind a store held for a buffer entry, directly or through a load, is decided only after that store moves on, later than cycle 6.
      - None. Ready must stay optimistic there (R9), and the buffer depth is meant to stall the core. The case is stated in Interface of the lockstep checker (Intervals and decisions).
-     - no directed test
+     - bench ``held_marker`` (run ``limits``), ``make bench-ports``, ``mutant_late_ready``

@@ -359,7 +359,7 @@ Each lane keeps the log end of its closed, undecided intervals in a three-place 
 
 The proof starts from ``rst_n`` low in the first cycle and leaves every other input free. The coalescing buffers, the commit engine, the TCM, the register file and port, the macro wrappers and the SECDED codes are cut out, with their outputs free, so the proof holds for any value that they can give. ``make formal-selftest`` runs the same proof on a copy whose port limit and first-stage hold both let interval k+3 in before k is decided (``tests/cases/formal_no_interval_hold.sed``), and it fails at step 7.
 
-``make bench-mutants`` builds the bench on a copy of the RTL for each ``tests/cases/mutant_*.sed``, which must change exactly one line, and fails unless some run fails on it. ``mutant_queue_idle`` shifts lane A's queue in every cycle, which moves the rollback point. ``mutant_stuck_lookup`` makes lane B miss a store that can never proceed because it waits for a load that waits for the store aside. ``mutant_limit_in_rollback`` keeps the k+3 interval limit at the record port while the core's records are dropped, which shows as ``rec_ready`` low in cycle 1 of a rollback that began with the core at the limit (bench ``rollback_limit``, run ``mismatch``). ``mutant_bank6_turn`` leaves the turn of bank 6 with core A, so two loads there never alternate (bench ``bank_turns``, run ``order``). An earlier mutant, in which lane B took a stuck store as an error while a stall rule held it, was retired with the interval limits at the port. A store can then be held in the first stage only by a second-copy read of the commit engine, which needs an agreed interval still being written, whose entries keep the buffer from being full of the open interval, so a stuck store never meets that hold.
+``make bench-mutants`` builds the bench on a copy of the RTL for each ``tests/cases/mutant_*.sed``, which must change exactly one line, and fails unless some run fails on it. ``mutant_queue_idle`` shifts lane A's queue in every cycle, which moves the rollback point. ``mutant_stuck_lookup`` makes lane B miss a store that can never proceed because it waits for a load that waits for the store aside. ``mutant_limit_in_rollback`` keeps the k+3 interval limit at the record port while the core's records are dropped, which shows as ``rec_ready`` low in cycle 1 of a rollback that began with the core at the limit (bench ``rollback_limit``, run ``mismatch``). ``mutant_bank6_turn`` leaves the turn of bank 6 with core A, so two loads there never alternate (bench ``bank_turns``, run ``order``). ``mutant_late_ready`` raises ``rec_ready`` one cycle late after a held record moves on, so a marker taken behind a store held for a buffer entry is decided four cycles after the port shows the store moving on (bench ``held_marker``, run ``limits``). An earlier mutant, in which lane B took a stuck store as an error while a stall rule held it, was retired with the interval limits at the port. A store can then be held in the first stage only by a second-copy read of the commit engine, which needs an agreed interval still being written, whose entries keep the buffer from being full of the open interval, so a stuck store never meets that hold.
 
 Commit engine equivalence
 -------------------------

@@ -130,7 +130,8 @@ PORT_RUNS := lost_load:+test=lost_load+seed=21 \
              error_cycle4:+test=error_cycle4+seed=29 \
              error_behind_hold:+test=error_behind_hold+seed=30 \
              rollback_limit:+test=rollback_limit+seed=31 \
-             bank_turns:+test=bank_turns+seed=32
+             bank_turns:+test=bank_turns+seed=32 \
+             held_marker:+test=held_marker+seed=33
 PORT_DEPTHS := 40 56
 
 .PHONY: bench-ports

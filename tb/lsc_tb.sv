@@ -5040,6 +5040,177 @@ module lsc_tb #(
     end
   end
 
+  // Interval k stores one word `repeats` times, so its single buffer entry is freed only by
+  // the last write of its drain. Interval k+1 takes every other entry with distinct words,
+  // then store X finds no free entry and waits aside, and store Y is held behind it, either
+  // for an entry of its own or, as a store that merges, behind a load of X's word taken in
+  // its cycle. Both cores send the same records in the same cycles, and the marker of k+1
+  // is taken behind Y. Ready rises in the cycle after Y moves on, which gives that cycle at
+  // the ports.
+  task automatic entry_hold_case(bit through_load, bit differ);
+    logic [55:0] records[$];
+    logic [31:0] aside_value;
+    logic [15:0] seq;
+    int          words[$];
+    int          repeats;
+    int          stores;
+    int          held_word;
+    int          first [2];
+    int          marker_k [2];
+    int          handshake [2][3];
+    int          moved [2];
+    int          marker;
+    int          moved_on;
+    int          decided;
+    int          pulses[$];
+    int          rollback_at;
+    int          paired;
+    string       form;
+
+    form = "store held for an entry";
+    if (through_load)
+      form = "store held through a load";
+    form = {form, differ ? ", sequence numbers differ" : ", agreeing"};
+    repeats = COAL_DEPTH + 8;
+    stores = COAL_DEPTH + 1;
+    pick_words(COAL_DEPTH + 2, -1, words);
+    aside_value = $urandom;
+    held_word = through_load ? words[1] : words[COAL_DEPTH + 1];
+    loads.delete();
+    keep_loads = 1'b1;
+
+    // Interval k
+    records.delete();
+    for (int i = 0; i < repeats; i++)
+      records.push_back(store(words[0], 32'hC000_0000 | 32'(i)));
+    records.push_back(marker_rec(take_seq(), 1'b0));
+    for (int x = 0; x < 2; x++) begin
+      marker_k[x] = record_log[x].size() + repeats;
+      first[x] = marker_k[x] + 1;
+      push_list(x, records);
+    end
+
+    // Interval k+1
+    // A load of X's word goes with X, ordered ahead of it, or with Y, which then waits for it.
+    records.delete();
+    for (int i = 1; i < COAL_DEPTH; i++)
+      records.push_back(store(words[i], $urandom));
+    records.push_back(store(words[COAL_DEPTH], aside_value));
+    records.push_back(store(held_word, $urandom));
+    seq = take_seq();
+    for (int x = 0; x < 2; x++) begin
+      foreach (records[i])
+        push_record(x, records[i], 0, (i == COAL_DEPTH - 1 + through_load) ? 2 : 0);
+      push_record(x, marker_rec(seq ^ 16'(differ && x == 1), 1'b0));
+      push_load(x, words[COAL_DEPTH], -1);
+    end
+
+    // Loads behind the marker
+    while (record_log[0].size() <= first[0] + COAL_DEPTH + 1 || record_log[1].size() <= first[1] + COAL_DEPTH + 1)
+      @(posedge clk);
+    for (int x = 0; x < 2; x++) begin
+      push_load(x, words[COAL_DEPTH]);
+      push_load(x, held_word);
+      push_load(x, words[0]);
+    end
+    if (differ)
+      wait_rollback_done();
+    wait_quiet();
+    keep_loads = 1'b0;
+
+    // Handshakes of X, Y and the marker
+    for (int x = 0; x < 2; x++)
+      for (int i = 0; i < 3; i++)
+        handshake[x][i] = record_log[x][first[x] + COAL_DEPTH - 1 + i];
+    if (handshake[0][0] != handshake[1][0] || handshake[0][2] != handshake[1][2] ||
+        handshake[0][1] != handshake[0][0] + 1 || handshake[0][2] != handshake[0][1] + 1) begin
+      fail($sformatf("%s: X, Y and the marker taken in cycles %0d, %0d, %0d (A) and %0d, %0d, %0d (B), planned three cycles in a row on both cores",
+                     form, handshake[0][0], handshake[0][1], handshake[0][2], handshake[1][0], handshake[1][1], handshake[1][2]));
+      return;
+    end
+    marker = handshake[0][2];
+
+    // Cycle in which Y moves on
+    for (int x = 0; x < 2; x++) begin
+      if (!rec_stall[x][marker + 1]) begin
+        fail($sformatf("%s: core %s rec_ready high in cycle 1 after the marker, so Y was not held when the marker was taken",
+                       form, core_name(x)));
+        return;
+      end
+      moved[x] = marker + 1;
+      while (rec_stall[x][moved[x] + 1] && moved[x] < marker + 1000)
+        moved[x]++;
+    end
+    moved_on = moved[0] > moved[1] ? moved[0] : moved[1];
+    decided = moved_on + 5;
+    $display("INFO %s: Y moved on in cycle %0d (A) and %0d (B) after the marker",
+             form, moved[0] - marker, moved[1] - marker);
+
+    // Decision
+    rollback_at = first_rollback(marker, moved_on + 400);
+    commit_pulses(record_log[0][marker_k[0]], moved_on + 400, pulses);
+    if (differ) begin
+      if (rollback_at != decided)
+        fail($sformatf("%s: rollback in cycle %0d after the marker, %0d after Y moved on, expected 5 after Y moved on",
+                       form, rollback_at - marker, rollback_at - moved_on));
+      else if (!pin_mismatch[rollback_at] || pin_rollback[0][rollback_at - 1] || pin_rollback[1][rollback_at - 1] ||
+               !pin_rollback[0][rollback_at] || !pin_rollback[1][rollback_at])
+        fail($sformatf("%s: in cycle %0d after the marker sm_mismatch %0d, a_rollback %0d to %0d, b_rollback %0d to %0d, expected a mismatch rollback",
+                       form, rollback_at - marker, pin_mismatch[rollback_at], pin_rollback[0][rollback_at - 1],
+                       pin_rollback[0][rollback_at], pin_rollback[1][rollback_at - 1], pin_rollback[1][rollback_at]));
+      if (pulses.size() != 1)
+        fail($sformatf("%s: %0d sm_commit pulses from the marker of k, expected 1 for k alone", form, pulses.size()));
+    end else begin
+      // The commit engine is idle by then, so the pulse follows the decision by the
+      // interval's own stores and five cycles.
+      if (rollback_at >= 0)
+        fail($sformatf("%s: rollback in cycle %0d after the marker of an agreeing interval", form, rollback_at - marker));
+      if (pulses.size() != 2)
+        fail($sformatf("%s: %0d sm_commit pulses from the marker of k, expected 2", form, pulses.size()));
+      else if (pulses[1] != moved_on + stores + 5)
+        fail($sformatf("%s: sm_commit of k+1 (%0d full stores) in cycle %0d after the marker, %0d after Y moved on, expected %0d after Y moved on",
+                       form, stores, pulses[1] - marker, pulses[1] - moved_on, stores + 5));
+    end
+
+    // Loads
+    paired = -1;
+    foreach (loads[i]) begin
+      if (loads[i].answered < 0)
+        fail($sformatf("%s: core %s load of word %03x issued in cycle %0d after the marker never answered",
+                       form, core_name(loads[i].core), loads[i].address[10:0], loads[i].issued - marker));
+      if (paired < 0 && loads[i].core == 0 && loads[i].issued == handshake[0][1])
+        paired = i;
+    end
+    if (loads.size() != 8)
+      fail($sformatf("%s: %0d of 8 loads taken", form, loads.size()));
+    if (through_load) begin
+      if (paired < 0)
+        fail($sformatf("%s: no load of core A taken with Y", form));
+      else if (loads[paired].got_data != aside_value)
+        fail($sformatf("%s: core A load of X's word taken with Y answered with %08x, expected %08x from X",
+                       form, loads[paired].got_data, aside_value));
+    end
+    loads.delete();
+    load_words(words);
+  endtask
+
+  task automatic test_held_marker();
+    configure(0, 0);
+    for (int through_load = 0; through_load < 2; through_load++)
+      for (int differ = 0; differ < 2; differ++)
+        entry_hold_case(through_load[0], differ[0]);
+    check_counters("held marker");
+    check_status("held marker");
+  endtask
+
+  initial begin
+    wait (test_started);
+    if (test_name == "held_marker") begin
+      test_held_marker();
+      test_finished = 1'b1;
+    end
+  end
+
 
   // ------------------------------------------------------------------
   // MAIN
@@ -5099,6 +5270,7 @@ module lsc_tb #(
       test_lost_load();
       test_short_intervals();
       test_late_decision();
+      test_held_marker();
       test_finished = 1'b1;
     end
   end
@@ -5165,7 +5337,7 @@ module lsc_tb #(
         test_started = 1'b1;
       "lost_load", "stuck_load", "reset_frame", "reset_commit", "short_intervals",
       "late_decision", "held_load", "late_restart", "error_cycle4", "error_behind_hold",
-      "rollback_limit", "bank_turns":
+      "rollback_limit", "bank_turns", "held_marker":
         test_started = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));

@@ -279,6 +279,7 @@ proc close_outside_macros { x y boxes } {
   return 1
 }
 
+set large_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set tree_index [close_first_free close_tree_]
 set step [expr { round(5 * $microns) }]
 dict for {net_name loads} $tree_loads {
@@ -318,14 +319,21 @@ dict for {net_name loads} $tree_loads {
   set worst [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin slew_max }]]
   set name close_tree_$tree_index
 
-  # The resizer inserts no buffer before a load of a dont_touch cell.
-  set tree_cells [get_cells -of_objects [concat $loads $driver]]
-  unset_dont_touch $tree_cells
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location [list [expr { $x / $microns }] [expr { $y / $microns }]] \
-    -buffer_name $name -net_name ${name}_net
-  set_dont_touch $tree_cells
-  [[[sta::sta_to_db_inst [get_cells $name]] findITerm X] getNet] setSigType CLOCK
-  set_dont_touch [get_cells $name]
+  # The resizer's insert_buffer refuses loads on the tree (RSZ-3017), so the
+  # buffer is connected here.
+  set buffer [odb::dbInst_create $block $large_buffer $name]
+  [$buffer findITerm A] connect [sta::sta_to_db_net $net]
+  set tree_net [odb::dbNet_create $block ${name}_net]
+  $tree_net setSigType CLOCK
+  [$buffer findITerm X] connect $tree_net
+  foreach load $loads {
+    set iterm [sta::sta_to_db_pin $load]
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  $buffer setLocation [expr { round($x) - [$large_buffer getWidth] / 2 }] [expr { round($y) - [$large_buffer getHeight] / 2 }]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   utl::info FLW 994 [format "%s: %d loads over 0.7 ns, up to %.3f ns, buffer %s at %.1f %.1f um, %.0f um along the wire from the driver." \
     $net_name [llength $loads] $worst $name \
     [expr { $x / $microns }] [expr { $y / $microns }] [expr { $along / $microns }]]
@@ -372,7 +380,6 @@ foreach net [$block getNets] {
   }
 }
 
-set large_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set resized_drivers 0
 set split_nets 0
 set split_index [close_first_free close_clock_split_]
@@ -432,7 +439,7 @@ foreach net $slow_sinks {
     $iterm disconnect
     $iterm connect $split_net
   }
-  $buffer setLocation [expr { $x - [$large_buffer getWidth] / 2 }] [expr { $y - [$large_buffer getHeight] / 2 }]
+  $buffer setLocation [expr { round($x) - [$large_buffer getWidth] / 2 }] [expr { round($y) - [$large_buffer getHeight] / 2 }]
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
   utl::info FLW 997 [format "%s: clock pins up to %.3f ns with a sg13g2_buf_16, %d of them moved to %s." \

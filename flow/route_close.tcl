@@ -279,6 +279,17 @@ proc close_outside_macros { x y boxes } {
   return 1
 }
 
+# A clock pin moves to another net with the dont_touch mark of its cell
+# lifted for the move
+proc close_move_pin { iterm net } {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+
 set large_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set tree_index [close_first_free close_tree_]
 set step [expr { round(5 * $microns) }]
@@ -327,9 +338,7 @@ dict for {net_name loads} $tree_loads {
   $tree_net setSigType CLOCK
   [$buffer findITerm X] connect $tree_net
   foreach load $loads {
-    set iterm [sta::sta_to_db_pin $load]
-    $iterm disconnect
-    $iterm connect $tree_net
+    close_move_pin [sta::sta_to_db_pin $load] $tree_net
   }
   $buffer setLocation [expr { round($x) - [$large_buffer getWidth] / 2 }] [expr { round($y) - [$large_buffer getHeight] / 2 }]
   $buffer setPlacementStatus PLACED
@@ -435,9 +444,7 @@ foreach net $slow_sinks {
   $split_net setSigType CLOCK
   [$buffer findITerm X] connect $split_net
   foreach sink $group {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $split_net
+    close_move_pin [lindex $sink 0] $split_net
   }
   $buffer setLocation [expr { round($x) - [$large_buffer getWidth] / 2 }] [expr { round($y) - [$large_buffer getHeight] / 2 }]
   $buffer setPlacementStatus PLACED

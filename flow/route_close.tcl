@@ -423,8 +423,9 @@ foreach net $slow_sinks {
   set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $sinks]
   set half [expr { [llength $sorted] / 2 }]
   set halves [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
-  set driver_x [[$driver getBBox] xCenter]
-  set driver_y [[$driver getBBox] yCenter]
+  set box [$driver getBBox]
+  set driver_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set driver_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set far {}
   set far_distance -1
   foreach group $halves {

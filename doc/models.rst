@@ -1,30 +1,33 @@
 Protocol models
 ===============
 
-The interval protocol and the buffer, log, commit and load pipeline are model-checked in Murphi before the RTL of ``lsc_coal_buf``, ``lsc_compare`` and ``lsc_commit`` is written. The models are ``murphi/interval.m`` (messages between the two cores and the checker) and ``murphi/pipeline.m`` (one lane, the commit engine and the TCM banks, cycle by cycle). ``make model`` generates C with rumur, compiles it with ``cc -O2 -mcx16 -pthread`` and runs every configuration. It fails when a model finds an error or gives no result within 300 s. ``make model-bugs`` runs each model with one planted bug or one rule as first planned and fails unless every one of them is caught. Neither target runs in CI.
+The interval protocol and the buffer, log, commit and load pipeline are model-checked in Murphi. The models are ``murphi/interval.m`` (messages between the two cores and the checker) and ``murphi/pipeline.m`` (one lane, the commit engine and the TCM banks, cycle by cycle). They were first written before the RTL of ``lsc_coal_buf``, ``lsc_compare`` and ``lsc_commit``, and they now follow the rules of Interface of the lockstep checker as it stands: the interval limits at the record port, the load lookup that takes older stores from R1 and the second register, stuck stores found through a waiting load, the intervals that are still decided after a protocol error, and the verified frame kept over ``rst_n``.
 
-The models follow the interval rules up to commit 130881e, in which a record of interval k+2 waited in the first stage of the record pipeline until k was decided, at most two intervals per core were undecided and at most four were in the buffer and log. The RTL now applies the interval limits at the record port (interval k+3 before the decision of k, k+8 before its TCM writes), keeps up to three undecided intervals and eight in the buffer, lets loads read older stores that are still in the record pipeline, and takes the erroneous record's check cycle into a mismatch decided in that cycle. None of these rules has been modelled, and ``make model`` still checks the earlier ones.
+``make model`` generates C with rumur, compiles it with ``cc -O2 -mcx16 -pthread`` and runs every configuration with four threads (``MODEL_THREADS``). It fails when a model finds an error or gives no result within 300 s. ``make model-bugs`` runs each model with one planted bug or one rule as first planned and fails unless every one of them is caught. Neither target runs in CI.
 
-Both models use rumur's own checks for undefined reads and range overflow, so every idle field (a free buffer entry, an empty P, an empty load stage, an unused log slot) is undefined rather than left at a stale value.
+Both models use rumur's own checks for undefined reads and range overflow, so every idle field (a free buffer entry, an empty P, an empty R1 or second register, an empty load stage, an unused log slot, a load's count of held stores after its lookup) is undefined rather than left at a stale value.
 
 Interval model
 --------------
 
-Two cores (a symmetric pair) run a program of three intervals. In each interval a core sends one store with a data value, an optional block ID, an optional canonical frame word with a value, and the marker. At any point either core can send an illegal record or a restart marker outside rollback, which is a protocol error. The checker keeps, per core and undecided interval, the logged store, the block ID, the canonical count and the marker. It compares a store when the trailing core sends it and a frame word against the other core's working half when the second core sends it, and decides the oldest interval once both markers are in. It implements the hold rules as the ready of the record port:
+Two cores (a symmetric pair) run a program of intervals. In each interval a core sends one store with a data value, optionally a block ID, optionally a canonical frame word with a value, and the marker. At any point either core can send an illegal record, or a restart marker outside rollback, which is a protocol error. The checker keeps, per core and undecided interval, the logged store, the block ID, the canonical count and the marker. It compares a store when the second core's store reaches R1, and a frame word against the other core's working half when the second core's frame word reaches R1. It decides the oldest interval once both markers have passed R1.
 
-* a record of interval k+2 waits until k is decided;
-* a frame word of interval k+1 waits until k is decided;
-* after a protocol error, the intervals whose two markers were accepted before the error are decided, then both cores roll back;
-* rollbacks since the last agreement are counted, and at the retry limit both cores are held.
+The record port and R1 follow the stall rules:
 
-A record that the checker does not expect in its state (a record beyond two undecided intervals, a frame word of k+1 before k is decided) stops the check with an error.
+* ready is low while the next record would belong to interval k+3 and k is not decided (counting a marker in the second register);
+* a frame record is accepted and waits in R1 until every earlier interval of its core is decided, and nothing is accepted behind it;
+* a store can be held in R1 (a buffer entry or a lookup, at this level a free choice) with one record caught behind it in the second register. It moves on later, or, once every older interval of its core is decided, it can be found stuck, which is a protocol error;
+* after a protocol error, every interval whose two markers were accepted before the check is decided, including one whose marker the other core has accepted but still holds behind a held store. Then both cores roll back. A second error drops the markers still owed;
+* rollbacks since the last agreement are counted, and at the retry limit both cores are held;
+* ``rst_n`` drops every undecided interval and every record in flight, clears the retry count and the hold, and keeps the agreed intervals and each core's verified frame half. The cores then go on from the interval after the last agreed one.
 
 The model checks that:
 
 * an interval agrees only if both cores sent the same content (a ghost copy of what each core sent);
 * a frame word is never compared against the other core's frame of a different interval;
-* the verified frame half always holds the frame of the last agreed interval that sent one, and a core restarts from it and from the interval after the last agreed one;
-* no core holds records of more than two undecided intervals;
+* the verified frame half always holds the frame of the last agreed interval that sent one, over rollbacks and resets, and a core restarts from it and from the interval after the last agreed one;
+* no record reaches R1 beyond the interval limit, and no core holds records of more than three undecided intervals;
+* at a protocol rollback, every interval whose two markers the cores had sent before the check and not lost to a later error of their own is decided (a ghost count taken from the cores' side);
 * from every reachable state, the program can still complete with every interval agreed, or the block is in the retry hold (rumur liveness, which also rules out deadlock).
 
 Pipeline model
@@ -38,7 +41,7 @@ The pipeline model is one lane (core A) with its tables, the shared commit engin
    * - item
      - contents
    * - R1 and the second register
-     - store or marker, word, strobes, data, interval; held flag
+     - store or marker, word, strobes, data, interval; held flag, stuck store found
    * - P
      - word, strobes, data, log index, interval
    * - buffer entries
@@ -48,15 +51,20 @@ The pipeline model is one lane (core A) with its tables, the shared commit engin
    * - commit engine
      - interval being drained, merge read done, first write done, sm_commit
    * - load stages
-     - L0 and L1: word, count of older stores still to reach the buffer, lookup done, forwarded mask and bytes, interval at the handshake
+     - L0 and L1: word, older stores still in R1 or the second register, lookup done, forwarded mask and bytes, interval at the handshake
    * - arbiter
-     - per bank, which core wins the next tie
+     - bank 0's turn
+
+Ready of the record port is a flop. It is low while a record waits in the second register, and while the next record would belong to interval k+3 before k is decided or to interval k+RESIDENT before k has finished its TCM writes. Both limits count the markers accepted but not yet out of R1 and take the decision and drain counts from before the cycle. A record never waits in R1 for a limit.
+
+A load makes its lookup in the first cycle in which no store waits in P, older loads first and one lookup per cycle. The lookup takes the buffer entries, youngest interval first for each byte, and above them the older stores still in R1 and then the second register. A store in R1 that is younger than a load that has not made its lookup is held. A held store is stuck when the log is full of its own interval, or when P holds a store, every entry belongs to the store's own interval and the store either needs an entry or waits for a load's lookup. It is taken as a protocol error one cycle after it is found, and is held in between.
 
 The buffer lookup, the arbiter and the TCM write see the state at the start of the cycle and all updates land at the edge, as in the RTL. L2 to L4 are not modelled, because nothing after the TCM read reads shared state. A load is checked in the cycle its bank is granted: its TCM word merged with its forwarded bytes must equal the value of its word after every store that core A sent before it (a store in the same cycle is younger). Every store inverts the bytes it writes, so a lost or an extra store always shows in the value.
 
 The model checks:
 
 * the load value above;
+* no record reaches R1 beyond either interval limit;
 * an entry is never freed before the TCM write of its latest store, and never outlives its interval;
 * an entry's tag names its own interval, two entries never share a word and a tag, and a store never coalesces into another interval's entry;
 * the TCM is written in log order, by agreed intervals only;
@@ -67,43 +75,77 @@ The model checks:
 Sizes
 -----
 
-.. list-table::
+Each model runs in configurations chosen so that every rule meets the requests that it must order, and no configuration exceeds the 300 s limit on four threads.
+
+.. list-table:: Interval model
    :header-rows: 1
 
    * - item
      - interval
-     - pipeline
-     - pipeline_tags
+     - interval_held
+     - interval_limit
+     - interval_blocks
    * - intervals in the program
      - 3
      - 2
+     - 4
      - 3
+   * - held stores and second register
+     - no
+     - yes
+     - yes
+     - no
+   * - block IDs
+     - no
+     - no
+     - no
+     - yes
+   * - frame words
+     - yes
+     - yes
+     - no
+     - no
+   * - undecided intervals, retry limit, values
+     - 3, 2, 2
+     - same
+     - same
+     - same
+
+``interval`` needs three intervals so that a frame record of k+2 waits for both k and k+1. ``interval_limit`` needs four so that the k+3 limit stops a port, and it has no frames to stay within the time limit. ``interval_held`` is the only run with both held stores and frames, so a frame record caught behind a held store moves into R1 and waits there. ``interval_blocks`` adds block IDs to three intervals without frames. With every feature on, two intervals took 203 s and three did not finish in 400 s.
+
+.. list-table:: Pipeline model
+   :header-rows: 1
+
+   * - item
+     - pipeline
+     - pipeline_tags
+     - pipeline_stuck
+   * - intervals in the program
+     - 2
+     - 3
+     - 2
    * - buffer entries
-     - not modelled
      - 2
      - 1
+     - 1
    * - log entries
-     - one store per interval
      - 3
      - 2
+     - 3
    * - intervals resident (tag width)
-     - not modelled
      - 2 (1 bit)
      - 2 (1 bit)
+     - 2 (1 bit)
+   * - loads of core B
+     - yes
+     - no
+     - no
    * - words, bytes per word, data
-     - one store, one frame word, 2 values
      - 2 words, 2 bytes, 1 bit per byte
      - same
-   * - banks
-     - not modelled
-     - 2
-     - 2
-   * - retry limit
-     - 2
-     - not modelled
-     - not modelled
+     - same
 
-The full pipeline configuration (2 entries, 3 log entries, 3 intervals) explored over 20 million states without finishing in five minutes, so it runs as two configurations. ``pipeline`` has two buffer entries, which forwarding between two intervals of one word needs. ``pipeline_tags`` has three intervals, which the hold of interval k+2 until k has finished its TCM writes and the over-depth protocol error need. The tag is reduced with the resident limit, so two intervals share a one-bit tag. At that size the hold of k+2 until k is decided is implied by the tag hold.
+``pipeline`` has two buffer entries, which forwarding between two intervals of one word needs. ``pipeline_tags`` has three intervals, which the port limit of k+2 until k has finished its TCM writes needs. ``pipeline_stuck`` has a third log entry beside a single buffer entry, which a store stuck behind a load's lookup needs: one entry and P hold two stores of the open interval, and the third store hits the entry but waits for a load that waits for P. With two buffer entries and two words no interval can overflow the buffer, and with two log entries the log fills first. The tag is reduced with the resident limit, so two intervals share a one-bit tag, and at that size the k+3 limit never binds before the tag limit. Core B's loads are left out of the two smaller runs, because neither rule that they cover needs the arbiter, and this keeps them short.
 
 Results
 -------
@@ -111,50 +153,82 @@ Results
 .. list-table:: make model
    :header-rows: 1
 
-   * - model
+   * - run
      - states
      - rules fired
      - time (s)
      - result
    * - interval
-     - 9,461,925
-     - 57,100,775
-     - 117
+     - 5,158,233
+     - 29,391,806
+     - 119
+     - no error
+   * - interval_held
+     - 912,858
+     - 5,651,714
+     - 20
+     - no error
+   * - interval_limit
+     - 202,793
+     - 1,416,575
+     - 6
+     - no error
+   * - interval_blocks
+     - 1,375,131
+     - 8,133,662
+     - 35
      - no error
    * - pipeline
-     - 7,396,800
-     - 44,092,153
-     - 84
+     - 4,045,414
+     - 24,056,882
+     - 149
      - no error
    * - pipeline_tags
-     - 13,308,564
-     - 88,215,724
-     - 135
+     - 732,770
+     - 2,754,969
+     - 17
+     - no error
+   * - pipeline_stuck
+     - 582,726
+     - 1,975,888
+     - 13
      - no error
 
-The runs used the 15 threads of the build machine, and the times are the checkers' own. The interval time includes the liveness proof, which takes about 90 of the 117 s. Every planted bug and old rule in ``make model-bugs`` is caught within 7 s.
+The runs used four threads, and the times are the checkers' own. Each interval run ends with rumur's liveness proof, which took 68 of the 119 s of ``interval``. Every planted bug and old rule in ``make model-bugs`` is caught within 26 s, most of them within a second.
 
 .. list-table:: make model-bugs
    :header-rows: 1
 
    * - switch
-     - model
+     - run
      - what fails
    * - ``BUG_NO_FRAME_HOLD``
      - interval
-     - a frame word of k is compared against the other core's frame of k+1
+     - a frame word of k is compared against the other core's frame of a later interval
    * - ``BUG_SKIP_ENTRY_COMPARE``
      - interval
      - an interval with different store values agrees
    * - ``SWAP_WHOLE_FRAME``
      - interval
      - the verified frame is not the last agreed one (finding 1)
+   * - ``BUG_SELECT_RESET``
+     - interval
+     - ``rst_n`` clears the frame select, and the verified frame is not the last agreed one
+   * - ``BUG_OWED_PASSED_ONLY``
+     - interval_limit
+     - a marker held behind a store is not owed, and its interval is dropped by the protocol rollback
    * - ``BUG_EARLY_RELEASE``
      - pipeline
      - a load misses the later of two coalesced stores
-   * - ``BUG_NO_TAG_LIMIT``
+   * - ``BUG_LIMIT_PASSED_ONLY``
      - pipeline_tags
-     - a store of interval k+2 coalesces into the entry of draining interval k
+     - the port limit misses the marker taken in the same cycle, and a store of k+2 reaches R1 while k drains
+   * - ``BUG_NO_HELD_FORWARD``
+     - pipeline
+     - a load that looks up while an older store is still in R1 misses its bytes
+   * - ``BUG_NO_STUCK_LOOKUP``
+     - pipeline_stuck
+     - a store held for a load that waits for P is never taken as stuck, and the lane deadlocks
    * - ``LOOKUP_AT_L1``
      - pipeline
      - a load sees a store accepted in its own cycle (finding 2)
@@ -162,59 +236,59 @@ The runs used the 15 threads of the build machine, and the times are the checker
      - pipeline
      - the first write of a decided interval is held by loads without end (finding 3)
 
-Each switch is a constant that defaults to false. The ``BUG_`` switches plant a fault, and the other two restore a rule as it was first planned.
+Each switch is a constant that defaults to false. The ``BUG_`` switches plant a fault, and the other two restore a rule as it was first planned. ``BUG_NO_TAG_LIMIT`` of the earlier pipeline model held interval k+2 in R1 and is replaced by ``BUG_LIMIT_PASSED_ONLY``, because the limit is now applied at the port.
 
 Findings
 --------
 
-Three counterexamples showed faults in the rules themselves. The models now implement the proposed rules, and the switches above bring back the old ones. The other counterexamples met while the models were written were slips in the models (an expected load value that counted a store of the same cycle, and one that counted a store dropped as a protocol error).
+Three counterexamples showed faults in the rules as first planned. The rules that the models proposed are now in the specification, and the switches above bring back the old ones. The other counterexamples met while the models were written were slips in the models (an expected load value that counted a store of the same cycle, one that counted a store dropped as a protocol error, and a ghost count of the other core's markers that read a core still in rollback). The present rules gave no counterexample in any configuration.
 
 Finding 1: the frame swap restores a stale frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After reset, half 0 holds the verified frame and half 1 is undefined. In interval 1 both cores send a store and a marker but no frame word. The interval agrees and the halves swap, so the verified half is now half 1, which holds no frame. A rollback in interval 2 would restore it. In general, any frame word that interval k does not rewrite (a canonical word beyond the count the cores sent, or any non-canonical word) is restored from interval k-2 after a later rollback.
 
-Proposed rule: each core keeps one select bit and one pending bit per frame word. A frame word record writes the half that does not hold the verified copy of that word and sets its pending bit. On agreement the select bit of every pending word flips and the pending bits clear. On a mismatch only the pending bits clear. A verified-frame load and the restore read each word from the half that its select bit names, and the frame compare reads the other half. This costs 256 flops per core.
+The fix gives each frame word a select bit and a pending bit (Santolina-LSC specification, Compare and decision).
 
 Finding 2: a load held in L0 looks up the buffer too late
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Core A's load Y of word 0 reaches L1, makes its lookup and loses bank 0 to core B. In that same cycle core A sends a load Z of word 0 and a store S to word 0. Z is held in L0 behind Y, and S is younger than Z (load first). In the next cycle S updates the buffer and Y is granted. Z enters L1 one cycle later, makes its lookup, forwards the byte of S and returns the new value. The rule that a load sees no store accepted in its own cycle is broken whenever a load waits in L0, which bank contention alone can cause.
 
-Proposed rule: every load carries the count (0 to 3) of stores accepted before it that are still in P, in R1 or in the second register, decremented as each reaches the buffer or is dropped from P. The lookup is made in the first cycle in which the count is zero, whether the load is in L1 or held in L0, one lookup per cycle with the older load first. While a load has not made its lookup, a store accepted after it is held at R1. Without P or contention the lookup stays in cycle 1, so the load latency does not change. This replaces the rule that the load path holds at L1 while a store is held.
+The fix lets a load in L0 make its lookup, and holds a younger store at R1 until it has (Interface of the lockstep checker, Loads).
 
 Finding 3: the commit start waits for loads without end
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Interval 2 holds one store to word 0 and is decided while both cores load bank 0 in every cycle. The arbiter alternates, so in every cycle one core's load is waiting for bank 0, and the rule that the commit does not begin an interval's TCM writes while a load waits at L1 keeps the commit from starting. sm_commit never comes, and the record port stalls once the log is full or interval k+2 arrives. Both cores loading one bank every cycle is an ordinary workload for two cores that run the same task.
+Interval 2 holds one store to word 0 and is decided while both cores load bank 0 in every cycle. The arbiter alternates, so in every cycle one core's load is waiting for bank 0, and the rule that the commit does not begin an interval's TCM writes while a load waits at L1 keeps the commit from starting. sm_commit never comes, and the record port stalls once the log is full or the interval limit is met. Both cores loading one bank every cycle is an ordinary workload for two cores that run the same task.
 
-Proposed rule: the commit does not begin the TCM writes of interval k (its first write, or the read of a first partial store) while a load of either core that was accepted before that core's marker of k has made its lookup and has not been granted its bank. Every load carries its core's interval number at the handshake. The two-bit tag is enough, compared modulo 4. Only such loads can miss a younger store, and none are accepted after the marker, so the wait is bounded. The model never saw it exceed three cycles. A load that waits for its lookup must not hold the commit, because a load waiting for P, P waiting for a freed entry and the entry waiting for the commit would then wait for each other. We argued this case and did not run it as a variant.
+The fix holds the start of interval k only for loads that were accepted before their core's marker of k and have made their lookup (Interface of the lockstep checker, Commit). The model never saw such a hold last more than three cycles.
 
 Modelling decisions
 -------------------
 
-The rules left these points open, and the models settle them as stated. The specification must state each one.
+The rules leave these points open, and the models settle them as stated.
 
-* A record held by the interval limits is held at R1 like a store that finds no room, including markers, and the second register catches one more record.
-* The forwarding priority (youngest interval first) is taken from interval order. With a two-bit tag the RTL must rank tags relative to the oldest unfinished interval.
+* The erroneous core's own marker caught behind its stuck store closes the failing interval and is not owed. Only the other core's markers are counted as accepted before the check.
+* A second protocol error before the rollback drops the markers still owed, because the second core's records behind its error are dropped. Its failing interval is then never decided.
+* The forwarding priority (youngest interval first) is taken from interval order. The RTL ranks tags relative to the oldest unfinished interval.
 * The first access of an interval, for the commit-start rule, is the merge read when its first store is partial.
-* After an over-depth protocol error the erroneous store is dropped. A load accepted in the same cycle counts it in its expected value, so the model exempts that load. Loads accepted between the error and the rollback must return the poisoned interval's data, and the model checks that they do.
-* Loads in L0 or L1 at a rollback are not checked. This is the allowance for loads in flight at the decision, which can return data of the dropped interval. Loads granted before the rollback are checked against every older store, dropped or not.
-* RETRY_COUNT is cleared at the agreement decision, not at the sm_commit pulse. With the other reading, an interval that agrees just before a mismatch can still let the retry hold begin.
-* When a protocol error is pending and an interval that is decided before the rollback mismatches, there is one rollback, and the pending error is cleared with it. The rules do not say whether sm_protocol also pulses.
-* A record that the checker drops (during rollback or after a protocol error, including an illegal record) has no further effect.
+* After an over-depth protocol error the erroneous store is dropped. Loads that counted it (accepted in the same cycle, or older than it and not yet looked up) are not judged. Loads accepted between the error and the rollback must return the poisoned interval's data without it, and the model checks that they do.
+* Loads in L0 or L1 at a rollback are not judged. This is the allowance for loads in flight at the decision, which can return data of the dropped interval. Each of them keeps its interval for the commit-start rule, but no later than the first undecided one. Loads granted before the rollback are checked against every older store, dropped or not. The RTL gives every such load the first undecided interval, also one accepted before the marker of an agreed interval whose writes have not begun, so that load no longer holds their start. Whether this case can be reached has not been checked by the models or the bench.
+* RETRY_COUNT is cleared at the agreement decision, not at the sm_commit pulse.
+* When a protocol error is pending and an interval that is decided before the rollback mismatches, there is one rollback, and the pending error is cleared with it.
+* A record that the checker drops (during rollback, in a hold or after a protocol error, including an illegal record) has no further effect.
+* In the interval model a restart marker takes effect at once. A new rollback in the cycles after it only shows as the core's rollback output rising again, and the core then sends another restart marker, which is the behaviour that the rules require of the core.
 * In the pipeline model a decision can come in any cycle after the marker leaves R1, which is earlier than the real five cycles, and core A restarts at once after a rollback.
 
-Two rules disagree between the architecture plan and the behavioural rules. The plan keeps two intervals per lane with a one-bit tag, while the rules keep four with a two-bit tag. The models use two and a one-bit tag, which is the same rule at reduced width. The plan also holds the load path at L1 while a store is held, which finding 2 replaces.
-
-Neither model covers the rollback output at the pins. If a new rollback starts in cycle 0 or 1 after a core's restart marker, the output never falls, and a core that only watches for a rising edge does not send another restart marker. Its records are then dropped without end while the other core waits for a decision. The rule must say that the output stays high in that case and that a core must treat its rollback output as a new rollback when it is high in cycle 2 or later after its restart marker.
+The pipeline model keeps two intervals per lane with a one-bit tag, where the RTL keeps eight with a three-bit tag and three undecided. This is the same rule at reduced width.
 
 What the models leave out
 -------------------------
 
-* Interval model: cycle timing, the commit drain (agreement counts as the commit), SECDED and uncorrectable reads (at this level they act as a mismatch), marker sequence numbers, block ID values (presence only), more than one store or frame word per interval, the hold for an uncorrectable commit read.
-* Pipeline model: core B's lane and loads to bank 1, the compare engine, the second log copy and commit read retries, SECDED and error injection, frame memory loads, L2 to L4, the retry limit, partial stores to word 1 and the strobe pattern 10.
-* Both: the register port and the resets.
+* Interval model: cycle timing, the commit drain (agreement counts as the commit, so the k+8 limit is not modelled), SECDED and uncorrectable reads (at this level they act as a mismatch), marker sequence numbers, block ID values (presence only), more than one store or frame word per interval, the second-copy read's one-cycle hold, the cycles in which a restart marker does not count, and the cause of a held store (held and stuck are free choices, stuck only once the core's older intervals are decided).
+* Pipeline model: core B's lane, core B's loads in ``pipeline_tags`` and ``pipeline_stuck``, loads to bank 1 by core B, the compare engine, the second log copy and commit read retries, SECDED and error injection, frame memory loads, L2 to L4, the retry limit, the resets, partial stores to word 1 and the strobe pattern 10. A store is never dropped for an illegal address, so a store that leaves R1 without touching the buffer appears only as an over-depth error.
+* Both: the register port. Only the interval model has ``rst_n``, and only at the level of intervals and frames.
 
 Testbench cases
 ---------------

@@ -5,21 +5,36 @@
 RUMUR        ?= rumur
 MODEL_CC     ?= cc
 MODEL_CFLAGS := -O2 -mcx16 -pthread
+MODEL_THREADS ?= 4
 MODEL_LIMIT  := 300
 MODEL_BUILD  := build/model
 
 # name:source:constant=value,...
+MODEL_HELD   := INTERVALS=2,HELD_STORES=true
+MODEL_FOUR   := INTERVALS=4,HELD_STORES=true,FRAMES=false
+MODEL_BLOCKS := BLOCK_IDS=true,FRAMES=false
+MODEL_TAGS   := DEPTH=1,LOG_DEPTH=2,INTERVALS=3,B_LOADS=false
+MODEL_STUCK  := DEPTH=1,LOG_DEPTH=3,INTERVALS=2,B_LOADS=false
+
 MODEL_RUNS := \
 	interval:interval: \
+	interval_held:interval:$(MODEL_HELD) \
+	interval_limit:interval:$(MODEL_FOUR) \
+	interval_blocks:interval:$(MODEL_BLOCKS) \
 	pipeline:pipeline: \
-	pipeline_tags:pipeline:DEPTH=1,LOG_DEPTH=2,INTERVALS=3
+	pipeline_tags:pipeline:$(MODEL_TAGS) \
+	pipeline_stuck:pipeline:$(MODEL_STUCK)
 
 MODEL_BUG_RUNS := \
 	interval_no_frame_hold:interval:BUG_NO_FRAME_HOLD=true \
 	interval_skip_compare:interval:BUG_SKIP_ENTRY_COMPARE=true \
 	interval_swap_whole_frame:interval:SWAP_WHOLE_FRAME=true \
+	interval_select_reset:interval:BUG_SELECT_RESET=true \
+	interval_owed_passed_only:interval:BUG_OWED_PASSED_ONLY=true,$(MODEL_FOUR) \
 	pipeline_early_release:pipeline:BUG_EARLY_RELEASE=true \
-	pipeline_no_tag_limit:pipeline:BUG_NO_TAG_LIMIT=true,DEPTH=1,LOG_DEPTH=2,INTERVALS=3 \
+	pipeline_limit_passed_only:pipeline:BUG_LIMIT_PASSED_ONLY=true,$(MODEL_TAGS) \
+	pipeline_no_held_forward:pipeline:BUG_NO_HELD_FORWARD=true \
+	pipeline_no_stuck_lookup:pipeline:BUG_NO_STUCK_LOOKUP=true,$(MODEL_STUCK) \
 	pipeline_lookup_at_l1:pipeline:LOOKUP_AT_L1=true \
 	pipeline_begin_any_load:pipeline:BEGIN_ANY_LOAD=true
 
@@ -38,7 +53,7 @@ define model_run
 	done; \
 	deadlock=stuttering; \
 	if [ $$source = interval ]; then deadlock=off; fi; \
-	$(RUMUR) --quiet --deadlock-detection $$deadlock $(MODEL_BUILD)/$$name.m -o $(MODEL_BUILD)/$$name.c; \
+	$(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection $$deadlock $(MODEL_BUILD)/$$name.m -o $(MODEL_BUILD)/$$name.c; \
 	$(MODEL_CC) $(MODEL_CFLAGS) $(MODEL_BUILD)/$$name.c -o $(MODEL_BUILD)/$$name; \
 	start=$$(date +%s); \
 	status=0; \

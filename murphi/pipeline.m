@@ -3,11 +3,15 @@ const
   LOG_DEPTH  : 3;
   INTERVALS  : 2;   -- intervals in the core's program
   RESIDENT   : 2;   -- intervals a lane may hold, so the tag is the interval modulo RESIDENT
+  UNDECIDED  : 3;   -- the port takes no record of k+UNDECIDED before k is decided
   BEGIN_WAIT : 3;   -- longest hold of an interval's first write by waiting loads
+  B_LOADS    : true;
 
   -- planted bugs, each must make the check fail
-  BUG_EARLY_RELEASE : false;   -- free an entry at any write of its word
-  BUG_NO_TAG_LIMIT  : false;   -- no hold of interval k+RESIDENT
+  BUG_EARLY_RELEASE      : false;   -- free an entry at any write of its word
+  BUG_LIMIT_PASSED_ONLY  : false;   -- port limit counts only markers that have left R1
+  BUG_NO_HELD_FORWARD    : false;   -- lookup skips older stores still in R1 and the catch register
+  BUG_NO_STUCK_LOOKUP    : false;   -- a store held only by a lookup is never taken as stuck
 
   -- rules as first planned
   LOOKUP_AT_L1   : false;   -- lookup only when a load reaches L1
@@ -22,7 +26,7 @@ type
   count_t  : 0..LOG_DEPTH;
   number_t : 0..INTERVALS + 1;
   tag_t    : 0..RESIDENT - 1;
-  older_t  : 0..3;
+  ahead_t  : 0..2;
   kind_t   : enum { STORE, MARKER };
   record_choice_t : enum { R_NONE, R_STORE, R_MARKER };
   other_choice_t  : enum { B_IDLE, B_LOAD };
@@ -66,7 +70,7 @@ type
   load_t : record
     valid   : boolean;
     word    : word_t;
-    older   : older_t;             -- older stores not yet in the buffer
+    ahead   : ahead_t;             -- older stores still in R1 or the catch register
     looked  : boolean;
     waiting : boolean;             -- lost its bank at least once
     mask    : bits_t;              -- forwarded bytes
@@ -87,6 +91,7 @@ var
   rec_ready   : boolean;
   r1          : record_t;
   r1_held     : boolean;
+  stuck_seen  : boolean;           -- the store in R1 can never proceed
   catch       : record_t;
   pending     : pending_t;
   buffer      : array [entry_t] of buffer_entry_t;
@@ -117,7 +122,7 @@ var
   l1          : load_t;
   l0          : load_t;
   other_load  : other_load_t;
-  turn        : array [word_t] of boolean;   -- true: core A wins the next tie
+  turn        : boolean;           -- bank 0: true when core A wins the next tie
 
   -- WIND-DOWN
   quiet       : boolean;           -- cores only close intervals, checker agrees
@@ -182,11 +187,10 @@ begin
   return v;
 end;
 
-function stores_waiting() : older_t;
-var n : older_t;
+function held_stores() : ahead_t;
+var n : ahead_t;
 begin
   n := 0;
-  if pending.valid then n := n + 1; endif;
   if r1.valid & r1.kind = STORE then n := n + 1; endif;
   if catch.valid & catch.kind = STORE then n := n + 1; endif;
   return n;
@@ -227,7 +231,7 @@ procedure clear_load(var l : load_t);
 begin
   l.valid := false;
   undefine l.word;
-  undefine l.older;
+  undefine l.ahead;
   l.looked := false;
   l.waiting := false;
   undefine l.mask;
@@ -263,17 +267,40 @@ begin
       endfor;
     endif;
   endfor;
+
+  -- older stores not yet out of R1 rank above every entry, the catch register above R1
+  if !BUG_NO_HELD_FORWARD & !dropping then
+    if l.ahead >= 1 & r1.valid & r1.kind = STORE then
+      if r1.word = l.word then
+        l.mask := combine(l.mask, r1.strobe);
+        l.data := merge(l.data, r1.strobe, r1.data);
+      endif;
+    endif;
+    if l.ahead = 2 & catch.valid & catch.kind = STORE then
+      if catch.word = l.word then
+        l.mask := combine(l.mask, catch.strobe);
+        l.data := merge(l.data, catch.strobe, catch.data);
+      endif;
+    endif;
+  endif;
+  undefine l.ahead;
 end;
 
--- A store leaves the pending queue, so each load has one older store fewer.
-procedure store_arrived();
+-- A store leaves R1, so each load that it is older than has one held store fewer.
+procedure store_left();
 begin
   if l1.valid & !l1.looked then
-    if l1.older > 0 then l1.older := l1.older - 1; endif;
+    if l1.ahead > 0 then l1.ahead := l1.ahead - 1; endif;
   endif;
   if l0.valid & !l0.looked then
-    if l0.older > 0 then l0.older := l0.older - 1; endif;
+    if l0.ahead > 0 then l0.ahead := l0.ahead - 1; endif;
   endif;
+end;
+
+-- The store in R1 is younger than a load with no held store ahead of it.
+function lookup_owed() : boolean;
+begin
+  return (l1.valid & !l1.looked & l1.ahead = 0) | (l0.valid & !l0.looked & l0.ahead = 0);
 end;
 
 procedure roll_back();
@@ -309,9 +336,19 @@ begin
   clear_record(r1);
   clear_record(catch);
   r1_held := false;
+  stuck_seen := false;
 
-  if l1.valid then l1.exempt := true; l1.older := 0; endif;
-  if l0.valid then l0.exempt := true; l0.older := 0; endif;
+  -- loads in flight rank as older than every new interval
+  if l1.valid then
+    l1.exempt := true;
+    if l1.number > decided + 1 then l1.number := decided + 1; endif;
+    if !l1.looked then l1.ahead := 0; endif;
+  endif;
+  if l0.valid then
+    l0.exempt := true;
+    if l0.number > decided + 1 then l0.number := decided + 1; endif;
+    if !l0.looked then l0.ahead := 0; endif;
+  endif;
   port_number := decided + 1;
   closed := decided;
   dropping := false;
@@ -325,6 +362,7 @@ begin
   rec_ready := true;
   clear_record(r1);
   r1_held := false;
+  stuck_seen := false;
   clear_record(catch);
   clear_pending();
   for e : entry_t do clear_entry(e); endfor;
@@ -338,7 +376,8 @@ begin
   decided := 0;
   finished := 0;
   pulsed := 0;
-  for w : word_t do tcm[w] := 0; turn[w] := true; endfor;
+  for w : word_t do tcm[w] := 0; endfor;
+  turn := true;
   begun := false;
   merge_read := false;
   sm_commit := false;
@@ -369,7 +408,7 @@ rule "cycle"
   & (rec != R_STORE | rs = 3 | (rs = 1 & rw = 0))
   & (rec = R_NONE | (rec_ready & port_number <= INTERVALS))
   & (ld = 0 | ld_ready)
-  & (other = B_IDLE | !other_load.valid)
+  & (other = B_IDLE | (B_LOADS & !other_load.valid))
   & (dec = D_NONE | decidable())
   & (!quiet | (rw = 0 & rs = 1 & ld = 0 & other = B_IDLE
                & rec = ((rec_ready & port_number <= INTERVALS) ? R_MARKER : R_NONE)
@@ -392,6 +431,12 @@ var
   first       : boolean;
   new_load    : load_t;
   arrived     : boolean;
+  left        : boolean;
+  owed        : boolean;
+  stuck       : boolean;
+  limit       : number_t;
+  decided_was : number_t;
+  finished_was : number_t;
   before      : array [word_t] of bits_t;
   rd          : bits_t;
   failed      : boolean;
@@ -400,6 +445,8 @@ begin
   -- every store inverts its bytes, so a lost or extra store shows
   rd := merge(0, rs, 3 - before[rw]);
   failed := false;
+  decided_was := decided;
+  finished_was := finished;
 
   -- COMMIT ENGINE
   for w : word_t do bank_busy[w] := false; endfor;
@@ -439,14 +486,15 @@ begin
   endif;
 
   -- LOOKUP
+  -- a store waiting in P is older than every load not yet looked up
   if LOOKUP_AT_L1 then
     if l1.valid & !l1.looked & !pending.valid & !r1_held then
       lookup(l1);
     endif;
   else
-    if l1.valid & !l1.looked & l1.older = 0 then
+    if l1.valid & !l1.looked & !pending.valid then
       lookup(l1);
-    elsif l0.valid & !l0.looked & l0.older = 0 & (l1.looked | !l1.valid) then
+    elsif l0.valid & !l0.looked & !pending.valid & l1.looked then
       lookup(l0);
     endif;
   endif;
@@ -458,11 +506,10 @@ begin
   -- core B loads bank 0 only
   b_grant := b_request & !bank_busy[0];
   if a_grant & b_grant & l1.word = 0 then
-    a_grant := turn[0];
-    b_grant := !turn[0];
+    a_grant := turn;
+    b_grant := !turn;
+    turn := !turn;
   endif;
-  if a_grant then turn[l1.word] := false; endif;
-  if b_grant then turn[0] := true; endif;
 
   -- LOAD RESPONSE
   if a_grant then
@@ -484,10 +531,12 @@ begin
 
   -- R1 MATCH AND UPDATE
   arrived := false;
+  left := false;
   if r1.valid & !dropping then
-    if r1.number > decided + 2 | (r1.number > finished + RESIDENT & !BUG_NO_TAG_LIMIT) then
-      r1_held := true;
-    elsif r1.kind = MARKER then
+    if r1.number > decided + UNDECIDED | r1.number > finished + RESIDENT then
+      error "record accepted beyond the interval limit";
+    endif;
+    if r1.kind = MARKER then
       closed := r1.number;
       clear_record(r1);
       r1_held := false;
@@ -512,25 +561,30 @@ begin
           if buffer[e].number != r1.number then own_only := false; endif;
         endif;
       endfor;
+      owed := !LOOKUP_AT_L1 & lookup_owed();
+      stuck := (used = LOG_DEPTH & forall i : slot_t do log[i].number = r1.number | isundefined(log[i].number) end)
+               | (pending.valid & !free & own_only & (!hit | (owed & !BUG_NO_STUCK_LOOKUP)));
 
-      if used = LOG_DEPTH
-         | (!LOOKUP_AT_L1 & ((l1.valid & !l1.looked & l1.older <= (pending.valid ? 1 : 0))
-                            | (l0.valid & !l0.looked & l0.older <= (pending.valid ? 1 : 0))))
-         | (!hit & !free & pending.valid) then
-        -- held at R1
-        if (used = LOG_DEPTH & forall i : slot_t do log[i].number = r1.number | isundefined(log[i].number) end)
-           | (!hit & !free & pending.valid & own_only) then
-          -- over the buffer or log depth
-          poisoned := true;
-          settle := closed;
-          dropping := true;
-          failed := true;
-          clear_record(r1);
-          clear_record(catch);
-          r1_held := false;
-        else
-          r1_held := true;
+      if stuck_seen then
+        -- over the buffer or log depth, taken one cycle after it was found
+        poisoned := true;
+        settle := closed;
+        dropping := true;
+        failed := true;
+        -- loads that counted the dropped store are not judged
+        if l1.valid & !l1.looked then
+          if l1.ahead > 0 then l1.exempt := true; l1.ahead := 0; endif;
         endif;
+        if l0.valid & !l0.looked then
+          if l0.ahead > 0 then l0.exempt := true; l0.ahead := 0; endif;
+        endif;
+        clear_record(r1);
+        clear_record(catch);
+        r1_held := false;
+        stuck_seen := false;
+      elsif used = LOG_DEPTH | owed | (!hit & pending.valid) then
+        r1_held := true;
+        stuck_seen := stuck;
       else
         log[slot_at(used)].word := r1.word;
         log[slot_at(used)].strobe := r1.strobe;
@@ -560,6 +614,7 @@ begin
           pending.number := r1.number;
         endif;
         used := used + 1;
+        left := true;
         clear_record(r1);
         r1_held := false;
       endif;
@@ -593,7 +648,6 @@ begin
             buffer[e].slot := pending.slot;
             buffer[e].number := pending.number;
             clear_pending();
-            store_arrived();
           endif;
         endif;
       endif;
@@ -601,15 +655,14 @@ begin
     if pending.valid then
       if pending.slot = write_slot then
         clear_pending();
-        store_arrived();
       endif;
     endif;
     undefine log[write_slot];
     head := (head + 1) % LOG_DEPTH;
     used := used - 1;
   endif;
-  if arrived then
-    store_arrived();
+  if left then
+    store_left();
   endif;
 
   -- RECORD PORT
@@ -656,16 +709,16 @@ begin
     port_number := port_number + 1;
   endif;
 
-  -- pending stores still ahead of each new load
+  -- older stores still in R1 or the catch register, a store of this cycle being younger
   if ld != 0 then
     if l0.valid then
-      if !l0.looked & isundefined(l0.older) then
-        l0.older := stores_waiting() - ((rec = R_STORE & !dropping) ? 1 : 0);
+      if !l0.looked & isundefined(l0.ahead) then
+        l0.ahead := held_stores() - ((rec = R_STORE & !dropping) ? 1 : 0);
       endif;
     endif;
     if l1.valid then
-      if !l1.looked & isundefined(l1.older) then
-        l1.older := stores_waiting() - ((rec = R_STORE & !dropping) ? 1 : 0);
+      if !l1.looked & isundefined(l1.ahead) then
+        l1.ahead := held_stores() - ((rec = R_STORE & !dropping) ? 1 : 0);
       endif;
     endif;
   endif;
@@ -685,7 +738,16 @@ begin
     roll_back();
   endif;
 
-  rec_ready := !catch.valid & !r1_held;
+  -- PORT LIMITS
+  -- Ready comes from a flop, so the limits count the markers still in R1 and the catch
+  -- register and use the counts from before this cycle's decision.
+  if BUG_LIMIT_PASSED_ONLY then
+    limit := closed + 1;
+  else
+    limit := port_number;
+  endif;
+  rec_ready := !catch.valid
+               & !((!dropping & limit > decided_was + UNDECIDED) | limit > finished_was + RESIDENT);
   ld_ready := !l0.valid;
 end;
 end;

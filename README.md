@@ -118,7 +118,7 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 ## Open
 
 - The RTL after commit 130881e mends ten port defects (design review R23 to R32) and changes the interval limits, the load lookup and the reset of the commit engine and TCM controls; all ten of those port runs fail on the RTL of 130881e and pass on this one (`make bench-ports`). Every layout figure above and below is from earlier RTL, and both revisions must be built and signed off again. Two layouts of the new RTL stopped at global route. Run r32 (fb6b556) read -1.39 ns after the tree stage and overflow 2. Run r33 (d31b40e), with the stuck-store check registered and the rollback decision and head-end match made shorter, met setup after detailed placement (+0.01 ns) but read -0.95 ns (TNS -23.63) after the tree stage and stopped on overflow 100 in the corridor between the TCM column and lane B's frame memory and log (`runs/r33_port_timing/record.rst`). Commit 98707b4 widens the lane channels to 90 um for it. Its trial run r34 met setup after detailed placement (+0.10 ns), and a global route of that placed layout found no congestion, but the route after its tree was congested again, where is not yet known (`runs/r34_lane_channel/record.rst`). Run r35 took r34's placement through the tree stage and routing (`runs/r35_tree_route/record.rst`): the route had no overflow and no DRC violation, and the flow's extraction of the final layout reads setup -1.258 ns (TNS -35.60 ns), hold -0.333 ns and 123 pins over the transition limit, at 56.7% utilization. The routed repair's first round took it to -0.550 ns (TNS -2.009 ns, hold +0.019 ns), and its second round back to -0.947 ns. The closing round then reads setup -0.062 ns (TNS -0.262 ns) and hold +0.031 ns on its own extraction, and +0.172 ns and -0.053 ns (2 endpoints) in the flow's final report, at 56.9% utilization. The tree stage's repair on incremental global routes read -3.141 ns where a full route of the same database reads -0.94 ns, and in a trial a repair on a full route (-0.94 to -0.49 ns by its estimate) read -1.17 ns once routed afresh, so the cause of these swings between routes comes first. Sign-off, the hand-off views and the ECO have not run on the new RTL.
-- The Murphi models (`make model`) still check the interval rules of commit 130881e; the present rules are not modelled (Protocol models).
+- A load in flight at a rollback takes the first undecided interval in the lane, so it may no longer hold the start of an agreed interval that it was accepted before; the Murphi models keep the earlier interval, and whether the RTL case can be reached is not yet checked (Protocol models, Modelling decisions).
 - A marker taken behind a store held for a buffer entry is decided 5 cycles after that store moves on, which is later than the 6 cycles of the requirements (design review R35). The port run `held_marker` measures it at both depths, directly and through a load: 17 cycles after the marker with the store moving on in cycle 12.
 - Release 1.2 is not made. Run r31's base sign-off (at 288e630) failed three checks. Grid and IR drop: `global_connect` skips dont_touch cells, so the 640 buffers of the split entry clock gates and the closing round's 12 clock buffers had no supply; the closing round connects them from the commit after 288e630, and the close stage must run again. The placement now connects the supply pins of the cells it makes (the gate copies and buffers at 3_1, the global placement's buffers at 3_3), and `make flow-gate` checks the supply pins of every cell of the placed database. Clock slew: the split gates' groups go by count and not by distance, so one `sg13g2_buf_4` drives registers up to 560 um apart and reads 288.7 ps at the typical corner against sign-off's 150 ps (598 pins over); this needs a change in `flow/gate_split.tcl` and a rebuild from placement.
 - Density headroom for revision B (`signoff/pending`, revb-figures): 75.9% in the densest 50 um bin of r31's closed layout, 4 bins over 75%, against 75% (98.7% in release 1.1).

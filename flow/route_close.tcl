@@ -361,6 +361,8 @@ utl::info FLW 995 "[dict size $tree_loads] tree nets with a pin over 0.7 ns."
 # ps in a trial on that layout. A net still over then gets a second
 # sg13g2_buf_16 beside the first one's input net, which takes the half of the
 # registers farther from the driver, split along the longer side of their box.
+# A resized driver is unlocked, so that the detailed placement below can take
+# it off its neighbours.
 proc close_clock_sinks { net } {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -402,6 +404,7 @@ foreach net $slow_sinks {
   $driver setDoNotTouch 0
   if { [[$driver getMaster] getName] ne "sg13g2_buf_16" } {
     $driver swapMaster $large_buffer
+    $driver setPlacementStatus PLACED
     incr resized_drivers
   }
   $driver setDoNotTouch $held

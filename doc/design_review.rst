@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by working concrete cases through it: ordinary operation, limits and error cases, and the timing and area budgets. Each row below is a case that failed on the plan as first written, with the fix now in the specification and the test or run that covers it. Rows R14 to R19 come from a second reading of the plan, also by cases, and were settled in the specification before the RTL was written. Rows R20 to R22 are faults that the protocol models found in those rules (Protocol models, Findings). Rows R23 to R34 are faults that directed cases at the ports found in the laid-out design, and in its flow and checks. Their fixes moved the interval limits to the record port, and the changed rules were worked through by cases again, which gave R35.
+The plan was read against the requirements by working concrete cases through it: ordinary operation, limits and error cases, and the timing and area budgets. Each row below is a case that failed on the plan as first written, with the fix now in the specification and the test or run that covers it. Rows R14 to R19 come from a second reading of the plan, also by cases, and were settled in the specification before the RTL was written. Rows R20 to R22 are faults that the protocol models found in those rules (Protocol models, Findings). Rows R23 to R34 are faults that directed cases at the ports found in the laid-out design, and in its flow and checks. Their fixes moved the interval limits to the record port, and the changed rules were worked through by cases again, which gave R35. Row R36 is a fault that the RTL showed when it was read beside the protocol models, and a directed case at the ports reaches it. It is open.
 
 Bench runs are named by their plusargs (``test=NAME``).
 
@@ -189,3 +189,8 @@ Bench runs are named by their plusargs (``test=NAME``).
      - A marker accepted behind a store held for a buffer entry, directly or through a load, is decided only after that store moves on, later than cycle 6.
      - None. Ready must stay optimistic there (R9), and the buffer depth is meant to stall the core. The case is stated in Interface of the lockstep checker (Intervals and decisions).
      - bench ``held_marker`` (run ``limits``), ``make bench-ports``, ``mutant_late_ready``
+   * - R36
+     - high
+     - Loads of both cores are accepted during the drain of interval k-1, before a store S of k to the same word, and wait for their bank. Interval k agrees and k+1 is rolled back while they wait. The lanes then give both loads the first undecided interval, k+1, so they no longer hold the start of k. The commit writes S first, and both loads return S's data.
+     - Open, the RTL is unchanged. A load in flight at a rollback must keep the interval of its handshake where that is older than the first undecided one, as Interface of the lockstep checker (Commit) requires.
+     - bench ``rollback_load`` at both depths (``make bench-open``, outside CI)

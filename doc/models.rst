@@ -274,7 +274,7 @@ The rules leave these points open, and the models settle them as stated.
 * The forwarding priority (youngest interval first) is taken from interval order. The RTL ranks tags relative to the oldest unfinished interval.
 * The first access of an interval, for the commit-start rule, is the merge read when its first store is partial.
 * After an over-depth protocol error the erroneous store is dropped. Loads that counted it (accepted in the same cycle, or older than it and not yet looked up) are not judged. Loads accepted between the error and the rollback must return the poisoned interval's data without it, and the model checks that they do.
-* Loads in L0 or L1 at a rollback are not judged. This is the allowance for loads in flight at the decision, which can return data of the dropped interval. Each of them keeps its interval for the commit-start rule, but no later than the first undecided one. Loads granted before the rollback are checked against every older store, dropped or not. The RTL gives every such load the first undecided interval, also one accepted before the marker of an agreed interval whose writes have not begun, so that load no longer holds their start. Whether this case can be reached has not been checked by the models or the bench.
+* Loads in L0 or L1 at a rollback are not judged. This is the allowance for loads in flight at the decision, which can return data of the dropped interval. Each of them keeps its interval for the commit-start rule, but no later than the first undecided one. Loads granted before the rollback are checked against every older store, dropped or not. The RTL gives every such load the first undecided interval, also one accepted before the marker of an agreed interval whose writes have not begun, so that load no longer holds their start. The bench reaches this case at the ports, and the load returns a younger store (design review R36, bench ``rollback_load`` in ``make bench-open``).
 * RETRY_COUNT is cleared at the agreement decision, not at the sm_commit pulse.
 * When a protocol error is pending and an interval that is decided before the rollback mismatches, there is one rollback, and the pending error is cleared with it.
 * A record that the checker drops (during rollback, in a hold or after a protocol error, including an illegal record) has no further effect.

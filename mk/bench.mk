@@ -134,12 +134,12 @@ PORT_RUNS := lost_load:+test=lost_load+seed=21 \
              held_marker:+test=held_marker+seed=33
 PORT_DEPTHS := 40 56
 
-.PHONY: bench-ports
+.PHONY: bench-ports bench-ports-build
 
 # The bench may not override the design's parameters, so each depth is built from a copy of
 # the RTL whose top default is that depth, with the bench's own depth given through VERILATOR.
 # The watch on the TCM bank inputs is bound in here only.
-bench-ports:
+bench-ports-build:
 	@for depth in $(PORT_DEPTHS); do \
 	  dir=$(BENCH_DIR)/depth$$depth; rm -rf $$dir/rtl; mkdir -p $$dir/rtl; cp rtl/*.sv $$dir/rtl/; \
 	  sed -i "s/^  parameter int COAL_DEPTH = [0-9]*$$/  parameter int COAL_DEPTH = $$depth/" $$dir/rtl/lsc.sv; \
@@ -150,6 +150,8 @@ bench-ports:
 	    VERILATOR="$(VERILATOR) -GCOAL_DEPTH=$$depth" > $$dir/build.log 2>&1 || \
 	    { echo "bench build at COAL_DEPTH $$depth failed, see $$dir/build.log"; exit 1; }; \
 	done
+
+bench-ports: bench-ports-build
 	@status=0; \
 	for depth in $(PORT_DEPTHS); do \
 	  dir=$(BENCH_DIR)/depth$$depth; \
@@ -164,4 +166,31 @@ bench-ports:
 	    grep -q '^BENCH FAIL' $$dir/$$name.log && status=1; \
 	  done; \
 	done; \
+	exit $$status
+
+# OPEN PORT RUNS
+# Port runs that fail on the present RTL. They stay out of PORT_RUNS and every CI target, and
+# the target fails while any of them does, with the errors of each failing run.
+OPEN_RUNS := rollback_load:+test=rollback_load+seed=34
+
+.PHONY: bench-open
+
+bench-open: bench-ports-build
+	@status=0; \
+	for depth in $(PORT_DEPTHS); do \
+	  dir=$(BENCH_DIR)/depth$$depth; \
+	  for run in $(OPEN_RUNS); do \
+	    name=$${run%%:*}; args=$$(echo $${run#*:} | sed 's/+/ +/g'); \
+	    $$dir/Vlsc_tb +verilator+seed+1 $$args +period_ns=$(PERIOD_NS) > $$dir/$$name.log 2>&1; \
+	    last=$$(grep -E '^BENCH (PASS|FAIL)' $$dir/$$name.log | tail -1); \
+	    printf '%-18s %-2s %-36s %s\n' $$name $$depth "$$args" "$${last:-no verdict}"; \
+	    if grep -v -e '^- ' -e '^FIGURE' $$dir/$$name.log | tail -1 | grep -qx 'BENCH PASS' && \
+	       ! grep -q '^BENCH FAIL' $$dir/$$name.log; then \
+	      echo "  passes now, move it to PORT_RUNS"; \
+	    else \
+	      status=1; grep -e '^ERROR' -e '^INFO' $$dir/$$name.log | grep -v '^INFO test ' | sed 's/^/  /'; \
+	    fi; \
+	  done; \
+	done; \
+	[ $$status = 0 ] || echo "bench-open: runs above fail on the present RTL"; \
 	exit $$status

@@ -5211,6 +5211,142 @@ module lsc_tb #(
     end
   end
 
+  // Interval k-1 stores one word of bank X `repeats` times, so its drain holds that bank
+  // long after k and k+1 are decided. Both cores load word L of bank X during the drain, in
+  // the cycle before store S of k to L, and wait for the bank. Interval k agrees, and k+1
+  // is rolled back while both loads still wait, by a mismatch or by a store of core A
+  // outside the region. S is younger than the loads and k is not dropped, so they must
+  // return the value of L from before k.
+  task automatic rollback_load_case(bit protocol);
+    logic [55:0] records[$];
+    logic [55:0] spoiled;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int          picked[$];
+    int          other[$];
+    int          drain_word;
+    int          load_word;
+    int          other_word;
+    int          repeats;
+    int          first [2];
+    int          marker;
+    int          planned [6];
+    int          rollback_at;
+    int          pulses[$];
+    string       pulse_list;
+    string       form;
+
+    form = protocol ? "rollback of k+1 by a protocol error" : "rollback of k+1 by a mismatch";
+    repeats = 32;
+    pick_words(2, $urandom % 8, picked);
+    drain_word = picked[0];
+    load_word = picked[1];
+    pick_words(1, (drain_word + 1 + $urandom % 7) % 8, other);
+    other_word = other[0];
+    old_value = $urandom;
+    new_value = ~old_value;
+
+    // Known value of L
+    records.delete();
+    records.push_back(store(load_word, old_value));
+    records.push_back(store(other_word, $urandom));
+    records.push_back(marker_rec(take_seq(), 1'b0));
+    push_list(0, records);
+    push_list(1, records);
+    wait_quiet();
+
+    // Interval k-1, then the load with a block ID, S and the marker of k, then k+1
+    records.delete();
+    for (int i = 0; i < repeats; i++)
+      records.push_back(store(drain_word, 32'hD000_0000 | 32'(i)));
+    records.push_back(marker_rec(take_seq(), 1'b0));
+    records.push_back(id_rec($urandom));
+    records.push_back(store(load_word, new_value));
+    records.push_back(marker_rec(take_seq(), 1'b0));
+    records.push_back(store(other_word, $urandom));
+    records.push_back(marker_rec(take_seq(), 1'b0));
+    loads.delete();
+    keep_loads = 1'b1;
+    for (int x = 0; x < 2; x++) begin
+      first[x] = record_log[x].size();
+      foreach (records[i]) begin
+        spoiled = records[i];
+        if (i == repeats + 4 && x == 0)
+          spoiled = protocol ? store_rec(4'hF, {region + 7'd1, 11'(other_word)}, records[i][31:0])
+                             : store(other_word, ~records[i][31:0]);
+        push_record(x, spoiled, i == repeats + 1 ? 6 : 0, i == repeats + 1 ? 2 : 0);
+      end
+      push_load(x, load_word, -1);
+    end
+    wait_rollback_done();
+    wait_quiet();
+    keep_loads = 1'b0;
+
+    // Handshakes: marker of k-1 in cycle 0, then the loads, S, the marker of k, the store
+    // of k+1 and its marker in cycles 7 to 11 on both cores
+    marker = record_log[0][first[0] + repeats];
+    planned = '{0, 7, 8, 9, 10, 11};
+    for (int x = 0; x < 2; x++)
+      foreach (planned[i]) begin
+        int index;
+        index = first[x] + repeats + i;
+        if (record_log[x][index] - marker != planned[i]) begin
+          fail($sformatf("%s: core %s record %0d after the marker of k-1 taken in cycle %0d, planned %0d",
+                         form, core_name(x), index - first[x] - repeats, record_log[x][index] - marker, planned[i]));
+          return;
+        end
+      end
+    if (loads.size() != 2 || loads[0].issued != marker + 7 || loads[1].issued != marker + 7) begin
+      fail($sformatf("%s: %0d loads taken, planned one of each core in cycle 7", form, loads.size()));
+      return;
+    end
+
+    // The case holds only if the rollback comes while the loads still wait.
+    rollback_at = first_rollback(marker, marker + 200);
+    commit_pulses(marker, marker + 200, pulses);
+    pulse_list = "";
+    foreach (pulses[i])
+      pulse_list = {pulse_list, $sformatf(" %0d", pulses[i] - marker)};
+    foreach (loads[i])
+      $display("INFO %s: core %s load taken in cycle %0d answered in cycle %0d with %08x, rollback in cycle %0d, sm_commit in cycles%s (cycle 0 is the marker of k-1)",
+               form, core_name(loads[i].core), loads[i].issued - marker, loads[i].answered - marker, loads[i].got_data,
+               rollback_at - marker, pulse_list);
+    if (rollback_at < 0) begin
+      fail($sformatf("%s: no rollback", form));
+      return;
+    end
+    if (pulses.size() != 2)
+      fail($sformatf("%s: %0d sm_commit pulses, expected 2 for k-1 and k", form, pulses.size()));
+    foreach (loads[i]) begin
+      if (loads[i].answered <= rollback_at)
+        fail($sformatf("%s: core %s load answered in cycle %0d, before the rollback in cycle %0d, so it did not wait through it",
+                       form, core_name(loads[i].core), loads[i].answered - marker, rollback_at - marker));
+      else if (loads[i].got_data != old_value)
+        fail($sformatf("%s: core %s load of word %03x taken in cycle 7 answered in cycle %0d with %08x, expected %08x from before k (%08x is the younger store S of k, taken in cycle 8)",
+                       form, core_name(loads[i].core), load_word, loads[i].answered - marker, loads[i].got_data,
+                       old_value, new_value));
+    end
+    loads.delete();
+    picked.push_back(other_word);
+    load_words(picked);
+  endtask
+
+  task automatic test_rollback_load();
+    configure(0, 0);
+    for (int protocol = 0; protocol < 2; protocol++)
+      rollback_load_case(protocol[0]);
+    check_counters("rollback load");
+    check_status("rollback load");
+  endtask
+
+  initial begin
+    wait (test_started);
+    if (test_name == "rollback_load") begin
+      test_rollback_load();
+      test_finished = 1'b1;
+    end
+  end
+
 
   // ------------------------------------------------------------------
   // MAIN
@@ -5337,7 +5473,7 @@ module lsc_tb #(
         test_started = 1'b1;
       "lost_load", "stuck_load", "reset_frame", "reset_commit", "short_intervals",
       "late_decision", "held_load", "late_restart", "error_cycle4", "error_behind_hold",
-      "rollback_limit", "bank_turns", "held_marker":
+      "rollback_limit", "bank_turns", "held_marker", "rollback_load":
         test_started = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));

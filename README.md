@@ -74,6 +74,7 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 | `make signoff` | the whole rebuild from an empty `build/` to GDS, the routed repair and its closing round, sign-off's extraction alone (`--only parasitics`), the hand-off views, the project's own checks with their self-tests and `signoff run signoff/lsc.toml --record` (which writes `runs/signoff.csv`), then revision B: `make eco`, its own checks, `signoff run signoff/lsc_revb.toml --record` and its views; fails on an own check whose exact target name does not begin a row of `signoff/pending`. Each flow stage, the views, sign-off's extraction for the ECO and the ECO are stamped with the content of their inputs (`scripts/stage.sh`, stamps in `build/lsc/stamps`), so a `make signoff` that was stopped goes on from the first stage that it had not finished, whatever the files' dates; the own checks and both sign-off runs run every time. The base sign-off (`LSC_SIGNOFF_JOBS`, 6 threads) and the own checks (logs in `build/signoff/own_checks`) run beside the ECO |
 | `make bench` | every testbench run with Verilator |
 | `make bench-ports` | the thirteen port runs (`lost_load`, `stuck_load`, `reset_frame`, `reset_commit`, `short_intervals`, `late_decision`, `held_load`, `late_restart`, `error_cycle4`, `error_behind_hold`, `rollback_limit`, `bank_turns`, `held_marker`), each at `COAL_DEPTH` 40 and 56, from copies of the RTL with that depth as the top default; `reset_commit` runs only here, since it needs the watch on the TCM bank inputs (`tb/ports/lsc_tcm_pin_watch.sv`) that the sign-off bench may not bind; the others also run within the twelve bench runs |
+| `make bench-open` | port runs that fail on the present RTL, outside CI: `rollback_load` (design review R36) at `COAL_DEPTH` 40 and 56; the target fails while any of them does and prints its errors |
 | `make model-trace` | every bench run without error injection writes a trace, and the Python reference model replays it and stops at the first outcome that differs (`make model-trace-selftest` must catch an altered trace) |
 | `make formal` | SBY proof (abc pdr) of the closed-interval queue of both lanes (`make formal-selftest` must fail on a copy that lets interval k+3 in before k is decided) |
 | `make formal-commit-equiv`, `make formal-commit-assume`, `make bench-assume` | the equivalence proof of the commit engine change of commit 9d0e500, the proof of its two assumptions and the bench monitor of them, with their self-tests; the commit engine has changed since, so these are kept outside CI and run at commit 130881e |
@@ -118,7 +119,7 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 ## Open
 
 - The RTL after commit 130881e mends ten port defects (design review R23 to R32) and changes the interval limits, the load lookup and the reset of the commit engine and TCM controls; all ten of those port runs fail on the RTL of 130881e and pass on this one (`make bench-ports`). Every layout figure above and below is from earlier RTL, and both revisions must be built and signed off again. Two layouts of the new RTL stopped at global route. Run r32 (fb6b556) read -1.39 ns after the tree stage and overflow 2. Run r33 (d31b40e), with the stuck-store check registered and the rollback decision and head-end match made shorter, met setup after detailed placement (+0.01 ns) but read -0.95 ns (TNS -23.63) after the tree stage and stopped on overflow 100 in the corridor between the TCM column and lane B's frame memory and log (`runs/r33_port_timing/record.rst`). Commit 98707b4 widens the lane channels to 90 um for it. Its trial run r34 met setup after detailed placement (+0.10 ns), and a global route of that placed layout found no congestion, but the route after its tree was congested again, where is not yet known (`runs/r34_lane_channel/record.rst`). Run r35 took r34's placement through the tree stage and routing (`runs/r35_tree_route/record.rst`): the route had no overflow and no DRC violation, and the flow's extraction of the final layout reads setup -1.258 ns (TNS -35.60 ns), hold -0.333 ns and 123 pins over the transition limit, at 56.7% utilization. The routed repair's first round took it to -0.550 ns (TNS -2.009 ns, hold +0.019 ns), and its second round back to -0.947 ns. The closing round then reads setup -0.062 ns (TNS -0.262 ns) and hold +0.031 ns on its own extraction, and +0.172 ns and -0.053 ns (2 endpoints) in the flow's final report, at 56.9% utilization. The tree stage's repair on incremental global routes read -3.141 ns where a full route of the same database reads -0.94 ns, and in a trial a repair on a full route (-0.94 to -0.49 ns by its estimate) read -1.17 ns once routed afresh, so the cause of these swings between routes comes first. Sign-off, the hand-off views and the ECO have not run on the new RTL.
-- A load in flight at a rollback takes the first undecided interval in the lane, so it may no longer hold the start of an agreed interval that it was accepted before; the Murphi models keep the earlier interval, and whether the RTL case can be reached is not yet checked (Protocol models, Modelling decisions).
+- A load in flight at a rollback takes the first undecided interval in the lane, so it no longer holds the start of an agreed interval that it was accepted before (design review R36). The port run `rollback_load` reaches this at both depths: loads of both cores, taken during a 32-store drain of interval k-1 one cycle before a store S of k to the same word, wait through a rollback of k+1 in cycle 16 and return S's data in cycles 42 and 43, where Interface of the lockstep checker (Loads, Commit) requires the value from before k. The run fails on the present RTL, which the layouts below implement, and is kept in `make bench-open`, outside CI. The mend is in the lane's rollback case of the load slots and needs a new layout.
 - A marker taken behind a store held for a buffer entry is decided 5 cycles after that store moves on, which is later than the 6 cycles of the requirements (design review R35). The port run `held_marker` measures it at both depths, directly and through a load: 17 cycles after the marker with the store moving on in cycle 12.
 - Release 1.2 is not made. Run r31's base sign-off (at 288e630) failed three checks. Grid and IR drop: `global_connect` skips dont_touch cells, so the 640 buffers of the split entry clock gates and the closing round's 12 clock buffers had no supply; the closing round connects them from the commit after 288e630, and the close stage must run again. The placement now connects the supply pins of the cells it makes (the gate copies and buffers at 3_1, the global placement's buffers at 3_3), and `make flow-gate` checks the supply pins of every cell of the placed database. Clock slew: the split gates' groups go by count and not by distance, so one `sg13g2_buf_4` drives registers up to 560 um apart and reads 288.7 ps at the typical corner against sign-off's 150 ps (598 pins over); this needs a change in `flow/gate_split.tcl` and a rebuild from placement.
 - Density headroom for revision B (`signoff/pending`, revb-figures): 75.9% in the densest 50 um bin of r31's closed layout, 4 bins over 75%, against 75% (98.7% in release 1.1).

@@ -356,19 +356,22 @@ utl::info FLW 995 "[dict size $tree_loads] tree nets with a pin over 0.7 ns."
 # behind the sg13g2_buf_4 of a split entry clock gate whose eight registers
 # the placement had spread over up to 1,200 um. On that layout the typical
 # slew at these pins was 1.38 to 1.84 times lower than the slow one, so a net
-# is taken here when a register or macro clock pin reads over 0.2 ns at the
-# slow corner. Its driver becomes a sg13g2_buf_16, which left 7 pins over 150
-# ps in a trial on that layout. A net still over then gets a second
-# sg13g2_buf_16 beside the first one's input net, which takes the half of the
-# registers farther from the driver, split along the longer side of their box.
-# A resized driver is unlocked, so that the detailed placement below can take
-# it off its neighbours.
+# is taken here when a register clock pin reads over 0.2 ns at the slow
+# corner. Its driver becomes a sg13g2_buf_16, which left 7 pins over 150 ps in
+# a trial on that layout. A net still over then gets a second sg13g2_buf_16
+# for the half of the registers farther from the driver, split along the
+# longer side of their box. The second buffer shares the first one's input
+# net where that net has room under the fanout limit of 8, and is driven by
+# the first one otherwise. A resized driver is unlocked, so that the detailed
+# placement below can take it off its neighbours. Macro clock pins stay where
+# they are: in run r36 a split moved lane A's log read clock, and its B_MEN
+# missed hold by 39 ps at sign-off.
 proc close_clock_sinks { net } {
   set sinks {}
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if { [$iterm isInputSignal]
-         && ([$master isBlock] || ([[$iterm getMTerm] getName] eq "CLK" && ![string match sg13g2_slgcp_* [$master getName]])) } {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+         && ![$master isBlock] && ![string match sg13g2_slgcp_* [$master getName]] } {
       lappend sinks $iterm
     }
   }
@@ -443,7 +446,17 @@ foreach net $slow_sinks {
   lassign $far x y group
   set name close_clock_split_$split_index
   set buffer [odb::dbInst_create $block $large_buffer $name]
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  set source [[$driver findITerm A] getNet]
+  set source_loads 0
+  foreach iterm [$source getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr source_loads
+    }
+  }
+  if { $source_loads >= 8 } {
+    set source $net
+  }
+  [$buffer findITerm A] connect $source
   set split_net [odb::dbNet_create $block ${name}_net]
   $split_net setSigType CLOCK
   [$buffer findITerm X] connect $split_net

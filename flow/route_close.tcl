@@ -356,8 +356,8 @@ utl::info FLW 995 "[dict size $tree_loads] tree nets with a pin over 0.7 ns."
 # behind the sg13g2_buf_4 of a split entry clock gate whose eight registers
 # the placement had spread over up to 1,200 um. On that layout the typical
 # slew at these pins was 1.38 to 1.84 times lower than the slow one, so a net
-# is taken here when a register clock pin reads over 0.2 ns at the slow
-# corner. Its driver becomes a sg13g2_buf_16, which left 7 pins over 150 ps in
+# is taken here when a register clock pin reads over 0.18 ns at the slow
+# corner (0.2 ns left two pins at 159 ps in run r36). Its driver becomes a sg13g2_buf_16, which left 7 pins over 150 ps in
 # a trial on that layout. A net still over then gets a second sg13g2_buf_16
 # for the half of the registers farther from the driver, split along the
 # longer side of their box. The second buffer shares the first one's input
@@ -389,7 +389,7 @@ proc close_worst_sink { net } {
 
 set slow_sinks {}
 foreach net [$block getNets] {
-  if { [$net getSigType] eq "CLOCK" && [close_worst_sink $net] > 0.2 } {
+  if { [$net getSigType] eq "CLOCK" && [close_worst_sink $net] > 0.18 } {
     lappend slow_sinks $net
   }
 }
@@ -400,7 +400,7 @@ set split_index [close_first_free close_clock_split_]
 foreach net $slow_sinks {
   set driver [$net getFirstDriverInst]
   if { $driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
-    utl::warn FLW 996 "[$net getName]: clock pins over 0.2 ns behind a driver that is not a buffer."
+    utl::warn FLW 996 "[$net getName]: clock pins over 0.18 ns behind a driver that is not a buffer."
     continue
   }
   set held [$driver isDoNotTouch]
@@ -412,7 +412,7 @@ foreach net $slow_sinks {
   }
   $driver setDoNotTouch $held
   set worst [close_worst_sink $net]
-  if { $worst <= 0.2 } {
+  if { $worst <= 0.18 } {
     continue
   }
 
@@ -471,7 +471,7 @@ foreach net $slow_sinks {
   incr split_index
   incr split_nets
 }
-utl::info FLW 998 "[llength $slow_sinks] clock nets with a pin over 0.2 ns, $resized_drivers drivers resized, $split_nets nets split."
+utl::info FLW 998 "[llength $slow_sinks] clock nets with a pin over 0.18 ns, $resized_drivers drivers resized, $split_nets nets split."
 
 # Setup is repaired by sizing alone. In trials on run r31's layout the
 # resizer's buffering, its buffer removal and its sizing each stopped on

@@ -357,8 +357,9 @@ utl::info FLW 995 "[dict size $tree_loads] tree nets with a pin over 0.7 ns."
 # the placement had spread over up to 1,200 um. On that layout the typical
 # slew at these pins was 1.38 to 1.84 times lower than the slow one, so a net
 # is taken here when a register clock pin reads over 0.18 ns at the slow
-# corner (0.2 ns left two pins at 159 ps in run r36). Its driver becomes a sg13g2_buf_16, which left 7 pins over 150 ps in
-# a trial on that layout. A net still over then gets a second sg13g2_buf_16
+# corner (0.2 ns left two pins at 159 ps in run r36). Its driver becomes a
+# sg13g2_buf_16, which left 7 pins over 150 ps in a trial on r35's layout. A
+# net still over then gets a second sg13g2_buf_16
 # for the half of the registers farther from the driver, split along the
 # longer side of their box. The second buffer shares the first one's input
 # net where that net has room under the fanout limit of 8, and is driven by

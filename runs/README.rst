@@ -77,4 +77,10 @@ r35    fbd850f     (same run, continued)         final      -1.258    -35.60    
 r35    fbd850f     routed repair, round 1        final      -0.550    -2.009    +0.019   0         \      \            \
 r35    fbd850f     routed repair (make repair)   final      -0.947    -17.645   +0.024   0         \      \            \
 r35    fbd850f     closing round (make close)    final      -0.062    -0.262    +0.031   0         \      1,384,650    56.9%
+r35    fbd850f     base sign-off of the above    signoff    -0.062    -0.262    -0.003   0         0      1,384,654    56.91%
+r36    3e7b42c     two rounds, clock slew        close      +0.041    0.00      -0.017   0         \      \            \
+r36    3e7b42c     (same run, base sign-off)     signoff    +0.041    0.00      -0.039   0         \      \            \
+r36    2815702     three rounds, round 1         close      -0.231    -11.651   -0.450   0         \      \            \
+r36    2815702     (same run, round 2)           close      -0.490    -62.408   -0.392   0         \      \            \
+r36    2815702     (same run, round 3)           close      -0.268    -5.564    +0.021   0         \      \            \
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

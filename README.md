@@ -13,7 +13,7 @@ Santolina-LSC is the lockstep checker partition of a safety microcontroller. Two
 
 Each release's record holds its history and the sign-off lines: `runs/release_1.0/record.rst`, `runs/release_1.1/record.rst`, and the run records `runs/r26_signoff/record.rst` and `runs/r28_signoff/record.rst`. Release 1.1's layouts are bit for bit release 1.0's. The RTL has been frozen since commit 6793398, with three changes for timing since: 6efe5ec and 9d0e500, which the release 1.0 record describes, and 1c2ca62, which registers the counters' events once (Santolina-LSC specification, Commit).
 
-Commits 88924cd to 62f9954 change the placement and the clock tree for revision B's density headroom, the `clk` skew and the `reg_clk` root, add a register stage in front of the event counters, give revision B's mending round a transition target of its own, and hold the outline at release 1.1's (`runs/r29_tree_density/record.rst`, `runs/r30_place_tree/record.rst`). Commits e05d41b and 288e630 add a closing round after the routed repair. Run r31, release 1.2's `make signoff`, has not produced a release yet (`runs/r31_signoff/record.rst`), so the figures below are still release 1.1's. On r31's closed layout the flow's extraction reads setup +0.079 ns and hold +0.037 ns, the densest bin 75.9% (98.7% in release 1.1), and the `reg_clk` root is within the fanout limit; its base sign-off failed grid, IR drop and clock slew, whose causes are in the open list.
+Commits 88924cd to 62f9954 change the placement and the clock tree for revision B's density headroom, the `clk` skew and the `reg_clk` root, add a register stage in front of the event counters, give revision B's mending round a transition target of its own, and hold the outline at release 1.1's (`runs/r29_tree_density/record.rst`, `runs/r30_place_tree/record.rst`). Commits e05d41b and 288e630 add a closing round after the routed repair. Run r31, release 1.2's `make signoff`, has not produced a release yet (`runs/r31_signoff/record.rst`), so the figures below are still release 1.1's. On r31's closed layout the flow's extraction reads setup +0.079 ns and hold +0.037 ns, the densest bin 75.9% (98.7% in release 1.1), and the `reg_clk` root is within the fanout limit; its base sign-off failed grid, IR drop and clock slew, whose causes are in the open list. The RTL has changed since, for the port-defect mends (design review R23 to R34), and none of its layouts is signed off yet (runs r32 to r36, see Open).
 
 ## Targets and results
 
@@ -118,10 +118,10 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 
 ## Open
 
-- The RTL after commit 130881e mends ten port defects (design review R23 to R32) and changes the interval limits, the load lookup and the reset of the commit engine and TCM controls; all ten of those port runs fail on the RTL of 130881e and pass on this one (`make bench-ports`). Every layout figure above and below is from earlier RTL, and both revisions must be built and signed off again. Two layouts of the new RTL stopped at global route. Run r32 (fb6b556) read -1.39 ns after the tree stage and overflow 2. Run r33 (d31b40e), with the stuck-store check registered and the rollback decision and head-end match made shorter, met setup after detailed placement (+0.01 ns) but read -0.95 ns (TNS -23.63) after the tree stage and stopped on overflow 100 in the corridor between the TCM column and lane B's frame memory and log (`runs/r33_port_timing/record.rst`). Commit 98707b4 widens the lane channels to 90 um for it. Its trial run r34 met setup after detailed placement (+0.10 ns), and a global route of that placed layout found no congestion, but the route after its tree was congested again, where is not yet known (`runs/r34_lane_channel/record.rst`). Run r35 took r34's placement through the tree stage and routing (`runs/r35_tree_route/record.rst`): the route had no overflow and no DRC violation, and the flow's extraction of the final layout reads setup -1.258 ns (TNS -35.60 ns), hold -0.333 ns and 123 pins over the transition limit, at 56.7% utilization. The routed repair's first round took it to -0.550 ns (TNS -2.009 ns, hold +0.019 ns), and its second round back to -0.947 ns. The closing round then reads setup -0.062 ns (TNS -0.262 ns) and hold +0.031 ns on its own extraction, and +0.172 ns and -0.053 ns (2 endpoints) in the flow's final report, at 56.9% utilization. The tree stage's repair on incremental global routes read -3.141 ns where a full route of the same database reads -0.94 ns, and in a trial a repair on a full route (-0.94 to -0.49 ns by its estimate) read -1.17 ns once routed afresh, so the cause of these swings between routes comes first. Sign-off, the hand-off views and the ECO have not run on the new RTL.
+- The RTL after commit 130881e mends ten port defects (design review R23 to R32) and changes the interval limits, the load lookup and the reset of the commit engine and TCM controls; all ten of those port runs fail on the RTL of 130881e and pass on this one (`make bench-ports`). Every figure in the table above is from earlier RTL. Runs r32 to r34 took the new RTL to global route (`runs/r33_port_timing/record.rst`, `runs/r34_lane_channel/record.rst`), and run r35 routed it with no overflow and no DRC violation (`runs/r35_tree_route/record.rst`). Sign-off on r35's layout after one closing round failed setup (-0.062 ns, 13 endpoints), hold (-0.003 ns), the clock-pin slew at the typical corner (720 pins over 150 ps behind split entry clock gates, up to 403 ps) and one macro output's capacitance; DRC, LVS, antennas, grid and IR drop passed. Run r36 gave the closing rounds a tree buffer for long tree wires and larger or split drivers for slow register clock pins (`runs/r36_close_signoff/record.rst`). Its first form cut the clock-pin misses to 2 and met setup at sign-off, but missed hold at a macro input by 39 ps and left one tree net at fanout 9. The present three-round form does not converge, because each round's tree changes move register clocks after the round before was repaired: its third round reads setup -0.268 ns (TNS -5.56 ns) and hold +0.021 ns on its own extraction. The split gates' slew has to be mended where the groups are formed, by distance, in `flow/gate_split.tcl`, with a new layout from placement. Neither revision is signed off on the new RTL.
 - A load in flight at a rollback takes the first undecided interval in the lane, so it no longer holds the start of an agreed interval that it was accepted before (design review R36). The port run `rollback_load` reaches this at both depths: loads of both cores, taken during a 32-store drain of interval k-1 one cycle before a store S of k to the same word, wait through a rollback of k+1 in cycle 16 and return S's data in cycles 42 and 43, where Interface of the lockstep checker (Loads, Commit) requires the value from before k. The run fails on the present RTL, which the layouts below implement, and is kept in `make bench-open`, outside CI. The mend is in the lane's rollback case of the load slots and needs a new layout.
 - A marker taken behind a store held for a buffer entry is decided 5 cycles after that store moves on, which is later than the 6 cycles of the requirements (design review R35). The port run `held_marker` measures it at both depths, directly and through a load: 17 cycles after the marker with the store moving on in cycle 12.
-- Release 1.2 is not made. Run r31's base sign-off (at 288e630) failed three checks. Grid and IR drop: `global_connect` skips dont_touch cells, so the 640 buffers of the split entry clock gates and the closing round's 12 clock buffers had no supply; the closing round connects them from the commit after 288e630, and the close stage must run again. The placement now connects the supply pins of the cells it makes (the gate copies and buffers at 3_1, the global placement's buffers at 3_3), and `make flow-gate` checks the supply pins of every cell of the placed database. Clock slew: the split gates' groups go by count and not by distance, so one `sg13g2_buf_4` drives registers up to 560 um apart and reads 288.7 ps at the typical corner against sign-off's 150 ps (598 pins over); this needs a change in `flow/gate_split.tcl` and a rebuild from placement.
+- Release 1.2 is not made. Run r31's base sign-off (at 288e630) failed three checks. Grid and IR drop: `global_connect` skips dont_touch cells, so the 640 buffers of the split entry clock gates and the closing round's 12 clock buffers had no supply; the closing round connects them from the commit after 288e630, and the close stage must run again. The placement now connects the supply pins of the cells it makes (the gate copies and buffers at 3_1, the global placement's buffers at 3_3), and `make flow-gate` checks the supply pins of every cell of the placed database. Clock slew: the split gates' groups go by count and not by distance, so one `sg13g2_buf_4` drives registers up to 560 um apart and reads 288.7 ps at the typical corner against sign-off's 150 ps (598 pins over); this still needs a change in `flow/gate_split.tcl` and a rebuild from placement (run r36).
 - Density headroom for revision B (`signoff/pending`, revb-figures): 75.9% in the densest 50 um bin of r31's closed layout, 4 bins over 75%, against 75% (98.7% in release 1.1).
 - `clk` register skew (`signoff/pending`, check-clock-skew): 0.650 ns on r31's closed layout, 0.598 ns without the four registers that the closing round clocks later on purpose, against 0.30 ns (0.513 ns in release 1.1).
 - Utilization (`signoff/pending`, check-utilization): 53.05% on r31's closed layout against 56% +/- 2%, since the outline is held at release 1.1's and the tree and tie cells shrank by about 187,000 um2.

@@ -151,13 +151,13 @@ The tree builder also hangs a few registers directly on branch nets. In run r09 
 
 The tree is built to a transition of 0.8 ns or less at the slow corner. The base constraints set this with ``set_max_transition -clock_path``, and it is measured at every clock-tree pin of the final layout, because revision B freezes the tree and limits core nets to 0.8 ns.
 
-The coalescing buffers have one clock gate per entry in the RTL. The placer keeps each bit of the 40 entries together, because the forwarding select of bit j reads bit j of every entry, so the 57 registers behind one gate spread over about 900 x 370 um. Left whole, every gate output got a tree of its own from the tree builder, about 33 ``sg13g2_buf_16`` each and 2,640 in all, which made up 17% of the area in the densest bins of run r28. The flow therefore splits each gate that drives more than the fanout limit on the first global placement, before the timing-driven one (``flow/gate_split.tcl``). Its registers are halved along the longer side of their box until every group holds at most eight, and each group gets a copy of the gate, with the gate's clock, enable and test enable, and one ``sg13g2_buf_4`` between the copy and the registers. Every copy still gates the same entry. The buffers are marked dont_touch, because the timing-driven placement takes every buffer out before it starts. The tree builder leaves the gate and buffer nets alone, and it clusters the 640 gates eight to a leaf within 150 um, as it clusters registers.
+The coalescing buffers have one clock gate per entry in the RTL. The placer keeps each bit of the 40 entries together, because the forwarding select of bit j reads bit j of every entry, so the 57 registers behind one gate spread over about 900 x 370 um. Left whole, every gate output got a tree of its own from the tree builder, about 33 ``sg13g2_buf_16`` each and 2,640 in all, which made up 17% of the area in the densest bins of run r28. The flow therefore splits each gate that drives more than the fanout limit on the first global placement, before the timing-driven one (``flow/gate_split.tcl``). Its registers are halved along the longer side of their box until every group holds at most eight, and each group gets a copy of the gate, with the gate's clock, enable and test enable, and one buffer between the copy and the registers. Every copy still gates the same entry. The buffers are marked dont_touch, because the timing-driven placement takes every buffer out before it starts. A group of eight still spans up to 1,200 um once placed, and behind ``sg13g2_buf_4`` run r35's routed layout read up to 403 ps at register clock pins at the typical corner, against sign-off's 150 ps. On the final global placement each buffer therefore takes the smallest of ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` whose estimated slow-corner slew at its registers is 0.18 ns or less, with 0.2 ns assumed at the gate's clock input, and a group that misses with ``sg13g2_buf_16`` is halved again, the far half with a new gate copy and buffer of its own (``flow/gate_buffers.tcl``). The estimate read 0.687 ns where r35's routed layout read 403 ps, so 0.18 ns stands for about 105 ps at the typical corner. The tree builder leaves the gate and buffer nets alone, and it clusters the gates eight to a leaf within 150 um, as it clusters registers.
 
 The tree places a buffer every 300 um of branch (``CTS_BUF_DISTANCE``). With one every 100 um, run r28 had 16 or 17 ``sg13g2_buf_16`` between the root and every register and an insertion delay of 2.2 to 2.7 ns at the slow corner, while no stage read more than 0.07 ns of slew. After the tree is built, the clock-tree hook moves a leaf whose input arrives more than 60 ps after the median leaf to the nearest branch of the same depth with room, when that branch is well closer. In r28 one branch buffer east of the TCM column fed leaves on its west side 431 to 802 um away, 0.47 ns per stage against 0.12 ns elsewhere. The hook also splits every tree driver over the fanout limit into buffers of up to eight loads each. The H-tree of ``reg_clk`` spans only 171 x 106 um, so none of its branches is long enough for a buffer and its root drove all 16 leaves, which the routed repair mended only with a copy.
 
 The register skew of ``clk`` is held to 0.30 ns at the slow corner in func, as measured by ``make check-clock-skew`` on the final layout. Skew costs setup where the capturing register is clocked early and hold where it is clocked late, and the budgets fill every cycle with logic and wire up to the 0.225 ns of uncertainty, with a written remainder only on the SRAM read (about 1.3 ns). With a buffer every 300 um the insertion delay is about 1.8 ns. Sign-off's derate of 5% alone can set two branches of that length 0.09 ns apart, and two tree stages of difference in build, one level and one long leaf wire, add about 0.2 ns. That gives 0.30 ns, 4% of the period. ``make check-clock-skew`` fails above it. The macro clock pins are listed with their latencies and not counted, since the read clocks may be early by design. At the end of the tree stage no driver of a clock tree drives more than the fanout limit of 8, and the final layout holds no copy of a clock buffer made by the routed repair (``make check-tree-fanout``).
 
-A register that is still within 50 ps of failing setup after the routed repair can be clocked later, by ``sg13g2_buf_1`` cells of its own between its leaf and its clock pin (``flow/route_close.tcl``). This is done only where the paths that the register launches keep 0.2 ns of setup slack beyond the delay added and its data inputs keep 0.1 ns of hold, and hold is repaired after it in both modes. The registers that need it are those fed from lane B across the TCM column whose leaves are among the earliest of the tree. In run r31 they were ``u_regs/both_applied[1:0]``, ``u_regs/inject_arm`` and ``u_lane_b/log_inject``, clocked at about 1.64 ns while their launching registers in lane B were clocked at 1.82 ns. These buffers belong to the clock tree, so revision B keeps them frozen.
+A register that is still within 50 ps of failing setup after the routed repair can be clocked later, by ``sg13g2_buf_1`` cells of its own between its leaf and its clock pin (``flow/route_close.tcl``). This is done only where the paths that the register launches keep 0.2 ns of setup slack beyond the delay added and its data inputs keep 0.1 ns of hold, never at a register that a port reaches in one stage, whose clock sign-off holds within 0.5 ns of the other port registers, and hold is repaired after it in both modes. The registers that need it are those fed from lane B across the TCM column whose leaves are among the earliest of the tree. In run r31 they were ``u_regs/both_applied[1:0]``, ``u_regs/inject_arm`` and ``u_lane_b/log_inject``, clocked at about 1.64 ns while their launching registers in lane B were clocked at 1.82 ns. These buffers belong to the clock tree, so revision B keeps them frozen.
 
 The register request crosses into ``clk`` through a two-flop synchronizer. Address, write enable and write data are held stable until the acknowledge and cross as qualified data. The acknowledge returns through a two-flop synchronizer, and the read data is held stable while it is high. Every crossing and asynchronous input is bounded by ``set_max_delay`` of 7.5 ns, one core clock period.
 

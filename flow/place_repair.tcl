@@ -1,3 +1,7 @@
+# ENTRY CLOCK GATE BUFFERS
+source $::env(LSC_ROOT)/flow/gate_buffers.tcl
+source $::env(LSC_ROOT)/flow/supply_connect.tcl
+
 # TIE CELLS SHARED BY LOCATION
 # The floorplan gives every constant input a tie cell of its own. Every scan
 # flop of the kit has a reset, so each register without one ties RESET_B high,
@@ -72,6 +76,9 @@ foreach tie_master {sg13g2_tiehi sg13g2_tielo} {
 # SETUP REPAIR AT PLACEMENT
 # The stock flow repairs only slew and capacitance here; setup is repaired at
 # both corners too, so placed slack at the slow corner can be judged.
+# The gate buffers and tie cells above were changed through the database, so
+# the wires are estimated again first (EST-0104 otherwise).
+estimate_parasitics -placement
 repair_timing_helper -setup
 report_worst_slack -max
 report_tns -max

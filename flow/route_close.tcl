@@ -505,12 +505,23 @@ proc close_slack { delay args } {
   return $worst
 }
 
+# Port registers keep their clocks, since sign-off holds their clock arrivals
+# within 0.5 ns of each other. In run r36 a later clock at lane A's record
+# register took it 0.521 ns past their mean.
+set port_registers [dict create]
+foreach pin [concat [all_fanout -from [all_inputs -no_clocks] -endpoints_only] [all_fanin -to [all_outputs] -startpoints_only]] {
+  set name [get_full_name $pin]
+  if { [string first / $name] >= 0 } {
+    dict set port_registers [file dirname $name] 1
+  }
+}
+
 set late_registers [dict create]
 foreach path [sta::find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.05] {
   set pin_name [get_full_name [$path pin]]
   set register [file dirname $pin_name]
   set clock_pin [get_pins -quiet "$register/CLK"]
-  if { $clock_pin eq "" } {
+  if { $clock_pin eq "" || [dict exists $port_registers $register] } {
     continue
   }
   set leaf [get_full_name [get_nets -of_objects $clock_pin]]

@@ -131,7 +131,8 @@ PORT_RUNS := lost_load:+test=lost_load+seed=21 \
              error_behind_hold:+test=error_behind_hold+seed=30 \
              rollback_limit:+test=rollback_limit+seed=31 \
              bank_turns:+test=bank_turns+seed=32 \
-             held_marker:+test=held_marker+seed=33
+             held_marker:+test=held_marker+seed=33 \
+             second_error:+test=second_error+seed=36
 PORT_DEPTHS := 40 56
 
 .PHONY: bench-ports bench-ports-build

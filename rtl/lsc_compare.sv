@@ -452,11 +452,10 @@ module lsc_compare (
       decision_rollback <= decide_rollback;
       mismatch_seen <= (mismatch_seen | mismatch_now) & ~any_decision;
 
-      // A second error or a hold drops the markers still owed.
+      // A second error or a hold drops the markers still owed. The age counts on through
+      // them, so the protocol rollback keeps the cycle of the first error's check.
       if (decide_rollback) begin
         poisoned <= 1'b0;
-        owed <= 3'd0;
-      end else if (poisoned && (error_now || hold)) begin
         owed <= 3'd0;
       end else if (error_now && !poisoned) begin
         poisoned <= 1'b1;
@@ -466,7 +465,9 @@ module lsc_compare (
         if (poison_age != 2'd2) begin
           poison_age <= poison_age + 2'd1;
         end
-        if (closes && owed != 3'd0) begin
+        if (error_now || hold) begin
+          owed <= 3'd0;
+        end else if (closes && owed != 3'd0) begin
           owed <= owed - 3'd1;
         end
       end

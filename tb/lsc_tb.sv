@@ -5347,6 +5347,91 @@ module lsc_tb #(
     end
   end
 
+  // Core A sends a store outside the region in cycle 0, and core B a second erroneous record
+  // in cycle `lag`: a store outside the region or a restart marker outside a rollback. Every
+  // interval is decided, so the rollback belongs to core A's error alone and is on the pins
+  // in cycle 5 after its check, whichever cycle core B's error is checked in.
+  task automatic second_error_case(int lag, bit restart);
+    logic [55:0] second;
+    int          w;
+    int          first [2];
+    int          base;
+    int          start;
+    int          rise;
+    int          extra;
+    string       form;
+    string       what;
+
+    fresh_counts();
+    w = $urandom % WORDS;
+    second = restart ? marker_rec(take_seq(), 1'b1) : store_rec(4'hF, {region ^ 7'h21, 11'(w)}, $urandom);
+    for (int x = 0; x < 2; x++)
+      first[x] = record_log[x].size();
+    push_record(0, store_rec(4'hF, {region ^ 7'h12, 11'(w)}, $urandom));
+    push_record(1, second, lag);
+    wait_rollback_done();
+    wait_quiet();
+
+    if (restart)
+      form = "restart marker outside a rollback";
+    else
+      form = "store outside the region";
+    what = $sformatf("store outside the region of core A in cycle 0, %s of core B in cycle %0d", form, lag);
+    base = record_log[0][first[0]];
+    if (record_log[1][first[1]] != base + lag) begin
+      fail($sformatf("%s: core B's record accepted in cycle %0d", what, record_log[1][first[1]] - base));
+      return;
+    end
+
+    // Pins in cycle 6 after core A's handshake
+    start = first_rollback(base, base + 40);
+    if (start < 0) begin
+      fail($sformatf("%s: no rollback", what));
+      return;
+    end
+    if (start != base + 6 || pin_mismatch[start])
+      fail($sformatf("%s: sm_protocol in cycle %0d with sm_mismatch %0d, expected cycle 6 with sm_protocol alone",
+                     what, start - base, pin_mismatch[start]));
+    for (int x = 0; x < 2; x++) begin
+      rise = base;
+      while (rise < base + 40 && !pin_rollback[x][rise])
+        rise++;
+      if (rise != base + 6)
+        fail($sformatf("%s: %s_rollback rises in cycle %0d, expected cycle 6", what, x == 0 ? "a" : "b", rise - base));
+    end
+
+    // One rollback, counted once
+    extra = first_rollback(start + 1, start + 40);
+    if (extra >= 0)
+      fail($sformatf("%s: second rollback in cycle %0d", what, extra - base));
+    expect_count(REG_MISMATCH, "MISMATCH_COUNT", 0, what);
+    expect_count(REG_PROTOCOL, "PROTOCOL_COUNT", 1, what);
+    expect_count(REG_ROLLBACK, "ROLLBACK_COUNT", 1, what);
+    expect_retry_count(1, what);
+  endtask
+
+  task automatic test_second_error();
+    int errors_before;
+
+    configure(0, 0);
+    errors_before = errors;
+    for (int restart = 0; restart < 2; restart++)
+      for (int lag = 0; lag <= 3; lag++) begin
+        second_error_case(lag, restart[0]);
+        start_clean(errors_before, 0);
+      end
+    check_counters("second error");
+    check_status("second error");
+  endtask
+
+  initial begin
+    wait (test_started);
+    if (test_name == "second_error") begin
+      test_second_error();
+      test_finished = 1'b1;
+    end
+  end
+
 
   // ------------------------------------------------------------------
   // MAIN
@@ -5444,6 +5529,7 @@ module lsc_tb #(
       test_held_load();
       test_error_cycle4();
       test_error_behind_hold();
+      test_second_error();
       test_finished = 1'b1;
     end
   end
@@ -5474,6 +5560,8 @@ module lsc_tb #(
       "lost_load", "stuck_load", "reset_frame", "reset_commit", "short_intervals",
       "late_decision", "held_load", "late_restart", "error_cycle4", "error_behind_hold",
       "rollback_limit", "bank_turns", "held_marker", "rollback_load":
+        test_started = 1'b1;
+      "second_error":
         test_started = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));

@@ -73,7 +73,7 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 | `make ci` | the test command (about 18 minutes on 4 threads on the faster machines; on the slower ones a trial from a clean clone took 57 and 65 minutes beside a flow run at 8 threads): the check of revision B's generated limits and its self-test, signoff on lock, design, bench, coverage and mutants, the four-state check and its self-test, the model replay, the queue proof and the mutant copies with their self-tests, the port runs at both buffer depths, the flow through global placement, the flow gate on the placed database and its self-test, `signoff run --early` of both revisions' configurations on the placed database, and the floorplan check with its self-test |
 | `make signoff` | the whole rebuild from an empty `build/` to GDS, the routed repair and its closing round, sign-off's extraction alone (`--only parasitics`), the hand-off views, the project's own checks with their self-tests and `signoff run signoff/lsc.toml --record` (which writes `runs/signoff.csv`), then revision B: `make eco`, its own checks, `signoff run signoff/lsc_revb.toml --record` and its views; fails on an own check whose exact target name does not begin a row of `signoff/pending`. Each flow stage, the views, sign-off's extraction for the ECO and the ECO are stamped with the content of their inputs (`scripts/stage.sh`, stamps in `build/lsc/stamps`), so a `make signoff` that was stopped goes on from the first stage that it had not finished, whatever the files' dates; the own checks and both sign-off runs run every time. The base sign-off (`LSC_SIGNOFF_JOBS`, 6 threads) and the own checks (logs in `build/signoff/own_checks`) run beside the ECO |
 | `make bench` | every testbench run with Verilator |
-| `make bench-ports` | the thirteen port runs (`lost_load`, `stuck_load`, `reset_frame`, `reset_commit`, `short_intervals`, `late_decision`, `held_load`, `late_restart`, `error_cycle4`, `error_behind_hold`, `rollback_limit`, `bank_turns`, `held_marker`), each at `COAL_DEPTH` 40 and 56, from copies of the RTL with that depth as the top default; `reset_commit` runs only here, since it needs the watch on the TCM bank inputs (`tb/ports/lsc_tcm_pin_watch.sv`) that the sign-off bench may not bind; the others also run within the twelve bench runs |
+| `make bench-ports` | the fourteen port runs (`lost_load`, `stuck_load`, `reset_frame`, `reset_commit`, `short_intervals`, `late_decision`, `held_load`, `late_restart`, `error_cycle4`, `error_behind_hold`, `rollback_limit`, `bank_turns`, `held_marker`, `second_error`), each at `COAL_DEPTH` 40 and 56, from copies of the RTL with that depth as the top default; `reset_commit` runs only here, since it needs the watch on the TCM bank inputs (`tb/ports/lsc_tcm_pin_watch.sv`) that the sign-off bench may not bind; the others also run within the twelve bench runs |
 | `make bench-open` | port runs that fail on the present RTL, outside CI: `rollback_load` (design review R36) at `COAL_DEPTH` 40 and 56; the target fails while any of them does and prints its errors |
 | `make model-trace` | every bench run without error injection writes a trace, and the Python reference model replays it and stops at the first outcome that differs (`make model-trace-selftest` must catch an altered trace) |
 | `make formal` | SBY proof (abc pdr) of the closed-interval queue of both lanes (`make formal-selftest` must fail on a copy that lets interval k+3 in before k is decided) |

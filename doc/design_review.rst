@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by working concrete cases through it: ordinary operation, limits and error cases, and the timing and area budgets. Each row below is a case that failed on the plan as first written, with the fix now in the specification and the test or run that covers it. Rows R14 to R19 come from a second reading of the plan, also by cases, and were settled in the specification before the RTL was written. Rows R20 to R22 are faults that the protocol models found in those rules (Protocol models, Findings). Rows R23 to R34 are faults that directed cases at the ports found in the laid-out design, and in its flow and checks. Their fixes moved the interval limits to the record port, and the changed rules were worked through by cases again, which gave R35. Row R36 is a fault that the RTL showed when it was read beside the protocol models, and a directed case at the ports reaches it. It is open. Row R38 is a fault of the RTL that a directed case at the ports found.
+The plan was read against the requirements by working concrete cases through it: ordinary operation, limits and error cases, and the timing and area budgets. Each row below is a case that failed on the plan as first written, with the fix now in the specification and the test or run that covers it. Rows R14 to R19 come from a second reading of the plan, also by cases, and were settled in the specification before the RTL was written. Rows R20 to R22 are faults that the protocol models found in those rules (Protocol models, Findings). Rows R23 to R34 are faults that directed cases at the ports found in the laid-out design, and in its flow and checks. Their fixes moved the interval limits to the record port, and the changed rules were worked through by cases again, which gave R35. Row R36 is a fault that the RTL showed when it was read beside the protocol models, and a directed case at the ports reaches it. Rows R37 and R38 are faults that directed cases at the ports found in the load lookup and the protocol rollback.
 
 Bench runs are named by their plusargs (``test=NAME``).
 
@@ -192,8 +192,13 @@ Bench runs are named by their plusargs (``test=NAME``).
    * - R36
      - high
      - Loads of both cores are accepted during the drain of interval k-1, before a store S of k to the same word, and wait for their bank. Interval k agrees and k+1 is rolled back while they wait. The lanes then give both loads the first undecided interval, k+1, so they no longer hold the start of k. The commit writes S first, and both loads return S's data.
-     - Open, the RTL is unchanged. A load in flight at a rollback must keep the interval of its handshake where that is older than the first undecided one, as Interface of the lockstep checker (Commit) requires.
-     - bench ``rollback_load`` at both depths (``make bench-open``, outside CI)
+     - A load in flight at a rollback keeps the interval of its handshake where that is older than the first undecided one, counted from the oldest interval not yet written, so it still holds the start of an agreed interval.
+     - bench ``rollback_load`` (run ``mismatch``), ``make bench-ports``
+   * - R37
+     - high
+     - A store of interval k+1 waits aside for a buffer entry while k is undecided. Every later load of the core waits for that store, whatever its word, so loads are answered only once the other core's marker lets k commit (149 to 151 cycles after their handshake at ``COAL_DEPTH`` 40 and 165 to 167 at 56, with that marker 100 cycles behind), and in HOLD_UNC never.
+     - Only a load of the waiting store's word waits for it. Each load slot registers its match with the word in P, so the lookup decision gains no address compare.
+     - bench ``aside_load`` (run ``errors``), ``make bench-ports``
    * - R38
      - medium
      - Core A's store outside the region is accepted in cycle 0 and checked in cycle 1, and core B's erroneous record (a store outside the region or a restart marker outside a rollback) is checked in cycle 2 or 3. The second error stops the compare's count towards the protocol rollback for a cycle, and the rollback is on the pins in cycle 7 in place of cycle 6.

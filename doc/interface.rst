@@ -101,11 +101,11 @@ The commit has priority over loads at a bank. The commit engine does not begin w
 Loads
 -----
 
-A load is accepted on ``a_ld_valid`` and ``a_ld_ready``. The response comes on ``a_ld_rvalid`` with ``a_ld_rdata`` and ``a_ld_rerr``, in request order, without back-pressure. A load that finds its bank free is answered in cycle 5. A load that waits for its bank, for a store that waits aside for a buffer entry (below) or for the frame memory is answered later, and ``a_ld_ready`` may fall while it waits.
+A load is accepted on ``a_ld_valid`` and ``a_ld_ready``. The response comes on ``a_ld_rvalid`` with ``a_ld_rdata`` and ``a_ld_rerr``, in request order, without back-pressure. A load that finds its bank free is answered in cycle 5. A load that waits for its bank, for a store of its word that waits aside for a buffer entry (below) or for the frame memory is answered later, and ``a_ld_ready`` may fall while it waits.
 
 A TCM load (``a_ld_addr[11]`` = 0) returns the word at ``a_ld_addr[10:0]`` as core A sees it: every byte written by a store of core A accepted in an earlier cycle, and by no store accepted in the same or a later cycle, over the content of the TCM. A store and a load of the same core in the same cycle are therefore ordered load first. Stores of dropped intervals are not seen by loads accepted after the rollback. A load never sees the stores of the other core that are not yet committed.
 
-Each load takes its forwarded bytes exactly once, in cycle 1, from the core's coalescing buffer and from the core's older stores that are still in the first pipeline stage or behind it. If an older store of the core waits aside for a buffer entry, the load waits until that store has entered the buffer. A store accepted after a load that has not yet taken its bytes is held until it has, so a later store can delay a load only by its own wait for a buffer entry.
+Each load takes its forwarded bytes exactly once, in cycle 1, from the core's coalescing buffer and from the core's older stores that are still in the first pipeline stage or behind it. If an older store of the core to the same word waits aside for a buffer entry, the load waits until that store has entered the buffer. A load of any other word does not wait for it. A store accepted after a load that has not yet taken its bytes is held until it has, so a later store can delay a load only by its own wait for a buffer entry.
 
 A single-bit error in the TCM word is corrected in the response and the memory is not rewritten. ``a_ld_rerr`` is 1 when the TCM word read for the load had an uncorrectable error, whether or not every byte was forwarded from the core's own uncommitted stores. The data is then the stored data bits with the forwarded bytes merged over them.
 
@@ -133,7 +133,7 @@ Stall rules
 - a frame record waits for the decision of an earlier interval
 - the core is the trailing core and the commit engine reads a second copy from the other core's log (one cycle, see below)
 
-A store that finds no free buffer entry is logged and compared as usual and waits aside for an entry, so a marker behind it is still decided on time. Only a later store that needs a new entry is held at the port, and one that merges into an entry of its own interval passes. The waiting store enters the buffer as soon as an entry is freed. Loads of the same core that were accepted after the waiting store wait for it.
+A store that finds no free buffer entry is logged and compared as usual and waits aside for an entry, so a marker behind it is still decided on time. Only a later store that needs a new entry is held at the port, and one that merges into an entry of its own interval passes. The waiting store enters the buffer as soon as an entry is freed.
 
 Each buffer entry holds one word of one interval. An entry is freed when the TCM write of the last store to its word in that interval is done. The buffer has ``COAL_DEPTH`` entries (40 in this build). An interval can write ``COAL_DEPTH`` distinct words, and one more that waits aside when no later store of the interval needs a new entry. Such an interval is committed as usual.
 
@@ -170,7 +170,7 @@ Each log entry is protected by a (64,57) SECDED code and each TCM word by a (39,
 - Commit read: the commit reads log A, or log B in a cycle in which the compare reads log A. It reads ahead of its TCM writes, with up to four entries read and not yet written, before their interval is decided, and it also reads entries of intervals that are later dropped. An uncorrectable entry is read again from the other log when it is due to be written. If that copy is also uncorrectable, the commit stops, both rollback outputs stay high, ``sm_uncorrectable`` stays high and STATUS.HOLD_UNC is set until ``rst_n``. ``sm_commit`` does not pulse for that interval. Only an entry of an agreed interval can start HOLD_UNC.
 - Partial-store merge: if the TCM word is uncorrectable, ``sm_uncorrectable`` pulses and the merged word is written with check bits 0 and 1 inverted, so every later load of the word still reports it.
 
-In the retry hold and in HOLD_UNC records are accepted and dropped and loads are served. In HOLD_UNC a load accepted after a store that waits aside for a buffer entry is not answered, because the stopped commit frees no entry, and the next store of that core is held at the record port. Entering HOLD_UNC is not a rollback, and ROLLBACK_COUNT and RETRY_COUNT do not count it.
+In the retry hold and in HOLD_UNC records are accepted and dropped and loads are served. In HOLD_UNC a load of the word of a store that waits aside for a buffer entry, accepted after that store, is not answered before ``rst_n``, because the stopped commit frees no entry, and the core's later loads wait behind it. Entering HOLD_UNC is not a rollback, and ROLLBACK_COUNT and RETRY_COUNT do not count it.
 
 Error injection
 ---------------

@@ -57,7 +57,7 @@ The pipeline model is one lane (core A) with its tables, the shared commit engin
 
 Ready of the record port is a flop. It is low while a record waits in the second register, and while the next record would belong to interval k+3 before k is decided or to interval k+RESIDENT before k has finished its TCM writes. Both limits count the markers accepted but not yet out of R1 and take the decision and drain counts from before the cycle. A record never waits in R1 for a limit.
 
-A load makes its lookup in the first cycle in which no store waits in P, older loads first and one lookup per cycle. The lookup takes the buffer entries, youngest interval first for each byte, and above them the older stores still in R1 and then the second register. A store in R1 that is younger than a load that has not made its lookup is held. A held store is stuck when the log is full of its own interval, or when P holds a store, every entry belongs to the store's own interval and the store either needs an entry or waits for a load's lookup. It is taken as a protocol error one cycle after it is found, and is held in between.
+A load makes its lookup in the first cycle in which no store of its word waits in P, older loads first and one lookup per cycle. The lookup takes the buffer entries, youngest interval first for each byte, and above them the older stores still in R1 and then the second register. A store in R1 that is younger than a load that has not made its lookup is held. A held store is stuck when the log is full of its own interval, or when P holds a store, every entry belongs to the store's own interval and the store either needs an entry or waits for a load's lookup. It is taken as a protocol error one cycle after it is found, and is held in between.
 
 The buffer lookup, the arbiter and the TCM write see the state at the start of the cycle and all updates land at the edge, as in the RTL. L2 to L4 are not modelled, because nothing after the TCM read reads shared state. A load is checked in the cycle its bank is granted: its TCM word merged with its forwarded bytes must equal the value of its word after every store that core A sent before it (a store in the same cycle is younger). Every store inverts the bytes it writes, so a lost or an extra store always shows in the value.
 
@@ -179,19 +179,19 @@ Results
      - 35
      - no error
    * - pipeline
-     - 4,045,414
-     - 24,056,882
-     - 149
+     - 3,911,700
+     - 23,561,606
+     - 139
      - no error
    * - pipeline_tags
-     - 732,770
-     - 2,754,969
-     - 17
+     - 540,852
+     - 2,213,326
+     - 13
      - no error
    * - pipeline_stuck
-     - 582,726
-     - 1,975,888
-     - 13
+     - 420,822
+     - 1,553,622
+     - 10
      - no error
 
 The runs used four threads, and the times are the checkers' own. Each interval run ends with rumur's liveness proof, which took 68 of the 119 s of ``interval``. Every planted bug and old rule in ``make model-bugs`` is caught within 26 s, most of them within a second.
@@ -274,7 +274,7 @@ The rules leave these points open, and the models settle them as stated.
 * The forwarding priority (youngest interval first) is taken from interval order. The RTL ranks tags relative to the oldest unfinished interval.
 * The first access of an interval, for the commit-start rule, is the merge read when its first store is partial.
 * After an over-depth protocol error the erroneous store is dropped. Loads that counted it (accepted in the same cycle, or older than it and not yet looked up) are not judged. Loads accepted between the error and the rollback must return the poisoned interval's data without it, and the model checks that they do.
-* Loads in L0 or L1 at a rollback are not judged. This is the allowance for loads in flight at the decision, which can return data of the dropped interval. Each of them keeps its interval for the commit-start rule, but no later than the first undecided one. Loads granted before the rollback are checked against every older store, dropped or not. The RTL gives every such load the first undecided interval, also one accepted before the marker of an agreed interval whose writes have not begun, so that load no longer holds their start. The bench reaches this case at the ports, and the load returns a younger store (design review R36, bench ``rollback_load`` in ``make bench-open``).
+* Loads in L0 or L1 at a rollback are not judged. This is the allowance for loads in flight at the decision, which can return data of the dropped interval. Each of them keeps its interval for the commit-start rule, but no later than the first undecided one. Loads granted before the rollback are checked against every older store, dropped or not. The RTL keeps the interval in the same way, comparing intervals by age from the oldest one not yet written, and the bench checks at the ports that such a load still holds the start of an agreed interval (design review R36, bench ``rollback_load``).
 * RETRY_COUNT is cleared at the agreement decision, not at the sm_commit pulse.
 * When a protocol error is pending and an interval that is decided before the rollback mismatches, there is one rollback, and the pending error is cleared with it.
 * A record that the checker drops (during rollback, in a hold or after a protocol error, including an illegal record) has no further effect.

@@ -90,7 +90,7 @@ An entry is freed at the edge of the TCM write whose log index equals the entry'
 
 The tag is three bits because at most eight intervals of a core can be in the buffer and log at once. At most three of them are undecided, which bounds the compare's summary table to four slots per core, and the others are decided and waiting for, or in, the drain. The port takes no record of interval k+8 until interval k is written or dropped, so tags never alias. Intervals are counted modulo 16 in the lanes and in the commit engine, which queues up to eight agreed intervals.
 
-A load reads the buffer once, in L1, unless an older store of its core waits in the pending register. The older stores that have not yet left R1 are then still in R1 or in the second register, and their bytes are taken from there and rank above every entry, the second register above R1. A younger store waits at R1 until the lookup is done. For each byte the entry of the youngest interval that holds the byte wins. Because an interval has at most one entry for a word, each of the eight age classes gives at most one match per byte. The lookup takes two cycles. In the match cycle the address is compared with every entry, and for each byte the buffer registers which age classes hold it among the matching entries, taken from the entries' strobes and tags as they will stand after that edge. In the next cycle the youngest such class wins each byte, and one AND-OR over the entries selects its data. Until run r12 the class reduction also lay in the second cycle, and that path missed setup by 1.18 ns at the slow corner. The forwarded bytes are kept while the load waits for its bank.
+A load reads the buffer once, in L1, unless an older store of its core to the same word waits in the pending register. The older stores that have not yet left R1 are then still in R1 or in the second register, and their bytes are taken from there and rank above every entry, the second register above R1. A younger store waits at R1 until the lookup is done. Each load slot keeps a flag, registered with the slot, that its word is the word in the pending register, so no address compare lies on the path of the lookup decision. For each byte the entry of the youngest interval that holds the byte wins. Because an interval has at most one entry for a word, each of the eight age classes gives at most one match per byte. The lookup takes two cycles. In the match cycle the address is compared with every entry, and for each byte the buffer registers which age classes hold it among the matching entries, taken from the entries' strobes and tags as they will stand after that edge. In the next cycle the youngest such class wins each byte, and one AND-OR over the entries selects its data. Until run r12 the class reduction also lay in the second cycle, and that path missed setup by 1.18 ns at the slow corner. The forwarded bytes are kept while the load waits for its bank.
 
 Compare and decision
 --------------------
@@ -110,7 +110,7 @@ Commit
 
 The commit engine reads entries from the free log ahead of its TCM writes, before their interval is decided, and corrects and queues them, with up to four entries read and not yet written. The decision flop gates the bank write enables directly, with no bank input register. The first word is written at the end of cycle 5 and the last of n full words at the end of cycle n + 4, so ``sm_commit`` comes in cycle n + 5 and the overhead is 5 cycles against the requirement of 6.
 
-A partial store is merged by a read and a write of its bank. An entry that is uncorrectable in the free log is read again from the other log, and the compare yields its port for that cycle. The commit engine does not begin interval k while a load that was accepted before its own core's marker of k has taken its forwarded bytes and still waits for its bank. Such a load must not read a younger store of its own interval from the TCM. Loads that have not yet looked up never hold the commit back, so loads alone cannot stop it.
+A partial store is merged by a read and a write of its bank. An entry that is uncorrectable in the free log is read again from the other log, and the compare yields its port for that cycle. The commit engine does not begin interval k while a load that was accepted before its own core's marker of k has taken its forwarded bytes and still waits for its bank. Such a load must not read a younger store of its own interval from the TCM. Loads that have not yet looked up never hold the commit back, so loads alone cannot stop it. At a rollback a load keeps its interval if that interval is agreed, by age from the oldest interval not yet written, and otherwise takes the first undecided one.
 
 Each lane registers this start block from its load slots' next state, once against the interval that the commit engine drains now and once against the one after it, and the commit engine selects one with a flop of its own drain step. The block is thus the same in every cycle as a test of the slots themselves, but no path runs from one lane through the write decision and the bank arbiter into the other lane in one cycle (run r07).
 
@@ -130,7 +130,7 @@ L3     word carried back to the lane; one of eight banks selected
 L4     SECDED correction, forwarded bytes merged, response registered
 =====  ==============================================================================================
 
-The response is on the port in cycle 5. There is no bank input register, because with one the response would arrive in cycle 6. The L1 route from a core's load pins to the far bank is about 2.3 mm and is budgeted as a delay (see Budgets). A load that loses its bank, or that waits for a store in the pending register, holds at L1.
+The response is on the port in cycle 5. There is no bank input register, because with one the response would arrive in cycle 6. The L1 route from a core's load pins to the far bank is about 2.3 mm and is budgeted as a delay (see Budgets). A load that loses its bank, or that waits for a store of its word in the pending register, holds at L1.
 
 Clocks
 ------

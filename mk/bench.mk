@@ -132,6 +132,8 @@ PORT_RUNS := lost_load:+test=lost_load+seed=21 \
              rollback_limit:+test=rollback_limit+seed=31 \
              bank_turns:+test=bank_turns+seed=32 \
              held_marker:+test=held_marker+seed=33 \
+             rollback_load:+test=rollback_load+seed=34 \
+             aside_load:+test=aside_load+seed=35 \
              second_error:+test=second_error+seed=36
 PORT_DEPTHS := 40 56
 
@@ -167,31 +169,4 @@ bench-ports: bench-ports-build
 	    grep -q '^BENCH FAIL' $$dir/$$name.log && status=1; \
 	  done; \
 	done; \
-	exit $$status
-
-# OPEN PORT RUNS
-# Port runs that fail on the present RTL. They stay out of PORT_RUNS and every CI target, and
-# the target fails while any of them does, with the errors of each failing run.
-OPEN_RUNS := rollback_load:+test=rollback_load+seed=34
-
-.PHONY: bench-open
-
-bench-open: bench-ports-build
-	@status=0; \
-	for depth in $(PORT_DEPTHS); do \
-	  dir=$(BENCH_DIR)/depth$$depth; \
-	  for run in $(OPEN_RUNS); do \
-	    name=$${run%%:*}; args=$$(echo $${run#*:} | sed 's/+/ +/g'); \
-	    $$dir/Vlsc_tb +verilator+seed+1 $$args +period_ns=$(PERIOD_NS) > $$dir/$$name.log 2>&1; \
-	    last=$$(grep -E '^BENCH (PASS|FAIL)' $$dir/$$name.log | tail -1); \
-	    printf '%-18s %-2s %-36s %s\n' $$name $$depth "$$args" "$${last:-no verdict}"; \
-	    if grep -v -e '^- ' -e '^FIGURE' $$dir/$$name.log | tail -1 | grep -qx 'BENCH PASS' && \
-	       ! grep -q '^BENCH FAIL' $$dir/$$name.log; then \
-	      echo "  passes now, move it to PORT_RUNS"; \
-	    else \
-	      status=1; grep -e '^ERROR' -e '^INFO' $$dir/$$name.log | grep -v '^INFO test ' | sed 's/^/  /'; \
-	    fi; \
-	  done; \
-	done; \
-	[ $$status = 0 ] || echo "bench-open: runs above fail on the present RTL"; \
 	exit $$status

@@ -167,11 +167,12 @@ class Checker:
             return False
         return record_type(record) == STORE and self.breaks_protocol(core, record, handshake)
 
-    def load(self, core, handshake):
-        """A load accepted while a store of the open interval waits aside for an entry waits
-        for that store, and every store accepted after the load waits for the load."""
+    def load(self, core, handshake, word):
+        """A load of the word of a store of the open interval that waits aside for an entry
+        waits for that store, and every store accepted after the load waits for the load."""
         interval = self.open[core]
-        if len(interval.words) > self.coal_depth and interval.load_waits_from is None:
+        if (len(interval.words) > self.coal_depth and word == interval.words[self.coal_depth]
+                and interval.load_waits_from is None):
             interval.load_waits_from = handshake
 
     def record(self, core, record, handshake=None):
@@ -494,7 +495,7 @@ class Replay:
                     if self.rollback and self.rollback[0] == cycle:
                         load["other"].append(self.view(core, load["word"], extra=self.rollback[1][core]))
             if not load["frame"]:
-                c.load(core, cycle)
+                c.load(core, cycle, load["word"])
             self.in_flight[core].append(load)
             self.counts["loads"] += 1
         elif kind == "V":
@@ -792,16 +793,24 @@ def self_test(wrong=False):
         over = words[:3] + [store_record(0xF, last, 0), marker_record(1)]
         expect(f"buffer depth, {name}", Checker(coal_depth=2).run(over, over).decisions, [PROTOCOL])
 
-    # A load behind the waiting store holds a later store that merges, which can never go on
+    # A load of the waiting store's word holds a later store that merges, which can never go on
     c = Checker(coal_depth=2)
     for core in range(2):
         for cycle, record in enumerate(words[:3]):
             c.accept(core, record, cycle)
-        c.load(core, 3)
+        c.load(core, 3, 3)
         c.accept(core, store_record(0xF, 1, 9), 4)
         c.accept(core, marker_record(1), 5)
     c.start_rollback()
     expect("store behind a load of the waiting store", c.decisions, [PROTOCOL])
+    c = Checker(coal_depth=2)
+    for core in range(2):
+        for cycle, record in enumerate(words[:3]):
+            c.accept(core, record, cycle)
+        c.load(core, 3, 2)
+        c.accept(core, store_record(0xF, 1, 9), 4)
+        c.accept(core, marker_record(1), 5)
+    expect("store behind a load of another word", c.decisions, [AGREE])
     c = Checker(coal_depth=2)
     for core in range(2):
         for cycle, record in enumerate(words[:3] + [store_record(0xF, 1, 9), marker_record(1)]):

@@ -297,6 +297,12 @@ begin
   endif;
 end;
 
+-- The load needs the bytes of the store waiting in P.
+function aside(l : load_t) : boolean;
+begin
+  return pending.valid & pending.word = l.word;
+end;
+
 -- The store in R1 is younger than a load with no held store ahead of it.
 function lookup_owed() : boolean;
 begin
@@ -488,13 +494,13 @@ begin
   -- LOOKUP
   -- a store waiting in P is older than every load not yet looked up
   if LOOKUP_AT_L1 then
-    if l1.valid & !l1.looked & !pending.valid & !r1_held then
+    if l1.valid & !l1.looked & !aside(l1) & !r1_held then
       lookup(l1);
     endif;
   else
-    if l1.valid & !l1.looked & !pending.valid then
+    if l1.valid & !l1.looked & !aside(l1) then
       lookup(l1);
-    elsif l0.valid & !l0.looked & !pending.valid & l1.looked then
+    elsif l0.valid & !l0.looked & !aside(l0) & l1.looked then
       lookup(l0);
     endif;
   endif;

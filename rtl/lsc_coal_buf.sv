@@ -20,6 +20,7 @@ module lsc_coal_buf #(
   input  logic [7:0]  store_index,
   output logic        pending_full,
   output logic        pending_stuck,
+  output logic [10:0] pending_address,   // word of the store in P
 
   // LOOKUP
   input  logic [10:0] lookup_address_next,
@@ -99,7 +100,6 @@ module lsc_coal_buf #(
   // PENDING STORE P
 
   logic        pending_valid;
-  logic [10:0] pending_address;
   logic [2:0]  pending_tag;
   logic [3:0]  pending_strobes;
   logic [31:0] pending_data;

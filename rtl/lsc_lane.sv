@@ -540,6 +540,7 @@ module lsc_lane #(
   logic        lookup_fire;
   logic [31:0] forward_data;
   logic [3:0]  forward_mask;
+  logic [10:0] pending_address;
 
   always_comb begin
     open_tag_next = open_count[2:0];
@@ -580,6 +581,7 @@ module lsc_lane #(
     .store_index         (write_pointer[7:0]),
     .pending_full        (pending_full),
     .pending_stuck       (pending_stuck),
+    .pending_address     (pending_address),
     .lookup_address_next (lookup_address_next),
     .lookup_enable       (lookup_fire),
     .forward_data        (forward_data),
@@ -632,10 +634,11 @@ module lsc_lane #(
   // carries a stamp, the count of its core's stores accepted before it (modulo 8). Its
   // buffer lookup happens once. The buffer then holds every older store that has left R1,
   // and the older stores still in R1 or in the second register are read from there. Only
-  // a store that waits in P for an entry keeps the younger loads waiting.
+  // a store that waits in P for an entry keeps the younger loads of its word waiting.
   logic [1:0][2:0] slot_stamp;
   logic [1:0][3:0] slot_interval;         // interval open at the port when accepted
   logic [1:0]  slot_looked;
+  logic [1:0]  slot_aside;               // same word as the store in P
   logic [2:0]  stores_before;            // stores accepted up to two cycles ago
   logic [2:0]  stores_applied;           // stores that have left R1
   logic [2:0]  stores_visible;
@@ -652,7 +655,29 @@ module lsc_lane #(
   assign stamp_new = stores_before + {2'd0, store_accepted};
 
   for (genvar slot = 0; slot < 2; slot++) begin : stamp_check
-    assign due[slot] = slot_valid[slot] & ~slot_looked[slot] & ((slot_stamp[slot] == stores_visible) | ~pending_full);
+    assign due[slot] = slot_valid[slot] & ~slot_looked[slot]
+                     & ((slot_stamp[slot] == stores_visible) | ~pending_full | ~slot_aside[slot]);
+  end
+
+  // The word match with P is registered with the slots, against the word that P holds in
+  // the next cycle, so the lookup decision only reads a flop. P can only be loaded while it
+  // is empty, and then from R1.
+  logic [10:0] aside_word_next;
+  logic [1:0]  aside_match;
+  logic        aside_port;
+
+  assign aside_word_next = pending_full ? pending_address : record[42:32];
+  assign aside_port = ld_addr[10:0] == aside_word_next;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : aside_check
+    assign aside_match[slot] = slot_address[slot] == aside_word_next;
+  end
+
+  // Slots whose interval is agreed, by age from the oldest interval not yet written
+  logic [1:0] slot_agreed;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : agreed_check
+    assign slot_agreed[slot] = (slot_interval[slot] - retired_count) < (decided_count - retired_count);
   end
 
   assign lookup_fire = due[0] | (slot_looked[0] & due[1]);
@@ -722,6 +747,7 @@ module lsc_lane #(
   logic [1:0]  slot_valid_next;
   logic [1:0]  slot_frame_next;
   logic [1:0]  slot_looked_next;
+  logic [1:0]  slot_aside_next;
   logic [1:0][10:0] slot_address_next;
   logic [1:0][2:0] slot_stamp_next;
   logic [1:0][3:0] slot_interval_next;
@@ -731,25 +757,31 @@ module lsc_lane #(
   logic [1:0][1:0]       case_valid;
   logic [1:0][1:0]       case_frame;
   logic [1:0][1:0]       case_looked;
+  logic [1:0][1:0]       case_aside;
   logic [1:0][1:0][10:0] case_address;
   logic [1:0][1:0][2:0]  case_stamp;
   logic [1:0][1:0][3:0]  case_interval;
+  logic [1:0][1:0]       case_agreed;
 
   for (genvar shifted = 0; shifted < 2; shifted++) begin : slot_case
     always_comb begin
       case_valid[shifted] = slot_valid;
       case_frame[shifted] = slot_frame;
       case_looked[shifted] = looked_now;
+      case_aside[shifted] = aside_match;
       case_address[shifted] = slot_address;
       case_stamp[shifted] = slot_stamp_now;
       case_interval[shifted] = slot_interval;
+      case_agreed[shifted] = slot_agreed;
       if (shifted == 1) begin
         case_valid[shifted][0] = slot_valid[1] | load_accept;
         case_frame[shifted][0] = slot_valid[1] ? slot_frame[1] : ld_addr[11];
         case_looked[shifted][0] = slot_valid[1] ? looked_now[1] : ld_addr[11];
+        case_aside[shifted][0] = slot_valid[1] ? aside_match[1] : aside_port;
         case_address[shifted][0] = slot_valid[1] ? slot_address[1] : ld_addr[10:0];
         case_stamp[shifted][0] = slot_valid[1] ? slot_stamp_now[1] : stamp_new;
         case_interval[shifted][0] = slot_valid[1] ? slot_interval[1] : interval_new;
+        case_agreed[shifted][0] = slot_valid[1] & slot_agreed[1];
         case_valid[shifted][1] = slot_valid[1] & load_accept;
       end else begin
         case_valid[shifted][1] = slot_valid[1] | load_accept;
@@ -757,15 +789,22 @@ module lsc_lane #(
       if (load_accept && (slot_valid[1] || shifted == 0)) begin
         case_frame[shifted][1] = ld_addr[11];
         case_looked[shifted][1] = ld_addr[11];
+        case_aside[shifted][1] = aside_port;
         case_address[shifted][1] = ld_addr[10:0];
         case_stamp[shifted][1] = stamp_new;
         case_interval[shifted][1] = interval_new;
+        case_agreed[shifted][1] = 1'b0;
       end
 
-      // Loads in flight at a rollback are treated as older than every new interval.
+      // Loads in flight at a rollback are treated as older than every new interval. One
+      // whose interval is already agreed keeps it, because it still holds that interval's
+      // start.
       if (decision_rollback) begin
-        case_interval[shifted][0] = decided_count;
-        case_interval[shifted][1] = decided_count;
+        for (int slot = 0; slot < 2; slot++) begin
+          if (!case_agreed[shifted][slot]) begin
+            case_interval[shifted][slot] = decided_count;
+          end
+        end
       end
     end
   end
@@ -773,6 +812,7 @@ module lsc_lane #(
   assign slot_valid_next = case_valid[shift];
   assign slot_frame_next = case_frame[shift];
   assign slot_looked_next = case_looked[shift];
+  assign slot_aside_next = case_aside[shift];
   assign slot_address_next = case_address[shift];
   assign slot_stamp_next = case_stamp[shift];
   assign slot_interval_next = case_interval[shift];
@@ -834,6 +874,7 @@ module lsc_lane #(
 
   always_ff @(posedge clk) begin
     slot_frame <= slot_frame_next;
+    slot_aside <= slot_aside_next;
     slot_address <= slot_address_next;
     slot_stamp <= slot_stamp_next;
     slot_interval <= slot_interval_next;

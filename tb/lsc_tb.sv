@@ -3911,7 +3911,8 @@ module lsc_tb #(
   endtask
 
   // Restart marker behind a dropped store that waits for a lookup
-  // The load waits for a store of the decided interval k that waits aside for a buffer entry.
+  // The load reads the word of a store of the decided interval k that waits aside for a
+  // buffer entry, so it waits for that store.
   task automatic restart_behind_lookup();
     logic [55:0] records[$];
     logic [55:0] spoiled[$];
@@ -3941,7 +3942,7 @@ module lsc_tb #(
 
     first = record_log[0].size();
     first_load = load_log[0].size();
-    push_load(0, words[3]);
+    push_load(0, words[COAL_DEPTH]);
     push_record(0, store(words[COAL_DEPTH + 1], $urandom));
     push_record(0, marker_rec(16'h0, 1'b1));
     push_record(0, marker_rec(16'h0, 1'b1), 1, 4);
@@ -5432,6 +5433,179 @@ module lsc_tb #(
     end
   end
 
+  // Interval k of core A takes every buffer entry with words below 1024 and stays
+  // undecided, so store X, the first of k+1, waits aside. Core A then loads four words
+  // above 1023 that hold known values, three cycles apart. In the first form core B sends
+  // the same records 100 cycles after the first load, and core A also sends store Y of k+1
+  // to another such word W with a load of W in its cycle, loads W again and then loads X's
+  // word. In the second form both cores send k in step with its first store bad in both
+  // logs, core A alone sends X, and the loads come 10 cycles into HOLD_UNC.
+  task automatic aside_load_case(bit in_hold, int low[$], int high[$]);
+    logic [55:0] records[$];
+    logic [55:0] aside_store;
+    logic [55:0] held_store;
+    logic [55:0] next_marker;
+    logic [31:0] old_value [5];
+    logic [31:0] expect_data[$];
+    int          planned[$];
+    int          timed;
+    int          first [2];
+    int          aside;
+    int          held;
+    int          start;
+    int          waited;
+    string       form;
+
+    form = in_hold ? "loads in HOLD_UNC" : "loads with the other core idle";
+    foreach (old_value[i]) begin
+      old_value[i] = image[high[i]];
+      if (image_known[high[i]] != 4'hF)
+        fail($sformatf("%s: word %03x has no known value", form, high[i]));
+    end
+
+    // Interval k, X and, in the first form, Y and the marker of k+1
+    records.delete();
+    for (int i = 0; i < COAL_DEPTH; i++)
+      records.push_back(store(low[i], $urandom));
+    records.push_back(marker_rec(take_seq(), 1'b0));
+    aside_store = store(low[COAL_DEPTH], $urandom);
+    held_store = store(high[4], $urandom);
+    next_marker = marker_rec(take_seq(), 1'b0);
+    if (in_hold)
+      inject(INJ_BOTH, 64'h0600_0000_0000_0000);
+    for (int x = 0; x < 2; x++)
+      first[x] = record_log[x].size();
+    loads.delete();
+    keep_loads = 1'b1;
+    push_list(0, records);
+    push_record(0, aside_store);
+    if (in_hold)
+      push_list(1, records);
+
+    while (record_log[0].size() <= first[0] + COAL_DEPTH + 1)
+      @(posedge clk);
+    aside = record_log[0][first[0] + COAL_DEPTH + 1];
+
+    // Loads, each planned in a cycle counted from X or from the start of the hold
+    if (in_hold) begin
+      waited = 0;
+      while (!hold_unc && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!hold_unc)
+        fail($sformatf("%s: no HOLD_UNC within 300 cycles of a store bad in both logs", form));
+      if (record_log[0][first[0]] != record_log[1][first[1]])
+        fail($sformatf("%s: the store bad in both logs was not taken in one cycle on both ports", form));
+      start = hold_unc ? hold_unc_from : cycle;
+      planned = {10, 13, 16, 19};
+    end else begin
+      start = aside;
+      planned = {3, 6, 9, 12, 15, 17, 20};
+    end
+    timed = in_hold ? 4 : 6;
+    foreach (planned[i]) begin
+      reach_cycle(start + planned[i]);
+      push_load(0, i < 4 ? high[i] : i < 6 ? high[4] : low[COAL_DEPTH]);
+      if (i == 4) begin
+        push_record(0, held_store);
+        push_record(0, next_marker);
+      end
+    end
+
+    // Core B follows 100 cycles after the first load in the first form.
+    if (!in_hold) begin
+      reach_cycle(start + planned[0] + 100);
+      push_list(1, records);
+      push_record(1, aside_store);
+      push_record(1, held_store);
+      push_record(1, next_marker);
+      wait_quiet();
+    end else begin
+      waited = 0;
+      while (waited < 300 && (loads.size() < 4 || loads[3].answered < 0)) begin
+        @(posedge clk);
+        #(clk_period_ns / 8.0);
+        waited++;
+      end
+      flush_drivers();
+      clk_reset(4);
+      ticks(6);
+      configure(0, 0);
+    end
+    keep_loads = 1'b0;
+
+    // Every load but the last of the first form in cycle 5, each with its word's value
+    if (loads.size() != planned.size())
+      fail($sformatf("%s: %0d of %0d loads taken", form, loads.size(), planned.size()));
+    for (int i = 0; i < 4; i++)
+      expect_data.push_back(old_value[i]);
+    if (!in_hold && loads.size() == planned.size()) begin
+      held = record_log[0][first[0] + COAL_DEPTH + 2];
+      for (int i = 4; i < 6; i++)
+        expect_data.push_back(loads[i].issued > held ? held_store[31:0] : old_value[4]);
+      expect_data.push_back(aside_store[31:0]);
+    end
+    foreach (loads[i]) begin
+      string name;
+      name = i < 4 ? $sformatf("of word %03x", loads[i].address[10:0])
+           : i == 4 ? "of W in the cycle of Y" : i == 5 ? "of W after Y" : "of X's word";
+      if (loads[i].issued - start != planned[i])
+        fail($sformatf("%s: core A load %s taken in cycle %0d, planned %0d", form, name,
+                       loads[i].issued - start, planned[i]));
+      if (loads[i].answered < 0) begin
+        fail($sformatf("%s: core A load %s taken in cycle %0d never answered", form, name, loads[i].issued - start));
+        continue;
+      end
+      if (i < timed && loads[i].answered - loads[i].issued != 5)
+        fail($sformatf("%s: core A load %s answered in cycle %0d after its handshake, expected 5 (X taken %0d cycles before it)",
+                       form, name, loads[i].answered - loads[i].issued, loads[i].issued - aside));
+      if (i < expect_data.size() && loads[i].got_data != expect_data[i])
+        fail($sformatf("%s: core A load %s answered with %08x, expected %08x", form, name, loads[i].got_data, expect_data[i]));
+    end
+    if (!in_hold && loads.size() == planned.size())
+      $display("INFO %s: the load of X's word taken in cycle %0d after X answered in cycle %0d after its handshake",
+               form, loads[6].issued - aside, loads[6].answered - loads[6].issued);
+    loads.delete();
+  endtask
+
+  task automatic test_aside_load();
+    logic [55:0] records[$];
+    int words[$];
+    int low[$];
+    int high[$];
+
+    configure(0, 0);
+    pick_words(WORDS, -1, words);
+    foreach (words[i])
+      if (words[i] < 1024 && low.size() <= COAL_DEPTH)
+        low.push_back(words[i]);
+      else if (words[i] >= 1024 && high.size() < 5)
+        high.push_back(words[i]);
+
+    // Known values above 1023
+    wide_interval(records, high, 5, 0);
+    push_list(0, records);
+    push_list(1, records);
+    wait_quiet();
+
+    aside_load_case(1'b0, low, high);
+    load_words(high);
+    aside_load_case(1'b1, low, high);
+    load_words(high);
+    load_words(low);
+    check_counters("aside load");
+    check_status("aside load");
+  endtask
+
+  initial begin
+    wait (test_started);
+    if (test_name == "aside_load") begin
+      test_aside_load();
+      test_finished = 1'b1;
+    end
+  end
+
 
   // ------------------------------------------------------------------
   // MAIN
@@ -5463,6 +5637,7 @@ module lsc_tb #(
       test_mismatch();
       test_late_restart();
       test_rollback_limit();
+      test_rollback_load();
       test_finished = 1'b1;
     end
   end
@@ -5479,6 +5654,7 @@ module lsc_tb #(
     wait (test_started);
     if (test_name == "errors") begin
       test_errors();
+      test_aside_load();
       test_finished = 1'b1;
     end
   end
@@ -5559,9 +5735,7 @@ module lsc_tb #(
         test_started = 1'b1;
       "lost_load", "stuck_load", "reset_frame", "reset_commit", "short_intervals",
       "late_decision", "held_load", "late_restart", "error_cycle4", "error_behind_hold",
-      "rollback_limit", "bank_turns", "held_marker", "rollback_load":
-        test_started = 1'b1;
-      "second_error":
+      "rollback_limit", "bank_turns", "held_marker", "rollback_load", "aside_load", "second_error":
         test_started = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));

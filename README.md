@@ -73,8 +73,7 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 | `make ci` | the test command (about 18 minutes on 4 threads on the faster machines; on the slower ones a trial from a clean clone took 57 and 65 minutes beside a flow run at 8 threads): the check of revision B's generated limits and its self-test, signoff on lock, design, bench, coverage and mutants, the four-state check and its self-test, the model replay, the queue proof and the mutant copies with their self-tests, the port runs at both buffer depths, the flow through global placement, the flow gate on the placed database and its self-test, `signoff run --early` of both revisions' configurations on the placed database, and the floorplan check with its self-test |
 | `make signoff` | the whole rebuild from an empty `build/` to GDS, the routed repair and its closing round, sign-off's extraction alone (`--only parasitics`), the hand-off views, the project's own checks with their self-tests and `signoff run signoff/lsc.toml --record` (which writes `runs/signoff.csv`), then revision B: `make eco`, its own checks, `signoff run signoff/lsc_revb.toml --record` and its views; fails on an own check whose exact target name does not begin a row of `signoff/pending`. Each flow stage, the views, sign-off's extraction for the ECO and the ECO are stamped with the content of their inputs (`scripts/stage.sh`, stamps in `build/lsc/stamps`), so a `make signoff` that was stopped goes on from the first stage that it had not finished, whatever the files' dates; the own checks and both sign-off runs run every time. The base sign-off (`LSC_SIGNOFF_JOBS`, 6 threads) and the own checks (logs in `build/signoff/own_checks`) run beside the ECO |
 | `make bench` | every testbench run with Verilator |
-| `make bench-ports` | the fourteen port runs (`lost_load`, `stuck_load`, `reset_frame`, `reset_commit`, `short_intervals`, `late_decision`, `held_load`, `late_restart`, `error_cycle4`, `error_behind_hold`, `rollback_limit`, `bank_turns`, `held_marker`, `second_error`), each at `COAL_DEPTH` 40 and 56, from copies of the RTL with that depth as the top default; `reset_commit` runs only here, since it needs the watch on the TCM bank inputs (`tb/ports/lsc_tcm_pin_watch.sv`) that the sign-off bench may not bind; the others also run within the twelve bench runs |
-| `make bench-open` | port runs that fail on the present RTL, outside CI: `rollback_load` (design review R36) at `COAL_DEPTH` 40 and 56; the target fails while any of them does and prints its errors |
+| `make bench-ports` | the sixteen port runs (`lost_load`, `stuck_load`, `reset_frame`, `reset_commit`, `short_intervals`, `late_decision`, `held_load`, `late_restart`, `error_cycle4`, `error_behind_hold`, `rollback_limit`, `bank_turns`, `held_marker`, `rollback_load`, `aside_load`, `second_error`), each at `COAL_DEPTH` 40 and 56, from copies of the RTL with that depth as the top default; `reset_commit` runs only here, since it needs the watch on the TCM bank inputs (`tb/ports/lsc_tcm_pin_watch.sv`) that the sign-off bench may not bind; the others also run within the twelve bench runs |
 | `make model-trace` | every bench run without error injection writes a trace, and the Python reference model replays it and stops at the first outcome that differs (`make model-trace-selftest` must catch an altered trace) |
 | `make formal` | SBY proof (abc pdr) of the closed-interval queue of both lanes (`make formal-selftest` must fail on a copy that lets interval k+3 in before k is decided) |
 | `make formal-commit-equiv`, `make formal-commit-assume`, `make bench-assume` | the equivalence proof of the commit engine change of commit 9d0e500, the proof of its two assumptions and the bench monitor of them, with their self-tests; the commit engine has changed since, so these are kept outside CI and run at commit 130881e |
@@ -119,7 +118,7 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 ## Open
 
 - The RTL after commit 130881e mends ten port defects (design review R23 to R32) and changes the interval limits, the load lookup and the reset of the commit engine and TCM controls; all ten of those port runs fail on the RTL of 130881e and pass on this one (`make bench-ports`). Every figure in the table above is from earlier RTL. Runs r32 to r34 took the new RTL to global route (`runs/r33_port_timing/record.rst`, `runs/r34_lane_channel/record.rst`), and run r35 routed it with no overflow and no DRC violation (`runs/r35_tree_route/record.rst`). Sign-off on r35's layout after one closing round failed setup (-0.062 ns, 13 endpoints), hold (-0.003 ns), the clock-pin slew at the typical corner (720 pins over 150 ps behind split entry clock gates, up to 403 ps) and one macro output's capacitance; DRC, LVS, antennas, grid and IR drop passed. Run r36 gave the closing rounds a tree buffer for long tree wires and larger or split drivers for slow register clock pins (`runs/r36_close_signoff/record.rst`). Its first form cut the clock-pin misses to 2 and met setup at sign-off, but missed hold at a macro input by 39 ps and left one tree net at fanout 9. The present three-round form does not converge, because each round's tree changes move register clocks after the round before was repaired: its third round reads setup -0.268 ns (TNS -5.56 ns) and hold +0.021 ns on its own extraction. The split gates' slew has to be mended where the groups are formed, by distance, in `flow/gate_split.tcl`, with a new layout from placement. Neither revision is signed off on the new RTL.
-- A load in flight at a rollback takes the first undecided interval in the lane, so it no longer holds the start of an agreed interval that it was accepted before (design review R36). The port run `rollback_load` reaches this at both depths: loads of both cores, taken during a 32-store drain of interval k-1 one cycle before a store S of k to the same word, wait through a rollback of k+1 in cycle 16 and return S's data in cycles 42 and 43, where Interface of the lockstep checker (Loads, Commit) requires the value from before k. The run fails on the present RTL, which the layouts below implement, and is kept in `make bench-open`, outside CI. The mend is in the lane's rollback case of the load slots and needs a new layout.
+- The RTL mends two more port defects in the lane's load slots, which no layout holds yet: a load in flight at a rollback keeps an agreed interval and so still holds its start (design review R36, port run `rollback_load`), and only a load of the word of a store waiting aside for a buffer entry waits for that store (R37, `aside_load`, whose loads of other words are answered in cycle 5 at both depths, also in HOLD_UNC). Both port runs fail on the RTL of the layouts of runs r32 to r36.
 - A marker taken behind a store held for a buffer entry is decided 5 cycles after that store moves on, which is later than the 6 cycles of the requirements (design review R35). The port run `held_marker` measures it at both depths, directly and through a load: 17 cycles after the marker with the store moving on in cycle 12.
 - Release 1.2 is not made. Run r31's base sign-off (at 288e630) failed three checks. Grid and IR drop: `global_connect` skips dont_touch cells, so the 640 buffers of the split entry clock gates and the closing round's 12 clock buffers had no supply; the closing round connects them from the commit after 288e630, and the close stage must run again. The placement now connects the supply pins of the cells it makes (the gate copies and buffers at 3_1, the global placement's buffers at 3_3), and `make flow-gate` checks the supply pins of every cell of the placed database. Clock slew: the split gates' groups go by count and not by distance, so one `sg13g2_buf_4` drives registers up to 560 um apart and reads 288.7 ps at the typical corner against sign-off's 150 ps (598 pins over); this still needs a change in `flow/gate_split.tcl` and a rebuild from placement (run r36).
 - Density headroom for revision B (`signoff/pending`, revb-figures): 75.9% in the densest 50 um bin of r31's closed layout, 4 bins over 75%, against 75% (98.7% in release 1.1).

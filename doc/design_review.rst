@@ -186,9 +186,9 @@ Bench runs are named by their plusargs (``test=NAME``).
      - ``make checks-selftest``
    * - R35
      - medium
-     - A marker accepted behind a store held for a buffer entry, directly or through a load, is decided only after that store moves on, later than cycle 6.
-     - None. Ready must stay optimistic there (R9), and the buffer depth is meant to stall the core. The case is stated in Interface of the lockstep checker (Intervals and decisions).
-     - bench ``held_marker`` (run ``limits``), ``make bench-ports``, ``mutant_late_ready``
+     - A marker accepted behind a store held for a buffer entry, directly or through a load, is decided only after that store moves on, later than cycle 6. A store held for a full log does the same.
+     - Ready falls for the next cycle whenever the store then in R1 could be held, from flops and without the buffer match: P occupied, no free entry while a store is in R1, the log full or about to be, or a load still owing its lookup. Ready stays optimistic ahead of a store (R9), and only the second-copy read still holds a record with another behind it, for one cycle.
+     - bench ``held_marker`` (run ``limits``) at both depths, ``make bench-ports``, ``mutant_late_ready``, Murphi pipeline model
    * - R36
      - high
      - Loads of both cores are accepted during the drain of interval k-1, before a store S of k to the same word, and wait for their bank. Interval k agrees and k+1 is rolled back while they wait. The lanes then give both loads the first undecided interval, k+1, so they no longer hold the start of k. The commit writes S first, and both loads return S's data.

@@ -85,7 +85,7 @@ The decision is taken once both markers of an interval have been accepted. With 
 - on agreement the interval is committed (see below) and ``a_rollback`` stays low;
 - on a mismatch ``a_rollback`` and ``b_rollback`` rise in cycle 5 and ``sm_mismatch`` is high for that one cycle.
 
-The interval limits and the frame hold stop the record port before the handshake (see Stall rules), so an accepted marker enters the first stage in the cycle after its handshake and leaves it at the end of that cycle, and the latency is 5 cycles. A marker accepted behind a record that a second-copy read holds for one cycle is decided in cycle 6. A marker accepted behind a store that is held for a buffer entry, directly or through a load that waits for one, is decided 5 cycles after that store moves on. That is the only case in which the decision comes after cycle 6.
+The stall rules stop the record port before the handshake wherever a record could be held in the first stage for longer than one cycle (see Stall rules), so an accepted marker enters the first stage in the cycle after its handshake and leaves it at the end of that cycle, and the latency is 5 cycles. A marker accepted behind a record that a second-copy read holds for one cycle, or held by one itself, is decided in cycle 6. An accepted marker is therefore decided in cycle 6 at the latest.
 
 Commit
 ------
@@ -123,7 +123,18 @@ Because a core may run ahead of the other, a frame record waits in the first pip
 Stall rules
 -----------
 
-``a_rec_ready`` comes from a flop. The interval limits are applied before the handshake: ready is low while the next record accepted would belong to interval k+3 of the core and interval k has not been decided, or to interval k+8 and interval k has not been written into the TCM or dropped. Ready is also low from the cycle after a frame record is accepted that must wait for a decision (see Frames) until that record moves on. The other causes are found in the first pipeline stage, where the record is held. Ready stays high while nothing is behind it, falls in the cycle after one further record has been accepted behind the held one, and rises in the cycle after the held record moves on. A record port stalls when:
+``a_rec_ready`` comes from a flop. The interval limits are applied before the handshake: ready is low while the next record accepted would belong to interval k+3 of the core and interval k has not been decided, or to interval k+8 and interval k has not been written into the TCM or dropped. Ready is also low from the cycle after a frame record is accepted that must wait for a decision (see Frames) until that record moves on.
+
+A store can be held in the first stage for a buffer entry, for the log or for a load's lookup, so the port takes no record behind a store that may be held. Ready is low in a cycle in which a store is in the first stage (from the cycle after its handshake until it moves on) if in the cycle before:
+
+- another store waited aside for a buffer entry;
+- no buffer entry was free and a store was in the first stage;
+- the log was full and the commit wrote no entry, or the log had one free entry, a store was in the first stage and the commit wrote no entry;
+- a load that the next store to leave the first stage must wait for had not made its buffer lookup (see Loads).
+
+These conditions do not depend on the store's own word, so the port also stops for a cycle behind a store that then merges into an entry or goes aside. They do not lower ready while the store is sure to be dropped: in a rollback until the core's restart marker is in the first stage, after the core's own protocol error, in the retry hold and in HOLD_UNC.
+
+The second-copy read (below) is found in the first stage, where it holds the record for one cycle. Ready stays high while nothing is behind that record, falls in the cycle after one further record has been accepted behind it, and rises in the cycle after it moves on. A record port stalls when:
 
 - a store needs a new coalescing-buffer entry while another store waits aside for one (see below)
 - the core's store log is full (256 stores written and not yet committed or dropped)
@@ -139,7 +150,7 @@ Each buffer entry holds one word of one interval. An entry is freed when the TCM
 
 The trailing core is the one that has logged fewer stores than the other since the last rollback, and the compare reads the other core's log for its stores. In a cycle in which the commit engine reads a second copy from that log, the trailing core's record in the first stage is held, whatever its type. This can show as ``rec_ready`` low for one cycle with none of the other causes.
 
-With these rules each record port accepts one record per cycle while both cores load every cycle, as long as the leading core is at most six records ahead of the other, each interval spans at least six records, each frame record comes at least six records plus that lead after the marker before it, and the buffer and log have room. The counts behind the interval limits are taken before the decision of the current cycle, so ready rises one cycle after the limit is met.
+With these rules each record port accepts one record per cycle while both cores load every cycle, as long as the leading core is at most six records ahead of the other, each interval spans at least six records, each frame record comes at least six records plus that lead after the marker before it, no store waits aside, a buffer entry is free in each cycle in which the port takes a store and no store finds the log full. The counts behind the interval limits are taken before the decision of the current cycle, so ready rises one cycle after the limit is met.
 
 Protocol errors
 ---------------

@@ -55,7 +55,7 @@ The pipeline model is one lane (core A) with its tables, the shared commit engin
    * - arbiter
      - bank 0's turn
 
-Ready of the record port is a flop. It is low while a record waits in the second register, and while the next record would belong to interval k+3 before k is decided or to interval k+RESIDENT before k has finished its TCM writes. Both limits count the markers accepted but not yet out of R1 and take the decision and drain counts from before the cycle. A record never waits in R1 for a limit.
+Ready of the record port is a flop. It is low while a record waits in the second register, and while the next record would belong to interval k+3 before k is decided or to interval k+RESIDENT before k has finished its TCM writes. Both limits count the markers accepted but not yet out of R1 and take the decision and drain counts from before the cycle. A record never waits in R1 for a limit. Ready is also low while the store in R1 in the next cycle could be held there, as in the RTL: P was occupied, no entry was free while a store was in R1, the log was full or had one free entry with a store in R1 and the commit wrote none, or a load still owed its lookup.
 
 A load makes its lookup in the first cycle in which no store of its word waits in P, older loads first and one lookup per cycle. The lookup takes the buffer entries, youngest interval first for each byte, and above them the older stores still in R1 and then the second register. A store in R1 that is younger than a load that has not made its lookup is held. A held store is stuck when the log is full of its own interval, or when P holds a store, every entry belongs to the store's own interval and the store either needs an entry or waits for a load's lookup. It is taken as a protocol error one cycle after it is found, and is held in between.
 
@@ -65,6 +65,7 @@ The model checks:
 
 * the load value above;
 * no record reaches R1 beyond either interval limit;
+* no record is taken while the store in R1 is held, so nothing waits in the second register;
 * an entry is never freed before the TCM write of its latest store, and never outlives its interval;
 * an entry's tag names its own interval, two entries never share a word and a tag, and a store never coalesces into another interval's entry;
 * the TCM is written in log order, by agreed intervals only;
@@ -229,6 +230,9 @@ The runs used four threads, and the times are the checkers' own. Each interval r
    * - ``BUG_NO_STUCK_LOOKUP``
      - pipeline_stuck
      - a store held for a load that waits for P is never taken as stuck, and the lane deadlocks
+   * - ``BUG_OPTIMISTIC_READY``
+     - pipeline
+     - ready stays high behind a store that is held for an entry, and a record is taken behind it
    * - ``LOOKUP_AT_L1``
      - pipeline
      - a load sees a store accepted in its own cycle (finding 2)
@@ -433,7 +437,7 @@ Each lane keeps the log end of its closed, undecided intervals in a three-place 
 
 The proof starts from ``rst_n`` low in the first cycle and leaves every other input free. The coalescing buffers, the commit engine, the TCM, the register file and port, the macro wrappers and the SECDED codes are cut out, with their outputs free, so the proof holds for any value that they can give. ``make formal-selftest`` runs the same proof on a copy whose port limit and first-stage hold both let interval k+3 in before k is decided (``tests/cases/formal_no_interval_hold.sed``), and it fails at step 7.
 
-``make bench-mutants`` builds the bench on a copy of the RTL for each ``tests/cases/mutant_*.sed``, which must change exactly one line, and fails unless some run fails on it. ``mutant_queue_idle`` shifts lane A's queue in every cycle, which moves the rollback point. ``mutant_stuck_lookup`` makes lane B miss a store that can never proceed because it waits for a load that waits for the store aside. ``mutant_limit_in_rollback`` keeps the k+3 interval limit at the record port while the core's records are dropped, which shows as ``rec_ready`` low in cycle 1 of a rollback that began with the core at the limit (bench ``rollback_limit``, run ``mismatch``). ``mutant_bank6_turn`` leaves the turn of bank 6 with core A, so two loads there never alternate (bench ``bank_turns``, run ``order``). ``mutant_late_ready`` raises ``rec_ready`` one cycle late after a held record moves on, so a marker taken behind a store held for a buffer entry is decided four cycles after the port shows the store moving on (bench ``held_marker``, run ``limits``). An earlier mutant, in which lane B took a stuck store as an error while a stall rule held it, was retired with the interval limits at the port. A store can then be held in the first stage only by a second-copy read of the commit engine, which needs an agreed interval still being written, whose entries keep the buffer from being full of the open interval, so a stuck store never meets that hold.
+``make bench-mutants`` builds the bench on a copy of the RTL for each ``tests/cases/mutant_*.sed``, which must change exactly one line, and fails unless some run fails on it. ``mutant_queue_idle`` shifts lane A's queue in every cycle, which moves the rollback point. ``mutant_stuck_lookup`` makes lane B miss a store that can never proceed because it waits for a load that waits for the store aside. ``mutant_limit_in_rollback`` keeps the k+3 interval limit at the record port while the core's records are dropped, which shows as ``rec_ready`` low in cycle 1 of a rollback that began with the core at the limit (bench ``rollback_limit``, run ``mismatch``). ``mutant_bank6_turn`` leaves the turn of bank 6 with core A, so two loads there never alternate (bench ``bank_turns``, run ``order``). ``mutant_late_ready`` raises ``rec_ready`` one cycle late after a store held for a buffer entry moves on, so the marker behind it is taken in cycle 3 after the sm_commit pulse of the interval whose last write frees the entry, where the port takes it in cycle 2 (bench ``held_marker``, run ``limits``). An earlier mutant, in which lane B took a stuck store as an error while a stall rule held it, was retired with the interval limits at the port. A store can then be held in the first stage only by a second-copy read of the commit engine, which needs an agreed interval still being written, whose entries keep the buffer from being full of the open interval, so a stuck store never meets that hold.
 
 Commit engine equivalence
 -------------------------

@@ -77,7 +77,7 @@ R2     log entry written
 
 The store fields are copied at R0 because the Liberty fanout limit is 8 and the match-and-update cycle has no room for a buffer tree. At ``COAL_DEPTH`` = 48 there are six copies.
 
-``a_rec_ready`` is a flop. An input-to-ready path would have 7.518 - 3.4 - 3.0 - 0.225 = 0.89 ns, which is not enough for any stall decision. The holds that follow from counts alone are decided for the next cycle. Ready falls while the next record accepted would belong to interval k+3 of its core before k is decided, or to interval k+8 before k is written or dropped, counting the markers still in R0 and the second register. It also falls in the cycle after a frame record is accepted that must wait for a decision, from the record's type bits at the port, which reach the ready flop through a few gates of the 3.89 ns input budget. An accepted record therefore never waits for an interval limit or behind a held frame record, and every accepted marker reaches R1 in the next cycle. The other holds depend on the buffer match and stay optimistic: a record that cannot proceed at R1 is held there, a second register behind it takes the record accepted in the same cycle, and ready falls in the next cycle.
+``a_rec_ready`` is a flop. An input-to-ready path would have 7.518 - 3.4 - 3.0 - 0.225 = 0.89 ns, which is not enough for any stall decision. The holds that follow from counts alone are decided for the next cycle. Ready falls while the next record accepted would belong to interval k+3 of its core before k is decided, or to interval k+8 before k is written or dropped, counting the markers still in R0 and the second register. It also falls in the cycle after a frame record is accepted that must wait for a decision, from the record's type bits at the port, which reach the ready flop through a few gates of the 3.89 ns input budget. A store can be held at R1 for a buffer entry, a full log or a load's lookup, and such a hold can last until the other core's marker lets an older interval commit. Ready therefore also falls for the next cycle whenever the store that will then be in R1 (accepted now, moving up from the second register, or held now) could be held, from terms that need no buffer match: the pending register is occupied, no entry is free while a store is in R1, the log is full or will be after the store in R1 while the commit writes no entry, or a load still owes its lookup. None of this applies while the record then in R1 is sure to be dropped (a rollback before the restart marker, the core's own protocol error, the holds). The free-entry term is an OR over the entries' valid flops, and the other terms come from flops and the slots' lookup state. Only the held store's own term passes through the R1 hold, which arrives behind the buffer match, and it reaches the ready flop through no more gates than the second register's term, which already follows that hold, so the match path is not lengthened. The rule is pessimistic only behind a store that has been accepted, so a store that would merge while the buffer is full costs a cycle, but ready never falls ahead of a store, and an interval of exactly the buffer depth still closes (design review R9). The one hold left at R1 is the one-cycle second-copy read, for which a second register behind R1 takes the record accepted in the same cycle, and ready falls in the next cycle. An accepted marker therefore reaches R1 in the cycle after its handshake, or one cycle later behind a record held by a second-copy read.
 
 A store that finds no free buffer entry moves into a pending-update register and the record stream carries on. It is written into the log and compared like any other store, so a marker behind it reaches the decision on time. Only a second store behind the pending one is held at R1. The pending store enters the buffer when an entry is freed, and is discarded if its own TCM write has already happened by then.
 
@@ -103,7 +103,7 @@ Each frame word has a select bit, which names the half holding its verified copy
 
 A protocol error reaches the compare twice: unregistered in its check cycle, so that a mismatch decided in that cycle reports it as well, and registered one cycle later, which starts the protocol rollback. The compare then also takes from the other lane the number of its closing markers that were accepted before the check but have not yet left R1. The intervals that those markers close are decided before the protocol rollback.
 
-Each core's CRC and canonical count are sealed at its marker. The decision is loaded at the end of cycle 4 after the later marker's handshake at the latest, into the commit engine and into copies placed beside the ``a_rollback``, ``b_rollback`` and ``sm_`` pins. Those copies are the output flops, so the rollback is on the pins in cycle 5 and the output budget of 3.19 ns is spent on the pad wire alone.
+Each core's CRC and canonical count are sealed at its marker. The decision is loaded at the end of cycle 4 after the later marker's handshake, or of cycle 5 when a second-copy read holds that marker or the record ahead of it in R1, into the commit engine and into copies placed beside the ``a_rollback``, ``b_rollback`` and ``sm_`` pins. Those copies are the output flops, so the rollback is on the pins in cycle 5, or 6 at the latest, and the output budget of 3.19 ns is spent on the pad wire alone.
 
 Commit
 ------

@@ -36,7 +36,8 @@ MODEL_BUG_RUNS := \
 	pipeline_no_held_forward:pipeline:BUG_NO_HELD_FORWARD=true \
 	pipeline_no_stuck_lookup:pipeline:BUG_NO_STUCK_LOOKUP=true,$(MODEL_STUCK) \
 	pipeline_lookup_at_l1:pipeline:LOOKUP_AT_L1=true \
-	pipeline_begin_any_load:pipeline:BEGIN_ANY_LOAD=true
+	pipeline_begin_any_load:pipeline:BEGIN_ANY_LOAD=true \
+	pipeline_optimistic_ready:pipeline:BUG_OPTIMISTIC_READY=true
 
 # Build and run one model: $(1) is name:source:overrides, $(2) is pass or fail.
 define model_run

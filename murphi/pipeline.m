@@ -12,6 +12,7 @@ const
   BUG_LIMIT_PASSED_ONLY  : false;   -- port limit counts only markers that have left R1
   BUG_NO_HELD_FORWARD    : false;   -- lookup skips older stores still in R1 and the catch register
   BUG_NO_STUCK_LOOKUP    : false;   -- a store held only by a lookup is never taken as stuck
+  BUG_OPTIMISTIC_READY   : false;   -- ready ignores a store that may be held in R1
 
   -- rules as first planned
   LOOKUP_AT_L1   : false;   -- lookup only when a load reaches L1
@@ -446,6 +447,7 @@ var
   before      : array [word_t] of bits_t;
   rd          : bits_t;
   failed      : boolean;
+  store_risk  : boolean;
 begin
   for w : word_t do before[w] := image(w); endfor;
   -- every store inverts its bytes, so a lost or extra store shows
@@ -504,6 +506,15 @@ begin
       lookup(l0);
     endif;
   endif;
+
+  -- STORE RISK
+  -- Taken from the start of the cycle and this cycle's lookup and write, without the
+  -- buffer match: P occupied, no free entry while a store is in R1, the log full or
+  -- about to be, or a load still owing its lookup.
+  store_risk := pending.valid
+              | (r1.valid & r1.kind = STORE & forall e : entry_t do buffer[e].valid end)
+              | (!write_now & (used = LOG_DEPTH | (used = LOG_DEPTH - 1 & r1.valid & r1.kind = STORE)))
+              | (!LOOKUP_AT_L1 & lookup_owed());
 
   -- BANK ARBITRATION
   a_request := l1.valid & l1.looked;
@@ -746,14 +757,16 @@ begin
 
   -- PORT LIMITS
   -- Ready comes from a flop, so the limits count the markers still in R1 and the catch
-  -- register and use the counts from before this cycle's decision.
+  -- register and use the counts from before this cycle's decision. Ready also falls while
+  -- the store in R1 next cycle could be held.
   if BUG_LIMIT_PASSED_ONLY then
     limit := closed + 1;
   else
     limit := port_number;
   endif;
   rec_ready := !catch.valid
-               & !((!dropping & limit > decided_was + UNDECIDED) | limit > finished_was + RESIDENT);
+               & !((!dropping & limit > decided_was + UNDECIDED) | limit > finished_was + RESIDENT)
+               & (BUG_OPTIMISTIC_READY | !(r1.valid & r1.kind = STORE & store_risk));
   ld_ready := !l0.valid;
 end;
 end;
@@ -791,6 +804,10 @@ invariant "TCM written in log order and only by agreed intervals"
 
 invariant "sm_commit never ahead of the TCM writes"
   pulsed <= finished;
+
+-- A store held in R1 can wait for the other core, so no record may be taken behind it.
+invariant "no record taken behind a held store"
+  !catch.valid;
 
 -- From any state, cores that only close their intervals and a checker that agrees must
 -- bring the lane to rest, so a state that stops changing on this path is a deadlock.

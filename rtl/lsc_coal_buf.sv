@@ -14,6 +14,7 @@ module lsc_coal_buf #(
   // R1 MATCH AND UPDATE
   input  logic        store_request,     // R1 store that may update the buffer
   output logic        store_hit,         // R1 address has an entry of its interval
+  output logic        entry_free,        // from the entry flops, without the match
   input  logic [10:0] store_address,
   input  logic [3:0]  store_strobes,
   input  logic [31:0] store_data,
@@ -150,6 +151,7 @@ module lsc_coal_buf #(
   end
 
   assign any_free = |group_free;
+  assign entry_free = any_free;
 
   // UPDATE
 

@@ -102,7 +102,8 @@ module lsc_lane #(
   // RECORD INTAKE
 
   // R0 holds the record that is in R1. The second register catches the record accepted
-  // in the cycle in which R0 is held, because ready only falls one cycle later.
+  // in the cycle in which R0 is held by a second-copy read, because ready only falls one
+  // cycle later.
   logic        record_valid;
   logic [55:0] record;
   logic        second_valid;
@@ -212,6 +213,7 @@ module lsc_lane #(
   logic pending_full;
   logic pending_stuck;
   logic store_hit;
+  logic entry_free;
   logic lookup_owed;
   logic limit_hold;
   logic frame_hold;
@@ -575,6 +577,7 @@ module lsc_lane #(
     .oldest_tag_next     (oldest_tag_next),
     .store_request       (store_request),
     .store_hit           (store_hit),
+    .entry_free          (entry_free),
     .store_address       (record[42:32]),
     .store_strobes       (record[53:50]),
     .store_data          (record[31:0]),
@@ -719,9 +722,8 @@ module lsc_lane #(
 
   // The interval limits and the frame hold are applied before the handshake, since ready
   // comes from a flop. Ready falls when the next record taken could be held by an interval
-  // limit, and behind a frame record that will be held. An accepted record then never waits
-  // behind a held frame or for a limit, so every accepted marker reaches R1 in the next
-  // cycle. Counts are taken before this cycle's decision, which costs a cycle at most.
+  // limit, and behind a frame record that will be held. Counts are taken before this
+  // cycle's decision, which costs a cycle at most.
   logic [3:0] port_interval;             // interval of the next record taken
   logic [3:0] r1_interval;               // interval of the record in R1
   logic [3:0] second_interval;
@@ -741,7 +743,34 @@ module lsc_lane #(
   assign frame_wait = ~dropping & ((is_frame & (r1_interval != decided_count))
                                  | (second_valid & (second[55:54] == KIND_FRAME) & (second_interval != decided_count))
                                  | (frame_taken & (interval_new != decided_count)));
-  assign port_full = limit_full | frame_wait;
+
+  // Store holds at the port
+  // A store held in R1 for a buffer entry, the log or a load's lookup can wait for the
+  // other core, so no record is taken behind it. Ready falls for the next cycle whenever
+  // the store in R1 then could be held, without the buffer match: while P is occupied, while
+  // the buffer has no free entry and the store in R1 may go aside, while the log is full or
+  // will be after the store in R1, or while a load waits for its lookup. The term is off
+  // while the store next in R1 is sure to be dropped, so a core in rollback still reaches
+  // its restart marker at full rate.
+  logic [8:0] log_used;
+  logic       log_near_full;
+  logic       drop_next;                 // the record in R1 next cycle will be dropped
+  logic       store_risk;
+  logic       store_next;                // a store is in R1 in the next cycle
+  logic       store_wait;
+
+  assign log_used = write_pointer - commit_pointer;
+  assign log_near_full = ~release_valid & (log_used[8] | ((log_used[7:0] == 8'hFF) & is_store));
+  assign drop_next = hold | error_mode | decision_rollback | (rollback_mode & ~is_restart);
+  assign store_risk = ~drop_next & (pending_full | (is_store & ~entry_free) | log_near_full | lookup_owed);
+
+  // record_held arrives late, behind the buffer match, and only gates the last term.
+  assign store_next = (record_accept & (rec_data[55:54] == KIND_STORE))
+                    | (second_valid & (second[55:54] == KIND_STORE))
+                    | (is_store & record_held);
+  assign store_wait = store_next & store_risk;
+
+  assign port_full = limit_full | frame_wait | store_wait;
 
   // Next slot contents
   logic [1:0]  slot_valid_next;

@@ -951,17 +951,11 @@ module lsc_tb #(
       int limit;
       d = rollback_queue[0];
       limit = d.hi;
-      // A marker held behind a record is decided five cycles after it moves on.
+      // A marker taken behind a record that a second-copy read holds is decided in cycle 6.
       if (d.kind == DEC_MISMATCH && d.marker_cycle + 1 < MAX_CYCLES)
         for (int x = 0; x < 2; x++)
-          if (rec_stall[x][d.marker_cycle + 1]) begin
-            int t;
-            t = d.marker_cycle + 1;
-            while (t < cycle && rec_stall[x][t])
-              t++;
-            if (t + 6 > limit)
-              limit = t + 6;
-          end
+          if (rec_stall[x][d.marker_cycle + 1] && d.marker_cycle + 6 > limit)
+            limit = d.marker_cycle + 6;
       if (rising && cycle >= d.lo) begin
         if (cycle > limit)
           fail($sformatf("rollback %0d cycles after the %s, limit %0d", cycle - d.marker_cycle,
@@ -2598,7 +2592,8 @@ module lsc_tb #(
     wait_quiet();
 
     // Over-depth store beside the other core's marker of the interval before
-    // The second store behind the waiting one is checked two cycles after its handshake.
+    // The second store behind the waiting one is checked two cycles after its handshake. It
+    // is taken two cycles after the store that goes aside, since no entry is free then.
     // A marker of the other core accepted in that cycle is dropped, one accepted earlier is
     // decided. The first word of the last entry group is stored again just before the waiting
     // store, so the full test sees an entry whose fields are still being written. Each round
@@ -2617,7 +2612,7 @@ module lsc_tb #(
           push_list(erring, short_records);
           foreach (records[i])
             push_record(erring, records[i], 0, i == COAL_DEPTH + 2 ? 1 : 0);
-          push_list(1 - erring, short_records, COAL_DEPTH + 3 + delta);
+          push_list(1 - erring, short_records, COAL_DEPTH + 4 + delta);
           wait_rollback_done();
           wait_quiet();
           if (record_log[1 - erring][marker] - record_log[erring][bad] != delta)
@@ -5046,8 +5041,8 @@ module lsc_tb #(
   // then store X finds no free entry and waits aside, and store Y is held behind it, either
   // for an entry of its own or, as a store that merges, behind a load of X's word taken in
   // its cycle. Both cores send the same records in the same cycles, and the marker of k+1
-  // is taken behind Y. Ready rises in the cycle after Y moves on, which gives that cycle at
-  // the ports.
+  // is offered in the cycle after Y. Once the port has taken it, it must be decided in
+  // cycle 6 at the latest.
   task automatic entry_hold_case(bit through_load, bit differ);
     logic [55:0] records[$];
     logic [31:0] aside_value;
@@ -5059,10 +5054,7 @@ module lsc_tb #(
     int          first [2];
     int          marker_k [2];
     int          handshake [2][3];
-    int          moved [2];
     int          marker;
-    int          moved_on;
-    int          decided;
     int          pulses[$];
     int          rollback_at;
     int          paired;
@@ -5123,37 +5115,34 @@ module lsc_tb #(
     for (int x = 0; x < 2; x++)
       for (int i = 0; i < 3; i++)
         handshake[x][i] = record_log[x][first[x] + COAL_DEPTH - 1 + i];
-    if (handshake[0][0] != handshake[1][0] || handshake[0][2] != handshake[1][2] ||
-        handshake[0][1] != handshake[0][0] + 1 || handshake[0][2] != handshake[0][1] + 1) begin
-      fail($sformatf("%s: X, Y and the marker taken in cycles %0d, %0d, %0d (A) and %0d, %0d, %0d (B), planned three cycles in a row on both cores",
+    if (handshake[0][0] != handshake[1][0] || handshake[0][1] != handshake[1][1] ||
+        handshake[0][1] != handshake[0][0] + 1 || handshake[0][2] != handshake[1][2]) begin
+      fail($sformatf("%s: X, Y and the marker taken in cycles %0d, %0d, %0d (A) and %0d, %0d, %0d (B), planned X and Y in a row and each record in the same cycle on both cores",
                      form, handshake[0][0], handshake[0][1], handshake[0][2], handshake[1][0], handshake[1][1], handshake[1][2]));
       return;
     end
     marker = handshake[0][2];
-
-    // Cycle in which Y moves on
-    for (int x = 0; x < 2; x++) begin
-      if (!rec_stall[x][marker + 1]) begin
-        fail($sformatf("%s: core %s rec_ready high in cycle 1 after the marker, so Y was not held when the marker was taken",
-                       form, core_name(x)));
-        return;
-      end
-      moved[x] = marker + 1;
-      while (rec_stall[x][moved[x] + 1] && moved[x] < marker + 1000)
-        moved[x]++;
+    rollback_at = first_rollback(marker, marker + 400);
+    commit_pulses(record_log[0][marker_k[0]], marker + 400, pulses);
+    $display("INFO %s: marker taken %0d cycles after Y, %0d after the sm_commit of k; rollback in cycle %0d, sm_commit of k+1 in cycle %0d after the marker",
+             form, marker - handshake[0][1], pulses.size() > 0 ? marker - pulses[0] : -1,
+             rollback_at < 0 ? -1 : rollback_at - marker, pulses.size() > 1 ? pulses[1] - marker : -1);
+    if (pulses.size() == 0) begin
+      fail($sformatf("%s: no sm_commit pulse for k", form));
+      return;
     end
-    moved_on = moved[0] > moved[1] ? moved[0] : moved[1];
-    decided = moved_on + 5;
-    $display("INFO %s: Y moved on in cycle %0d (A) and %0d (B) after the marker",
-             form, moved[0] - marker, moved[1] - marker);
+
+    // The last write of k frees the only entry that X can take, in the cycle before k's
+    // sm_commit. Y then moves on, and the port takes the marker in the next cycle.
+    if (marker > pulses[0] + 2)
+      fail($sformatf("%s: marker taken in cycle %0d after the sm_commit of k, expected cycle 2 at the latest",
+                     form, marker - pulses[0]));
 
     // Decision
-    rollback_at = first_rollback(marker, moved_on + 400);
-    commit_pulses(record_log[0][marker_k[0]], moved_on + 400, pulses);
     if (differ) begin
-      if (rollback_at != decided)
-        fail($sformatf("%s: rollback in cycle %0d after the marker, %0d after Y moved on, expected 5 after Y moved on",
-                       form, rollback_at - marker, rollback_at - moved_on));
+      if (rollback_at < 0 || rollback_at > marker + 6)
+        fail($sformatf("%s: rollback in cycle %0d after the marker, expected cycle 6 at the latest",
+                       form, rollback_at < 0 ? -1 : rollback_at - marker));
       else if (!pin_mismatch[rollback_at] || pin_rollback[0][rollback_at - 1] || pin_rollback[1][rollback_at - 1] ||
                !pin_rollback[0][rollback_at] || !pin_rollback[1][rollback_at])
         fail($sformatf("%s: in cycle %0d after the marker sm_mismatch %0d, a_rollback %0d to %0d, b_rollback %0d to %0d, expected a mismatch rollback",
@@ -5162,15 +5151,19 @@ module lsc_tb #(
       if (pulses.size() != 1)
         fail($sformatf("%s: %0d sm_commit pulses from the marker of k, expected 1 for k alone", form, pulses.size()));
     end else begin
-      // The commit engine is idle by then, so the pulse follows the decision by the
-      // interval's own stores and five cycles.
+      // The port takes the marker only once Y has moved on, after k's last write, so the
+      // commit engine is idle at the decision and the pulse follows it by the interval's
+      // own stores and five cycles.
       if (rollback_at >= 0)
         fail($sformatf("%s: rollback in cycle %0d after the marker of an agreeing interval", form, rollback_at - marker));
       if (pulses.size() != 2)
         fail($sformatf("%s: %0d sm_commit pulses from the marker of k, expected 2", form, pulses.size()));
-      else if (pulses[1] != moved_on + stores + 5)
-        fail($sformatf("%s: sm_commit of k+1 (%0d full stores) in cycle %0d after the marker, %0d after Y moved on, expected %0d after Y moved on",
-                       form, stores, pulses[1] - marker, pulses[1] - moved_on, stores + 5));
+      else if (pulses[1] > marker + stores + 6)
+        fail($sformatf("%s: sm_commit of k+1 (%0d full stores) in cycle %0d after the marker, expected cycle %0d at the latest",
+                       form, stores, pulses[1] - marker, stores + 6));
+      else if (pulses[0] >= marker + 5)
+        fail($sformatf("%s: sm_commit of k in cycle %0d after the marker of k+1, so the commit engine was not idle at its decision",
+                       form, pulses[0] - marker));
     end
 
     // Loads

@@ -1,1 +1,1 @@
-s/^\( *\)rec_ready <= ~second_valid_next & ~port_full;$/\1rec_ready <= ~second_valid_next \& ~second_valid \& ~port_full;/
+s/^\( *\)| (is_store & record_held);$/\1| is_store;/

@@ -162,40 +162,40 @@ Results
    * - interval
      - 5,158,233
      - 29,391,806
-     - 119
+     - 115
      - no error
    * - interval_held
      - 912,858
      - 5,651,714
-     - 20
+     - 21
      - no error
    * - interval_limit
      - 202,793
      - 1,416,575
-     - 6
+     - 7
      - no error
    * - interval_blocks
      - 1,375,131
      - 8,133,662
-     - 35
+     - 34
      - no error
    * - pipeline
-     - 3,911,700
-     - 23,561,606
-     - 139
+     - 2,035,750
+     - 11,173,959
+     - 66
      - no error
    * - pipeline_tags
-     - 540,852
-     - 2,213,326
-     - 13
+     - 195,760
+     - 782,770
+     - 5
      - no error
    * - pipeline_stuck
-     - 420,822
-     - 1,553,622
-     - 10
+     - 168,122
+     - 569,690
+     - 3
      - no error
 
-The runs used four threads, and the times are the checkers' own. Each interval run ends with rumur's liveness proof, which took 68 of the 119 s of ``interval``. Every planted bug and old rule in ``make model-bugs`` is caught within 26 s, most of them within a second.
+The runs used four threads, and the times are the checkers' own. Each interval run ends with rumur's liveness proof. Every planted bug and old rule in ``make model-bugs`` is caught within 26 s, most of them within a second.
 
 .. list-table:: make model-bugs
    :header-rows: 1

@@ -83,4 +83,6 @@ r36    3e7b42c     (same run, base sign-off)     signoff    +0.041    0.00      
 r36    2815702     three rounds, round 1         close      -0.231    -11.651   -0.450   0         \      \            \
 r36    2815702     (same run, round 2)           close      -0.490    -62.408   -0.392   0         \      \            \
 r36    2815702     (same run, round 3)           close      -0.268    -5.564    +0.021   0         \      \            \
+r36    2815702     (same run, base sign-off)     signoff    -0.268    -5.564    +0.003   0         \      \            \
+r37    2f2f346     trial: gate bufs, r35 placed  cts        -0.75     -16.90    \        \         \      \            \
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

@@ -63,6 +63,8 @@ Each figure is the round's own extraction after its reroute, at the slow corner 
 
 The cause is in the rounds' own tree changes. A ``sg13g2_buf_16`` in place of a split gate's ``sg13g2_buf_4`` loads the ``sg13g2_slgcp_1`` gate copy with a larger input, and where a second buffer hangs on the same gate output, the gate's wire read over 0.7 ns in the next round (up to 1.161 ns at ``entry_clk_copy4`` of entry 3 of group 1 in lane A). The tree buffer that the next round gives that wire moves the clock of eight registers by tenths of a nanosecond, after the setup and hold repairs of the round before had been judged on the old clock. A closing round on the routed layout is the wrong place to mend the split gates' slew. The groups must be formed by distance, with the buffer sized for the group, at placement (``flow/gate_split.tcl``), which needs a new layout from placement.
 
+The sign-off of this attempt, on the layout after the third round, ended with the base revision failing ``slack`` and ``clocks`` and 26 checks passing. Setup at the slow corner read -0.268 ns with 67 endpoints missing, the figure of the third round's own extraction. ``clocks`` failed on port skew, 0.521 ns at ``u_lane_a/record[16]``, a register behind an input port that a closing round had given a later clock, and on 7 register clock pins over 150 ps at the typical corner, the worst at 155 ps. Revision B's sign-off on the ECO of that layout failed ``rtl``, ``slack``, ``clocks`` and ``electrical``. The full lines of these two runs were read on the run's machine and not kept; the figures here are those read then. From commit 2f2f346 the closing rounds give no later clock to a register behind an input port or ahead of an output port.
+
 .. image:: final.png
    :width: 600
 

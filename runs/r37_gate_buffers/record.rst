@@ -1,0 +1,45 @@
+r37: entry clock gate buffers sized at placement, new layout of the mended RTL
+===============================================================================
+
+Run r37 is the new layout of the RTL of commit 76a4aa1, which mends the port defects of design review R23 to R38, with the flow changes of commit 2f2f346. It is ``make signoff NUM_CORES=8`` in a clone of 76a4aa1 on an empty ``build/``.
+
+Cause and fix
+-------------
+
+Runs r35 and r36 (``runs/r35_tree_route/record.rst``, ``runs/r36_close_signoff/record.rst``) left register clock pins behind the split entry clock gates over sign-off's 150 ps at the typical corner, up to 403 ps on r35's routed layout. ``flow/gate_split.tcl`` forms the groups of eight registers on the first global placement, and gives each gate copy one ``sg13g2_buf_4``. An entry's registers sit with their bits across the buffer, so the final placement spreads a group over up to 1,200 um. Closing rounds that resized those buffers after routing moved the clocks of paths that the round before had repaired, and three rounds did not converge (r36).
+
+The fix sizes the buffers where the groups are final, on the last global placement, before any timing repair has been judged on them:
+
+- ``flow/gate_buffers.tcl``, sourced by ``flow/place_repair.tcl`` after the placement's resizing, propagates the clocks, gives each gate's clock pin an assigned transition of 0.2 ns, and takes for each gate buffer the smallest of ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` whose estimated slow-corner slew at each of its registers is 0.18 ns or less;
+- a group that ``sg13g2_buf_16`` cannot meet is halved along its longer side, and the far half gets a new gate copy and ``sg13g2_buf_16`` at its centre; the estimate is read again and the step repeated;
+- the estimate's annotations are removed and the clocks set ideal again before the placement's setup repair, and the script reports its figures in message FLW-0961.
+
+On r35's placement the estimate behind ``sg13g2_buf_4`` read 0.687 ns at the slow corner where the routed layout read 403 ps at the typical one, so the target of 0.18 ns stands for about 105 ps there.
+
+The same commit keeps the closing rounds of ``flow/route_close.tcl`` from giving a later clock to a register behind an input port or ahead of an output port, which broke sign-off's port skew in r36 (0.521 ns at ``u_lane_a/record[16]``).
+
+Trial on r35's placement
+------------------------
+
+Before the whole run, the flow of 2f2f346 ran from r35's build with its placement kept up to the detailed placement of the global placement's result, so that the new step ran on r35's placement, and then through the tree stage (NUM_CORES=4). FLW-0961 reported 387 ``sg13g2_buf_4``, 240 ``sg13g2_buf_8`` and 41 ``sg13g2_buf_16``, 28 groups halved, and a worst estimate of 0.180 ns. The placed database read a worst setup slack of -0.07 ns. The tree stage's hook took 3,034 s, and its report (``4_cts_final.rpt``) read WNS -0.75 ns and TNS -16.90 ns, where r35's read -0.75 ns and -31.65 ns.
+
+The register clock pins of both tree-stage databases (``4_cts.odb``) were read with placement parasitics at the slow corner, by a short OpenROAD script run beside the trial:
+
+==========================  ==========  ==========  =========  ===========  ===========  =========
+Tree-stage database         clock pins  median      99th pct.  worst        over 0.25    setup WNS
+==========================  ==========  ==========  =========  ===========  ===========  =========
+r35 (``sg13g2_buf_4``)      9,947       0.053 ns    0.367 ns   0.686 ns     466          -0.12 ns
+trial (sized, split)        9,947       0.050 ns    0.169 ns   0.185 ns     0            -0.22 ns
+==========================  ==========  ==========  =========  ===========  ===========  =========
+
+The worst hold slack of that estimate read +0.09 ns on r35's database and +0.03 ns on the trial's. These are estimates on placement parasitics, not sign-off figures. The trial's build folder, the script and its picture were on a machine that has since been replaced, and were not kept; the figures above are those read then.
+
+First attempt
+-------------
+
+A first ``make signoff NUM_CORES=8`` at 76a4aa1 passed synthesis, floorplan, placement and the tree stage and was stopped in global routing when its machine was shut down. Its FLW-0961 line reported 360 ``sg13g2_buf_4``, 248 ``sg13g2_buf_8`` and 65 ``sg13g2_buf_16``, 33 groups halved, a worst estimate of 0.239 ns, and its placed database a worst setup slack of 0.00 ns with TNS 0. Nothing of that run was kept, so the run below starts again on an empty ``build/``.
+
+The run
+-------
+
+The run started on 30 December 2026 at 20:47 UTC on eight threads. Its figures follow stage by stage below and in ``runs/README.rst``.

@@ -43,3 +43,9 @@ The run
 -------
 
 The run started on 30 December 2026 at 20:47 UTC on eight threads. Its figures follow stage by stage below and in ``runs/README.rst``.
+
+Synthesis, floorplan and placement took about an hour. The placement's FLW-0961 line repeats the first attempt's exactly (360, 248 and 65 buffers, 33 groups halved, 0.239 ns), and the placed database again reads a worst setup slack of 0.00 ns with TNS 0, at 2,448,185 um2 of cells and macros (55%).
+
+The tree stage took about 95 minutes, of which 50 in the hook's first setup repair and 25 in its second. Its report (``4_cts_final.rpt``) reads WNS -0.66 ns and TNS -13.71 ns, against r35's -0.75 ns and -31.65 ns, at 2,547,538 um2 (57%). The hook's own incremental route still read -0.977 ns with its margin of 0.2 ns after both repairs, the worst at ``u_regs/count_event_stage[1]``.
+
+Global routing took 5 minutes with no overflow (Metal2 50.1%, Metal3 60.7%, Metal4 22.6%, Metal5 21.8% of the resources). Its report (``5_global_route.rpt``) reads WNS -0.84 ns and TNS -61.68 ns, against r35's -1.62 ns and -110.99 ns, and a worst hold slack of -0.21 ns before any hold repair on routes, at 2,584,073 um2 (58%). The worst setup path runs from ``u_tcm/commit_read_data[3]`` to ``u_regs/count_event_stage[1]`` and ends on a 0.41 pF wire behind ``wire52470`` (``sg13g2_buf_16``) whose slew at the register's D pin reads 1.09 ns, so the library setup time there is 0.60 ns; the second runs from ``scan_en`` to ``u_reg_port/rp_rdata[25]`` (-0.52 ns), and the worst hold path from a coalescing-buffer entry of lane A to ``u_tcm/bank_capture[7][4]`` (-0.21 ns). These are the paths that the routed repair takes on.

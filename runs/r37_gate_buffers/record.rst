@@ -49,3 +49,5 @@ Synthesis, floorplan and placement took about an hour. The placement's FLW-0961 
 The tree stage took about 95 minutes, of which 50 in the hook's first setup repair and 25 in its second. Its report (``4_cts_final.rpt``) reads WNS -0.66 ns and TNS -13.71 ns, against r35's -0.75 ns and -31.65 ns, at 2,547,538 um2 (57%). The hook's own incremental route still read -0.977 ns with its margin of 0.2 ns after both repairs, the worst at ``u_regs/count_event_stage[1]``.
 
 Global routing took 5 minutes with no overflow (Metal2 50.1%, Metal3 60.7%, Metal4 22.6%, Metal5 21.8% of the resources). Its report (``5_global_route.rpt``) reads WNS -0.84 ns and TNS -61.68 ns, against r35's -1.62 ns and -110.99 ns, and a worst hold slack of -0.21 ns before any hold repair on routes, at 2,584,073 um2 (58%). The worst setup path runs from ``u_tcm/commit_read_data[3]`` to ``u_regs/count_event_stage[1]`` and ends on a 0.41 pF wire behind ``wire52470`` (``sg13g2_buf_16``) whose slew at the register's D pin reads 1.09 ns, so the library setup time there is 0.60 ns; the second runs from ``scan_en`` to ``u_reg_port/rp_rdata[25]`` (-0.52 ns), and the worst hold path from a coalescing-buffer entry of lane A to ``u_tcm/bank_capture[7][4]`` (-0.21 ns). These are the paths that the routed repair takes on.
+
+Detailed routing started at about 23:30 UTC. Its first pass left 75,791 violations and took about 35 minutes, the second 38,766 and the third 2,475; from the fifth pass on, each pass took 5 to 11 minutes, and the 13th left 106 (Metal2 spacing and shorts). This machine routes more slowly than that of r35, whose detailed routing took 82 minutes in all. At the time of writing the 14th pass was running, so the final stage, the routed repair, the closing round and both sign-off runs had not started, and nothing after global routing has figures yet.

@@ -188,7 +188,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - medium
      - A marker accepted behind a store held for a buffer entry, directly or through a load, is decided only after that store moves on, later than cycle 6. A store held for a full log does the same.
      - Ready falls for the next cycle whenever the store then in R1 could be held, from flops and without the buffer match: P occupied, no free entry while a store is in R1, the log full or about to be, or a load still owing its lookup. Ready stays optimistic ahead of a store (R9), and only the second-copy read still holds a record with another behind it, for one cycle.
-     - bench ``held_marker`` (run ``limits``) at both depths, ``make bench-ports``, ``mutant_late_ready``, Murphi pipeline model
+     - bench ``held_marker`` (run ``limits``) at both depths, for a store held for a buffer entry and for a full log or its last place, ``make bench-ports``, ``mutant_late_ready``, Murphi pipeline model
    * - R36
      - high
      - Loads of both cores are accepted during the drain of interval k-1, before a store S of k to the same word, and wait for their bank. Interval k agrees and k+1 is rolled back while they wait. The lanes then give both loads the first undecided interval, k+1, so they no longer hold the start of k. The commit writes S first, and both loads return S's data.
@@ -203,4 +203,4 @@ Bench runs are named by their plusargs (``test=NAME``).
      - medium
      - Core A's store outside the region is accepted in cycle 0 and checked in cycle 1, and core B's erroneous record (a store outside the region or a restart marker outside a rollback) is checked in cycle 2 or 3. The second error stops the compare's count towards the protocol rollback for a cycle, and the rollback is on the pins in cycle 7 in place of cycle 6.
      - The count goes on in the cycle of a second error or a hold. Both still drop the markers owed.
-     - bench ``second_error`` (run ``held``), ``make bench-ports``
+     - bench ``second_error`` (run ``held``), and with HOLD_UNC beginning in place of the second error (run ``errors``, since those forms use error injection), ``make bench-ports``

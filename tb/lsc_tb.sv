@@ -940,9 +940,11 @@ module lsc_tb #(
       commit_seen();
 
     // Rollback rise. One that begins while an output is still high shows only by its sm_ pulse.
+    // A protocol rollback counted when HOLD_UNC begins still shows by its sm_protocol pulse.
     rising = rollback[0] && rollback[1] &&
-             (!(pin_state[0] || pin_state[1]) || ((sm_mismatch || sm_protocol) && !hold_retry && !hold_unc));
-    if (rising && hold_unc_due && !hold_unc && rollback_queue.size() == 0) begin
+             (!(pin_state[0] || pin_state[1]) ||
+              ((sm_mismatch || sm_protocol) && !hold_retry && (!hold_unc || rollback_queue.size() > 0)));
+    if (rising && hold_unc_due && !hold_unc && (rollback_queue.size() == 0 || (!sm_mismatch && !sm_protocol))) begin
       start_hold_unc();
       rising = 1'b0;
     end
@@ -5188,11 +5190,103 @@ module lsc_tb #(
     load_words(words);
   endtask
 
+  // Interval k fills the log, or all of it but one place, with stores of one word, sent by
+  // both cores in the same cycles, and stays there until its commit begins. Store X of k+1,
+  // or store Y behind it where one place was left, is then held until the commit writes the
+  // first store of k, and the marker of k+1 is offered in the next cycle. Once the port has
+  // taken it, it must be decided in cycle 6 at the latest.
+  task automatic log_hold_case(bit one_free, bit differ);
+    logic [55:0] records[$];
+    logic [15:0] seq;
+    int          words[$];
+    int          repeats;
+    int          stores;
+    int          first [2];
+    int          handshake [2][2];
+    int          marker_k;
+    int          marker;
+    int          pulses[$];
+    int          rollback_at;
+    string       form;
+
+    form = one_free ? "store held for the last log place" : "store held for a full log";
+    form = {form, differ ? ", sequence numbers differ" : ", agreeing"};
+    repeats = one_free ? 255 : 256;
+    stores = one_free ? 2 : 1;
+    pick_words(3, -1, words);
+
+    // Interval k
+    records.delete();
+    for (int i = 0; i < repeats; i++)
+      records.push_back(store(words[0], 32'hA000_0000 | 32'(i)));
+    records.push_back(marker_rec(take_seq(), 1'b0));
+    for (int x = 0; x < 2; x++) begin
+      first[x] = record_log[x].size();
+      push_list(x, records);
+    end
+
+    // Interval k+1
+    records.delete();
+    for (int i = 0; i < stores; i++)
+      records.push_back(store(words[1 + i], $urandom));
+    seq = take_seq();
+    for (int x = 0; x < 2; x++) begin
+      push_list(x, records);
+      push_record(x, marker_rec(seq ^ 16'(differ && x == 1), 1'b0));
+    end
+    if (differ)
+      wait_rollback_done();
+    wait_quiet();
+
+    // Handshakes of the marker of k, the held store and the marker of k+1
+    for (int x = 0; x < 2; x++) begin
+      handshake[x][0] = record_log[x][first[x] + repeats + stores];
+      handshake[x][1] = record_log[x][first[x] + repeats + stores + 1];
+    end
+    marker_k = record_log[0][first[0] + repeats];
+    if (record_log[1][first[1] + repeats] != marker_k || handshake[0][0] != handshake[1][0] ||
+        handshake[0][1] != handshake[1][1]) begin
+      fail($sformatf("%s: marker of k, held store and marker of k+1 taken in cycles %0d, %0d, %0d (A) and %0d, %0d, %0d (B), planned each record in the same cycle on both cores",
+                     form, marker_k, handshake[0][0], handshake[0][1], record_log[1][first[1] + repeats],
+                     handshake[1][0], handshake[1][1]));
+      return;
+    end
+    marker = handshake[0][1];
+    rollback_at = first_rollback(marker_k, marker + 400);
+    commit_pulses(marker_k, marker + 400, pulses);
+    $display("INFO %s: held store taken in cycle %0d and the marker of k+1 in cycle %0d after the marker of k; rollback in cycle %0d after the marker of k+1",
+             form, handshake[0][0] - marker_k, marker - marker_k, rollback_at < 0 ? -1 : rollback_at - marker);
+
+    // Decision
+    if (differ) begin
+      if (rollback_at < 0 || rollback_at > marker + 6)
+        fail($sformatf("%s: rollback in cycle %0d after the marker, expected cycle 6 at the latest",
+                       form, rollback_at < 0 ? -1 : rollback_at - marker));
+      else if (!pin_mismatch[rollback_at] || pin_rollback[0][rollback_at - 1] || pin_rollback[1][rollback_at - 1] ||
+               !pin_rollback[0][rollback_at] || !pin_rollback[1][rollback_at])
+        fail($sformatf("%s: in cycle %0d after the marker sm_mismatch %0d, a_rollback %0d to %0d, b_rollback %0d to %0d, expected a mismatch rollback",
+                       form, rollback_at - marker, pin_mismatch[rollback_at], pin_rollback[0][rollback_at - 1],
+                       pin_rollback[0][rollback_at], pin_rollback[1][rollback_at - 1], pin_rollback[1][rollback_at]));
+      if (pulses.size() != 1)
+        fail($sformatf("%s: %0d sm_commit pulses from the marker of k, expected 1 for k alone", form, pulses.size()));
+    end else begin
+      // The drain of k hides the decision of k+1, so only the outcome is checked here.
+      if (rollback_at >= 0)
+        fail($sformatf("%s: rollback in cycle %0d after the marker of an agreeing interval", form, rollback_at - marker));
+      if (pulses.size() != 2)
+        fail($sformatf("%s: %0d sm_commit pulses from the marker of k, expected 2", form, pulses.size()));
+    end
+    load_words(words);
+  endtask
+
   task automatic test_held_marker();
     configure(0, 0);
     for (int through_load = 0; through_load < 2; through_load++)
       for (int differ = 0; differ < 2; differ++)
         entry_hold_case(through_load[0], differ[0]);
+    for (int one_free = 0; one_free < 2; one_free++)
+      for (int differ = 0; differ < 2; differ++)
+        log_hold_case(one_free[0], differ[0]);
     check_counters("held marker");
     check_status("held marker");
   endtask
@@ -5404,6 +5498,114 @@ module lsc_tb #(
     expect_retry_count(1, what);
   endtask
 
+  // Cycle in which HOLD_UNC raises the rollback outputs, counted from the later marker of
+  // an interval whose single store is bad in both logs
+  task automatic hold_delay_of(output int delay);
+    int first [2];
+    int marker;
+
+    fresh_counts();
+    for (int x = 0; x < 2; x++)
+      first[x] = record_log[x].size();
+    inject(INJ_BOTH, 64'h0600_0000_0000_0000);
+    single_store_interval($urandom % WORDS, $urandom);
+    while (record_log[0].size() < first[0] + 7 || record_log[1].size() < first[1] + 7)
+      @(posedge clk);
+    marker = record_log[0][first[0] + 6];
+    reach_cycle(marker + 300);
+    delay = hold_unc ? hold_unc_from - marker : -1;
+    if (delay < 0)
+      fail("no HOLD_UNC within 300 cycles of a store bad in both logs");
+    $display("INFO HOLD_UNC raises the rollback outputs in cycle %0d after the marker", delay);
+    hold_reset();
+  endtask
+
+  task automatic hold_reset();
+    flush_drivers();
+    clk_reset(4);
+    ticks(6);
+    configure(0, 0);
+    auto_restart[0] = 1'b1;
+    auto_restart[1] = 1'b1;
+  endtask
+
+  // Interval k's single store is bad in both logs, and core A sends a store outside the
+  // region after k's marker, timed so that HOLD_UNC raises both rollback outputs in cycle
+  // `rise` after core A's handshake, after its check and before the protocol rollback. The
+  // hold is not a rollback, so sm_protocol must still pulse in cycle 6 with the counts of
+  // one protocol rollback.
+  task automatic hold_beside_error(int rise, int delay);
+    int    w;
+    int    first [2];
+    int    marker;
+    int    base;
+    int    start;
+    int    extra;
+    string what;
+
+    what = $sformatf("store outside the region of core A in cycle 0, HOLD_UNC from cycle %0d", rise);
+    if (delay <= rise) begin
+      fail($sformatf("%s: HOLD_UNC in cycle %0d after the marker leaves no room for core A's store", what, delay));
+      return;
+    end
+    fresh_counts();
+    w = $urandom % WORDS;
+    for (int x = 0; x < 2; x++)
+      first[x] = record_log[x].size();
+    inject(INJ_BOTH, 64'h0600_0000_0000_0000);
+    single_store_interval(w, $urandom);
+    while (record_log[0].size() < first[0] + 7 || record_log[1].size() < first[1] + 7)
+      @(posedge clk);
+    marker = record_log[0][first[0] + 6];
+    reach_cycle(marker + delay - rise);
+    push_record(0, store_rec(4'hF, {region ^ 7'h12, 11'(w)}, $urandom));
+    while (record_log[0].size() < first[0] + 8)
+      @(posedge clk);
+    base = record_log[0][first[0] + 7];
+    reach_cycle(base + 40);
+
+    // Plan
+    if (record_log[0][first[0]] != record_log[1][first[1]] || record_log[1][first[1] + 6] != marker) begin
+      fail($sformatf("%s: interval k not taken in the same cycles on both cores", what));
+      hold_reset();
+      return;
+    end
+    if (!hold_unc || hold_unc_from != base + rise) begin
+      fail($sformatf("%s: HOLD_UNC in cycle %0d after core A's handshake, planned %0d (core A's store %0d cycles after the marker)",
+                     what, hold_unc ? hold_unc_from - base : -1, rise, base - marker));
+      hold_reset();
+      return;
+    end
+
+    // sm_protocol in cycle 6 after core A's handshake
+    start = first_rollback(base, base + 40);
+    if (start < 0)
+      fail($sformatf("%s: no sm_protocol pulse", what));
+    else if (start != base + 6 || pin_mismatch[start] || !pin_protocol[start])
+      fail($sformatf("%s: sm_protocol %0d and sm_mismatch %0d in cycle %0d, expected sm_protocol alone in cycle 6",
+                     what, pin_protocol[start], pin_mismatch[start], start - base));
+    else if (pin_protocol[start - 1] || pin_protocol[start + 1])
+      fail($sformatf("%s: sm_protocol high beside cycle 6, expected one pulse", what));
+    for (int x = 0; x < 2; x++)
+      for (int t = base + rise; t < base + 40; t++)
+        if (!pin_rollback[x][t]) begin
+          fail($sformatf("%s: %s_rollback low in cycle %0d in HOLD_UNC", what, x == 0 ? "a" : "b", t - base));
+          break;
+        end
+
+    // One rollback, counted once
+    if (start >= 0) begin
+      extra = first_rollback(start + 1, start + 40);
+      if (extra >= 0)
+        fail($sformatf("%s: second rollback in cycle %0d", what, extra - base));
+    end
+    expect_count(REG_MISMATCH, "MISMATCH_COUNT", 0, what);
+    expect_count(REG_PROTOCOL, "PROTOCOL_COUNT", 1, what);
+    expect_count(REG_ROLLBACK, "ROLLBACK_COUNT", 1, what);
+    expect_retry_count(1, what);
+    hold_reset();
+  endtask
+
   task automatic test_second_error();
     int errors_before;
 
@@ -5418,10 +5620,25 @@ module lsc_tb #(
     check_status("second error");
   endtask
 
+  // The hold forms use error injection, which the trace model does not follow, so the
+  // bench runs them in run errors and not in run held. HOLD_UNC lasts until rst_n, so
+  // every hold form ends in a reset.
+  task automatic test_second_error_hold();
+    int delay;
+
+    configure(0, 0);
+    hold_delay_of(delay);
+    for (int rise = 3; rise <= 5; rise++)
+      hold_beside_error(rise, delay);
+    check_counters("second error in HOLD_UNC");
+    check_status("second error in HOLD_UNC");
+  endtask
+
   initial begin
     wait (test_started);
     if (test_name == "second_error") begin
       test_second_error();
+      test_second_error_hold();
       test_finished = 1'b1;
     end
   end
@@ -5648,6 +5865,7 @@ module lsc_tb #(
     if (test_name == "errors") begin
       test_errors();
       test_aside_load();
+      test_second_error_hold();
       test_finished = 1'b1;
     end
   end

@@ -187,8 +187,8 @@ Bench runs are named by their plusargs (``test=NAME``).
    * - R35
      - medium
      - A marker accepted behind a store held for a buffer entry, directly or through a load, is decided only after that store moves on, later than cycle 6. A store held for a full log does the same.
-     - Ready falls for the next cycle whenever the store then in R1 could be held, from flops and without the buffer match: P occupied, no free entry while a store is in R1, the log full or about to be, or a load still owing its lookup. Ready stays optimistic ahead of a store (R9), and only the second-copy read still holds a record with another behind it, for one cycle.
-     - bench ``held_marker`` (run ``limits``) at both depths, for a store held for a buffer entry and for a full log or its last place, ``make bench-ports``, ``mutant_late_ready``, Murphi pipeline model
+     - Ready falls for the next cycle whenever the store then in R1 could be held: P occupied, no free entry while the store in R1 finds no entry of its interval for its word, the log full or about to be, or a load still owing its lookup. A store that merges into an entry of its interval while the buffer is full does not lower ready, so such an interval keeps one record per cycle. Ready stays optimistic ahead of a store (R9), and only the second-copy read still holds a record with another behind it, for one cycle.
+     - bench ``held_marker`` (run ``limits``) at both depths, for a store held for a buffer entry and for a full log or its last place; bench ``merge_rate`` (run ``limits``), an interval of ``COAL_DEPTH`` words and up to 24 more records with a load every cycle, at one record per cycle; ``make bench-ports``, ``mutant_late_ready``, Murphi pipeline model
    * - R36
      - high
      - Loads of both cores are accepted during the drain of interval k-1, before a store S of k to the same word, and wait for their bank. Interval k agrees and k+1 is rolled back while they wait. The lanes then give both loads the first undecided interval, k+1, so they no longer hold the start of k. The commit writes S first, and both loads return S's data.
@@ -197,8 +197,8 @@ Bench runs are named by their plusargs (``test=NAME``).
    * - R37
      - high
      - A store of interval k+1 waits aside for a buffer entry while k is undecided. Every later load of the core waits for that store, whatever its word, so loads are answered only once the other core's marker lets k commit (149 to 151 cycles after their handshake at ``COAL_DEPTH`` 40 and 165 to 167 at 56, with that marker 100 cycles behind), and in HOLD_UNC never.
-     - Only a load of the waiting store's word waits for it. Each load slot registers its match with the word in P, so the lookup decision gains no address compare.
-     - bench ``aside_load`` (run ``errors``), ``make bench-ports``
+     - Only a load of the waiting store's word waits for it, and only outside the retry hold and HOLD_UNC, in which the commit may free no entry; there the load takes the waiting store's bytes from P. Each load slot registers its match with the word in P, so the lookup decision gains no address compare.
+     - bench ``aside_load`` (run ``errors``), with a load of the waiting store's word (strobes 0110) in HOLD_UNC answered in cycle 5, ``make bench-ports``
    * - R38
      - medium
      - Core A's store outside the region is accepted in cycle 0 and checked in cycle 1, and core B's erroneous record (a store outside the region or a restart marker outside a rollback) is checked in cycle 2 or 3. The second error stops the compare's count towards the protocol rollback for a cycle, and the rollback is on the pins in cycle 7 in place of cycle 6.

@@ -101,11 +101,11 @@ The commit has priority over loads at a bank. The commit engine does not begin w
 Loads
 -----
 
-A load is accepted on ``a_ld_valid`` and ``a_ld_ready``. The response comes on ``a_ld_rvalid`` with ``a_ld_rdata`` and ``a_ld_rerr``, in request order, without back-pressure. A load that finds its bank free is answered in cycle 5. A load that waits for its bank, for a store of its word that waits aside for a buffer entry (below) or for the frame memory is answered later, and ``a_ld_ready`` may fall while it waits.
+A load is accepted on ``a_ld_valid`` and ``a_ld_ready``. The response comes on ``a_ld_rvalid`` with ``a_ld_rdata`` and ``a_ld_rerr``, in request order, without back-pressure. A load that finds its bank free is answered in cycle 5. A load that waits for its bank, for a store of its word that waits aside for a buffer entry (below, outside the retry hold and HOLD_UNC) or for the frame memory is answered later, and ``a_ld_ready`` may fall while it waits.
 
 A TCM load (``a_ld_addr[11]`` = 0) returns the word at ``a_ld_addr[10:0]`` as core A sees it: every byte written by a store of core A accepted in an earlier cycle, and by no store accepted in the same or a later cycle, over the content of the TCM. A store and a load of the same core in the same cycle are therefore ordered load first. Stores of dropped intervals are not seen by loads accepted after the rollback. A load never sees the stores of the other core that are not yet committed.
 
-Each load takes its forwarded bytes exactly once, in cycle 1, from the core's coalescing buffer and from the core's older stores that are still in the first pipeline stage or behind it. If an older store of the core to the same word waits aside for a buffer entry, the load waits until that store has entered the buffer. A load of any other word does not wait for it. A store accepted after a load that has not yet taken its bytes is held until it has, so a later store can delay a load only by its own wait for a buffer entry.
+Each load takes its forwarded bytes exactly once, in cycle 1, from the core's coalescing buffer and from the core's older stores that are still in the first pipeline stage or behind it. If an older store of the core to the same word waits aside for a buffer entry, the load waits until that store has entered the buffer. In the retry hold and in HOLD_UNC it does not wait: it takes that store's bytes from where the store waits, over the buffer's. A load of any other word does not wait for it. A store accepted after a load that has not yet taken its bytes is held until it has, so a later store can delay a load only by its own wait for a buffer entry.
 
 A single-bit error in the TCM word is corrected in the response and the memory is not rewritten. ``a_ld_rerr`` is 1 when the TCM word read for the load had an uncorrectable error, whether or not every byte was forwarded from the core's own uncommitted stores. The data is then the stored data bits with the forwarded bytes merged over them.
 
@@ -128,11 +128,11 @@ Stall rules
 A store can be held in the first stage for a buffer entry, for the log or for a load's lookup, so the port takes no record behind a store that may be held. Ready is low in a cycle in which a store is in the first stage (from the cycle after its handshake until it moves on) if in the cycle before:
 
 - another store waited aside for a buffer entry;
-- no buffer entry was free and a store was in the first stage;
+- no buffer entry was free and the store in the first stage found no entry of its interval for its word;
 - the log was full and the commit wrote no entry, or the log had one free entry, a store was in the first stage and the commit wrote no entry;
 - a load that the next store to leave the first stage must wait for had not made its buffer lookup (see Loads).
 
-These conditions do not depend on the store's own word, so the port also stops for a cycle behind a store that then merges into an entry or goes aside. They do not lower ready while the store is sure to be dropped: in a rollback until the core's restart marker is in the first stage, after the core's own protocol error, in the retry hold and in HOLD_UNC.
+Apart from the buffer match of the second condition, these conditions do not depend on the store's own word, so the port also stops for a cycle behind a store that then goes aside, or behind one that merges into an entry while another store waits aside. They do not lower ready while the store is sure to be dropped: in a rollback until the core's restart marker is in the first stage, after the core's own protocol error, in the retry hold and in HOLD_UNC.
 
 The second-copy read (below) is found in the first stage, where it holds the record for one cycle. Ready stays high while nothing is behind that record, falls in the cycle after one further record has been accepted behind it, and rises in the cycle after it moves on. A record port stalls when:
 
@@ -150,7 +150,7 @@ Each buffer entry holds one word of one interval. An entry is freed when the TCM
 
 The trailing core is the one that has logged fewer stores than the other since the last rollback, and the compare reads the other core's log for its stores. In a cycle in which the commit engine reads a second copy from that log, the trailing core's record in the first stage is held, whatever its type. This can show as ``rec_ready`` low for one cycle with none of the other causes.
 
-With these rules each record port accepts one record per cycle while both cores load every cycle, as long as the leading core is at most six records ahead of the other, each interval spans at least six records, each frame record comes at least six records plus that lead after the marker before it, no store waits aside, a buffer entry is free in each cycle in which the port takes a store and no store finds the log full. The counts behind the interval limits are taken before the decision of the current cycle, so ready rises one cycle after the limit is met.
+With these rules each record port accepts one record per cycle while both cores load every cycle, as long as the leading core is at most six records ahead of the other, each interval spans at least six records, each frame record comes at least six records plus that lead after the marker before it, no store waits aside, no store needs a new buffer entry while none is free and no store finds the log full. The counts behind the interval limits are taken before the decision of the current cycle, so ready rises one cycle after the limit is met.
 
 Protocol errors
 ---------------
@@ -181,7 +181,7 @@ Each log entry is protected by a (64,57) SECDED code and each TCM word by a (39,
 - Commit read: the commit reads log A, or log B in a cycle in which the compare reads log A. It reads ahead of its TCM writes, with up to four entries read and not yet written, before their interval is decided, and it also reads entries of intervals that are later dropped. An uncorrectable entry is read again from the other log when it is due to be written. If that copy is also uncorrectable, the commit stops, both rollback outputs stay high, ``sm_uncorrectable`` stays high and STATUS.HOLD_UNC is set until ``rst_n``. ``sm_commit`` does not pulse for that interval. Only an entry of an agreed interval can start HOLD_UNC.
 - Partial-store merge: if the TCM word is uncorrectable, ``sm_uncorrectable`` pulses and the merged word is written with check bits 0 and 1 inverted, so every later load of the word still reports it.
 
-In the retry hold and in HOLD_UNC records are accepted and dropped and loads are served. In HOLD_UNC a load of the word of a store that waits aside for a buffer entry, accepted after that store, is not answered before ``rst_n``, because the stopped commit frees no entry, and the core's later loads wait behind it. Entering HOLD_UNC is not a rollback, and ROLLBACK_COUNT and RETRY_COUNT do not count it.
+In the retry hold and in HOLD_UNC records are accepted and dropped and loads are served. A load of the word of a store that waits aside for a buffer entry, accepted after that store, takes that store's bytes from where it waits (see Loads) and is answered like any other load, although the stopped commit frees no entry. Entering HOLD_UNC is not a rollback, and ROLLBACK_COUNT and RETRY_COUNT do not count it.
 
 Error injection
 ---------------

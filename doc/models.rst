@@ -55,7 +55,7 @@ The pipeline model is one lane (core A) with its tables, the shared commit engin
    * - arbiter
      - bank 0's turn
 
-Ready of the record port is a flop. It is low while a record waits in the second register, and while the next record would belong to interval k+3 before k is decided or to interval k+RESIDENT before k has finished its TCM writes. Both limits count the markers accepted but not yet out of R1 and take the decision and drain counts from before the cycle. A record never waits in R1 for a limit. Ready is also low while the store in R1 in the next cycle could be held there, as in the RTL: P was occupied, no entry was free while a store was in R1, the log was full or had one free entry with a store in R1 and the commit wrote none, or a load still owed its lookup.
+Ready of the record port is a flop. It is low while a record waits in the second register, and while the next record would belong to interval k+3 before k is decided or to interval k+RESIDENT before k has finished its TCM writes. Both limits count the markers accepted but not yet out of R1 and take the decision and drain counts from before the cycle. A record never waits in R1 for a limit. Ready is also low while the store in R1 in the next cycle could be held there, as in the RTL: P was occupied, no entry was free while the store in R1 found no entry of its interval for its word, the log was full or had one free entry with a store in R1 and the commit wrote none, or a load still owed its lookup.
 
 A load makes its lookup in the first cycle in which no store of its word waits in P, older loads first and one lookup per cycle. The lookup takes the buffer entries, youngest interval first for each byte, and above them the older stores still in R1 and then the second register. A store in R1 that is younger than a load that has not made its lookup is held. A held store is stuck when the log is full of its own interval, or when P holds a store, every entry belongs to the store's own interval and the store either needs an entry or waits for a load's lookup. It is taken as a protocol error one cycle after it is found, and is held in between.
 

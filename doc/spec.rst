@@ -77,7 +77,7 @@ R2     log entry written
 
 The store fields are copied at R0 because the Liberty fanout limit is 8 and the match-and-update cycle has no room for a buffer tree. At ``COAL_DEPTH`` = 48 there are six copies.
 
-``a_rec_ready`` is a flop. An input-to-ready path would have 7.518 - 3.4 - 3.0 - 0.225 = 0.89 ns, which is not enough for any stall decision. The holds that follow from counts alone are decided for the next cycle. Ready falls while the next record accepted would belong to interval k+3 of its core before k is decided, or to interval k+8 before k is written or dropped, counting the markers still in R0 and the second register. It also falls in the cycle after a frame record is accepted that must wait for a decision, from the record's type bits at the port, which reach the ready flop through a few gates of the 3.89 ns input budget. A store can be held at R1 for a buffer entry, a full log or a load's lookup, and such a hold can last until the other core's marker lets an older interval commit. Ready therefore also falls for the next cycle whenever the store that will then be in R1 (accepted now, moving up from the second register, or held now) could be held, from terms that need no buffer match: the pending register is occupied, no entry is free while a store is in R1, the log is full or will be after the store in R1 while the commit writes no entry, or a load still owes its lookup. None of this applies while the record then in R1 is sure to be dropped (a rollback before the restart marker, the core's own protocol error, the holds). The free-entry term is an OR over the entries' valid flops, and the other terms come from flops and the slots' lookup state. Only the held store's own term passes through the R1 hold, which arrives behind the buffer match, and it reaches the ready flop through no more gates than the second register's term, which already follows that hold, so the match path is not lengthened. The rule is pessimistic only behind a store that has been accepted, so a store that would merge while the buffer is full costs a cycle, but ready never falls ahead of a store, and an interval of exactly the buffer depth still closes (design review R9). The one hold left at R1 is the one-cycle second-copy read, for which a second register behind R1 takes the record accepted in the same cycle, and ready falls in the next cycle. An accepted marker therefore reaches R1 in the cycle after its handshake, or one cycle later behind a record held by a second-copy read.
+``a_rec_ready`` is a flop. An input-to-ready path would have 7.518 - 3.4 - 3.0 - 0.225 = 0.89 ns, which is not enough for any stall decision. The holds that follow from counts alone are decided for the next cycle. Ready falls while the next record accepted would belong to interval k+3 of its core before k is decided, or to interval k+8 before k is written or dropped, counting the markers still in R0 and the second register. It also falls in the cycle after a frame record is accepted that must wait for a decision, from the record's type bits at the port, which reach the ready flop through a few gates of the 3.89 ns input budget. A store can be held at R1 for a buffer entry, a full log or a load's lookup, and such a hold can last until the other core's marker lets an older interval commit. Ready therefore also falls for the next cycle whenever the store that will then be in R1 (accepted now, moving up from the second register, or held now) could be held: the pending register is occupied, no entry is free while the store in R1 finds no entry of its interval for its word, the log is full or will be after the store in R1 while the commit writes no entry, or a load still owes its lookup. None of this applies while the record then in R1 is sure to be dropped (a rollback before the restart marker, the core's own protocol error, the holds). The free-entry term is an OR over the entries' valid flops, gated by the R1 store's buffer match, and the other terms come from flops and the slots' lookup state. The held store's own term passes through the R1 hold and the free-entry term through the buffer match, so the match reaches the ready flop on two paths, and their slack is the layout's to show. The rule is pessimistic only behind a store that has been accepted: while the buffer is full, a store that merges into an entry of its interval costs no cycle and one that goes aside costs one, ready never falls ahead of a store, and an interval of exactly the buffer depth still closes at one record per cycle (design review R9). The one hold left at R1 is the one-cycle second-copy read, for which a second register behind R1 takes the record accepted in the same cycle, and ready falls in the next cycle. An accepted marker therefore reaches R1 in the cycle after its handshake, or one cycle later behind a record held by a second-copy read.
 
 A store that finds no free buffer entry moves into a pending-update register and the record stream carries on. It is written into the log and compared like any other store, so a marker behind it reaches the decision on time. Only a second store behind the pending one is held at R1. The pending store enters the buffer when an entry is freed, and is discarded if its own TCM write has already happened by then.
 
@@ -90,7 +90,7 @@ An entry is freed at the edge of the TCM write whose log index equals the entry'
 
 The tag is three bits because at most eight intervals of a core can be in the buffer and log at once. At most three of them are undecided, which bounds the compare's summary table to four slots per core, and the others are decided and waiting for, or in, the drain. The port takes no record of interval k+8 until interval k is written or dropped, so tags never alias. Intervals are counted modulo 16 in the lanes and in the commit engine, which queues up to eight agreed intervals.
 
-A load reads the buffer once, in L1, unless an older store of its core to the same word waits in the pending register. The older stores that have not yet left R1 are then still in R1 or in the second register, and their bytes are taken from there and rank above every entry, the second register above R1. A younger store waits at R1 until the lookup is done. Each load slot keeps a flag, registered with the slot, that its word is the word in the pending register, so no address compare lies on the path of the lookup decision. For each byte the entry of the youngest interval that holds the byte wins. Because an interval has at most one entry for a word, each of the eight age classes gives at most one match per byte. The lookup takes two cycles. In the match cycle the address is compared with every entry, and for each byte the buffer registers which age classes hold it among the matching entries, taken from the entries' strobes and tags as they will stand after that edge. In the next cycle the youngest such class wins each byte, and one AND-OR over the entries selects its data. Until run r12 the class reduction also lay in the second cycle, and that path missed setup by 1.18 ns at the slow corner. The forwarded bytes are kept while the load waits for its bank.
+A load reads the buffer once, in L1, unless an older store of its core to the same word waits in the pending register; it then waits until that store has entered the buffer. In the retry hold and in HOLD_UNC, where the commit may free no entry, it does not wait, and takes that store's bytes from the pending register, ranking above every entry: no younger store to that word has entered the buffer, since a store that needs a new entry is held while the pending register is occupied. The older stores that have not yet left R1 are still in R1 or in the second register, and their bytes are taken from there and rank above every entry and the pending register, the second register above R1. A younger store waits at R1 until the lookup is done. Each load slot keeps a flag, registered with the slot, that its word is the word in the pending register, so no address compare lies on the path of the lookup decision. For each byte the entry of the youngest interval that holds the byte wins. Because an interval has at most one entry for a word, each of the eight age classes gives at most one match per byte. The lookup takes two cycles. In the match cycle the address is compared with every entry, and for each byte the buffer registers which age classes hold it among the matching entries, taken from the entries' strobes and tags as they will stand after that edge. In the next cycle the youngest such class wins each byte, and one AND-OR over the entries selects its data. Until run r12 the class reduction also lay in the second cycle, and that path missed setup by 1.18 ns at the slow corner. The forwarded bytes are kept while the load waits for its bank.
 
 Compare and decision
 --------------------

@@ -2,3 +2,25 @@
 # here for global routing. Run r09 left 2 gcells over at 0.3 (GRT-0704 proposed
 # 0.25).
 set_global_routing_layer_adjustment Metal2-Metal5 0.25
+
+# The tree builder gives some clock nets non-default rules (wider spacing). In
+# run r37 the entry clock gate nets of the coalescing buffers that carried them
+# left 79 of the last 102 Metal2 violations in detailed routing, all in lane B's
+# buffer, where those nets run between densely placed entry registers. Each of
+# these nets is short (one gate buffer to its entry group), so the wider spacing
+# buys little coupling margin there and costs Metal2 tracks. The rules are taken
+# off every clock net inside a coalescing buffer; the other clock nets keep them.
+set lsc_ndr_cleared 0
+set lsc_ndr_kept 0
+foreach lsc_net [[ord::get_db_block] getNets] {
+  if {[$lsc_net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  if {[string match "*u_coal_buf/*" [$lsc_net getName]]} {
+    $lsc_net setNonDefaultRule NULL
+    incr lsc_ndr_cleared
+  } else {
+    incr lsc_ndr_kept
+  }
+}
+puts "LSC non-default rules taken off $lsc_ndr_cleared coalescing-buffer clock nets, kept on $lsc_ndr_kept other nets"

@@ -134,7 +134,8 @@ PORT_RUNS := lost_load:+test=lost_load+seed=21 \
              held_marker:+test=held_marker+seed=33 \
              rollback_load:+test=rollback_load+seed=34 \
              aside_load:+test=aside_load+seed=35 \
-             second_error:+test=second_error+seed=36
+             second_error:+test=second_error+seed=36 \
+             merge_rate:+test=merge_rate+seed=37
 PORT_DEPTHS := 40 56
 
 .PHONY: bench-ports bench-ports-build

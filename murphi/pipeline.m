@@ -508,11 +508,12 @@ begin
   endif;
 
   -- STORE RISK
-  -- Taken from the start of the cycle and this cycle's lookup and write, without the
-  -- buffer match: P occupied, no free entry while a store is in R1, the log full or
-  -- about to be, or a load still owing its lookup.
+  -- Taken from the start of the cycle and this cycle's lookup and write: P occupied, no
+  -- free entry while the store in R1 finds no entry of its interval for its word, the log
+  -- full or about to be, or a load still owing its lookup.
   store_risk := pending.valid
-              | (r1.valid & r1.kind = STORE & forall e : entry_t do buffer[e].valid end)
+              | (r1.valid & r1.kind = STORE & forall e : entry_t do buffer[e].valid end
+                 & !exists e : entry_t do buffer[e].word = r1.word & buffer[e].tag = tag_of(r1.number) end)
               | (!write_now & (used = LOG_DEPTH | (used = LOG_DEPTH - 1 & r1.valid & r1.kind = STORE)))
               | (!LOOKUP_AT_L1 & lookup_owed());
 

@@ -22,6 +22,8 @@ module lsc_coal_buf #(
   output logic        pending_full,
   output logic        pending_stuck,
   output logic [10:0] pending_address,   // word of the store in P
+  output logic [3:0]  pending_strobes,
+  output logic [31:0] pending_data,
 
   // LOOKUP
   input  logic [10:0] lookup_address_next,
@@ -102,8 +104,6 @@ module lsc_coal_buf #(
 
   logic        pending_valid;
   logic [2:0]  pending_tag;
-  logic [3:0]  pending_strobes;
-  logic [31:0] pending_data;
   logic [7:0]  pending_index;
 
   assign pending_full = pending_valid;

@@ -543,6 +543,8 @@ module lsc_lane #(
   logic [31:0] forward_data;
   logic [3:0]  forward_mask;
   logic [10:0] pending_address;
+  logic [3:0]  pending_strobes;
+  logic [31:0] pending_data;
 
   always_comb begin
     open_tag_next = open_count[2:0];
@@ -585,6 +587,8 @@ module lsc_lane #(
     .pending_full        (pending_full),
     .pending_stuck       (pending_stuck),
     .pending_address     (pending_address),
+    .pending_strobes     (pending_strobes),
+    .pending_data        (pending_data),
     .lookup_address_next (lookup_address_next),
     .lookup_enable       (lookup_fire),
     .forward_data        (forward_data),
@@ -637,7 +641,9 @@ module lsc_lane #(
   // carries a stamp, the count of its core's stores accepted before it (modulo 8). Its
   // buffer lookup happens once. The buffer then holds every older store that has left R1,
   // and the older stores still in R1 or in the second register are read from there. Only
-  // a store that waits in P for an entry keeps the younger loads of its word waiting.
+  // a store that waits in P for an entry keeps the younger loads of its word waiting, and
+  // only outside the holds. In the retry hold and in HOLD_UNC the commit may free no entry
+  // for it, so such a load looks up at once and takes that store's bytes from P.
   logic [1:0][2:0] slot_stamp;
   logic [1:0][3:0] slot_interval;         // interval open at the port when accepted
   logic [1:0]  slot_looked;
@@ -659,7 +665,7 @@ module lsc_lane #(
 
   for (genvar slot = 0; slot < 2; slot++) begin : stamp_check
     assign due[slot] = slot_valid[slot] & ~slot_looked[slot]
-                     & ((slot_stamp[slot] == stores_visible) | ~pending_full | ~slot_aside[slot]);
+                     & ((slot_stamp[slot] == stores_visible) | ~pending_full | ~slot_aside[slot] | hold);
   end
 
   // The word match with P is registered with the slots, against the word that P holds in
@@ -747,9 +753,11 @@ module lsc_lane #(
   // Store holds at the port
   // A store held in R1 for a buffer entry, the log or a load's lookup can wait for the
   // other core, so no record is taken behind it. Ready falls for the next cycle whenever
-  // the store in R1 then could be held, without the buffer match: while P is occupied, while
-  // the buffer has no free entry and the store in R1 may go aside, while the log is full or
-  // will be after the store in R1, or while a load waits for its lookup. The term is off
+  // the store in R1 then could be held: while P is occupied, while the buffer has no free
+  // entry and the store in R1 needs a new one (it finds no entry of its interval for its
+  // word), while the log is full or will be after the store in R1, or while a load waits
+  // for its lookup. A store that merges into an entry of its interval does not lower
+  // ready, so an interval of COAL_DEPTH words keeps the full rate. The term is off
   // while the store next in R1 is sure to be dropped, so a core in rollback still reaches
   // its restart marker at full rate.
   logic [8:0] log_used;
@@ -762,9 +770,10 @@ module lsc_lane #(
   assign log_used = write_pointer - commit_pointer;
   assign log_near_full = ~release_valid & (log_used[8] | ((log_used[7:0] == 8'hFF) & is_store));
   assign drop_next = hold | error_mode | decision_rollback | (rollback_mode & ~is_restart);
-  assign store_risk = ~drop_next & (pending_full | (is_store & ~entry_free) | log_near_full | lookup_owed);
+  assign store_risk = ~drop_next & (pending_full | (is_store & ~entry_free & ~store_hit) | log_near_full | lookup_owed);
 
-  // record_held arrives late, behind the buffer match, and only gates the last term.
+  // record_held and store_hit arrive late, behind the buffer match. record_held only gates
+  // the last term, and store_hit only the buffer term of store_risk.
   assign store_next = (record_accept & (rec_data[55:54] == KIND_STORE))
                     | (second_valid & (second[55:54] == KIND_STORE))
                     | (is_store & record_held);
@@ -912,7 +921,9 @@ module lsc_lane #(
   // HELD STORES
 
   // Older stores not yet out of R1 at the lookup: R1 is the first of them and the second
-  // register the next. They rank above every buffer entry, and the second above R1.
+  // register the next. They rank above every buffer entry, and the second above R1. In a
+  // hold an older store of the load's word may still wait in P. No store to that word has
+  // entered the buffer after it, so its bytes rank above every entry and below R1.
   logic [2:0]  lookup_stamp;
   logic [10:0] lookup_address;
   logic [2:0]  stores_ahead;
@@ -923,6 +934,9 @@ module lsc_lane #(
   logic [3:0]  second_bytes;
   logic [3:0]  held_mask;
   logic [31:0] held_data;
+  logic        lookup_aside;
+  logic        pending_older;
+  logic [3:0]  pending_bytes;
 
   assign lookup_stamp = due[0] ? slot_stamp[0] : slot_stamp[1];
   assign lookup_address = due[0] ? slot_address[0] : slot_address[1];
@@ -931,14 +945,19 @@ module lsc_lane #(
   assign r1_older = is_store & store_legal & ~dropping & ((stores_ahead == 3'd1) | (stores_ahead == 3'd2));
   assign second_older = second_is_store & (second[49:43] == region) & ~dropping
                       & ((stores_ahead - {2'd0, is_store}) == 3'd1);
+  assign lookup_aside = due[0] ? slot_aside[0] : slot_aside[1];
+  assign pending_older = pending_full & lookup_aside & (lookup_stamp != stores_visible);
 
   for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : held_byte
     assign r1_bytes[byte_index] = r1_older & record[50 + byte_index] & (record[42:32] == lookup_address);
     assign second_bytes[byte_index] = second_older & second[50 + byte_index] & (second[42:32] == lookup_address);
+    assign pending_bytes[byte_index] = pending_older & pending_strobes[byte_index];
     always_ff @(posedge clk) begin
       if (lookup_fire) begin
-        held_mask[byte_index] <= r1_bytes[byte_index] | second_bytes[byte_index];
-        held_data[byte_index*8 +: 8] <= second_bytes[byte_index] ? second[byte_index*8 +: 8] : record[byte_index*8 +: 8];
+        held_mask[byte_index] <= r1_bytes[byte_index] | second_bytes[byte_index] | pending_bytes[byte_index];
+        held_data[byte_index*8 +: 8] <= second_bytes[byte_index] ? second[byte_index*8 +: 8]
+                                      : r1_bytes[byte_index] ? record[byte_index*8 +: 8]
+                                                             : pending_data[byte_index*8 +: 8];
       end
     end
   end

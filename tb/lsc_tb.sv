@@ -2595,7 +2595,8 @@ module lsc_tb #(
 
     // Over-depth store beside the other core's marker of the interval before
     // The second store behind the waiting one is checked two cycles after its handshake. It
-    // is taken two cycles after the store that goes aside, since no entry is free then.
+    // is taken two cycles after the store that goes aside, since P is occupied then. The store
+    // just before the one that goes aside merges, so it costs no cycle.
     // A marker of the other core accepted in that cycle is dropped, one accepted earlier is
     // decided. The first word of the last entry group is stored again just before the waiting
     // store, so the full test sees an entry whose fields are still being written. Each round
@@ -2614,7 +2615,7 @@ module lsc_tb #(
           push_list(erring, short_records);
           foreach (records[i])
             push_record(erring, records[i], 0, i == COAL_DEPTH + 2 ? 1 : 0);
-          push_list(1 - erring, short_records, COAL_DEPTH + 4 + delta);
+          push_list(1 - erring, short_records, COAL_DEPTH + 3 + delta);
           wait_rollback_done();
           wait_quiet();
           if (record_log[1 - erring][marker] - record_log[erring][bad] != delta)
@@ -4882,6 +4883,80 @@ module lsc_tb #(
     end
   end
 
+  // Both cores in step at one record per cycle, each also sending a load every cycle. Six
+  // intervals, each begun with the buffer empty: COAL_DEPTH full-word stores to distinct
+  // words, then 8 to 24 records that are full-word stores to those words (about one in
+  // seven a block ID instead), then the marker. After the COAL_DEPTH-th store no entry is
+  // free, but each later store merges into an entry of its own interval, so neither port
+  // may stall.
+  task automatic test_merge_rate();
+    logic [55:0] records[$];
+    int          words[$];
+    int          others[$];
+    int          first [2];
+    int          sent;
+    int          extra;
+
+    configure(0);
+    for (int interval = 0; interval < 6; interval++) begin
+      pick_words(COAL_DEPTH, -1, words);
+      pick_words(16, -1, others);
+      records.delete();
+      foreach (words[i])
+        records.push_back(store(words[i], $urandom));
+      extra = 8 + $urandom % 17;
+      for (int i = 0; i < extra; i++)
+        records.push_back(($urandom % 7 == 0) ? id_rec($urandom) : store(words[$urandom % COAL_DEPTH], $urandom));
+      records.push_back(marker_rec(take_seq(), 1'b0));
+      sent = records.size();
+      for (int x = 0; x < 2; x++) begin
+        first[x] = record_log[x].size();
+        for (int i = 0; i < sent + 16; i++)
+          push_load(x, (i % 2) ? words[$urandom % COAL_DEPTH] : others[$urandom % 16]);
+        push_list(x, records);
+      end
+      wait_quiet();
+
+      for (int x = 0; x < 2; x++) begin
+        int from;
+        int to;
+        int low;
+        int first_low;
+        if (record_log[x].size() < first[x] + sent) begin
+          fail($sformatf("merge rate interval %0d: core %s took %0d of %0d records",
+                         interval, core_name(x), record_log[x].size() - first[x], sent));
+          continue;
+        end
+        from = record_log[x][first[x]];
+        to = record_log[x][first[x] + sent - 1];
+        low = 0;
+        first_low = -1;
+        for (int t = from; t <= to; t++)
+          if (rec_stall[x][t]) begin
+            if (first_low < 0)
+              first_low = t;
+            low++;
+          end
+        if (low > 0 || to - from + 1 != sent)
+          fail($sformatf("merge rate interval %0d (%0d words, %0d more records and the marker): core %s took its %0d records in %0d cycles with rec_ready low in %0d, first in cycle %0d after its first record, expected one record per cycle",
+                         interval, COAL_DEPTH, extra, core_name(x), sent, to - from + 1, low, first_low - from));
+      end
+      if (record_log[0].size() >= first[0] + sent && record_log[1].size() >= first[1] + sent &&
+          record_log[0][first[0]] != record_log[1][first[1]])
+        fail($sformatf("merge rate interval %0d: the two cores did not start in step", interval));
+      load_words(words);
+    end
+    check_counters("merge rate");
+  endtask
+
+  initial begin
+    wait (test_started);
+    if (test_name == "merge_rate") begin
+      test_merge_rate();
+      test_finished = 1'b1;
+    end
+  end
+
   // Core `leader` closes intervals k, k+1 and k+2 and is held at the k+3 limit when k
   // mismatches. Records taken in the rollback belong to no interval and are not held by the
   // limit, so six markers of empty intervals and the restart marker go at full rate.
@@ -5649,13 +5724,15 @@ module lsc_tb #(
   // the same records 100 cycles after the first load, and core A also sends store Y of k+1
   // to another such word W with a load of W in its cycle, loads W again and then loads X's
   // word. In the second form both cores send k in step with its first store bad in both
-  // logs, core A alone sends X, and the loads come 10 cycles into HOLD_UNC.
+  // logs, core A alone sends X with strobes 0110, and the loads come 10 cycles into HOLD_UNC,
+  // the last of them a load of X's word, which takes X's bytes over the TCM word in cycle 5.
   task automatic aside_load_case(bit in_hold, int low[$], int high[$]);
     logic [55:0] records[$];
     logic [55:0] aside_store;
     logic [55:0] held_store;
     logic [55:0] next_marker;
     logic [31:0] old_value [5];
+    logic [31:0] aside_old;
     logic [31:0] expect_data[$];
     int          planned[$];
     int          timed;
@@ -5678,7 +5755,10 @@ module lsc_tb #(
     for (int i = 0; i < COAL_DEPTH; i++)
       records.push_back(store(low[i], $urandom));
     records.push_back(marker_rec(take_seq(), 1'b0));
-    aside_store = store(low[COAL_DEPTH], $urandom);
+    aside_store = in_hold ? store(low[COAL_DEPTH], $urandom, 4'b0110) : store(low[COAL_DEPTH], $urandom);
+    aside_old = image[low[COAL_DEPTH]];
+    if (in_hold && image_known[low[COAL_DEPTH]] != 4'hF)
+      fail($sformatf("%s: X's word %03x has no known value", form, low[COAL_DEPTH]));
     held_store = store(high[4], $urandom);
     next_marker = marker_rec(take_seq(), 1'b0);
     if (in_hold)
@@ -5708,16 +5788,16 @@ module lsc_tb #(
       if (record_log[0][first[0]] != record_log[1][first[1]])
         fail($sformatf("%s: the store bad in both logs was not taken in one cycle on both ports", form));
       start = hold_unc ? hold_unc_from : cycle;
-      planned = {10, 13, 16, 19};
+      planned = {10, 13, 16, 19, 22};
     end else begin
       start = aside;
       planned = {3, 6, 9, 12, 15, 17, 20};
     end
-    timed = in_hold ? 4 : 6;
+    timed = in_hold ? 5 : 6;
     foreach (planned[i]) begin
       reach_cycle(start + planned[i]);
-      push_load(0, i < 4 ? high[i] : i < 6 ? high[4] : low[COAL_DEPTH]);
-      if (i == 4) begin
+      push_load(0, i < 4 ? high[i] : (i < 6 && !in_hold) ? high[4] : low[COAL_DEPTH]);
+      if (i == 4 && !in_hold) begin
         push_record(0, held_store);
         push_record(0, next_marker);
       end
@@ -5733,7 +5813,7 @@ module lsc_tb #(
       wait_quiet();
     end else begin
       waited = 0;
-      while (waited < 300 && (loads.size() < 4 || loads[3].answered < 0)) begin
+      while (waited < 300 && (loads.size() < planned.size() || loads[planned.size() - 1].answered < 0)) begin
         @(posedge clk);
         #(clk_period_ns / 8.0);
         waited++;
@@ -5750,6 +5830,8 @@ module lsc_tb #(
       fail($sformatf("%s: %0d of %0d loads taken", form, loads.size(), planned.size()));
     for (int i = 0; i < 4; i++)
       expect_data.push_back(old_value[i]);
+    if (in_hold)
+      expect_data.push_back({aside_old[31:24], aside_store[23:8], aside_old[7:0]});
     if (!in_hold && loads.size() == planned.size()) begin
       held = record_log[0][first[0] + COAL_DEPTH + 2];
       for (int i = 4; i < 6; i++)
@@ -5759,7 +5841,7 @@ module lsc_tb #(
     foreach (loads[i]) begin
       string name;
       name = i < 4 ? $sformatf("of word %03x", loads[i].address[10:0])
-           : i == 4 ? "of W in the cycle of Y" : i == 5 ? "of W after Y" : "of X's word";
+           : (i == 4 && !in_hold) ? "of W in the cycle of Y" : i == 5 ? "of W after Y" : "of X's word";
       if (loads[i].issued - start != planned[i])
         fail($sformatf("%s: core A load %s taken in cycle %0d, planned %0d", form, name,
                        loads[i].issued - start, planned[i]));
@@ -5877,6 +5959,7 @@ module lsc_tb #(
       test_stuck_load();
       test_lost_load();
       test_short_intervals();
+      test_merge_rate();
       test_late_decision();
       test_held_marker();
       test_finished = 1'b1;
@@ -5946,7 +6029,8 @@ module lsc_tb #(
         test_started = 1'b1;
       "lost_load", "stuck_load", "reset_frame", "reset_commit", "short_intervals",
       "late_decision", "held_load", "late_restart", "error_cycle4", "error_behind_hold",
-      "rollback_limit", "bank_turns", "held_marker", "rollback_load", "aside_load", "second_error":
+      "rollback_limit", "bank_turns", "held_marker", "rollback_load", "aside_load", "second_error",
+      "merge_rate":
         test_started = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));

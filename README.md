@@ -21,9 +21,9 @@ Release 1.1 (run r28, whose layouts and figures are run r26's). Base revision fi
 
 | Target | Limit (base / revision B) | Base revision | Revision B | Source |
 |---|---|---|---|---|
-| Record rate, both cores loading every cycle | 100% | 100% | same RTL | bench `test=workload` |
-| Load latency without contention | 5 cycles | 5 | same RTL | bench `test=workload`; 5 for loads of other words behind a store waiting aside for a buffer entry, also in HOLD_UNC, at `COAL_DEPTH` 40 and 56 in port run `aside_load` |
-| Decision latency after the later marker | 6 cycles | 5 | same RTL | bench `test=workload`; 5 behind a store held for a buffer entry, directly and through a load, and behind one held for a full log or its last place, at `COAL_DEPTH` 40 and 56 in port run `held_marker` |
+| Record rate, both cores loading every cycle | 100% | 100% | same RTL | bench `test=workload`; on the present RTL also 100% (no cycle with ready low) over six intervals of `COAL_DEPTH` words and 8 to 24 more records with a load every cycle, at `COAL_DEPTH` 40 and 56 in port run `merge_rate` |
+| Load latency without contention | 5 cycles | 5 | same RTL | bench `test=workload`; on the present RTL also 5 for loads of other words behind a store waiting aside for a buffer entry, also in HOLD_UNC, and 5 for a load of that store's own word in HOLD_UNC, at `COAL_DEPTH` 40 and 56 in port run `aside_load` |
+| Decision latency after the later marker | 6 cycles | 5 | same RTL | bench `test=workload`; on the present RTL also 5 behind a store held for a buffer entry, directly and through a load, and behind one held for a full log or its last place, at `COAL_DEPTH` 40 and 56 in port run `held_marker` |
 | Commit overhead over n full-word stores | n + 6 | n + 5 | same RTL | bench `test=workload` |
 | Setup at 7.518 ns, func | 0 | slow +0.086 ns, typical +1.905, fast +2.410 (TNS 0 at each) | slow +0.115 ns, typical +1.902, fast +2.406 | signoff `slack`; `make eco-figures` |
 | Setup at 40 ns, shift | 0 | slow +1.932 ns, typical +4.191, fast +5.447 | slow +2.096 ns, fast +5.515 | signoff `slack`; `make eco-figures` |
@@ -73,7 +73,7 @@ The project needs the installed `signoff` command, which is its sign-off; only `
 | `make ci` | the test command (about 18 minutes on 4 threads on the faster machines; on the slower ones a trial from a clean clone took 57 and 65 minutes beside a flow run at 8 threads): the check of revision B's generated limits and its self-test, signoff on lock, design, bench, coverage and mutants, the four-state check and its self-test, the model replay, the queue proof and the mutant copies with their self-tests, the port runs at both buffer depths, the flow through global placement, the flow gate on the placed database and its self-test, `signoff run --early` of both revisions' configurations on the placed database, and the floorplan check with its self-test |
 | `make signoff` | the whole rebuild from an empty `build/` to GDS, the routed repair and its closing round, sign-off's extraction alone (`--only parasitics`), the hand-off views, the project's own checks with their self-tests and `signoff run signoff/lsc.toml --record` (which writes `runs/signoff.csv`), then revision B: `make eco`, its own checks, `signoff run signoff/lsc_revb.toml --record` and its views; fails on an own check whose exact target name does not begin a row of `signoff/pending`. Each flow stage, the views, sign-off's extraction for the ECO and the ECO are stamped with the content of their inputs (`scripts/stage.sh`, stamps in `build/lsc/stamps`), so a `make signoff` that was stopped goes on from the first stage that it had not finished, whatever the files' dates; the own checks and both sign-off runs run every time. The base sign-off (`LSC_SIGNOFF_JOBS`, 6 threads) and the own checks (logs in `build/signoff/own_checks`) run beside the ECO |
 | `make bench` | every testbench run with Verilator |
-| `make bench-ports` | the sixteen port runs (`lost_load`, `stuck_load`, `reset_frame`, `reset_commit`, `short_intervals`, `late_decision`, `held_load`, `late_restart`, `error_cycle4`, `error_behind_hold`, `rollback_limit`, `bank_turns`, `held_marker`, `rollback_load`, `aside_load`, `second_error`), each at `COAL_DEPTH` 40 and 56, from copies of the RTL with that depth as the top default; `reset_commit` runs only here, since it needs the watch on the TCM bank inputs (`tb/ports/lsc_tcm_pin_watch.sv`) that the sign-off bench may not bind; the others also run within the twelve bench runs |
+| `make bench-ports` | the seventeen port runs (`lost_load`, `stuck_load`, `reset_frame`, `reset_commit`, `short_intervals`, `late_decision`, `held_load`, `late_restart`, `error_cycle4`, `error_behind_hold`, `rollback_limit`, `bank_turns`, `held_marker`, `rollback_load`, `aside_load`, `second_error`, `merge_rate`), each at `COAL_DEPTH` 40 and 56, from copies of the RTL with that depth as the top default; `reset_commit` runs only here, since it needs the watch on the TCM bank inputs (`tb/ports/lsc_tcm_pin_watch.sv`) that the sign-off bench may not bind; the others also run within the twelve bench runs |
 | `make model-trace` | every bench run without error injection writes a trace, and the Python reference model replays it and stops at the first outcome that differs (`make model-trace-selftest` must catch an altered trace) |
 | `make formal` | SBY proof (abc pdr) of the closed-interval queue of both lanes (`make formal-selftest` must fail on a copy that lets interval k+3 in before k is decided) |
 | `make formal-commit-equiv`, `make formal-commit-assume`, `make bench-assume` | the equivalence proof of the commit engine change of commit 9d0e500, the proof of its two assumptions and the bench monitor of them, with their self-tests; the commit engine has changed since, so these are kept outside CI and run at commit 130881e |
@@ -119,7 +119,8 @@ Each revision's views go into a folder of its own (see Integration notes, Hand-o
 
 - The RTL after commit 130881e mends ten port defects (design review R23 to R32) and changes the interval limits, the load lookup and the reset of the commit engine and TCM controls; all ten of those port runs fail on the RTL of 130881e and pass on this one (`make bench-ports`). Every figure in the table above is from earlier RTL. Runs r32 to r34 took the new RTL to global route (`runs/r33_port_timing/record.rst`, `runs/r34_lane_channel/record.rst`), and run r35 routed it with no overflow and no DRC violation (`runs/r35_tree_route/record.rst`). Sign-off on r35's layout after one closing round failed setup (-0.062 ns, 13 endpoints), hold (-0.003 ns), the clock-pin slew at the typical corner (720 pins over 150 ps behind split entry clock gates, up to 403 ps) and one macro output's capacitance; DRC, LVS, antennas, grid and IR drop passed. Run r36 gave the closing rounds a tree buffer for long tree wires and larger or split drivers for slow register clock pins (`runs/r36_close_signoff/record.rst`). Its first form cut the clock-pin misses to 2 and met setup at sign-off, but missed hold at a macro input by 39 ps and left one tree net at fanout 9. The present three-round form does not converge, because each round's tree changes move register clocks after the round before was repaired: its third round reads setup -0.268 ns (TNS -5.56 ns) and hold +0.021 ns on its own extraction, and its base sign-off failed setup (-0.268 ns) and clocks (port skew 0.521 ns, 7 clock pins at 155 ps). The split gates' buffers are now sized at placement (run r37, below).
 - The RTL after commit ae7ab02 mends four more port defects, which no layout holds yet: a load in flight at a rollback keeps an agreed interval and so still holds its start (design review R36, port run `rollback_load`); only a load of the word of a store waiting aside for a buffer entry waits for that store (R37, `aside_load`, whose other loads are answered in cycle 5 at both depths, also in HOLD_UNC); ready falls ahead of a store that could be held in R1, so a marker is decided in cycle 5 after its handshake also behind such a store (R35, `held_marker`); and a second core's protocol error no longer delays the protocol rollback (R38, `second_error`). Each of these port runs fails on the RTL of ae7ab02 at both depths.
-- Cases of these mends that no port run drives: a load in HOLD_UNC of the very word of a store that waits aside is not answered before `rst_n`, as the interface states, and no run checks that; the Murphi interval model still lets a record pass behind a held store, which the RTL no longer does, so it checks a superset of the RTL's behaviour there. In `held_marker` the agreeing forms behind a full log check only the outcome (no rollback, both commits, the data), since k's drain hides the decision of k+1 from the pins; and the HOLD_UNC forms of `second_error` time core A's error from the HOLD_UNC start measured earlier in the same run, so a change in that start fails the run as unplanned rather than as a late rollback.
+- The present RTL mends two more port defects, which no layout holds yet. Ready no longer falls behind a store that merges into an entry of its interval while no entry is free, so an interval of `COAL_DEPTH` words and more stores to them keeps one record per cycle (design review R35, port run `merge_rate`, which fails on the RTL before with 12 errors at both depths: up to 7 cycles lost per interval at depth 40). In the retry hold and in HOLD_UNC a load of the word of a store that waits aside takes that store's bytes from where it waits and is answered in cycle 5 (R37, `aside_load`, whose load of that word was never answered on the RTL before, at both depths). The ready term now passes through the buffer match, and its slack is for the next layout to show.
+- Cases of these mends that no port run drives: the Murphi interval model still lets a record pass behind a held store, which the RTL no longer does, so it checks a superset of the RTL's behaviour there. In `held_marker` the agreeing forms behind a full log check only the outcome (no rollback, both commits, the data), since k's drain hides the decision of k+1 from the pins; and the HOLD_UNC forms of `second_error` time core A's error from the HOLD_UNC start measured earlier in the same run, so a change in that start fails the run as unplanned rather than as a late rollback.
 - Run r37 is the new layout of this RTL, with the entry clock gate buffers sized on the final global placement (`flow/gate_buffers.tcl`) and no later clock at port registers in the closing rounds (`runs/r37_gate_buffers/record.rst`). Its trial on r35's placement cut the estimated register clock-pin slew at the tree stage from 0.686 ns (466 pins over 0.25 ns) to 0.185 ns. The whole run, from an empty `build/`, placed with setup met, read -0.66 ns after the tree stage and -0.84 ns at global routing with no overflow (TNS -13.71 and -61.68 ns, against r35's -31.65 and -110.99), but its detailed routing did not converge: 101 to 106 Metal2 violations stayed over five passes, all in lane B's coalescing buffer and most on entry clock gate nets that carry the tree builder's non-default rules, and the run was stopped there. So neither revision is signed off on the new RTL, and the next layout must first take those rules off the gate nets.
 - Release 1.2 is not made. Run r31's base sign-off (at 288e630) failed three checks. Grid and IR drop: `global_connect` skips dont_touch cells, so the 640 buffers of the split entry clock gates and the closing round's 12 clock buffers had no supply; the closing round connects them from the commit after 288e630, and the close stage must run again. The placement now connects the supply pins of the cells it makes (the gate copies and buffers at 3_1, the global placement's buffers at 3_3), and `make flow-gate` checks the supply pins of every cell of the placed database. Clock slew: one `sg13g2_buf_4` of a split gate drove registers up to 560 um apart and read 288.7 ps at the typical corner against sign-off's 150 ps (598 pins over); the buffers are now sized for their groups at placement (run r37).
 - Density headroom for revision B (`signoff/pending`, revb-figures): 75.9% in the densest 50 um bin of r31's closed layout, 4 bins over 75%, against 75% (98.7% in release 1.1).

@@ -89,4 +89,5 @@ r37    76a4aa1     make signoff, empty build     placement  0.00      0.00      
 r37    76a4aa1     (same run, continued)         cts        -0.66     -13.71    \        \         \      1,403,139    57%
 r37    76a4aa1     (same run, continued)         grt        -0.84     -61.68    -0.21    0         \      1,439,674    58%
 r37    76a4aa1     (same run, stopped in drt)    route      \         \         \        0         102    \            \
+r38    6821db1     make signoff, empty build     placement  0.00      0.00      not run  not run   \      1,313,286    55%
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

@@ -1,7 +1,15 @@
 # The floorplan stores the layer adjustment in the database, so it is set again
 # here for global routing. Run r09 left 2 gcells over at 0.3 (GRT-0704 proposed
-# 0.25).
-set_global_routing_layer_adjustment Metal2-Metal5 0.25
+# 0.25). Run r38 left 7 gcells over at 0.25 on every layer, each by one track,
+# 5 on Metal3 and 2 on Metal5, all horizontal and all in the channels at the
+# two edges of the TCM column (GRT-0704 proposed 0.20), while Metal4 and Metal5
+# carried 22% and 24% of their resources. Metal2, where r37's detailed routing
+# left its violations, keeps 0.25; Metal3 gets 0.20, and Metal4 and Metal5,
+# which hold few pins, 0.15, so that horizontal wires across the column's edges
+# can move up to Metal5.
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # The tree builder gives some clock nets non-default rules (wider spacing). In
 # run r37 the entry clock gate nets of the coalescing buffers that carried them

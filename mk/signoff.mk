@@ -99,6 +99,8 @@ LSC_FLOW_SOURCES = $(filter-out flow/route_close.tcl,$(sort $(wildcard rtl/*.sv 
 LSC_LATE_HOOKS = flow/pre_cts.tcl flow/post_cts.tcl flow/gate_regroup.tcl flow/pre_global_route.tcl \
   flow/post_global_route.tcl flow/route_repair.tcl
 LSC_PLACE_SOURCES = $(filter-out $(LSC_LATE_HOOKS),$(LSC_FLOW_SOURCES))
+# The tree stage does not read the hooks of routing and repair either.
+LSC_CTS_SOURCES = $(filter-out flow/pre_global_route.tcl flow/post_global_route.tcl flow/route_repair.tcl,$(LSC_FLOW_SOURCES))
 LSC_CLOSE_SOURCES = flow/route_close.tcl flow/extract.tcl flow/layer_rc.tcl $(sort $(wildcard constraints/*.sdc)) mk/close.mk
 LSC_ECO_SOURCES = $(LSC_FLOW_SOURCES) $(sort $(wildcard eco/*)) mk/eco.mk scripts/eco_counts.py
 LSC_VIEW_SOURCES = $(sort $(wildcard constraints/*.sdc)) scripts/write_views.tcl mk/signoff.mk
@@ -117,7 +119,7 @@ signoff-flow:
 	  $(MAKE) --no-print-directory floorplan FLOW_VARIANT=base
 	$(LSC_STAGE) place $(LSC_BASE_DIR)/3_place.odb $(LSC_PLACE_SOURCES) $(LSC_BASE_DIR)/2_floorplan.odb -- \
 	  $(MAKE) --no-print-directory place FLOW_VARIANT=base
-	$(LSC_STAGE) cts $(LSC_BASE_DIR)/4_cts.odb $(LSC_FLOW_SOURCES) $(LSC_BASE_DIR)/3_place.odb -- \
+	$(LSC_STAGE) cts $(LSC_BASE_DIR)/4_cts.odb $(LSC_CTS_SOURCES) $(LSC_BASE_DIR)/3_place.odb -- \
 	  $(MAKE) --no-print-directory cts FLOW_VARIANT=base
 	$(LSC_STAGE) route $(LSC_BASE_DIR)/5_route.odb $(LSC_FLOW_SOURCES) $(LSC_BASE_DIR)/4_cts.odb -- \
 	  $(MAKE) --no-print-directory route FLOW_VARIANT=base

@@ -34,3 +34,28 @@ B       ``b_rec_data[55]``            +0.657 ns
    :width: 800
 
 The picture is ``make picture-3_place`` on the placed database: macros in blue, standard cells in grey, Metal5 and TopMetal1 straps.
+
+Tree stage
+----------
+
+The tree stage took 94 minutes (17:14 to 18:48 UTC), 90 of them in the hook ``flow/post_cts.tcl``. Its report ``4_cts_final.rpt`` was written at 17:17, before the hook's repairs, and reads WNS -0.92 ns and TNS -8.72 ns. The hook's second setup repair, on its own incremental route with a setup margin of 0.2 ns, ended at WNS -0.328 ns (TNS -9.6 ns, 426 endpoints under the margin), the worst at ``u_tcm/u_bank7/u_macro/A_DIN[33]``; r37's hook ended at -0.977 ns on the same terms. Its hold repair then started from -0.544 ns at ``u_lane_a/u_log_lo/u_macro/A_DIN[31]`` against its margin of 0.1 ns.
+
+Global routing at 0.25
+----------------------
+
+``make signoff`` stopped in global routing at 19:06 UTC (18 minutes) with GRT-0116. The global-route log printed ``LSC non-default rules taken off 328 coalescing-buffer clock nets, kept on 352 other nets``. The congestion report:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   ---------------------------------------------------------------------------------------
+   Metal2          616949        294861           47.79%             0 /  0 /  0
+   Metal3          786176        483017           61.44%             1 /  0 /  5
+   Metal4          618029        137269           22.21%             0 /  0 /  0
+   Metal5          781744        186050           23.80%             1 /  0 /  2
+   Total          2802898       1101197           39.29%             2 /  0 /  7
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 20%
+
+All seven gcells over (``congestion.rpt``) are horizontal, each one track over (capacity 23, usage 24, or 2 and 3), and lie in two columns of gcells, at x = 1,101.6 to 1,108.8 um and 1,526.4 to 1,533.6 um, the channels at the two edges of the TCM column, between y = 886 and 1,548 um. Their nets are TCM read data, compare and lane B nets that cross the column's edges.
+
+Commit 61f967c sets the adjustment to 0.25 on Metal2, 0.20 on Metal3 and 0.15 on Metal4 and Metal5, and stops naming the routing hooks in the tree stage's stamp. The routing stage then ran again from this run's tree-stage database with ``make route FLOW_VARIANT=base NUM_CORES=8`` in the same clone, checked out at 61f967c, outside ``make signoff``. Its stages up to the tree stage are therefore those of 6821db1; with 61f967c's files, ``make signoff`` would run the tree stage again, since that stage's stamp lists other files from 61f967c on.

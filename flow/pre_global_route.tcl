@@ -4,12 +4,13 @@
 # 5 on Metal3 and 2 on Metal5, all horizontal and all in the channels at the
 # two edges of the TCM column (GRT-0704 proposed 0.20), while Metal4 and Metal5
 # carried 22% and 24% of their resources. Metal2, where r37's detailed routing
-# left its violations, keeps 0.25; Metal3 gets 0.20, and Metal4 and Metal5,
-# which hold few pins, 0.15, so that horizontal wires across the column's edges
-# can move up to Metal5.
+# left its violations, keeps 0.25, and Metal3 to Metal5 get 0.15, since Metal4
+# and Metal5 hold few pins and wires across the column's edges can move up to
+# Metal5. With 0.20 on Metal3, 2 gcells were still one track over on Metal3,
+# both in the channel below bank 0 at the column's west edge (x = 1,101.6 to
+# 1,108.8 um, y = 1,504.8 to 1,555.2 um), with Metal3 at 58% overall.
 set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.20
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal3-Metal5 0.15
 
 # The tree builder gives some clock nets non-default rules (wider spacing). In
 # run r37 the entry clock gate nets of the coalescing buffers that carried them

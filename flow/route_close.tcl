@@ -622,8 +622,7 @@ utl::info FLW 985 "Rerouting [dict size $touched] nets after closing."
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # The adjustments of flow/pre_global_route.tcl
 set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.20
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal3-Metal5 0.15
 pin_access
 global_route -allow_congestion -congestion_iterations 30
 set route_args [list -output_drc $::env(LSC_OUT)/route_close_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1]

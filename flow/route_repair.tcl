@@ -322,8 +322,7 @@ proc lsc_reroute { block before extra_nets } {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   # The adjustments of flow/pre_global_route.tcl
   set_global_routing_layer_adjustment Metal2 0.25
-  set_global_routing_layer_adjustment Metal3 0.20
-  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  set_global_routing_layer_adjustment Metal3-Metal5 0.15
   pin_access
   global_route -allow_congestion -congestion_iterations 30
 

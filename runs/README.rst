@@ -90,4 +90,8 @@ r37    76a4aa1     (same run, continued)         cts        -0.66     -13.71    
 r37    76a4aa1     (same run, continued)         grt        -0.84     -61.68    -0.21    0         \      1,439,674    58%
 r37    76a4aa1     (same run, stopped in drt)    route      \         \         \        0         102    \            \
 r38    6821db1     make signoff, empty build     placement  0.00      0.00      not run  not run   \      1,313,286    55%
+r38    6821db1     (same run, before the hook)   cts        -0.92     -8.72     \        \         \      1,412,732    58%
+r38    6821db1     (same run, stopped in grt)    grt        \         \         \        7         \      \            \
+r38    61f967c     route stage again, 0.20 M3    grt        \         \         \        2         \      \            \
+r38    b6ecc19     route stage again, 0.15 M3-5  grt        -0.42     -9.26     -0.43    0         \      1,452,251    58%
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

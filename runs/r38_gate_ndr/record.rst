@@ -59,3 +59,40 @@ Global routing at 0.25
 All seven gcells over (``congestion.rpt``) are horizontal, each one track over (capacity 23, usage 24, or 2 and 3), and lie in two columns of gcells, at x = 1,101.6 to 1,108.8 um and 1,526.4 to 1,533.6 um, the channels at the two edges of the TCM column, between y = 886 and 1,548 um. Their nets are TCM read data, compare and lane B nets that cross the column's edges.
 
 Commit 61f967c sets the adjustment to 0.25 on Metal2, 0.20 on Metal3 and 0.15 on Metal4 and Metal5, and stops naming the routing hooks in the tree stage's stamp. The routing stage then ran again from this run's tree-stage database with ``make route FLOW_VARIANT=base NUM_CORES=8`` in the same clone, checked out at 61f967c, outside ``make signoff``. Its stages up to the tree stage are therefore those of 6821db1; with 61f967c's files, ``make signoff`` would run the tree stage again, since that stage's stamp lists other files from 61f967c on.
+
+Global routing at 0.20 on Metal3
+--------------------------------
+
+The first rerun, at 61f967c from 19:10 UTC, stopped again with GRT-0116 after 13 minutes, with 2 gcells over, both on Metal3:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   ---------------------------------------------------------------------------------------
+   Metal2          616949        287418           46.59%             0 /  0 /  0
+   Metal3          835742        485849           58.13%             1 /  0 /  2
+   Metal4          674415        129250           19.16%             0 /  0 /  0
+   Metal5          894364        172702           19.31%             0 /  0 /  0
+   Total          3021470       1075219           35.59%             1 /  0 /  2
+
+Both are horizontal, one track over (capacity 24 and 25), at x = 1,101.6 to 1,108.8 um and y = 1,504.8 to 1,555.2 um, in the channel below bank 0 at the column's west edge. Commit b6ecc19 sets 0.15 on Metal3 as well, and the routing stage ran again from the same tree-stage database at 19:29 UTC.
+
+Global routing at 0.15 on Metal3 to Metal5
+------------------------------------------
+
+The second rerun, at b6ecc19, routed globally with no overflow in 15 minutes, antenna repair included (387 and then 5 diodes, no violation left):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   ---------------------------------------------------------------------------------------
+   Metal2          616949        290164           47.03%             0 /  0 /  0
+   Metal3          899972        498804           55.42%             0 /  0 /  0
+   Metal4          674415        126268           18.72%             0 /  0 /  0
+   Metal5          894364        151151           16.90%             0 /  0 /  0
+   Total          3085700       1066387           34.56%             0 /  0 /  0
+
+Its report (``5_global_route.rpt``) reads WNS -0.42 ns and TNS -9.26 ns (r37: -0.84 ns and -61.68 ns), at a design area of 2,596,650 um2 (58%), 1,452,251 um2 of cells. The worst setup path runs from ``u_lane_a/u_coal_buf/write_tag[0][12]`` to ``u_lane_a/u_coal_buf/full_of_tag[6]``. The worst hold path, at the fast corner, runs from ``u_compare/deferred_valid`` to ``u_lane_a/u_log_hi/u_macro`` at -0.43 ns: the macro's ``B_CLK`` hangs on a leaf net of 0.27 pF and reads a slew of 0.71 ns there, so its hold time is 0.87 ns. The tree stage had warned of that pin (FLW-0936, 0.240 ns after the median register clock arrival, no closer leaf). The same pin reads 1.00 ns of slew at the slow corner against the macro's limit of 0.60 ns, and lane A's ``A_CLK`` of that macro 0.79 ns; 37 pins exceed their slew limit before the routed repair, the worst at 1.94 ns against 1.20 ns on ``u_commit/place37954/A``. These are for the routed repair and the closing round to mend: the sign-off clock slew limit is 150 ps, and the closing round gives long tree wires a buffer.
+
+Detailed routing started at 19:44 UTC.
+

@@ -94,5 +94,18 @@ The second rerun, at b6ecc19, routed globally with no overflow in 15 minutes, an
 
 Its report (``5_global_route.rpt``) reads WNS -0.42 ns and TNS -9.26 ns (r37: -0.84 ns and -61.68 ns), at a design area of 2,596,650 um2 (58%), 1,452,251 um2 of cells. The worst setup path runs from ``u_lane_a/u_coal_buf/write_tag[0][12]`` to ``u_lane_a/u_coal_buf/full_of_tag[6]``. The worst hold path, at the fast corner, runs from ``u_compare/deferred_valid`` to ``u_lane_a/u_log_hi/u_macro`` at -0.43 ns: the macro's ``B_CLK`` hangs on a leaf net of 0.27 pF and reads a slew of 0.71 ns there, so its hold time is 0.87 ns. The tree stage had warned of that pin (FLW-0936, 0.240 ns after the median register clock arrival, no closer leaf). The same pin reads 1.00 ns of slew at the slow corner against the macro's limit of 0.60 ns, and lane A's ``A_CLK`` of that macro 0.79 ns; 37 pins exceed their slew limit before the routed repair, the worst at 1.94 ns against 1.20 ns on ``u_commit/place37954/A``. These are for the routed repair and the closing round to mend: the sign-off clock slew limit is 150 ps, and the closing round gives long tree wires a buffer.
 
-Detailed routing started at 19:44 UTC.
+Detailed routing
+----------------
+
+Detailed routing started at 19:44 UTC, after its pin access. Its first three passes, on eight threads:
+
+=====  ==========  ============  ===============================================================
+Pass   Ended       Violations    Largest kinds
+=====  ==========  ============  ===============================================================
+0      20:35       80,906        \
+1      21:05       44,408        Metal2 shorts 25,152, Metal2 spacing 14,428, Metal3 shorts 3,875
+2      21:36       41,170        Metal2 shorts 23,309, Metal2 spacing 13,335, Metal3 shorts 3,626
+=====  ==========  ============  ===============================================================
+
+r37's passes left 75,791, 38,766 and about 37,000, and its third 2,475, so these passes are as slow and leave a little more. Whether the rules' removal lets the last passes converge in lane B's coalescing buffer is not yet known; the passes after the third are those to judge.
 

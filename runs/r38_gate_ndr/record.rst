@@ -107,5 +107,5 @@ Pass   Ended       Violations    Largest kinds
 2      21:36       41,170        Metal2 shorts 23,309, Metal2 spacing 13,335, Metal3 shorts 3,626
 =====  ==========  ============  ===============================================================
 
-r37's passes left 75,791, 38,766 and about 37,000, and its third 2,475, so these passes are as slow and leave a little more. Whether the rules' removal lets the last passes converge in lane B's coalescing buffer is not yet known; the passes after the third are those to judge.
+r37's first three passes left 75,791, 38,766 and 2,475 (``runs/r37_gate_buffers/record.rst``), so r38's third pass did not fall as r37's did: it left 41,170, nearly all on Metal2. The cause is not yet read. Whether the later passes converge, in lane B's coalescing buffer and elsewhere, is for the passes after the third to show.
 

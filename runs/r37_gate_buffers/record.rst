@@ -50,7 +50,7 @@ The tree stage took about 95 minutes, of which 50 in the hook's first setup repa
 
 Global routing took 5 minutes with no overflow (Metal2 50.1%, Metal3 60.7%, Metal4 22.6%, Metal5 21.8% of the resources). Its report (``5_global_route.rpt``) reads WNS -0.84 ns and TNS -61.68 ns, against r35's -1.62 ns and -110.99 ns, and a worst hold slack of -0.21 ns before any hold repair on routes, at 2,584,073 um2 (58%). The worst setup path runs from ``u_tcm/commit_read_data[3]`` to ``u_regs/count_event_stage[1]`` and ends on a 0.41 pF wire behind ``wire52470`` (``sg13g2_buf_16``) whose slew at the register's D pin reads 1.09 ns, so the library setup time there is 0.60 ns; the second runs from ``scan_en`` to ``u_reg_port/rp_rdata[25]`` (-0.52 ns), and the worst hold path from a coalescing-buffer entry of lane A to ``u_tcm/bank_capture[7][4]`` (-0.21 ns). These are the paths that the routed repair takes on.
 
-Detailed routing started at about 23:30 UTC and did not converge. Its first pass left 75,791 violations and took about 35 minutes, the second 38,766 and the third 2,475; from the fifth pass on each pass took 5 to 13 minutes, and passes 13 to 17 stayed at 101 to 106 violations, all on Metal2 (88 spacing and 14 shorts after pass 16). The run was stopped at 03:02 UTC in its 17th pass, so the final stage, the routed repair, the closing round, the views, the ECO and both sign-off runs did not run, and nothing after global routing has figures.
+Detailed routing started at about 23:30 UTC and did not converge. Counted from 0, as the router counts them, its pass 0 left 75,791 violations and took about 35 minutes, pass 1 38,766, pass 2 about 37,000 and pass 3 2,475; from pass 4 on each pass took 5 to 13 minutes, and passes 13 to 17 stayed at 101 to 106 violations, all on Metal2 (88 spacing and 14 shorts after pass 16). The run was stopped at 03:02 UTC in its 17th pass, so the final stage, the routed repair, the closing round, the views, the ECO and both sign-off runs did not run, and nothing after global routing has figures.
 
 The violations of pass 15 (``5_route_drc.rpt-15.rpt``) all lie in lane B's coalescing buffer, and 79 of the 102 name an entry clock gate's net. The most named are ``clknet_0_u_lane_b/u_coal_buf/write_group[1].write_entry[1].entry_clk_leaf`` (37) and ``u_lane_b/u_coal_buf/write_group[4].write_entry[4].entry_clk_leaf`` (23):
 

@@ -97,15 +97,21 @@ Its report (``5_global_route.rpt``) reads WNS -0.42 ns and TNS -9.26 ns (r37: -0
 Detailed routing
 ----------------
 
-Detailed routing started at 19:44 UTC, after its pin access. Its first three passes, on eight threads:
+Detailed routing started at 19:44 UTC, after its pin access, on eight threads. Its passes (counted from 0, as the router counts them):
 
-=====  ==========  ============  ===============================================================
-Pass   Ended       Violations    Largest kinds
-=====  ==========  ============  ===============================================================
-0      20:35       80,906        \
-1      21:05       44,408        Metal2 shorts 25,152, Metal2 spacing 14,428, Metal3 shorts 3,875
-2      21:36       41,170        Metal2 shorts 23,309, Metal2 spacing 13,335, Metal3 shorts 3,626
-=====  ==========  ============  ===============================================================
+=====  ===========  ============  ===============================================================
+Pass   Minutes      Violations    Largest kinds
+=====  ===========  ============  ===============================================================
+0      about 45     80,906        \
+1      35           44,408        Metal2 shorts 25,152, Metal2 spacing 14,428, Metal3 shorts 3,875
+2      31           41,170        Metal2 shorts 23,309, Metal2 spacing 13,335, Metal3 shorts 3,626
+3      16           3,416         \
+4      6            1,181         \
+5      4            745           Metal2 710, Metal3 26, Metal4 8, Metal5 1 (552 spacing, 193 shorts)
+6      \            536           \
+7      \            371           \
+=====  ===========  ============  ===============================================================
 
-r37's first three passes left 75,791, 38,766 and 2,475 (``runs/r37_gate_buffers/record.rst``), so r38's third pass did not fall as r37's did: it left 41,170, nearly all on Metal2. The cause is not yet read. Whether the later passes converge, in lane B's coalescing buffer and elsewhere, is for the passes after the third to show.
+r37's passes 0, 1, 2 and 3 left 75,791, 38,766, about 37,000 and 2,475, as read from its log then (its record counts the passes from one and leaves out pass 2), so r38 falls at the same pace so far.
 
+The router's report after pass 5 (``5_route_drc.rpt-5.rpt``) was read by a short script that counts the violations by 300 um square and the nets they name. 296 of the 745 lie in the square from (1,500, 300) to (1,800, 600) um, in lane B's coalescing buffer, and 148 in the square from (900, 300), in lane A's. Of the 1,397 net names in the report, 777 are coalescing-buffer nets and 560 entry clock gate nets, the most named ``clknet_0_u_lane_a/u_coal_buf/write_group[4].write_entry[1].entry_clk_copy8_leaf`` (61) and ``clknet_0_u_lane_b/u_coal_buf/write_group[1].write_entry[0].entry_clk_leaf`` (53). The global-routed database holds no net inside a coalescing buffer with a non-default rule (352 nets elsewhere keep theirs), so the entry gate nets lead the violations with the rules taken off as well.

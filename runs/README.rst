@@ -94,4 +94,5 @@ r38    6821db1     (same run, before the hook)   cts        -0.92     -8.72     
 r38    6821db1     (same run, stopped in grt)    grt        \         \         \        7         \      \            \
 r38    61f967c     route stage again, 0.20 M3    grt        \         \         \        2         \      \            \
 r38    b6ecc19     route stage again, 0.15 M3-5  grt        -0.42     -9.26     -0.43    0         \      1,452,251    58%
+r38    b6ecc19     (same run, stopped in drt)    route      \         \         \        0         256    \            \
 =====  ==========  ============================  =========  ========  ========  =======  ========  =====  ===========  ===========

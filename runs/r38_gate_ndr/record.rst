@@ -112,6 +112,7 @@ Pass   Minutes      Violations    Largest kinds
 7      \            371           \
 8      7            303           \
 9      17           280           \
+10     10           256           Metal2 248 (196 spacing and 60 shorts over all layers)
 =====  ===========  ============  ===============================================================
 
 r37's passes 0, 1, 2 and 3 left 75,791, 38,766, about 37,000 and 2,475, as read from its log then (its record counts the passes from one and leaves out pass 2), so r38 falls at the same pace so far.
@@ -119,4 +120,6 @@ r37's passes 0, 1, 2 and 3 left 75,791, 38,766, about 37,000 and 2,475, as read 
 The router's report after pass 5 (``5_route_drc.rpt-5.rpt``) was read by a short script that counts the violations by 300 um square and the nets they name. 296 of the 745 lie in the square from (1,500, 300) to (1,800, 600) um, in lane B's coalescing buffer, and 148 in the square from (900, 300), in lane A's. Of the 1,397 net names in the report, 777 are coalescing-buffer nets and 560 entry clock gate nets, the most named ``clknet_0_u_lane_a/u_coal_buf/write_group[4].write_entry[1].entry_clk_copy8_leaf`` (61) and ``clknet_0_u_lane_b/u_coal_buf/write_group[1].write_entry[0].entry_clk_leaf`` (53). The global-routed database holds no net inside a coalescing buffer with a non-default rule (352 nets elsewhere keep theirs), so the entry gate nets lead the violations with the rules taken off as well.
 
 The same report's violations were also set beside the cells of the global-routed database by a second short OpenROAD script, which names the standard cells whose outline lies within 0.5 um of each violation's box. Of the 745, 251 lie at an ``sg13g2_nand2_1``, 167 at an ``sg13g2_nor2_1``, 141 at an ``sg13g2_a22oi_1``, 130 at an ``sg13g2_nand3_1``, 76 at an ``sg13g2_buf_1`` and 16 at an ``sg13g2_buf_16``; no scan flop is among the fifteen most named. So the tail lies in the coalescing buffers' small logic cells, whose Metal1 pins are reached on Metal2, where entry clock gate nets cross them, not at the gate buffers or the entry registers. This is a reading of the reports, not a tried fix: the next change to judge is to keep the entry gate nets off Metal2 between their pins, or to spread that logic, and to judge it by the detailed route of both coalescing buffers.
+
+After pass 10 (``5_route_drc.rpt-10.rpt``, the same counting script), 132 of the 256 lie in lane B's square from (1,500, 300) um and 72 in lane A's from (900, 300) um, and 205 of the 491 net names are entry clock gate nets and 268 other coalescing-buffer nets. The run was still in pass 11 at 22:55 UTC, and the machine's stop ends it there: the final stage, the routed repair, the closing round, the views, the ECO and both sign-off runs did not run on this layout.
 
